@@ -1,0 +1,315 @@
+Sliven-WTS interface
+====================
+
+Sliven-WTS takes a 12-bit luma stream on AXI4-Stream without back-pressure,
+returns the filtered stream on the same edge twelve line periods plus 32
+clocks later, and takes its parameters from the SoC's register ring.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Function
+   * - ``ring_clk``
+     - in
+     -
+     - ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - async
+     - ring reset, active low
+   * - ``ring_in_data[7:0]``
+     - in
+     - ``ring_clk``
+     - ring byte from the previous node
+   * - ``ring_in_frame``
+     - in
+     - ``ring_clk``
+     - high on every byte of a ring frame
+   * - ``pix_in_tdata[15:0]``
+     - in
+     - ``clk``
+     - luma in bits 11:0; bits 15:12 are ignored
+   * - ``pix_in_tvalid``
+     - in
+     - ``clk``
+     - pixel valid
+   * - ``pix_in_tuser``
+     - in
+     - ``clk``
+     - start of frame, on the first pixel of line 0
+   * - ``pix_in_tlast``
+     - in
+     - ``clk``
+     - end of line, on pixel 1279
+   * - ``clk``
+     - in
+     -
+     - core clock, 130 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``pix_out_tdata[15:0]``
+     - out
+     - ``clk``
+     - filtered luma in bits 11:0; bits 15:12 are zero
+   * - ``pix_out_tvalid``
+     - out
+     - ``clk``
+     - pixel valid
+   * - ``pix_out_tuser``
+     - out
+     - ``clk``
+     - start of frame
+   * - ``pix_out_tlast``
+     - out
+     - ``clk``
+     - end of line
+   * - ``ring_out_data[7:0]``
+     - out
+     - ``ring_clk``
+     - ring byte to the next node
+   * - ``ring_out_frame``
+     - out
+     - ``ring_clk``
+     - frame marker to the next node
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     -
+     - scan mode; bypasses the reset synchronizers
+   * - ``scan_in[15:0]``
+     - in
+     -
+     - scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     -
+     - scan chain outputs
+
+Outputs are driven from flip-flops. While ``pix_out_tvalid`` is low,
+``pix_out_tdata``, ``pix_out_tuser`` and ``pix_out_tlast`` are zero.
+
+Pixel input rules
+-----------------
+
+A frame is H lines of 1,280 pixels. You must keep these rules:
+
+#. The pixel with ``pix_in_tuser`` high is pixel 0 of line 0 and starts the
+   frame at clock S(0). ``pix_in_tuser`` is ignored without ``pix_in_tvalid``.
+#. Pixels of a line are spaced s = 1 clock (full rate) or s = 2 clocks (half
+   rate). The spacing is taken from the first two pixels of line 0 and holds
+   for the whole frame.
+#. Line L starts exactly at S(L) = S(0) + L P. The line period P is taken from
+   the start of line 1. P is at least 1,292 clocks at full rate and at least
+   2,584 at half rate, and at most 65,535.
+#. ``pix_in_tlast`` is high on pixel 1279 of every line and nowhere else.
+#. H is a multiple of 4 from 8 to 2,044. The frame ends at the first line slot
+   S(H) that carries no pixel.
+#. The next frame starts no earlier than S(H+8), after at least 8 line periods
+   of vertical blanking, which may be fractional. Its line period is at least
+   half the old one.
+
+Input timing
+------------
+
+``pix_in_tvalid`` is sampled at every clock. In a frame, the block takes the
+pixel at each clock where the rules place one, whatever ``pix_in_tvalid``
+says, and ignores it everywhere else. When the input breaks a rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What the block does
+   * - TUSER while a frame or its last band is still running, or before
+       S(H+8)
+     - ignores the pixel; the next TUSER after S(H+8) starts a frame
+   * - a spacing other than 1 or 2, or P out of range
+     - drops the frame and waits for the next TUSER
+   * - a pixel expected but ``pix_in_tvalid`` low, a pixel outside a line, or
+       ``pix_in_tlast`` misplaced
+     - takes the data at the expected clock and goes on
+   * - a line slot S(L) without a pixel
+     - ends the frame there; only whole quads are output
+   * - a frame of fewer than 8 lines
+     - processes its whole quads
+
+Each of these sets the status bit ``input_error``.
+
+Output timing
+-------------
+
+Output line L starts at S(L+12) + 32 and keeps the input's spacing, so every
+pixel leaves exactly 12 P + 32 clocks after it arrived. ``pix_out_tuser``
+marks pixel 0 of line 0 and ``pix_out_tlast`` pixel 1279 of every line. A
+frame dropped at its start produces no output. A frame that ends early
+produces its whole quads.
+
+Register ring
+-------------
+
+The ring passes every byte on with exactly one register of delay:
+``ring_out_data`` and ``ring_out_frame`` are ``ring_in_data`` and
+``ring_in_frame`` one ``ring_clk`` later, except the data byte of a read that
+this node answers.
+
+A ring frame is four bytes with ``ring_in_frame`` high, followed by at least
+one byte time with it low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0
+     - node address; this node is 0x5A
+   * - 1
+     - command: 0x01 write, 0x02 read; any other value is passed on and
+       ignored
+   * - 2
+     - register address
+   * - 3
+     - write data, or the read data that this node puts in place of the byte
+       it received
+
+A frame of another length is passed on and ignored. A write lands in the
+staging register at the ring clock edge that takes byte 3.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00, 0x01
+     - ``noise_a``
+     - read, write
+     - 0x0000
+     - a in U4.12, low byte first
+   * - 0x02, 0x03
+     - ``noise_b``
+     - read, write
+     - 0x0000
+     - b in U12.4, low byte first
+   * - 0x04
+     - ``control``
+     - read, write
+     - 0x00
+     - bit 0: bypass; bits 7:1 read zero
+   * - 0x05
+     - ``status``
+     - read
+     - 0x00
+     - bit 0 ``copy_missed``, bit 1 ``input_error``, bit 2 ``write_lost``
+   * - 0x40 to 0x7F
+     - ``weight[f]``
+     - read, write
+     - 0x10
+     - noise weight of coefficient f, U4.4
+   * - 0x80 to 0xBF
+     - ``boost[f]``
+     - read, write
+     - 0x20
+     - boost of coefficient f, U3.5
+
+Writes to other addresses and to ``status`` are ignored, and reads of other
+addresses return 0x00. Reads return the staging values, not the active ones.
+
+Status bits
+~~~~~~~~~~~
+
+The status bits are set in the core domain and reach the ring through
+synchronizers, so a read sees a change a few ring clocks late.
+
+* ``copy_missed`` is set at the end of a copy window without an acknowledge
+  and cleared by the next copy that lands.
+* ``input_error`` is set by any fault in the table above and cleared by the
+  next copy that lands.
+* ``write_lost`` is set in the ring domain when a write arrives while the
+  one-entry late-write buffer is full, which can happen only while the core
+  clock is stopped in the middle of a copy. The write is dropped. The bit is
+  cleared by a ring reset.
+
+Which writes meet which frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame uses the staging values at the moment the ring side froze them for
+its copy. A write that lands before the freeze meets that frame. A write that
+arrives during the freeze waits in the late-write buffer and meets the next
+frame. If a frame's copy is missed, the frame keeps the previous frame's
+values, and every write so far meets the next copy that lands. Two writes to
+one register before a freeze leave the second value.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles
+     - clears the whole core domain: the frame in progress, the pipeline,
+       the output and the active parameters, which return to the reset
+       values. ``pix_out_*`` go low. The ring keeps running and keeps its
+       staging values. A copy in progress is abandoned, and the ring side
+       releases its freeze when it sees the request low.
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` cycles
+     - clears the ring domain: the decoder, the forwarding registers and the
+       staging registers, which return to the reset values. If a copy holds
+       the freeze, the staging registers clear when the freeze is released,
+       so a copy never sees them clear. The core keeps processing.
+   * - both
+     - 4 cycles of each clock
+     - both of the above
+
+Both resets are asserted at once and released through two-stage
+synchronizers, so the logic leaves reset two edges of its clock after the pin
+rises. No port accepts a transfer while the logic behind it is in reset:
+
+* After ``rst_n`` the block ignores the pixel input until the next
+  ``pix_in_tuser``, which can come in the first clock after the synchronized
+  release, and starts a new frame there.
+* After ``ring_rst_n`` the ring outputs stay low and the decoder stays idle
+  until ``ring_in_frame`` has been seen low, so a frame already under way is
+  neither decoded nor passed on. The first frame that starts after that is
+  decoded and passed on.
+
+A frame whose copy window overlaps a ring reset, or in which ``ring_clk`` is
+stopped, gets either the values frozen before the reset (if the acknowledge
+arrived in the window) or the previous frame's values with ``copy_missed``
+set. It never sees a staging register clear in the middle of a copy.
+
+Where requests meet
+-------------------
+
+* A ring write and the copy meet on the staging registers: the freeze decides,
+  as above.
+* A ring read and a ring write never meet, since a frame is one or the other.
+* A line-buffer write and a read meet on one SRAM: the write goes first and
+  the read waits, and the schedule leaves room for it. They never meet on one
+  word, because a word is read for the last time before it is written again.
+* A reorder write and a raster read meet on one SRAM: the write goes first
+  and the reader draws on its prefetch buffer. They never meet on one word.
+* A partial-sum read and the write-back of the same word meet in order: the
+  read comes first.
+* A TUSER and the last band of the previous frame cannot meet under the rules;
+  when they do, the TUSER is ignored.

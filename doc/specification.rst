@@ -1,0 +1,535 @@
+Sliven-WTS specification
+========================
+
+Sliven-WTS is a hard macro in IHP SG13G2 that denoises and sharpens the
+12-bit luma of a 1,280-pixel sensor at up to 60 frames per second. It cuts
+8x8 blocks at a stride of four in both directions, applies a sine window and
+an orthonormal 2D DCT, scales every coefficient by a Wiener gain and a
+per-frequency boost, transforms back, windows again and overlap-adds. It runs
+on one 130 MHz core clock (``clk``) and takes its parameters from the SoC's
+register ring on a 25 MHz clock (``ring_clk``). The ports, the ring and the
+input rules are given in the interface description; this document gives the
+function, the schedule and the implementation plan.
+
+The reference model in ``model/`` follows this document bit for bit, and the
+RTL matches the model.
+
+Data flow
+---------
+
+Pixels arrive on the west edge and leave there too, so the pipeline runs as a
+U through the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Unit
+     - Memories
+     - Work per block slot
+   * - 1
+     - line buffer and block former
+     - LB0 to LB3
+     - pack 5 pixels a word, write the arriving line, read the 8 rows of the
+       next 4 columns, apply the sine window
+   * - 2
+     - forward transform
+     - registers
+     - row pass, register transpose, column pass
+   * - 3
+     - gain lanes (``LANES``)
+     - registers
+     - square, average with the previous block, noise estimate, exact
+       divide, scale by gain and boost
+   * - 4
+     - inverse transform
+     - registers
+     - column pass, register transpose, row pass
+   * - 5
+     - overlap-add
+     - PS0 to PS2
+     - sine window, horizontal overlap in registers, vertical overlap through
+       the partial-sum tiles
+   * - 6
+     - raster reorder
+     - RB0 to RB3
+     - ping-pong banks written in tiles and read in raster order
+   * - 7
+     - ring interface and frame control
+     - registers
+     - ring decode and staging (ring domain), line tracker, band schedule,
+       output line generator and parameter copy (core domain)
+
+``LANES`` is set in ``rtl/sliven_pkg.sv``. A lane handles one coefficient a
+clock, so a block of 64 coefficients takes 64/``LANES`` clocks, which is the
+block slot. The design is built and verified with ``LANES`` = 4, which gives
+a 16-clock slot and one pixel a clock along a line.
+
+Blocks, quads and bands
+-----------------------
+
+Frame rows are numbered from 0 and columns from 0 to 1279. A quad is four
+lines: quad q holds lines 4q to 4q+3. A frame of H lines (H a multiple of 4)
+has K = H/4 quads.
+
+Band k (k = 0 to K) is the row of blocks whose rows are 4k-4 to 4k+3, so it
+covers quads k-1 and k. Its blocks b = 0 to 320 start at column x = 4b-4 and
+cover columns 4b-4 to 4b+3. Every pixel therefore sits in exactly two blocks
+horizontally and two vertically.
+
+Rows and columns outside the frame are mirrored about the edge, repeating the
+edge sample: position -1-i reads i, and position N+i reads N-1-i, where N is
+1280 for columns and H for rows. Band 0 therefore reads quad 0 for both of its
+halves, with rows 3, 2, 1, 0 in its upper half, and band K reads quad K-1 for
+both halves, with rows 3, 2, 1, 0 of that quad in its lower half.
+
+Band k finishes quad k-1 (k = 1 to K): once its blocks have been added to the
+lower halves that band k-1 left in the partial-sum tiles, the pixels of quad
+k-1 are final. Block b finishes the tile of quad k-1 at columns 4b-4 to 4b-1
+(b = 1 to 320). The outputs of padding rows and columns are dropped.
+
+Arithmetic
+----------
+
+All values are two's complement integers. Two operations recur:
+
+* rnd(v, s) = floor((v + 2^(s-1)) / 2^s) for s > 0 (round half up), and
+  rnd(v, 0) = v.
+* sat16(v) clamps v to -32,768 .. 32,767.
+
+Each multiply of the window and the transforms, and each 1D pass, rounds half
+up and saturates to 16 bits. The lanes' squares, noise estimate and divide are
+exact at the widths given below.
+
+Constants
+~~~~~~~~~
+
+Constants are 14 bits wide and rounded to nearest, with ties away from zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Format
+   * - W[y][x]
+     - sin(pi (y+0.5)/8) sin(pi (x+0.5)/8) times 2^13
+     - unsigned, 14 bits
+   * - CE[m][n]
+     - a(2m) cos((2n+1) 2m pi/16) times 2^14
+     - signed, 14 bits
+   * - CO[m][n]
+     - a(2m+1) cos((2n+1)(2m+1) pi/16) times 2^14
+     - signed, 14 bits
+
+Here a(0) is the square root of 1/8 and a(k) = 1/2 for k > 0, and m and n run
+from 0 to 3. The package holds the tables.
+
+Analysis window
+~~~~~~~~~~~~~~~
+
+A block's pixel p[y][x] (12 bits) is windowed as
+
+  xw[y][x] = sat16(rnd(p[y][x] W[y][x], 10))
+
+which carries the pixel at a scale of 8.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+The row pass takes the eight values v[0..7] of one row (fixed y) and forms
+e[n] = v[n] + v[7-n] and o[n] = v[n] - v[7-n] for n = 0 to 3. Each product is
+rounded on its own, and each output is the sum of four products:
+
+  F[2m]   = sat16(rnd(sum over n of sat16(rnd(e[n] CE[m][n], 14)), 2))
+
+  F[2m+1] = sat16(rnd(sum over n of sat16(rnd(o[n] CO[m][n], 14)), 2))
+
+The column pass applies the same formula to the eight row-pass outputs of one
+column (fixed horizontal frequency u). Its outputs are the coefficients
+X[v][u], at half the scale of the orthonormal transform of the windowed
+pixels. The coefficient index is f = 8v + u, so f = 0 is the DC coefficient.
+
+Gain lanes
+~~~~~~~~~~
+
+For every coefficient X of a block, with Xp the same coefficient of the
+previous block in the band (Xp = X for block 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Width
+   * - E
+     - floor((X^2 + Xp^2) / 2)
+     - unsigned, 31 bits
+   * - D
+     - max(X[0][0], 0) of the current block
+     - unsigned, 15 bits
+   * - M
+     - a D + 256 b, with a in U4.12 and b in U12.4
+     - unsigned, 32 bits
+   * - N
+     - floor(weight[f] M / 2^16), with weight in U4.4
+     - unsigned, 24 bits
+   * - G
+     - floor(2048 (E - N) / E) where E > N, else 0
+     - unsigned U1.11, 12 bits
+   * - S
+     - G boost[f], with boost in U3.5
+     - unsigned, 20 bits
+   * - Y
+     - sat16(rnd(X S, 16))
+     - signed, 16 bits
+
+N is in the units of E, so a, b and the weights set the noise power of each
+frequency as a function of the block's mean. G never exceeds 2048, which is
+reached where N = 0. With the reset values (a = b = 0, weights 1.0, boosts
+1.0) every coefficient passes unchanged. The divider is a restoring divider
+that produces the 12 bits of G one a stage, so the quotient is exact.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+The column pass takes the eight coefficients Y[0..7][u] of one column and
+forms, for n = 0 to 3,
+
+  Ev[n] = sum over m of sat16(rnd(Y[2m][u] CE[m][n], 12))
+
+  Od[n] = sum over m of sat16(rnd(Y[2m+1][u] CO[m][n], 12))
+
+  Z[n][u] = sat16(Ev[n] + Od[n]) and Z[7-n][u] = sat16(Ev[n] - Od[n])
+
+The row pass applies the same formulas to the eight values Z[y][0..7] of one
+row and gives z[y][x], the windowed block at a pixel scale of 8.
+
+Synthesis window and overlap-add
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each value is windowed again:
+
+  s[y][x] = sat16(rnd(z[y][x] W[y][x], 13))
+
+The horizontal overlap adds the right half of block b-1 to the left half of
+block b in the same row y, as h = sat16(s_b[y][x] + s_(b-1)[y][x+4]) for x = 0
+to 3. In the upper half of a band (y = 0 to 3) h is added to the partial sum
+that the band above left for the same pixel, and the output pixel is
+
+  out = min(max(rnd(h + ps, 3), 0), 4095)
+
+In the lower half (y = 4 to 7) h is stored as the partial sum ps for the next
+band. In band 0 the upper half is padding and nothing is read or output; in
+band K the lower half is padding and nothing is stored.
+
+Bypass
+~~~~~~
+
+With bypass set, the raw pixels of the quad that a band finishes go to the
+reorder buffer in place of the filtered ones, at the same latency, so the
+output equals the input. The transforms, lanes and overlap-add are then
+idle and their clocks are gated off.
+
+Schedule
+--------
+
+Line timing
+~~~~~~~~~~~
+
+Line L of a frame starts at S(L) = S(0) + L P, where S(0) is the clock of the
+pixel with TUSER and P, the line period, is the time from the start of line 0
+to the start of line 1. The pixel spacing s (1 or 2 clocks) is the time from
+the first to the second pixel of line 0. Pixel c of line L arrives at
+S(L) + c s. The interface description states these rules and what the block
+does when the input breaks them.
+
+Band schedule
+~~~~~~~~~~~~~
+
+A block slot is 16 clocks and a band is 323 slots (5,168 clocks): 321 block
+slots and two empty slots that push the band's last two blocks out of the
+shifting transposes. Band k starts a fixed lead of 256 clocks before the slot
+of line 4k+4:
+
+  T(k) = S(4k+4) - 256
+
+and block b enters the pipeline in slot b, at T(k) + 16b. The band must fit
+in four line periods, so the minimum line period is 323 x 16 / 4 = 1,292
+clocks. The lead covers the pipeline's depth from the first line-buffer read
+to the last reorder write of the band's flush slots, so that every band has
+drained before the next line slot that could carry a start of frame. At
+P = 1,292 the lead leaves the line buffer 12 clocks between the end of line
+4k+3 and the start of line 4k+4, and band k starts 1,036 clocks after line
+4k+3 starts. Block b needs column 4b+3 of that line, which arrived at
+S(4k+3) + 4b+3, long before T(k) + 16b.
+
+The last band, K, starts at T(K) = S(H+4) - 256 from the predicted slot,
+once the slot S(H) has been found empty.
+
+Output timing and the delay D
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Output line L starts at
+
+  S(L+12) + D, with D = 32 clocks,
+
+and its pixels keep the input's spacing. Every pixel therefore leaves 12 P + 32
+clocks after it arrived, whatever P is. Band k finishes quad k-1 by
+T(k) + 5,168 plus the pipeline's depth, which is before S(4k+8) - 256 + 256 =
+S(4k+8), when line 4k-4 is due. The output timer runs from the frame's
+measured S(0), P and s, so the last twelve lines of a frame, whose trigger
+lines do not exist, leave on the same rule.
+
+Vertical blanking
+~~~~~~~~~~~~~~~~~
+
+Band K ends by S(H+8) - 256 plus its depth, so a new frame can start at the
+slot S(H+8), after exactly 8 lines of vertical blanking. The output of the old
+frame's last quad is read from S(H+8) + D to S(H+11) + D + 1280 s, while the
+new frame's first lines arrive. The line tracker follows the new frame while
+the output line generator finishes the old one from its own copy of S(0), P,
+s and H.
+
+Parameter copy
+~~~~~~~~~~~~~~
+
+The active parameters change only at a start of frame, in a window of 2,048
+clocks after the TUSER pixel. Every stage of the pipeline is idle then,
+because the old frame's last band ended at S(H+8) - 256 plus its depth. The
+RTL asserts that every stage valid is low when a copy lands.
+
+Memories
+--------
+
+Every SRAM is RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 by 191.34 um, one port,
+one-cycle read), behind ``sliven_sram``, which ties its BIST inputs inactive
+and A_DLY to 1. A_MEN is low in every cycle without an access. Where a read
+and a write want one SRAM in one clock, the write goes first and the read
+waits.
+
+Line buffer
+~~~~~~~~~~~
+
+LB0 to LB3 hold two quads in two regions of 1,024 words: region 0 is LB0 and
+LB1, region 1 is LB2 and LB3, and bit 9 of the region address selects the
+SRAM. Quad q of a frame goes to region q mod 2. A word packs five pixels,
+pixel j in bits 12j+11 to 12j, so a line is 256 words (bits 60 to 63 are
+zero).
+
+Within a quad, a word has the 10-bit raster index i = 256 l + w, where l is the
+line in the quad and w the word in the line. The band reads a quad word column
+by word column, in the order j = 4 w + l. Band k reads quad k-1 for the last
+time, and quad k+1 is written into the same region while band k runs. To write
+in place, the new quad's raster word i goes where the old quad's j-th read
+came from, with j = i. That gives the address
+
+  A(q, i) = rotate_right(i, 2 r) with r = floor(q/2) mod 5
+
+within region q mod 2, so the pattern repeats every five quads of a region.
+The count starts again at every frame, since a frame's last band has released
+every word before the next frame writes.
+
+Band k reads word column w of both quads in slot floor(5w/4), the first slot
+whose new columns reach column 5w. The word of quad k-1 at (l, w) is released
+by that read. Quad k+1's word (l, w) is written at S(4k+4) + l P + 5 w s plus
+the packing latency, and released at T(k) + 16 floor(5w/4) plus the read
+latency, at most about T(k) + 1,280 l + 5 w + 16 + 8. The release therefore
+leads the write by at least 256 - 24 clocks for every word at every line period
+of at least 1,280 clocks. The line buffer asserts, word by word, that no word
+is written before its last read.
+
+Per slot the line buffer sees 8 reads and on average 3.2 writes, spread over
+two SRAMs in each region.
+
+Partial-sum tiles
+~~~~~~~~~~~~~~~~~
+
+PS0 to PS2 side by side form a 192-bit word of twelve 16-bit sums: four lines
+by three columns. Column c of the quad sits in word floor(c/3), at position
+c mod 3; the sum for line l and position p is in bits 16 (4p+l)+15 to
+16 (4p+l), counted across PS0 (bits 0 to 63), PS1 and PS2. 427 words hold the
+1,280 columns. A band reads each word once and writes it back once with the
+next band's sums, about 1.3 reads and 1.3 writes a slot.
+
+Raster reorder
+~~~~~~~~~~~~~~
+
+RB0 to RB3 form two banks of one quad each: bank 0 is RB0 and RB1, bank 1 is
+RB2 and RB3. Quad q of a frame goes to bank q mod 2. Lines 0 and 1 of the
+quad are in the bank's first SRAM and lines 2 and 3 in its second, at address
+256 (l mod 2) + w, with five pixels a word as in the line buffer. A finished
+4x4 tile is written as four tile rows of 4 pixels, each one or two masked
+writes.
+
+A bank is written by band k+2 while its previous quad is still read out. At
+P = 1,292 the reader reaches the end of line 3 of quad k-1 at about
+S(4k+12) + D - 12, while band k+2 starts its writes of quad k+1 at columns 0
+to 7 about 90 clocks before S(4k+12). The two never touch one address, since
+the writes start at column 0 of every line. Each access picks its bank from its
+own quad number, writes go first within an SRAM, and the raster reader keeps
+a prefetch buffer of several words, so that both go on at full rate.
+
+Per slot the reorder buffer sees about 8 masked writes and 3.2 reads.
+
+Internal streams
+----------------
+
+The units pass blocks in band order, one block a slot. A block tag of
+``TAG_BITS`` bits travels with the first row or phase of every block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - ``TAG_FLUSH``
+     - an empty slot that only pushes the transposes; no unit writes,
+       stores or outputs anything for it
+   * - ``TAG_FIRST``
+     - block 0 of the band
+   * - ``TAG_LAST``
+     - block 320 of the band
+   * - ``TAG_TOP_PAD``
+     - band 0, whose upper half is padding
+   * - ``TAG_BOTTOM_PAD``
+     - band K, whose lower half is padding
+   * - ``TAG_BANK``
+     - reorder bank of quad k-1 (k-1 mod 2)
+   * - ``TAG_BYPASS``
+     - the frame runs in bypass
+
+Four streams connect the units. A row stream carries one block row a beat,
+eight 16-bit values, with beats two clocks apart and rows 0 to 7 in order. A
+coefficient stream carries ``LANES`` coefficients a beat, one beat a clock for
+16 clocks. In phase t of a block (t = 0 to 15), lane l carries the coefficient
+of horizontal frequency u = floor(t/2) and vertical frequency v = 2l + (t mod
+2), so the DC coefficient leads in lane 0 at phase 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - From, to
+     - Signals
+   * - windowed rows
+     - block former, forward transform
+     - ``bf_valid``, ``bf_row[2:0]``, ``bf_data[127:0]`` (value x in bits
+       16x+15 to 16x), ``bf_tag``
+   * - bypass tiles
+     - block former, reorder
+     - ``bt_valid``, ``bt_row[1:0]``, ``bt_data[47:0]`` (column x of the tile
+       in bits 12x+11 to 12x), ``bt_tag``
+   * - coefficients
+     - forward transform, gain lanes
+     - ``cf_valid``, ``cf_phase[3:0]``, ``cf_data[16 LANES-1:0]`` (lane l in
+       bits 16l+15 to 16l), ``cf_tag``
+   * - scaled coefficients
+     - gain lanes, inverse transform
+     - ``gl_valid``, ``gl_phase[3:0]``, ``gl_data``, ``gl_tag``
+   * - spatial rows
+     - inverse transform, overlap-add
+     - ``ix_valid``, ``ix_row[2:0]``, ``ix_data[127:0]``, ``ix_tag``
+   * - finished tile rows
+     - overlap-add, reorder
+     - ``ot_valid``, ``ot_row[1:0]``, ``ot_column[8:0]`` (tile index b-1),
+       ``ot_data[47:0]``, ``ot_tag``
+
+A unit may hold a block until the next one arrives, as the shifting transposes
+do; the flush slots then push it out. Otherwise a unit's latency is fixed.
+The bypass tile of block b is its upper rows, 0 to 3, at columns 4b-4 to
+4b-1; the block former sends it in place of the windowed rows, and sends
+nothing for block 0.
+
+Frame control drives the line buffer with the pixel stream (``px_valid``,
+``px_data[11:0]``, ``px_line[10:0]``, ``px_column[10:0]``) and the band start
+(``band_start``, ``band_index[8:0]``, ``band_top_pad``, ``band_bottom_pad``),
+and the raster reader with the line start (``ol_start``, ``ol_bank``,
+``ol_line[1:0]``, ``ol_first``, ``ol_half``). ``ol_start`` comes
+``OUTPUT_LEAD`` = 16 clocks before the line's first pixel is due at the port.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 7.692 ns (130 MHz)
+     - all processing, SRAMs, frame control
+   * - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - ring interface and staging registers
+
+Each clock has its own active-low reset (``rst_n``, ``ring_rst_n``), asserted
+asynchronously and released through a two-stage synchronizer. ``scan_mode``
+takes each synchronizer out of the path, so that scan controls the resets.
+Control registers (valids, counters, state) are reset; data registers are not.
+
+Every register bank sits behind its own clock gate (``sliven_clock_gate``,
+sg13g2_slgcp_1 with its test enable on ``scan_en``), with at most 64
+flip-flops on a gate. A pipeline bank is gated by its valid, and storage
+(staging and active tables, the coefficient store, the transposes) by its
+write or copy enable. The enable reaches the gate from a flip-flop set one
+cycle ahead, because the gate's check falls early in the cycle. Operand
+registers of multipliers and dividers sit behind these gates, so a lane's
+operands hold while it is idle.
+
+The ring and the core exchange the parameters through a four-phase handshake.
+At each start of frame the core raises ``copy_request``. The ring side
+synchronizes it, freezes the staging registers and raises
+``copy_acknowledge``. The core synchronizes the acknowledge and, inside its
+window, copies every field in one clock and drops the request. The ring side
+then drops the acknowledge and releases the freeze. A ring write that arrives
+during the freeze waits in a one-entry buffer and lands at the release. If
+the window closes first, the core drops the request, keeps its old values for
+the whole frame and sets the status bit ``copy_missed``; a late acknowledge is
+then only answered by the ring side's release. The core raises no new request
+while the acknowledge it sees is high.
+
+Sign-off has two modes. In ``func`` both clocks run at their own rates. In
+``shift`` ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz,
+with every chain inside one domain. Scan is full, with 16 chains balanced by
+length and the ring domain on chains of its own. The scan ports stand in the
+RTL with ``scan_out`` tied low, and the chains are stitched after placement.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as tall as wide, sized for 62%
+utilization of the cells and SRAMs of the trial netlist with its scan
+flip-flops swapped in. At the plan's 113,000 cells the core comes to about
+2,035 by 3,050 um; the flow derives the size from the netlist. Two SRAMs
+(784.48 um each) fit side by side with about 400 um to spare.
+
+* North band: LB0 to LB3 in two rows against the north and east core edges.
+  The lower row faces south onto the block former; the upper row faces down
+  into a 100 um channel that opens west.
+* South band: RB0 and RB1 (MX) face up into a 100 um channel that RB2 and RB3
+  (R0) also face, and which opens west to the pixel-out logic. PS0 and PS1
+  (MX) face up into a second channel that PS2 (R0, at the east end of the top
+  row) also faces; the free slot west of PS2 opens it to the overlap-add.
+* West column, about 370 um wide: the ring, the pixel-in packer and the
+  pixel-out unpacker, with the pins on its west edge.
+* Between the bands, about 1,580 um tall, the pipeline runs north to south:
+  block former and forward transform under the line buffer, the lanes side
+  by side across the middle, the inverse transform and overlap-add above the
+  partial-sum tiles.
+
+SRAMs are placed R0 or MX only. A closed channel carries its SRAMs'
+interface: address and data registers, the read multiplexer, the mask
+expansion and hold buffers. Only packed buses and a few controls cross its
+mouth, about 150 wires against roughly 280 tracks on Metal3 and Metal5. Each
+SRAM's read-data flip-flops sit within 50 um of its pins with no logic
+between, and its A_CLK and its read bank's clock gate hang from one clock
+buffer.
+
+The west edge carries, north to south, the ring inputs, the pixel inputs, the
+core clock and reset, the pixel outputs and the ring outputs; the scan pins
+sit on the south edge. The grid uses Metal1 rails, Metal5 straps (dense over
+the SRAMs to reach their Metal4 supply pins) and TopMetal1 straps, which are
+also the block's supply pins. Nothing is drawn on TopMetal2, and signals stay
+on Metal1 to Metal5.
