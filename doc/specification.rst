@@ -275,9 +275,9 @@ Output line L starts at
   S(L+12) + D, with D = 32 clocks,
 
 and its pixels keep the input's spacing. Every pixel therefore leaves 12 P + 32
-clocks after it arrived, whatever P is. Band k finishes quad k-1 by
-T(k) + 5,168 plus the pipeline's depth, which is before S(4k+8) - 256 + 256 =
-S(4k+8), when line 4k-4 is due. The output timer runs from the frame's
+clocks after it arrived, whatever P is. Band k ends its slots at
+T(k) + 5,168, which is at most S(4k+8) - 256, and its last tile is written less
+than 256 clocks later, before line 4k-4 is due at S(4k+8) + D. The output timer runs from the frame's
 measured S(0), P and s, so the last twelve lines of a frame, whose trigger
 lines do not exist, leave on the same rule.
 

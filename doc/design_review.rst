@@ -1,0 +1,135 @@
+Sliven-WTS design review
+========================
+
+The plan was reviewed against the requirements alone before any design work.
+The table keeps each finding with its failing case, its severity, the fix that
+the specification now holds, and the testbench run or flow run that covers it.
+A second reading of the plan added findings 12 and 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A shifting transpose releases a block only while the next enters, so
+       at P = 1,292 with 8 lines of blanking the last two blocks of the last
+       band stay in the arrays until the next frame, and the last 8 columns
+       of the last 4 lines are read out before they are written.
+     - serious
+     - Every band ends with two flush slots that push both transposes, so a
+       band is 323 slots and P is at least 1,292.
+     - testbench run ``edges``: P = 1,292, exactly 8 lines of blanking, the
+       last 8 columns of the last 4 lines compared with the model
+   * - 2
+     - With a lead sized for the read latency alone, the last band still
+       drains 20 to 100 clocks after the next TUSER, while the copy lands 13
+       to 25 clocks after it, so its last blocks take the next frame's tables
+       and a bypass change.
+     - serious
+     - A band lead of 256 clocks, above the pipeline's depth with the flush
+       slots and below P less the first block's columns.
+     - RTL assertion that every stage valid is low when a copy lands;
+       testbench run ``tables``: two frames with other tables and bypass
+       toggled at P = 1,292 and 8 lines of blanking
+   * - 3
+     - A ring reset or a stopped ring clock across a start of frame moves the
+       acknowledge, and with it the copy, into the frame; an asynchronous ring
+       reset just before the copy edge clears staging registers inside the
+       active registers' setup window.
+     - serious
+     - The core takes an acknowledge only inside a 2,048-clock window that
+       closes before band 0, else keeps the old values and sets
+       ``copy_missed``. The ring reset reaches staging, freeze and
+       acknowledge synchronously and waits while a freeze is held.
+     - testbench runs ``copy_reset`` (a ring reset across TUSER and starting
+       in each cycle of the handshake) and ``ring_stop`` (ring clock stopped
+       across TUSER)
+   * - 4
+     - With fractional blanking the old frame's last output lines are due
+       while the new frame's first lines arrive, and one timer that
+       re-anchors on real lines sends the old lines 642 clocks late.
+     - moderate
+     - A separate output line generator keeps the old frame's S(0), P, s and
+       line count while the line tracker follows the new frame.
+     - testbench run ``blanking``: 8.5 lines of blanking and a change of P
+       between frames
+   * - 5
+     - A ring reset released between two bytes of a frame lets the decoder
+       take a data byte as a new header and forward a false frame start.
+     - moderate
+     - After reset the decoder and the forwarding wait until
+       ``ring_in_frame`` has been seen low.
+     - testbench run ``ring_reset_bytes``: the reset released at each byte
+       position of a frame
+   * - 6
+     - With two lanes the pipeline is busy all the time at half rate, so
+       half-rate power stays near full-load power against a limit of 60%.
+     - moderate
+     - Four lanes are held unless trial synthesis is far from the planned
+       size; two lanes would stand as a listed miss of the power target.
+     - the trial synthesis count and the LANES decision in the run table;
+       later the power runs of the ``workload``, ``idle`` and ``half_rate``
+       loads
+   * - 7
+     - Closed SRAM channels of 60 um carry about 190 tracks against 220 to 400
+       wires, plus the read flip-flops and hold buffers.
+     - serious
+     - Closed channels of 100 um with the SRAM interface inside, so that about
+       150 wires cross each mouth.
+     - the global-route congestion report and layout picture of the first
+       placement of the trial floorplan
+   * - 8
+     - The outline was sized from 3.5 mm2, not from the plan's own cell count,
+       and comes to about 68% after the scan swap.
+     - moderate
+     - The outline is sized from the trial netlist with its scan flip-flops
+       swapped in.
+     - the floorplan check in CI (utilization at the floorplan)
+   * - 9
+     - An SRAM's clock to data (6.50 ns at slow, 6.83 ns derated) leaves 0.34
+       ns after uncertainty and scan setup, about the clock skew.
+     - moderate
+     - A_CLK and the read bank's gate hang from one clock buffer, the read
+       flip-flops sit within 50 um of A_DOUT, and the budget is corrected.
+     - slow-corner timing of the placed database, with the worst read path of
+       each SRAM reported
+   * - 10
+     - Gating only pipeline banks leaves about 74% of the flip-flops behind
+       gates.
+     - moderate
+     - Storage is gated by its write or copy enable as well.
+     - the clock-gating coverage script on the synthesized netlist (at least
+       90%)
+   * - 11
+     - The full-size flow may not fit CI's time.
+     - moderate, no change
+     - The design stays flat, since the place-and-route tool takes about
+       150,000 cells to GDS in minutes.
+     - the measured time of the full-size CI flow in the run table
+   * - 12
+     - At P = 1,292 band k+2 starts writing quad k+1 into a reorder bank about
+       77 + D clocks before the reader has finished line 3 of quad k-1 in the
+       same bank, so a bank that is either written or read loses the end of
+       every fourth line or the first tiles of the next quad.
+     - serious
+     - Each access takes its bank from its own quad number, writes go first
+       within an SRAM, and the raster reader has a prefetch buffer. The two
+       streams never meet on one word, because the writes start at column 0.
+     - testbench run ``workload`` at P = 1,292 (every fourth line), and an RTL
+       assertion that the reader's prefetch buffer never runs dry in a line
+   * - 13
+     - The frame end is known only one line period after the missing line's
+       slot, so the last output lines leave 13 periods late, while a
+       generator that always uses the predicted slot contradicts the rule
+       for a line that starts late.
+     - moderate
+     - Every line must start exactly in its slot. The output timer runs from
+       the measured P for the whole frame, the frame ends at the first empty
+       slot, and the pixel spacing is latched with P.
+     - every testbench run checks the output clock of every pixel, including
+       the last 12 lines of each frame
