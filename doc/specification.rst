@@ -138,8 +138,9 @@ Forward transform
 ~~~~~~~~~~~~~~~~~
 
 The row pass takes the eight values v[0..7] of one row (fixed y) and forms
-e[n] = v[n] + v[7-n] and o[n] = v[n] - v[7-n] for n = 0 to 3. Each product is
-rounded on its own, and each output is the sum of four products:
+e[n] = v[n] + v[7-n] and o[n] = v[n] - v[7-n] for n = 0 to 3, which are kept
+at 17 bits without saturation. Each product is rounded on its own, and each
+output is the sum of four products:
 
   F[2m]   = sat16(rnd(sum over n of sat16(rnd(e[n] CE[m][n], 14)), 2))
 
@@ -187,7 +188,8 @@ previous block in the band (Xp = X for block 0):
 N is in the units of E, so a, b and the weights set the noise power of each
 frequency as a function of the block's mean. G never exceeds 2048, which is
 reached where N = 0. With the reset values (a = b = 0, weights 1.0, boosts
-1.0) every coefficient passes unchanged. The divider is a restoring divider
+1.0) every coefficient with E > 0 passes unchanged. A coefficient with E = 0
+(X = 1 or -1 after Xp = 0, for example) is cleared, since G is 0 there. The divider is a restoring divider
 that produces the 12 bits of G one a stage, so the quotient is exact.
 
 Inverse transform
@@ -202,8 +204,11 @@ forms, for n = 0 to 3,
 
   Z[n][u] = sat16(Ev[n] + Od[n]) and Z[7-n][u] = sat16(Ev[n] - Od[n])
 
-The row pass applies the same formulas to the eight values Z[y][0..7] of one
-row and gives z[y][x], the windowed block at a pixel scale of 8.
+The sums Ev and Od are kept at 18 bits without saturation. The row pass
+applies the same formulas to the eight values Z[y][0..7] of one row, with a
+shift of 13 in place of 12, and gives z[y][x], the windowed block at a pixel
+scale of 4. The smaller scale leaves twice the full-scale range, so that
+boosts up to about 2 do not clamp bright areas.
 
 Synthesis window and overlap-add
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,7 +222,7 @@ block b in the same row y, as h = sat16(s_b[y][x] + s_(b-1)[y][x+4]) for x = 0
 to 3. In the upper half of a band (y = 0 to 3) h is added to the partial sum
 that the band above left for the same pixel, and the output pixel is
 
-  out = min(max(rnd(h + ps, 3), 0), 4095)
+  out = min(max(rnd(h + ps, 2), 0), 4095)
 
 In the lower half (y = 4 to 7) h is stored as the partial sum ps for the next
 band. In band 0 the upper half is padding and nothing is read or output; in

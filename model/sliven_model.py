@@ -67,9 +67,9 @@ def forward_pass(values):
     return result
 
 
-def inverse_pass(values):
-    even = sat16(rnd(values[..., 0::2, None] * DCT_EVEN, 12)).sum(axis=-2)
-    odd = sat16(rnd(values[..., 1::2, None] * DCT_ODD, 12)).sum(axis=-2)
+def inverse_pass(values, shift):
+    even = sat16(rnd(values[..., 0::2, None] * DCT_EVEN, shift)).sum(axis=-2)
+    odd = sat16(rnd(values[..., 1::2, None] * DCT_ODD, shift)).sum(axis=-2)
     return np.concatenate([sat16(even + odd), sat16(even - odd)[..., ::-1]], axis=-1)
 
 
@@ -104,8 +104,8 @@ def gain_lanes(coefficients, params):
 
 
 def inverse_transform(scaled):
-    columns = inverse_pass(scaled.swapaxes(-1, -2)).swapaxes(-1, -2)
-    return inverse_pass(columns)
+    columns = inverse_pass(scaled.swapaxes(-1, -2), 12).swapaxes(-1, -2)
+    return inverse_pass(columns, 13)
 
 
 def synthesis_window(spatial):
@@ -155,7 +155,7 @@ def filter_frame(frame, params, integer_type=np.int64):
 
         # Finish quad band-1 from the upper half and the stored partial sums
         if band > 0:
-            finished = rnd(result[:4] + partial, 3)
+            finished = rnd(result[:4] + partial, 2)
             output[4 * band - 4:4 * band] = np.minimum(np.maximum(finished, 0), PIXEL_MAX)
 
         partial = result[4:]

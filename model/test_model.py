@@ -181,7 +181,7 @@ def test_float_model_agrees():
     for trial in range(4):
         params = random_params(rng)
 
-        # Keep to half range, because boosts up to 2.0 saturate bright areas and the float model never clamps
+        # Keep to half range, because the float model never clamps and strong boosts saturate bright areas
         frame = 1024 + natural_image(12, 10 + trial) // 2
         output = model.filter_frame(frame, params)
         assert np.array_equal(output, without_saturation(frame, params)), f"trial {trial} saturates"
