@@ -1,0 +1,59 @@
+# Sliven-WTS tool commands
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+RTL_FILES := rtl/sliven_pkg.sv $(filter-out rtl/sliven_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# place and route, one stage script a call
+PNR_THREADS := 8
+PNR = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# simulation
+SIM = poppy sim
+
+# synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/sliven_wts.v
+
+SYNTH_SDC ?= constraints/sliven_wts_func.sdc
+
+.PHONY: synth equiv content-stamp
+
+synth: $(SYNTH_NETLIST)
+
+# Rewrite the stamp only when the inputs' content or the tool changes, so that a checkout's fresh dates
+# rebuild nothing.
+$(SYNTH_DIR)/inputs.sha256: content-stamp
+	@mkdir -p $(@D)
+	@{ gatesyn --version; sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: sliven_wts at the slow corner, log in $(SYNTH_DIR)/synth.log"
+	@rm -rf $(SYNTH_DIR)/stages
+	@gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(worst slack|total negative slack) ' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/summary.txt
+
+# equivalence of the last netlist with the RTL
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR := $(SYNTH_DIR)/equiv
+comma := ,
+EQUIV_LIBERTY := $(subst ' ','$(comma) ',$(patsubst %,'%',$(SLOW_LIBERTY)))
+
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with every input one level below. The scan outputs are taken off both sides, since the
+# RTL ties them low and the stitched chains drive them.
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL"
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@gatesyn ref --top sliven_wts $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@tclsh tools/drop_outputs.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v sliven_wts scan_out
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@sed "s|@LIBERTY@|$(EQUIV_LIBERTY)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	@cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
