@@ -26,16 +26,16 @@ set_load 0.020 [all_outputs]
 
 # budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
 
 # pixel streams
-set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 3.5 [get_ports pix_in_*]
 set_input_delay {*}$core -min 0.0 [get_ports pix_in_*]
 set_output_delay {*}$core -max 3.1 [get_ports pix_out_*]
 set_output_delay {*}$core -min 0.0 [get_ports pix_out_*]
 
 # register ring
-set ring [at_mean_arrival ring_clk]
 set_input_delay {*}$ring -max 16.0 [get_ports ring_in_*]
 set_input_delay {*}$ring -min 0.0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 16.0 [get_ports ring_out_*]
@@ -55,6 +55,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 7.692 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# The chains carry no functional data. Their ports are timed in shift mode.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# Hold the chain inputs still, because every scan mux selects D here and they carry nothing.
+set_case_analysis 0 [get_ports scan_in*]
+
+# chain outputs, chain 15 on the ring clock
+set core_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_out "scan_out\[$chain\]"
+}
+set_output_delay {*}$core -max 3.1 [get_ports $core_out]
+set_output_delay {*}$core -min 0.0 [get_ports $core_out]
+set_output_delay {*}$ring -max 3.1 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[15]}]
