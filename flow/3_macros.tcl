@@ -1,0 +1,85 @@
+# SRAM placement
+
+source [file dirname [info script]]/settings.tcl
+set results $::env(RESULTS_DIR)
+
+read_db $results/2_scan.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# find the SRAMs by master and wrapper name
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $SRAM_MASTER} {
+    continue
+  }
+  if {![regexp {u_(lb|ps|rb)([0-9])[./_]u_macro} [$inst getName] -> group index]} {
+    error "SRAM [$inst getName] belongs to no known group"
+  }
+  dict set srams [string toupper $group]$index [$inst getName]
+}
+foreach group {LB0 LB1 LB2 LB3 PS0 PS1 PS2 RB0 RB1 RB2 RB3} {
+  if {![dict exists $srams $group]} {
+    error "SRAM $group not found"
+  }
+}
+
+# core edges and SRAM size in microns
+set core [$block getCoreArea]
+set west [expr {double([$core xMin]) / $dbu}]
+set south [expr {double([$core yMin]) / $dbu}]
+set east [expr {double([$core xMax]) / $dbu}]
+set north [expr {double([$core yMax]) / $dbu}]
+set master [$db findMaster $SRAM_MASTER]
+set width [expr {double([$master getWidth]) / $dbu}]
+set height [expr {double([$master getHeight]) / $dbu}]
+
+# columns flush with the east edge, on the site grid
+set pitch_x $TRACK_PITCH_X
+set pitch_y $TRACK_PITCH_Y
+set gap [expr {2.0 * $MACRO_HALO}]
+set east_column [expr {floor(($east - $width) / $pitch_x) * $pitch_x}]
+set west_column [expr {$east_column - ceil(($width + $gap) / $pitch_x) * $pitch_x}]
+
+# stack rows from the north and south edges
+# The pins are on the lower edge at R0, so R0 faces south and MX faces north.
+set lb_upper [expr {floor(($north - $height) / $pitch_y) * $pitch_y}]
+set lb_lower [expr {floor(($lb_upper - $MACRO_CHANNEL - $height) / $pitch_y) * $pitch_y}]
+set rb_lower [expr {ceil($south / $pitch_y) * $pitch_y}]
+set rb_upper [expr {ceil(($rb_lower + $height + $MACRO_CHANNEL) / $pitch_y) * $pitch_y}]
+set ps_lower [expr {ceil(($rb_upper + $height + $gap) / $pitch_y) * $pitch_y}]
+set ps_upper [expr {ceil(($ps_lower + $height + $MACRO_CHANNEL) / $pitch_y) * $pitch_y}]
+
+set plan [list \
+  LB0 $west_column $lb_upper R0 \
+  LB1 $east_column $lb_upper R0 \
+  LB2 $west_column $lb_lower R0 \
+  LB3 $east_column $lb_lower R0 \
+  RB0 $west_column $rb_lower MX \
+  RB1 $east_column $rb_lower MX \
+  RB2 $west_column $rb_upper R0 \
+  RB3 $east_column $rb_upper R0 \
+  PS0 $west_column $ps_lower MX \
+  PS1 $east_column $ps_lower MX \
+  PS2 $east_column $ps_upper R0]
+
+# place and fix each SRAM
+foreach {group x y orientation} $plan {
+  set name [dict get $srams $group]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "macros: %s %s at (%.2f %.2f) to (%.2f %.2f) %s" $group $name \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] [$inst getOrient]]
+}
+puts [format "macros: west column %.1f um, middle %.1f um tall" \
+  [expr {$west_column - $west}] [expr {$lb_lower - $ps_upper - $height}]]
+
+# keep cells off the SRAM edges
+cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
+
+write_db $results/3_macros.odb
+write_def $results/3_macros.def

@@ -1,0 +1,58 @@
+# Flow settings
+
+# design and kit
+set DESIGN_NAME sliven_wts
+set PDK_DIR $::env(PDK_ROOT)/ihp-sg13g2
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set TECH_LEF $PDK_DIR/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set SC_LEF $PDK_DIR/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set SRAM_MASTER RM_IHPSG13_1P_512x64_c2_bm_bist
+set SRAM_LEF $PDK_DIR/libs.ref/sg13g2_sram/lef/$SRAM_MASTER.lef
+set SLOW_LIB_FILES [list \
+  $PDK_DIR/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $PDK_DIR/libs.ref/sg13g2_sram/lib/${SRAM_MASTER}_slow_1p08V_125C.lib]
+set PLACE_SITE CoreSite
+
+# floorplan
+set CORE_UTILIZATION 62
+set DIE_ASPECT_RATIO 1.5
+set CORE_MARGIN_X 10.08
+set CORE_MARGIN_Y 11.34
+set WEST_COLUMN_MIN 350
+set TRACK_LAYERS {Metal1 Metal2 Metal3 Metal4 Metal5}
+set TRACK_PITCH_X 0.48
+set TRACK_PITCH_Y 0.42
+
+# scan twins, flop to scan flop of the same drive
+set SCAN_TWINS {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set SCAN_ENABLE_PORT scan_en
+
+# macros
+set MACRO_CHANNEL 100
+set MACRO_HALO 4
+
+# pins
+set IO_PLACER_H Metal3
+set IO_PLACER_V Metal4
+set PIN_PITCH 5.04
+
+# power grid
+set RAIL_WIDTH 0.44
+set TM1_STRAP_WIDTH 2.2
+set TM1_STRAP_PITCH 75.6
+set TM1_STRAP_OFFSET 13.6
+set M5_SRAM_STRAP_WIDTH 1.8
+set M5_SRAM_STRAP_PITCH 20.16
+
+# placement
+set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER Metal5
+set PLACE_DENSITY 0.70
+set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set TNS_END_PERCENT 100
