@@ -1,0 +1,351 @@
+#!/usr/bin/env python3
+# Floorplan and scan check
+
+import argparse
+import re
+import subprocess
+import sys
+
+UTILIZATION = 62.0
+UTILIZATION_TOLERANCE = 2.0
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.005
+CHANNEL = 100.0
+CHANNEL_TOLERANCE = 1.0
+WEST_COLUMN_MIN = 340.0
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
+ORIENTATIONS = {"N": "R0", "FS": "MX"}
+
+# band layout: SRAM, row, column (0 west, 1 east), orientation
+SRAM_PLAN = [
+    ("LB0", "lb_upper", 0, "R0"), ("LB1", "lb_upper", 1, "R0"),
+    ("LB2", "lb_lower", 0, "R0"), ("LB3", "lb_lower", 1, "R0"),
+    ("RB0", "rb_lower", 0, "MX"), ("RB1", "rb_lower", 1, "MX"),
+    ("RB2", "rb_upper", 0, "R0"), ("RB3", "rb_upper", 1, "R0"),
+    ("PS0", "ps_lower", 0, "MX"), ("PS1", "ps_lower", 1, "MX"),
+    ("PS2", "ps_upper", 1, "R0"),
+]
+
+# west edge groups, north to south
+WEST_GROUPS = [
+    ("ring in", ["ring_clk", "ring_rst_n", "ring_in_data*", "ring_in_frame"]),
+    ("pixel in", ["pix_in_tdata*", "pix_in_tvalid", "pix_in_tuser", "pix_in_tlast"]),
+    ("core clock", ["clk", "rst_n"]),
+    ("pixel out", ["pix_out_tdata*", "pix_out_tvalid", "pix_out_tuser", "pix_out_tlast"]),
+    ("ring out", ["ring_out_data*", "ring_out_frame"]),
+]
+SOUTH_GROUP = ["scan_en", "scan_mode", "scan_in*", "scan_out*"]
+
+failures = []
+
+
+def check(name, passed, detail):
+    print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
+    if not passed:
+        failures.append(name)
+
+
+def read_settings(path):
+    script = "source " + path + r"""; foreach name [info globals] { if {[array exists ::$name]} continue; puts "$name\t[string map {\n { }} [set ::$name]]" }"""
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    settings = {}
+    for line in result.stdout.splitlines():
+        if "\t" in line:
+            key, value = line.split("\t", 1)
+            settings[key] = value
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^(?:MACRO|SITE)\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {}
+    dbu = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(v) / dbu for v in re.search(
+        r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    design["die"] = die
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                             text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((float(x) / dbu, float(y) / dbu, int(count_x) * float(step_x) / dbu, site))
+    design["rows"] = rows
+    components = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        if not match:
+            continue
+        placed = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        location = None
+        if placed:
+            location = (float(placed.group(2)) / dbu, float(placed.group(3)) / dbu, placed.group(4))
+        components[match.group(1)] = (match.group(2), location)
+    design["components"] = components
+    pins = {}
+    for entry in section(text, "PINS").split(";"):
+        match = re.search(r"-\s+(\S+)", entry)
+        if not match:
+            continue
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
+        placed = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        location = (float(placed.group(2)) / dbu, float(placed.group(3)) / dbu) if placed else None
+        pins[match.group(1)] = (layers, location, "USE POWER" in entry or "USE GROUND" in entry)
+    design["pins"] = pins
+    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\w+)", section(text, "SPECIALNETS")))
+    nets = section(text, "NETS")
+    design["net_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\w+)", nets))
+    connections = {}
+    for entry in nets.split(";"):
+        match = re.search(r"-\s+(\S+)", entry)
+        if match:
+            connections[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+    design["nets"] = connections
+    return design
+
+
+def box(location, size, orientation):
+    x, y, _ = location
+    width, height = size
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def pin_matches(name, patterns):
+    for pattern in patterns:
+        if pattern.endswith("*"):
+            if name.startswith(pattern[:-1]):
+                return True
+        elif name == pattern:
+            return True
+    return False
+
+
+def check_settings(settings):
+    print("settings")
+    check("utilization setting", abs(float(settings["CORE_UTILIZATION"]) - UTILIZATION) < 1e-6,
+          f"{settings['CORE_UTILIZATION']} %")
+    check("aspect setting", abs(float(settings["DIE_ASPECT_RATIO"]) - ASPECT) < 1e-6, settings["DIE_ASPECT_RATIO"])
+    check("channel setting", abs(float(settings["MACRO_CHANNEL"]) - CHANNEL) < 1e-6, f"{settings['MACRO_CHANNEL']} um")
+    layers = [settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]]
+    check("routing layers", all(layer in SIGNAL_LAYERS for layer in layers), "-".join(layers))
+    pin_layers = [settings["IO_PLACER_H"], settings["IO_PLACER_V"]]
+    check("pin layers", pin_layers == ["Metal3", "Metal4"], " ".join(pin_layers))
+
+
+def check_utilization(floorplan, sizes):
+    print("utilization at floorplan")
+    rows = floorplan["rows"]
+    core_width = max(x + width for x, _, width, _ in rows) - min(x for x, _, _, _ in rows)
+    row_height = sizes[rows[0][3]][1]
+    core_height = max(y for _, y, _, _ in rows) + row_height - min(y for _, y, _, _ in rows)
+    area = 0.0
+    for master, _ in floorplan["components"].values():
+        width, height = sizes[master]
+        area += width * height
+    utilization = 100.0 * area / (core_width * core_height)
+    check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"{utilization:.2f} % of a {core_width:.2f} x {core_height:.2f} um core")
+
+
+def check_outline(design):
+    print("outline")
+    x0, y0, x1, y1 = design["die"]
+    aspect = (y1 - y0) / (x1 - x0)
+    check("aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
+          f"{x1 - x0:.2f} x {y1 - y0:.2f} um, height over width {aspect:.4f}")
+
+
+def core_of(design, sizes):
+    x0 = min(x for x, _, _, _ in design["rows"])
+    y0 = min(y for _, y, _, _ in design["rows"])
+    x1 = max(x + width for x, _, width, _ in design["rows"])
+    y1 = max(y + sizes[site][1] for _, y, _, site in design["rows"])
+    return x0, y0, x1, y1
+
+
+def check_srams(design, sizes, settings, core):
+    print("SRAMs")
+    master = settings["SRAM_MASTER"]
+    halo = float(settings["MACRO_HALO"])
+    srams = {}
+    for name, (component_master, location) in design["components"].items():
+        if component_master != master:
+            continue
+        match = re.search(r"u_(lb|ps|rb)(\d)[./_]u_macro", name.replace("\\", ""))
+        if match and location:
+            srams[match.group(1).upper() + match.group(2)] = box(location, sizes[master], location[2]) + (location[2],)
+    check("SRAM count", len(srams) == 11, f"{len(srams)} of 11 found by master and name")
+    if len(srams) != 11:
+        return
+    for group, _, _, orientation in SRAM_PLAN:
+        actual = ORIENTATIONS.get(srams[group][4], srams[group][4])
+        check(f"{group} orientation", actual == orientation, f"{actual}, pins face {'south' if actual == 'R0' else 'north'}")
+    core_x0, core_y0, core_x1, core_y1 = core
+    east = [srams[group] for group, _, column, _ in SRAM_PLAN if column == 1]
+    west = [srams[group] for group, _, column, _ in SRAM_PLAN if column == 0]
+    check("east column flush", all(core_x1 - b[2] < 0.5 for b in east),
+          f"largest gap to the core east edge {max(core_x1 - b[2] for b in east):.2f} um")
+    pairs = (("LB0", "LB1"), ("LB2", "LB3"), ("RB0", "RB1"), ("RB2", "RB3"), ("PS0", "PS1"))
+    check("side by side", all(0 <= srams[east][0] - srams[west][2] <= 2 * halo + 0.5 for west, east in pairs),
+          "each pair within two halos")
+    west_column = min(b[0] for b in west) - core_x0
+    check("west column", west_column >= WEST_COLUMN_MIN, f"{west_column:.1f} um free of SRAMs")
+    check("north band flush", core_y1 - srams["LB0"][3] < 0.5 and core_y1 - srams["LB1"][3] < 0.5,
+          f"LB0 top {core_y1 - srams['LB0'][3]:.2f} um below the core edge")
+    check("south band flush", srams["RB0"][1] - core_y0 < 0.5 and srams["RB1"][1] - core_y0 < 0.5,
+          f"RB0 bottom {srams['RB0'][1] - core_y0:.2f} um above the core edge")
+    for lower, upper in (("LB2", "LB0"), ("RB0", "RB2"), ("PS1", "PS2")):
+        gap = srams[upper][1] - srams[lower][3]
+        check(f"channel {lower}-{upper}", abs(gap - CHANNEL) <= CHANNEL_TOLERANCE, f"{gap:.2f} um")
+    gap = srams["PS0"][1] - srams["RB2"][3]
+    check("RB2-PS0 back to back", 0 <= gap <= 2 * halo + 0.5, f"{gap:.2f} um")
+    slot = (srams["PS0"][0], srams["PS2"][1], srams["PS0"][2], srams["PS2"][3])
+    blocked = [group for group, b in srams.items()
+               if b[0] < slot[2] and b[2] > slot[0] and b[1] < slot[3] and b[3] > slot[1]]
+    check("slot west of PS2", not blocked, "free" if not blocked else f"taken by {' '.join(blocked)}")
+    return srams
+
+
+def check_keepouts(design, sizes, settings, srams):
+    print("keep-outs")
+    halo = float(settings["MACRO_HALO"]) - 0.01
+    master = settings["SRAM_MASTER"]
+    inside = 0
+    for name, (component_master, location) in design["components"].items():
+        if component_master == master or not location or component_master not in sizes:
+            continue
+        cell = box(location, sizes[component_master], location[2])
+        for b in srams.values():
+            if cell[0] < b[2] + halo and cell[2] > b[0] - halo and cell[1] < b[3] + halo and cell[3] > b[1] - halo:
+                inside += 1
+                break
+    check("SRAM halos", inside == 0, f"{inside} cells inside a {settings['MACRO_HALO']} um halo")
+
+
+def check_pins(design, settings, srams):
+    print("pins")
+    x0, y0, x1, y1 = design["die"]
+    signal_pins = {name: pin for name, pin in design["pins"].items() if not pin[2]}
+    unplaced = [name for name, pin in signal_pins.items() if pin[1] is None]
+    check("pins placed", not unplaced, f"{len(signal_pins) - len(unplaced)} of {len(signal_pins)}")
+    previous_bottom = None
+    grouped = set()
+    for group, patterns in WEST_GROUPS:
+        members = {name: pin for name, pin in signal_pins.items() if pin_matches(name, patterns) and pin[1]}
+        grouped.update(members)
+        on_edge = all(abs(pin[1][0] - x0) < 2.0 for pin in members.values())
+        layers = {layer for pin in members.values() for layer in pin[0]}
+        ys = [pin[1][1] for pin in members.values()]
+        ordered = previous_bottom is None or (ys and max(ys) < previous_bottom)
+        check(f"west {group}", bool(members) and on_edge and layers == {settings["IO_PLACER_H"]} and ordered,
+              f"{len(members)} pins on {' '.join(sorted(layers))} from y {max(ys, default=0):.2f} to {min(ys, default=0):.2f}")
+        previous_bottom = min(ys, default=previous_bottom)
+    members = {name: pin for name, pin in signal_pins.items() if pin_matches(name, SOUTH_GROUP) and pin[1]}
+    grouped.update(members)
+    column_east = min(b[0] for b in srams.values()) if srams else x1
+    on_edge = all(abs(pin[1][1] - y0) < 2.0 and pin[1][0] < column_east for pin in members.values())
+    layers = {layer for pin in members.values() for layer in pin[0]}
+    check("south scan", bool(members) and on_edge and layers == {settings["IO_PLACER_V"]},
+          f"{len(members)} pins on {' '.join(sorted(layers))} below the west column")
+    stray = sorted(set(signal_pins) - grouped)
+    check("no other pins", not stray, " ".join(stray) if stray else "every signal pin is in a group")
+
+
+def check_layers(design):
+    print("layers")
+    pin_layers = {layer for name, pin in design["pins"].items() if not pin[2] for layer in pin[0]}
+    supply_pin_layers = {layer for name, pin in design["pins"].items() if pin[2] for layer in pin[0]}
+    check("signal pin layers", pin_layers <= set(SIGNAL_LAYERS), " ".join(sorted(pin_layers)))
+    check("supply pins", supply_pin_layers == {"TopMetal1"}, " ".join(sorted(supply_pin_layers)) or "none")
+    special = design["special_layers"] & set(SUPPLY_LAYERS + ["TopMetal2"])
+    check("grid layers", special <= set(SUPPLY_LAYERS), " ".join(sorted(special)))
+    routed = design["net_layers"] & set(SUPPLY_LAYERS + ["TopMetal2"])
+    check("signal routing layers", routed <= set(SIGNAL_LAYERS), " ".join(sorted(routed)) or "not routed yet")
+
+
+def check_scan(design, settings):
+    print("scan")
+    twins = settings["SCAN_TWINS"].split()
+    plain = set(twins[0::2])
+    scan = set(twins[1::2])
+    masters = [master for master, _ in design["components"].values()]
+    plain_count = sum(master in plain for master in masters)
+    scan_count = sum(master in scan for master in masters)
+    check("scan flops", plain_count == 0 and scan_count > 0, f"{scan_count} scan flops, {plain_count} plain flops")
+    # trace each scan input back through buffers and inverters to its flop
+    driver = {}
+    buffer_input = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if pin in ("X", "Y", "Q", "Q_N"):
+                driver[net] = instance
+            elif pin == "A" and design["components"].get(instance, ("",))[0].startswith(("sg13g2_buf_", "sg13g2_inv_")):
+                buffer_input[instance] = net
+    self_tied = 0
+    stitched = 0
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if pin != "SCD":
+                continue
+            source = driver.get(net)
+            while source in buffer_input:
+                source = driver.get(buffer_input[source])
+            if source == instance:
+                self_tied += 1
+            else:
+                stitched += 1
+    if stitched == 0:
+        print("NOTE  scan chains: not stitched yet, every scan input is tied to its own flop")
+    else:
+        check("scan chains", self_tied == 0, f"{stitched} flops stitched, {self_tied} still tied to themselves")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF after the scan swap")
+    parser.add_argument("placed", help="placed DEF")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    sizes = read_lef_sizes([settings["SC_LEF"], settings["SRAM_LEF"]])
+    print(f"reading {arguments.floorplan}")
+    floorplan = read_def(arguments.floorplan)
+    print(f"reading {arguments.placed}")
+    design = read_def(arguments.placed)
+
+    check_settings(settings)
+    check_utilization(floorplan, sizes)
+    check_outline(design)
+    core = core_of(floorplan, sizes)
+    srams = check_srams(design, sizes, settings, core) or {}
+    check_keepouts(design, sizes, settings, srams)
+    check_pins(design, settings, srams)
+    check_layers(design)
+    check_scan(design, settings)
+
+    if failures:
+        print(f"floorplan check FAILED: {len(failures)} checks")
+        sys.exit(1)
+    print("floorplan check passed")
+
+
+if __name__ == "__main__":
+    main()
