@@ -1,0 +1,253 @@
+// Gain lane
+
+module sliven_gain_lane (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  input  logic [3:0]   in_phase,
+  input  logic         in_first,
+  input  logic         in_store,
+  input  logic [15:0]  in_data,
+  input  logic [31:0]  noise_product,
+  input  logic [127:0] lane_weights,
+  input  logic [127:0] lane_boosts,
+  output logic [15:0]  coefficient,
+  output logic [15:0]  out_data
+);
+
+  // stage valids and store write selects
+  logic valid1;
+  logic valid2;
+  logic valid3;
+  logic valid4;
+  logic valid17;
+  logic valid18;
+  logic valid19;
+  logic [15:0] write_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+      valid4 <= 1'b0;
+      valid18 <= 1'b0;
+      valid19 <= 1'b0;
+      write_select <= '0;
+    end else begin
+      valid1 <= in_valid;
+      valid2 <= valid1;
+      valid3 <= valid2;
+      valid4 <= valid3;
+      valid18 <= valid17;
+      valid19 <= valid18;
+      write_select <= in_store ? (16'd1 << in_phase) : 16'd0;
+    end
+  end
+
+  // input bank
+  logic input_clk;
+  logic signed [15:0] x1;
+  logic [3:0] phase1;
+  logic first1;
+
+  sliven_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    x1 <= in_data;
+    phase1 <= in_phase;
+    first1 <= in_first;
+  end
+
+  assign coefficient = x1;
+
+  // coefficient store, one entry per phase
+  logic [15:0] stored [16];
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_store
+    logic entry_clk;
+    logic [15:0] value;
+
+    sliven_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_select[entry]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= x1;
+    end
+
+    assign stored[entry] = value;
+  end
+
+  // square operands
+  logic stage2_clk;
+  logic signed [15:0] x2;
+  logic signed [15:0] previous2;
+  logic [3:0] phase2;
+
+  sliven_clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(valid1),
+    .test_enable(scan_en),
+    .gated_clk(stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    x2 <= x1;
+    previous2 <= first1 ? x1 : stored[phase1];
+    phase2 <= phase1;
+  end
+
+  // squares and weight
+  logic signed [31:0] square_current;
+  logic signed [31:0] square_previous;
+  logic stage3_current_clk;
+  logic stage3_previous_clk;
+  logic [30:0] square3;
+  logic [30:0] previous_square3;
+  logic [7:0] weight3;
+  logic [3:0] phase3;
+
+  assign square_current = x2 * x2;
+  assign square_previous = previous2 * previous2;
+
+  sliven_clock_gate u_stage3_current_gate (
+    .clk(clk),
+    .enable(valid2),
+    .test_enable(scan_en),
+    .gated_clk(stage3_current_clk)
+  );
+
+  sliven_clock_gate u_stage3_previous_gate (
+    .clk(clk),
+    .enable(valid2),
+    .test_enable(scan_en),
+    .gated_clk(stage3_previous_clk)
+  );
+
+  always_ff @(posedge stage3_current_clk) begin
+    square3 <= square_current[30:0];
+    weight3 <= lane_weights[8*phase2 +: 8];
+  end
+
+  always_ff @(posedge stage3_previous_clk) begin
+    previous_square3 <= square_previous[30:0];
+    phase3 <= phase2;
+  end
+
+  // energy and noise
+  logic [31:0] square_sum;
+  logic [39:0] weighted_noise;
+  logic stage4_clk;
+  logic [30:0] energy4;
+  logic [23:0] noise4;
+  logic [3:0] phase4;
+
+  assign square_sum = square3 + previous_square3;
+  assign weighted_noise = weight3 * noise_product;
+
+  sliven_clock_gate u_stage4_gate (
+    .clk(clk),
+    .enable(valid3),
+    .test_enable(scan_en),
+    .gated_clk(stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    energy4 <= square_sum[31:1];
+    noise4 <= weighted_noise[39:16];
+    phase4 <= phase3;
+  end
+
+  // gain
+  logic [11:0] gain17;
+  logic [3:0] phase17;
+
+  sliven_divider u_divider (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .in_valid(valid4),
+    .energy(energy4),
+    .noise(noise4),
+    .in_phase(phase4),
+    .out_valid(valid17),
+    .gain(gain17),
+    .out_phase(phase17)
+  );
+
+  // scale and coefficient
+  logic [19:0] scale;
+  logic stage18_clk;
+  logic [19:0] scale18;
+  logic signed [15:0] x18;
+
+  assign scale = gain17 * lane_boosts[8*phase17 +: 8];
+
+  sliven_clock_gate u_stage18_gate (
+    .clk(clk),
+    .enable(valid17),
+    .test_enable(scan_en),
+    .gated_clk(stage18_clk)
+  );
+
+  // Read X back from the store instead of carrying it through the divider.
+  // The next block writes this entry at the end of this cycle at the earliest, so the read still sees this block.
+  always_ff @(posedge stage18_clk) begin
+    scale18 <= scale;
+    x18 <= stored[phase17];
+  end
+
+  // partial products
+  logic signed [25:0] low_product;
+  logic signed [25:0] high_product;
+  logic stage19_clk;
+  logic signed [25:0] low19;
+  logic signed [25:0] high19;
+
+  assign low_product = x18 * $signed({1'b0, scale18[9:0]});
+  assign high_product = x18 * $signed({1'b0, scale18[19:10]});
+
+  sliven_clock_gate u_stage19_gate (
+    .clk(clk),
+    .enable(valid18),
+    .test_enable(scan_en),
+    .gated_clk(stage19_clk)
+  );
+
+  always_ff @(posedge stage19_clk) begin
+    low19 <= low_product;
+    high19 <= high_product;
+  end
+
+  // round and saturate
+  logic signed [35:0] scaled;
+  logic signed [19:0] rounded;
+  logic signed [15:0] saturated;
+  logic output_clk;
+
+  assign scaled = (36'(high19) <<< 10) + 36'(low19) + 36'sd32768;
+  assign rounded = scaled[35:16];
+  assign saturated = rounded > 20'sd32767 ? 16'sh7fff : rounded < -20'sd32768 ? 16'sh8000 : rounded[15:0];
+
+  sliven_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(valid19),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    out_data <= saturated;
+  end
+
+endmodule
