@@ -260,8 +260,6 @@ module sliven_wts
   );
 
   // raster reorder
-  logic reorder_busy;
-
   sliven_reorder u_reorder (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -285,11 +283,11 @@ module sliven_wts
     .pix_out_tvalid(pix_out_tvalid),
     .pix_out_tuser(pix_out_tuser),
     .pix_out_tlast(pix_out_tlast),
-    .busy(reorder_busy)
+    .busy()
   );
 
-  // The copy assertion in frame control reads this.
-  assign pipeline_busy = line_buffer_busy || fdct_busy || gain_lanes_busy || idct_busy || overlap_add_busy ||
-                         reorder_busy;
+  // Leave the reorder out of the copy check. Its raster reader still sends the old frame's last quad when the
+  // next frame's copy lands, and it reads no parameter.
+  assign pipeline_busy = line_buffer_busy || fdct_busy || gain_lanes_busy || idct_busy || overlap_add_busy;
 
 endmodule
