@@ -88,83 +88,179 @@ module sliven_overlap_add
     end
   end
 
-  // stage enables, set in the cycle of the row
-  logic       right_phase;
-  logic [2:0] right_row;
+  // write-back base
+  // Take the base at row 7, because the next block moves the store position before the writes start.
+  logic [8:0] write_word;
+  logic [1:0] write_position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word <= '0;
+      write_position <= '0;
+    end else if (ix_valid && ix_row == 3'd7) begin
+      write_word <= store_word;
+      write_position <= store_position;
+    end
+  end
+
+  // stage enables
+  logic       first_phase;
+  logic       second_phase;
+  logic       operand_load;
+  logic [2:0] first_row_index;
+  logic [2:0] second_row_index;
+  logic [2:0] third_row_index;
+  logic       first_keeps_right;
+  logic       first_outputs;
+  logic       first_stores;
+  logic       second_keeps_right;
+  logic       second_outputs;
+  logic       second_stores;
   logic [7:0] keep_load;
   logic       upper_load;
   logic [3:0] lower_load;
   logic       read_start;
-  logic       write_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      right_phase <= 1'b0;
-      right_row <= '0;
+      first_phase <= 1'b0;
+      second_phase <= 1'b0;
+      operand_load <= 1'b0;
+      first_row_index <= '0;
+      second_row_index <= '0;
+      third_row_index <= '0;
+      first_keeps_right <= 1'b0;
+      first_outputs <= 1'b0;
+      first_stores <= 1'b0;
+      second_keeps_right <= 1'b0;
+      second_outputs <= 1'b0;
+      second_stores <= 1'b0;
       keep_load <= '0;
       upper_load <= 1'b0;
       lower_load <= '0;
       read_start <= 1'b0;
-      write_start <= 1'b0;
     end else begin
-      right_phase <= ix_valid;
+      first_phase <= ix_valid;
+      second_phase <= first_phase;
+      operand_load <= ix_valid || first_phase;
       if (ix_valid) begin
-        right_row <= ix_row;
+        first_row_index <= ix_row;
+        first_keeps_right <= row_keeps_right;
+        first_outputs <= row_outputs;
+        first_stores <= row_stores;
+      end
+      if (first_phase) begin
+        second_row_index <= first_row_index;
+        second_keeps_right <= first_keeps_right;
+        second_outputs <= first_outputs;
+        second_stores <= first_stores;
+      end
+      if (second_phase) begin
+        third_row_index <= second_row_index;
       end
       for (int row = 0; row < 8; row++) begin
-        keep_load[row] <= ix_valid && ix_row == 3'(row) && row_keeps_right;
+        keep_load[row] <= second_phase && second_row_index == 3'(row) && second_keeps_right;
       end
-      upper_load <= ix_valid && !ix_row[2] && row_outputs;
+      upper_load <= second_phase && !second_row_index[2] && second_outputs;
       for (int line = 0; line < 4; line++) begin
-        lower_load[line] <= ix_valid && ix_row == 3'(line + 4) && row_stores;
+        lower_load[line] <= second_phase && second_row_index == 3'(line + 4) && second_stores;
       end
       read_start <= ix_valid && ix_row == 3'd4 && row_prefetches;
-      write_start <= ix_valid && ix_row == 3'd7 && row_stores;
     end
   end
 
   // row capture
   // The inverse transform drives ix_valid from a flop, and the first row of a band cannot be
-  // predicted a cycle ahead, so these two banks take ix_valid itself as the gate enable.
-  logic        left_clk;
-  logic        right_clk;
-  logic [63:0] left_window;
+  // predicted a cycle ahead, so the capture banks take ix_valid itself as the gate enable.
+  logic        left_capture_clk;
+  logic        right_capture_clk;
+  logic [63:0] left_input;
   logic [63:0] right_input;
+
+  sliven_clock_gate u_left_capture_gate (
+    .clk(clk),
+    .enable(ix_valid),
+    .test_enable(scan_en),
+    .gated_clk(left_capture_clk)
+  );
+
+  sliven_clock_gate u_right_capture_gate (
+    .clk(clk),
+    .enable(ix_valid),
+    .test_enable(scan_en),
+    .gated_clk(right_capture_clk)
+  );
+
+  always_ff @(posedge left_capture_clk) begin
+    left_input <= ix_data[63:0];
+  end
+
+  always_ff @(posedge right_capture_clk) begin
+    right_input <= ix_data[127:64];
+  end
+
+  // window weights of the row, held for both halves
+  logic        weight_clk;
+  logic [51:0] row_weight;
+
+  sliven_clock_gate u_weight_gate (
+    .clk(clk),
+    .enable(first_phase),
+    .test_enable(scan_en),
+    .gated_clk(weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    for (int x = 0; x < 4; x++) begin
+      row_weight[13*x +: 13] <= WINDOW[first_row_index][x][12:0];
+    end
+  end
+
+  // multiplier operands, left half then right half
+  // The window is symmetric, so lane x takes column 7-x in the right half and keeps its weight.
+  logic        operand_clk;
+  logic [63:0] operand;
+
+  sliven_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(operand_load),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    for (int x = 0; x < 4; x++) begin
+      operand[16*x +: 16] <= first_phase ? left_input[16*x +: 16] : right_input[16*(3-x) +: 16];
+    end
+  end
+
+  // synthesis window
+  // The window is below 2^13, so it is held in 13 bits, and the rounded product always fits
+  // 16 bits and needs no saturation.
   logic [63:0] windowed;
+  logic [63:0] right_windowed;
+
+  for (genvar x = 0; x < 4; x++) begin : g_window
+    logic signed [29:0] product;
+
+    assign product = $signed(operand[16*x +: 16]) * $signed({1'b0, row_weight[13*x +: 13]}) + 30'sd4096;
+    assign windowed[16*x +: 16] = product[28:13];
+    assign right_windowed[16*(3-x) +: 16] = product[28:13];
+  end
+
+  // left half, waiting for the right half of the previous block
+  logic        left_clk;
+  logic [63:0] left_window;
 
   sliven_clock_gate u_left_gate (
     .clk(clk),
-    .enable(ix_valid),
+    .enable(second_phase),
     .test_enable(scan_en),
     .gated_clk(left_clk)
   );
 
-  sliven_clock_gate u_right_gate (
-    .clk(clk),
-    .enable(ix_valid),
-    .test_enable(scan_en),
-    .gated_clk(right_clk)
-  );
-
-  always_ff @(posedge right_clk) begin
-    right_input <= ix_data[127:64];
-  end
-
   always_ff @(posedge left_clk) begin
     left_window <= windowed;
-  end
-
-  // synthesis window, left half in the row cycle and right half one cycle later
-  // The window is below 2^13, so the rounded product always fits 16 bits and needs no saturation.
-  for (genvar x = 0; x < 4; x++) begin : g_window
-    logic signed [15:0] sample;
-    logic [13:0]        weight;
-    logic signed [30:0] product;
-
-    assign sample = right_phase ? right_input[16*x +: 16] : ix_data[16*x +: 16];
-    assign weight = right_phase ? WINDOW[right_row][x+4] : WINDOW[ix_row][x];
-    assign product = sample * $signed({1'b0, weight}) + 31'sd4096;
-    assign windowed[16*x +: 16] = product[28:13];
   end
 
   // right halves of the previous block, one bank a row
@@ -182,7 +278,7 @@ module sliven_overlap_add
     );
 
     always_ff @(posedge keep_clk) begin
-      kept <= windowed;
+      kept <= right_windowed;
     end
 
     assign previous_right[row] = kept;
@@ -194,7 +290,7 @@ module sliven_overlap_add
   for (genvar x = 0; x < 4; x++) begin : g_overlap
     logic signed [16:0] sum;
 
-    assign sum = $signed(left_window[16*x +: 16]) + $signed(previous_right[right_row][16*x +: 16]);
+    assign sum = $signed(left_window[16*x +: 16]) + $signed(previous_right[third_row_index][16*x +: 16]);
     assign overlap[16*x +: 16] = sum[16] == sum[15] ? sum[15:0] : {sum[16], {15{!sum[16]}}};
   end
 
@@ -221,7 +317,7 @@ module sliven_overlap_add
       output_load <= 1'b0;
     end else begin
       if (upper_load) begin
-        upper_row <= right_row[1:0];
+        upper_row <= third_row_index[1:0];
       end
       output_load <= upper_load;
     end
@@ -250,8 +346,9 @@ module sliven_overlap_add
 
   // partial-sum access sequencer
   // A read sequence fetches the four columns of the next block while rows 4 to 7 arrive, and a
-  // write sequence stores the lower half after row 7. Both take four steps in the order of
-  // columns 3, 0, 1, 2, so column 3 leaves its read register before column 0 lands in the same SRAM.
+  // write sequence stores the lower half as the sums of row 7 land. Both step through columns
+  // 3, 0, 1, 2, so column 3 leaves its read register before column 0 lands in the same SRAM.
+  logic       write_start;
   logic       read_steps;
   logic       write_steps;
   logic [1:0] step;
@@ -276,8 +373,8 @@ module sliven_overlap_add
     end else if (write_start) begin
       write_steps <= 1'b1;
       step <= '0;
-      sequence_word <= store_word;
-      sequence_position <= store_position;
+      sequence_word <= write_word;
+      sequence_position <= write_position;
     end else if (read_steps || write_steps) begin
       step <= step + 2'd1;
       if (step == 2'd3) begin
@@ -286,6 +383,8 @@ module sliven_overlap_add
       end
     end
   end
+
+  assign write_start = lower_load[3];
 
   // place the column of this step
   always_comb begin
@@ -389,7 +488,7 @@ module sliven_overlap_add
     .read_data(ps_read_data[2])
   );
 
-  // read registers, one a tile
+  // read registers, one an SRAM
   logic [63:0] read_word [3];
 
   for (genvar position = 0; position < 3; position++) begin : g_read
@@ -473,7 +572,7 @@ module sliven_overlap_add
     end
   end
 
-  assign busy = band_open || right_phase || upper_load || output_load || ot_valid || read_start
+  assign busy = band_open || first_phase || second_phase || operand_load || upper_load || output_load || ot_valid || read_start
       || write_start || read_steps || write_steps || (|ps_enable) || (|read_capture) || column3_load;
 
   // stream and sequencer rules
