@@ -31,20 +31,36 @@ module sliven_reorder
   localparam int PREFETCH_DEPTH = 3;
   localparam int OUTPUT_LEAD = 16;
 
-  // bank of the tile under way, given by the tag of row 0
-  logic filtered_bank;
-  logic bypass_bank;
+  // tile placement
+  // Tiles arrive in column order from column 0, so the start of tile t (word floor(4t/5),
+  // pixel 4t mod 5) is stepped on from the previous tile rather than divided out.
+  function automatic logic [10:0] next_tile(input logic [10:0] placement);
+    if (placement[2:0] == 3'd0) begin
+      return {placement[10:3], 3'd4};
+    end
+    return {placement[10:3] + 8'd1, placement[2:0] - 3'd1};
+  endfunction
+
+  logic [11:0] filtered_tile;
+  logic [11:0] bypass_tile;
+  logic [11:0] filtered_start;
+  logic [11:0] bypass_start;
+
+  assign filtered_start = ot_row != 2'd0 ? filtered_tile
+      : {ot_tag[TAG_BANK], ot_column == 9'd0 ? 11'd0 : next_tile(filtered_tile[10:0])};
+  assign bypass_start = bt_row != 2'd0 ? bypass_tile
+      : {bt_tag[TAG_BANK], bt_column == 9'd0 ? 11'd0 : next_tile(bypass_tile[10:0])};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      filtered_bank <= 1'b0;
-      bypass_bank <= 1'b0;
+      filtered_tile <= '0;
+      bypass_tile <= '0;
     end else begin
       if (ot_valid && ot_row == 2'd0) begin
-        filtered_bank <= ot_tag[TAG_BANK];
+        filtered_tile <= filtered_start;
       end
       if (bt_valid && bt_row == 2'd0) begin
-        bypass_bank <= bt_tag[TAG_BANK];
+        bypass_tile <= bypass_start;
       end
     end
   end
@@ -54,8 +70,8 @@ module sliven_reorder
   // because a tile row cannot be predicted a cycle ahead.
   logic        filtered_clk;
   logic        bypass_clk;
-  logic [59:0] filtered_row;
-  logic [59:0] bypass_row;
+  logic [61:0] filtered_row;
+  logic [61:0] bypass_row;
 
   sliven_clock_gate u_filtered_gate (
     .clk(clk),
@@ -72,11 +88,11 @@ module sliven_reorder
   );
 
   always_ff @(posedge filtered_clk) begin
-    filtered_row <= {ot_row == 2'd0 ? ot_tag[TAG_BANK] : filtered_bank, ot_row, ot_column, ot_data};
+    filtered_row <= {filtered_start[11], ot_row, filtered_start[10:0], ot_data};
   end
 
   always_ff @(posedge bypass_clk) begin
-    bypass_row <= {bt_row == 2'd0 ? bt_tag[TAG_BANK] : bypass_bank, bt_row, bt_column, bt_data};
+    bypass_row <= {bypass_start[11], bt_row, bypass_start[10:0], bt_data};
   end
 
   // write queue slots
@@ -106,44 +122,9 @@ module sliven_reorder
     end
   end
 
-  // place the tile row in its words
-  // The tile starts at column 4t, that is word floor(4t/5) and pixel 4t mod 5. The quotient
-  // t/5 is taken as (t*205)/1024, which is exact for every t below 1024.
-  logic [59:0] queued_row;
-  logic [8:0]  column;
-  logic [6:0]  quotient;
-  logic [2:0]  remainder;
-  logic [7:0]  first_word;
-  logic [2:0]  first_pixel;
+  logic [61:0] queued_row;
 
   assign queued_row = from_bypass ? bypass_row : filtered_row;
-  assign column = queued_row[56:48];
-  assign quotient = 7'((18'(column) * 18'd205) >> 10);
-  assign remainder = column[2:0] - 3'(quotient * 3'd5);
-
-  always_comb begin
-    first_word = {quotient[5:0], 2'b00};
-    first_pixel = 3'd0;
-    case (remainder)
-      3'd1: begin
-        first_pixel = 3'd4;
-      end
-      3'd2: begin
-        first_word = {quotient[5:0], 2'b01};
-        first_pixel = 3'd3;
-      end
-      3'd3: begin
-        first_word = {quotient[5:0], 2'b10};
-        first_pixel = 3'd2;
-      end
-      3'd4: begin
-        first_word = {quotient[5:0], 2'b11};
-        first_pixel = 3'd1;
-      end
-      default: begin
-      end
-    endcase
-  end
 
   // write queue, two tile rows
   logic [61:0] entry [2];
@@ -160,7 +141,7 @@ module sliven_reorder
     );
 
     always_ff @(posedge entry_clk) begin
-      queued <= {queued_row[59:57], first_word, first_pixel, queued_row[47:0]};
+      queued <= queued_row;
     end
 
     assign entry[slot] = queued;
@@ -558,8 +539,10 @@ module sliven_reorder
   // queue and reader rules
   streams_apart: assert property (@(posedge clk) disable iff (!rst_n) !(ot_valid && bt_valid));
   queue_room: assert property (@(posedge clk) disable iff (!rst_n) queue_count == 2'd2 |-> !pushing || write_issue);
-  filtered_in_line: assert property (@(posedge clk) disable iff (!rst_n) ot_valid |-> ot_column < 9'(LINE_PIXELS / 4));
-  bypass_in_line: assert property (@(posedge clk) disable iff (!rst_n) bt_valid |-> bt_column < 9'(LINE_PIXELS / 4));
+  filtered_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+      ot_valid |-> {2'd0, ot_column, 2'd0} == 13'(filtered_start[10:3]) * 13'd5 + 13'(filtered_start[2:0]));
+  bypass_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+      bt_valid |-> {2'd0, bt_column, 2'd0} == 13'(bypass_start[10:3]) * 13'd5 + 13'(bypass_start[2:0]));
   lines_apart: assert property (@(posedge clk) disable iff (!rst_n) ol_start |-> !fetching && !lead_active);
   lines_in_order: assert property (@(posedge clk) disable iff (!rst_n) line_begin |-> !emitting);
   prefetch_fed: assert property (@(posedge clk) disable iff (!rst_n) emit |-> prefetch_count != 2'd0);
