@@ -289,14 +289,14 @@ def check_scan(design, settings):
     plain_count = sum(master in plain for master in masters)
     scan_count = sum(master in scan for master in masters)
     check("scan flops", plain_count == 0 and scan_count > 0, f"{scan_count} scan flops, {plain_count} plain flops")
-    # trace each scan input back through buffers and inverters to its flop
+    # trace each scan input back through buffers, inverters and delay cells to its flop
     driver = {}
     buffer_input = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
             if pin in ("X", "Y", "Q", "Q_N"):
                 driver[net] = instance
-            elif pin == "A" and design["components"].get(instance, ("",))[0].startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            elif pin == "A" and design["components"].get(instance, ("",))[0].startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")):
                 buffer_input[instance] = net
     self_tied = 0
     stitched = 0
