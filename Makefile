@@ -13,7 +13,7 @@ export RESULTS_DIR := $(PNR_DIR)
 export NETLIST := $(SYNTH_NETLIST)
 export SDC_FUNC := $(FUNC_SDC)
 
-.PHONY: floorplan scan macros pins pdn place early check-floorplan check-floorplan-selftest picture clean-pnr FORCE
+.PHONY: floorplan scan macros pins pdn place early check-floorplan check-floorplan-selftest sram-read-flops picture clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -72,6 +72,10 @@ check-floorplan-selftest: $(PNR_DIR)/6_place.odb
 	@grep -E '^FAIL  (LB0 orientation|west core clock)' $(PNR_DIR)/selftest.log
 	@test $$(grep -cE '^FAIL  (LB0 orientation|west core clock)' $(PNR_DIR)/selftest.log) -eq 2
 	@echo "selftest: the check failed the rotated SRAM and the moved pin"
+
+# SRAM read flops within reach of their pins
+sram-read-flops: $(PNR_DIR)/6_place.odb
+	DB=$(PNR_DIR)/6_place.odb $(PNR) scripts/sram_read_flops.tcl
 
 # picture of the placed design
 picture: $(PNR_DIR)/6_place.odb
