@@ -142,7 +142,9 @@ says, and ignores it everywhere else. When the input breaks a rule:
    * - a line slot S(L) without a pixel
      - ends the frame there; only whole quads are output
    * - a frame of fewer than 8 lines
-     - processes its whole quads
+     - processes its whole quads; a frame without a whole quad starts no band
+   * - a frame of more than 2,044 lines
+     - ends the frame at line 2,044
 
 Each of these sets the status bit ``input_error``.
 
@@ -182,8 +184,11 @@ one byte time with it low:
      - write data, or the read data that this node puts in place of the byte
        it received
 
-A frame of another length is passed on and ignored. A write lands in the
-staging register at the ring clock edge that takes byte 3.
+A frame of another length is passed on and ignored. Because the length is
+known only when ``ring_in_frame`` falls, a write lands in its staging register
+two ring clocks after byte 3, once the frame has closed after exactly four
+bytes. A read is answered in byte 3 before the length is known, so a longer
+read frame still carries the answer.
 
 Register map
 ------------
@@ -237,9 +242,11 @@ The status bits are set in the core domain and reach the ring through
 synchronizers, so a read sees a change a few ring clocks late.
 
 * ``copy_missed`` is set at the end of a copy window without an acknowledge
-  and cleared by the next copy that lands.
+  and cleared by the next copy that lands. A TUSER that finds the
+  acknowledge of an earlier copy still high raises no request, and its window
+  ends with ``copy_missed`` set.
 * ``input_error`` is set by any fault in the table above and cleared by the
-  next copy that lands.
+  next copy that lands, for the faults seen before that copy's TUSER.
 * ``write_lost`` is set in the ring domain when a write arrives while the
   one-entry late-write buffer is full, which can happen only while the core
   clock is stopped in the middle of a copy. The write is dropped. The bit is
@@ -291,12 +298,14 @@ rises. No port accepts a transfer while the logic behind it is in reset:
 * After ``ring_rst_n`` the ring outputs stay low and the decoder stays idle
   until ``ring_in_frame`` has been seen low, so a frame already under way is
   neither decoded nor passed on. The first frame that starts after that is
-  decoded and passed on.
+  decoded and passed on, including one that starts in the first ring clock
+  after the synchronized release.
 
 A frame whose copy window overlaps a ring reset, or in which ``ring_clk`` is
-stopped, gets either the values frozen before the reset (if the acknowledge
-arrived in the window) or the previous frame's values with ``copy_missed``
-set. It never sees a staging register clear in the middle of a copy.
+stopped, gets either the staging values at the freeze (the reset values, if
+the reset's clear landed before the freeze) or the previous frame's values
+with ``copy_missed`` set. It never sees a staging register clear in the middle
+of a copy.
 
 Where requests meet
 -------------------
