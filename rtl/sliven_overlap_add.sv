@@ -536,12 +536,12 @@ module sliven_overlap_add
   for (genvar x = 0; x < 4; x++) begin : g_finish
     logic [63:0]        column_word;
     logic signed [17:0] sum;
-    logic signed [14:0] rounded;
+    logic signed [15:0] rounded;
 
     assign column_word = x == 3 ? column3_word : read_word[column_position[x]];
-    assign sum = 18'($signed(upper_overlap[16*x +: 16])) + 18'($signed(column_word[16*upper_row +: 16])) + 18'sd4;
-    assign rounded = sum[17:3];
-    assign finished[12*x +: 12] = rounded < 0 ? 12'd0 : rounded > 15'sd4095 ? 12'd4095 : rounded[11:0];
+    assign sum = 18'($signed(upper_overlap[16*x +: 16])) + 18'($signed(column_word[16*upper_row +: 16])) + 18'sd2;
+    assign rounded = sum[17:2];
+    assign finished[12*x +: 12] = rounded < 0 ? 12'd0 : rounded > 16'sd4095 ? 12'd4095 : rounded[11:0];
   end
 
   // finished tile rows
