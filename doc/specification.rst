@@ -375,7 +375,8 @@ the writes start at column 0 of every line. Each access picks its bank from its
 own quad number, writes go first within an SRAM, and the raster reader keeps
 a prefetch buffer of several words, so that both go on at full rate.
 
-Per slot the reorder buffer sees about 8 masked writes and 3.2 reads.
+Per slot the reorder buffer sees about 6.4 masked writes (1.6 a tile row) and
+3.2 reads.
 
 Internal streams
 ----------------
@@ -452,6 +453,9 @@ Frame control drives the line buffer with the pixel stream (``px_valid``,
 and the raster reader with the line start (``ol_start``, ``ol_bank``,
 ``ol_line[1:0]``, ``ol_first``, ``ol_half``). ``ol_start`` comes
 ``OUTPUT_LEAD`` = 16 clocks before the line's first pixel is due at the port.
+At P = 1,292 and full rate the lead is longer than the 12-clock gap between
+lines, so the next ``ol_start`` comes 4 clocks before the previous line's last
+pixel leaves, and the reader fetches the new line while the old one finishes.
 
 Clocks, resets and modes
 ------------------------
