@@ -38,12 +38,12 @@ set height [expr {double([$master getHeight]) / $dbu}]
 # columns flush with the east edge, on the site grid
 set pitch_x $TRACK_PITCH_X
 set pitch_y $TRACK_PITCH_Y
-set gap [expr {2.0 * $MACRO_HALO}]
 set east_column [expr {floor(($east - $width) / $pitch_x) * $pitch_x}]
-set west_column [expr {$east_column - ceil(($width + $gap) / $pitch_x) * $pitch_x}]
+set west_column [expr {$east_column - ceil(($width + $MACRO_COLUMN_GAP) / $pitch_x) * $pitch_x}]
 
 # stack rows from the north and south edges
 # The pins are on the lower edge at R0, so R0 faces south and MX faces north.
+set gap [expr {2.0 * $MACRO_HALO}]
 set lb_upper [expr {floor(($north - $height) / $pitch_y) * $pitch_y}]
 set lb_lower [expr {floor(($lb_upper - $MACRO_CHANNEL - $height) / $pitch_y) * $pitch_y}]
 set rb_lower [expr {ceil($south / $pitch_y) * $pitch_y}]

@@ -203,8 +203,10 @@ def check_srams(design, sizes, settings, core):
     check("east column flush", all(core_x1 - b[2] < 0.5 for b in east),
           f"largest gap to the core east edge {max(core_x1 - b[2] for b in east):.2f} um")
     pairs = (("LB0", "LB1"), ("LB2", "LB3"), ("RB0", "RB1"), ("RB2", "RB3"), ("PS0", "PS1"))
-    check("side by side", all(0 <= srams[east][0] - srams[west][2] <= 2 * halo + 0.5 for west, east in pairs),
-          "each pair within two halos")
+    column_gap = float(settings["MACRO_COLUMN_GAP"])
+    gaps = [srams[east][0] - srams[west][2] for west, east in pairs]
+    check("side by side", all(2 * halo - 0.01 <= gap <= column_gap + 0.5 for gap in gaps),
+          f"gaps {min(gaps):.2f} to {max(gaps):.2f} um between the columns")
     west_column = min(b[0] for b in west) - core_x0
     check("west column", west_column >= WEST_COLUMN_MIN, f"{west_column:.1f} um free of SRAMs")
     check("north band flush", core_y1 - srams["LB0"][3] < 0.5 and core_y1 - srams["LB1"][3] < 0.5,
