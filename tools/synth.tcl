@@ -36,6 +36,7 @@ write_netlist $out/sliven_wts.v
 # worst paths
 report_results
 report_checks -path_count 10 -group_path_count 10 > $out/paths.rpt
+report_estimate -path_count 4 > $out/estimate.rpt
 
 # count flops, clock gates and macros
 set cells [get_cells *]
