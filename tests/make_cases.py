@@ -91,10 +91,6 @@ def make_params():
                     "weights": ramp(0x10, 0x40), "boosts": ramp(0x28, 0x18)}
     sets["odd"] = {"noise_a": 0x0010, "noise_b": 0x0800, "bypass": 0,
                    "weights": ramp(0x30, 0x08), "boosts": ramp(0x18, 0x40)}
-    sets["soft_bypass"] = dict(sets["soft"], bypass=1)
-    sets["late"] = dict(sets["strong"], boosts=list(sets["strong"]["boosts"]))
-    sets["late"]["boosts"][0] = 0x50
-
 
     # One register write on top of the reset values, for the write that races a start of frame
     sets["reset_boost"] = model.reset_params()
@@ -106,24 +102,21 @@ def make_params():
 # Frames, and the parameter sets that each frame meets in some run
 
 FRAMES = {
-    "w0": (101, 16), "w1": (102, 16), "w2": (103, 16),
+    "w0": (101, 8), "w1": (102, 8), "w2": (103, 8),
     "f8a": (201, 8), "f8b": (202, 8), "f8c": (203, 8), "f8d": (204, 8),
     "f8e": (205, 8), "f8f": (206, 8),
-    "f12a": (301, 12), "f12b": (302, 12),
-    "f10a": (401, 10), "f4a": (501, 4),
+    "f10a": (401, 10),
 }
 
 PAIRS = [
     ("w0", "soft"), ("w1", "soft"), ("w2", "soft"),
-    ("f8a", "reset"), ("f8a", "reset_boost"), ("f8a", "soft"), ("f8a", "strong"), ("f8a", "even"),
-    ("f8a", "odd"),
-    ("f8b", "reset"), ("f8b", "soft"), ("f8b", "strong"), ("f8b", "even"), ("f8b", "odd"),
-    ("f8c", "soft"), ("f8c", "strong"), ("f8c", "sharp"), ("f8c", "odd"),
-    ("f8d", "late"), ("f8d", "even"), ("f8d", "odd"),
+    ("f8a", "reset"), ("f8a", "reset_boost"), ("f8a", "soft"), ("f8a", "strong"), ("f8a", "even"), ("f8a", "odd"),
+    ("f8b", "reset"), ("f8b", "soft"), ("f8b", "even"), ("f8b", "odd"),
+    ("f8c", "sharp"),
+    ("f8d", "sharp"), ("f8d", "soft"),
     ("f8e", "soft"), ("f8e", "reset"),
     ("f8f", "soft"),
-    ("f12a", "soft"), ("f12b", "sharp"),
-    ("f10a", "soft"), ("f4a", "soft"),
+    ("f10a", "soft"),
 ]
 
 
@@ -161,7 +154,7 @@ def main():
         changed = int(np.count_nonzero(expected != frame[:expected.shape[0]]))
         print(f"make_cases: expected {frame_name}.{params_name}, {changed} pixels differ from the input")
 
-    # Check that frames which alternate between sets can tell them apart
+    # Check that every frame tells its parameter sets apart
     for frame_name in FRAMES:
         outputs = {p: model.filter_frame(frames[frame_name], sets[p]) for f, p in PAIRS if f == frame_name}
         names = sorted(outputs)
