@@ -41,8 +41,8 @@ set_input_delay {*}$ring -min 0.0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 16.0 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
 
-# Both resets are asserted asynchronously. The pin clears its synchronizer, whose output clears the
-# domain, so bound that path by one period of the domain's clock and leave the release to the synchronizer.
+# Both resets are asserted asynchronously and reach only their own synchronizer, whose output is timed in
+# its domain. Bound the wire to it by one period of its clock and leave the release to the synchronizer.
 set_max_delay 7.692 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports ring_rst_n]
