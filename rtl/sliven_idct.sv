@@ -154,7 +154,10 @@ module sliven_idct
     assign row_operands[16*m +: 16] = column_odd2 ? exit_row[16*(2*m+1) +: 16] : exit_row[16*(2*m) +: 16];
   end
 
-  sliven_idct_pass u_row_pass (
+  // The row pass leaves the block at a pixel scale of 4, one bit below the column pass.
+  sliven_idct_pass #(
+    .SHIFT(13)
+  ) u_row_pass (
     .clk(clk),
     .scan_en(scan_en),
     .operand_load(row_load),

@@ -2,6 +2,9 @@
 
 module sliven_idct_pass
   import sliven_pkg::*;
+#(
+  parameter int SHIFT = 12
+)
 (
   input  logic         clk,
   input  logic         scan_en,
@@ -60,7 +63,7 @@ module sliven_idct_pass
       assign product = odd ? operand[m] * DCT_ODD[m][n] : operand[m] * DCT_EVEN[m][n];
 
       always_ff @(posedge term_clk) begin
-        value <= saturate(20'((product + 30'sd2048) >>> 12));
+        value <= saturate(20'((product + (30'sd1 <<< (SHIFT - 1))) >>> SHIFT));
       end
 
       assign term[m][n] = value;
