@@ -35,7 +35,7 @@ set SCAN_ENABLE_PORT scan_en
 # macros
 set MACRO_CHANNEL 100
 set MACRO_HALO 4
-set MACRO_COLUMN_GAP 24
+set MACRO_COLUMN_GAP 8
 
 # pins
 set IO_PLACER_H Metal3
