@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Build the testbench and run every test
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/tb
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+tests="workload idle half_rate edges tables blanking registers resets copy_reset ring_stop ring_reset_bytes input_faults"
+if [ $# -gt 0 ]; then
+  tests="$*"
+fi
+mkdir -p $build/logs
+
+# Build the bench like the sign-off check does
+echo "run_bench: building"
+start=$(date +%s)
+verilator --binary --timing -Wno-fatal --top-module sliven_tb -j 4 -Mdir $build/obj \
+  +define+FUNCTIONAL \
+  rtl/sliven_pkg.sv $(ls rtl/*.sv | grep -v sliven_pkg.sv) tb/sliven_tb_ring.sv tb/sliven_tb.sv \
+  $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  > $build/logs/build.log 2>&1
+if [ $? -ne 0 ]; then
+  grep -m 20 "%Error" $build/logs/build.log
+  echo "run_bench: build failed, see $build/logs/build.log"
+  exit 1
+fi
+echo "run_bench: built in $(( $(date +%s) - start )) s"
+
+# Run each test and keep its log
+failed=0
+total=0
+for test in $tests; do
+  start=$(date +%s.%N)
+  timeout 300 $build/obj/Vsliven_tb +test=$test +period_ns=7.692 > $build/logs/$test.log 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" $build/logs/$test.log | tail -1)
+  if [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $build/logs/$test.log; then
+    failed=$((failed + 1))
+    printf "run_bench: %-17s FAIL %6.1f s  %s\n" $test $seconds "$(grep -m 1 ERROR $build/logs/$test.log)"
+  else
+    printf "run_bench: %-17s pass %6.1f s\n" $test $seconds
+  fi
+  grep "^FIGURE" $build/logs/$test.log | sed "s/^/run_bench:   /"
+done
+printf "run_bench: %d failed, %.1f s in all\n" $failed $total
+[ $failed -eq 0 ]

@@ -1,0 +1,1047 @@
+// Sliven-WTS testbench
+
+`timescale 1ns/1ps
+
+module sliven_tb;
+
+  import sliven_pkg::*;
+
+  localparam int LINE = 1280;
+  localparam int LATENCY_LINES = 12;
+  localparam int DELAY = 32;
+  localparam int WINDOW_END = 2048 + 400;
+  localparam int P_FULL = 1292;
+  localparam int P_HALF = 2584;
+  localparam int POOL_WORDS = 1 << 20;
+  localparam int MAX_FRAMES = 32;
+  localparam int MISS_SLACK = 64;
+  localparam logic [12:0] EMPTY = 13'h1000;
+
+  string test_name = "workload";
+  real clk_period_ns = 7.692;
+  real ring_period_ns = 40.0;
+  int errors = 0;
+  int reported = 0;
+
+  // Clocks
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  bit clk_run = 1;
+  bit ring_run = 1;
+  longint cycle = 0;
+
+  always begin
+    #(clk_period_ns / 2.0);
+    if (clk_run || clk) clk = ~clk;
+  end
+
+  initial begin
+    #(ring_period_ns * 0.37);
+    forever begin
+      #(ring_period_ns / 2.0);
+      if (ring_run || ring_clk) ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Design
+
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [7:0] ring_in_data;
+  logic ring_in_frame;
+  logic [15:0] pix_in_tdata = '0;
+  logic pix_in_tvalid = 1'b0;
+  logic pix_in_tuser = 1'b0;
+  logic pix_in_tlast = 1'b0;
+  logic [15:0] pix_out_tdata;
+  logic pix_out_tvalid;
+  logic pix_out_tuser;
+  logic pix_out_tlast;
+  logic [7:0] ring_out_data;
+  logic ring_out_frame;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  sliven_wts dut (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .pix_in_tdata(pix_in_tdata),
+    .pix_in_tvalid(pix_in_tvalid),
+    .pix_in_tuser(pix_in_tuser),
+    .pix_in_tlast(pix_in_tlast),
+    .clk(clk),
+    .rst_n(rst_n),
+    .pix_out_tdata(pix_out_tdata),
+    .pix_out_tvalid(pix_out_tvalid),
+    .pix_out_tuser(pix_out_tuser),
+    .pix_out_tlast(pix_out_tlast),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  sliven_tb_ring u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame)
+  );
+
+  function automatic void fail(input string message);
+    errors++;
+    if (reported < 30) begin
+      reported++;
+      $display("ERROR %.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    end
+  endfunction
+
+  // Case files
+
+  logic [12:0] pool [POOL_WORDS];
+  int pool_next = 0;
+  int offset_of [string];
+  logic [7:0] images [16][256];
+  int image_of [string];
+  int image_count = 0;
+
+  // Load a hex file and prove that it held exactly the expected number of words
+  function automatic int load(input string path, input int words);
+    int base;
+    if (offset_of.exists(path)) return offset_of[path];
+    base = pool_next;
+    if (base + words + 1 > POOL_WORDS) begin
+      fail($sformatf("no room to load %s", path));
+      return 0;
+    end
+    for (int i = 0; i <= words; i++) pool[base + i] = EMPTY;
+    $readmemh(path, pool, base);
+    for (int i = 0; i < words; i++) begin
+      if (pool[base + i] === EMPTY || $isunknown(pool[base + i])) begin
+        fail($sformatf("%s holds %0d words, expected %0d", path, i, words));
+        return base;
+      end
+    end
+    if (pool[base + words] !== EMPTY) fail($sformatf("%s holds more than %0d words", path, words));
+    pool_next = base + words + 1;
+    offset_of[path] = base;
+    $display("loaded %s, %0d words", path, words);
+    return base;
+  endfunction
+
+  function automatic int frame_data(input string name, input int lines);
+    return load({"tests/cases/frames/", name, ".hex"}, lines * LINE);
+  endfunction
+
+  function automatic int expected_data(input string frame, input string params, input int lines);
+    return load({"tests/cases/expected/", frame, ".", params, ".hex"}, lines * LINE);
+  endfunction
+
+  // Read a parameter set into a register image
+  function automatic int params(input string name);
+    logic [16:0] words [131];
+    string path;
+    int index;
+    if (image_of.exists(name)) return image_of[name];
+    path = {"tests/cases/params/", name, ".hex"};
+    for (int i = 0; i < 131; i++) words[i] = 17'h10000;
+    $readmemh(path, words);
+    for (int i = 0; i < 131; i++) begin
+      if (words[i][16] !== 1'b0) begin
+        fail($sformatf("%s holds %0d values, expected 131", path, i));
+        break;
+      end
+    end
+    index = image_count++;
+    for (int address = 0; address < 256; address++) images[index][address] = u_ring.reset_value(8'(address));
+    images[index][8'h00] = words[0][7:0];
+    images[index][8'h01] = words[0][15:8];
+    images[index][8'h02] = words[1][7:0];
+    images[index][8'h03] = words[1][15:8];
+    images[index][8'h04] = words[2][7:0] & 8'h01;
+    for (int f = 0; f < 64; f++) begin
+      images[index][8'h40 + f] = words[3 + f][7:0];
+      images[index][8'h80 + f] = words[67 + f][7:0];
+    end
+    image_of[name] = index;
+    return index;
+  endfunction
+
+  // Frame schedule
+
+  longint frame_start [MAX_FRAMES];
+  longint frame_stop [MAX_FRAMES];
+  int frame_period [MAX_FRAMES];
+  int frame_spacing [MAX_FRAMES];
+  int frame_lines [MAX_FRAMES];
+  int frame_offset [MAX_FRAMES];
+  string frame_name [MAX_FRAMES];
+  int valid_low_line [MAX_FRAMES];
+  int valid_low_column [MAX_FRAMES];
+  int tlast_line [MAX_FRAMES];
+  int tlast_column [MAX_FRAMES];
+  int stray_line [MAX_FRAMES];
+  int frame_count = 0;
+  int drive_index = 0;
+  bit random_pixels = 0;
+  bit blank_noise = 1;
+
+  function automatic longint line_start(input int index, input int line);
+    return frame_start[index] + longint'(line) * frame_period[index];
+  endfunction
+
+  function automatic longint frame_end(input int index);
+    longint last;
+    last = line_start(index, frame_lines[index] - 1) + longint'(LINE - 1) * frame_spacing[index] + 1;
+    return (frame_stop[index] < last) ? frame_stop[index] : last;
+  endfunction
+
+  function automatic int schedule(input string name, input int lines, input longint start, input int period,
+                                  input int spacing, input int drive_lines = -1);
+    int index;
+    index = frame_count++;
+    frame_name[index] = name;
+    frame_offset[index] = frame_data(name, lines);
+    frame_start[index] = start;
+    frame_period[index] = period;
+    frame_spacing[index] = spacing;
+    frame_lines[index] = (drive_lines < 0) ? lines : drive_lines;
+    frame_stop[index] = 64'h7FFF_FFFF_FFFF_FFFF;
+    valid_low_line[index] = -1;
+    valid_low_column[index] = -1;
+    tlast_line[index] = -1;
+    tlast_column[index] = -1;
+    stray_line[index] = -1;
+    if (start <= cycle) fail($sformatf("frame %0d (%s) scheduled at %0d, in the past", index, name, start));
+    if (index > 0 && start < frame_end(index - 1)) fail($sformatf("frame %0d overlaps frame %0d", index, index - 1));
+    $display("frame %0d: %s, %0d lines from cycle %0d, P %0d, spacing %0d", index, name, frame_lines[index], start,
+             period, spacing);
+    return index;
+  endfunction
+
+  // Drive pixels half a cycle ahead of the edge that samples them
+  always @(negedge clk) begin : pixel_driver
+    longint now;
+    longint offset;
+    int line;
+    int column;
+    int phase;
+    now = cycle;
+    pix_in_tvalid <= 1'b0;
+    pix_in_tlast <= 1'b0;
+    pix_in_tuser <= blank_noise && ($urandom % 64 == 0);
+    pix_in_tdata <= blank_noise ? 16'($urandom) : 16'h0000;
+    if (random_pixels) begin
+      pix_in_tvalid <= ($urandom % 4 != 0);
+      pix_in_tuser <= ($urandom % 600 == 0);
+      pix_in_tlast <= ($urandom % 300 == 0);
+    end else begin
+      while (drive_index < frame_count && now >= frame_end(drive_index)) drive_index++;
+      if (drive_index < frame_count && now >= frame_start[drive_index]) begin
+        offset = now - frame_start[drive_index];
+        line = int'(offset / frame_period[drive_index]);
+        phase = int'(offset % frame_period[drive_index]);
+        column = phase / frame_spacing[drive_index];
+        if (phase % frame_spacing[drive_index] == 0 && column < LINE && line < frame_lines[drive_index]) begin
+          pix_in_tvalid <= !(line == valid_low_line[drive_index] && column == valid_low_column[drive_index]);
+          pix_in_tuser <= (line == 0 && column == 0);
+          pix_in_tdata <= {blank_noise ? 4'($urandom) : 4'h0,
+                           pool[frame_offset[drive_index] + line * LINE + column][11:0]};
+          if (line == tlast_line[drive_index])
+            pix_in_tlast <= (column == tlast_column[drive_index]);
+          else
+            pix_in_tlast <= (column == LINE - 1);
+        end else if (line == stray_line[drive_index] && phase == LINE + 4) begin
+          pix_in_tvalid <= 1'b1;
+          pix_in_tuser <= 1'b0;
+        end else begin
+          pix_in_tuser <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Output expectations
+
+  int expect_frame [MAX_FRAMES];
+  int expect_lines [MAX_FRAMES];
+  int candidate_count [MAX_FRAMES];
+  int candidate_offset [MAX_FRAMES][3];
+  string candidate_name [MAX_FRAMES][3];
+  longint expect_cut [MAX_FRAMES];
+  bit expect_edges [MAX_FRAMES];
+  string matched [MAX_FRAMES];
+  int checked_pixels [MAX_FRAMES];
+  int mismatches [MAX_FRAMES];
+  int edge_pixels [MAX_FRAMES];
+  int expect_count = 0;
+  bit monitor_on = 0;
+
+  // Expect a frame's output to equal exactly one of up to three model outputs
+  function automatic int expect_output(input int index, input string first, input string second = "",
+                                       input string third = "", input int lines = -1);
+    int slot;
+    string names [3];
+    slot = expect_count++;
+    names = '{first, second, third};
+    expect_frame[slot] = index;
+    expect_lines[slot] = (lines < 0) ? frame_lines[index] : lines;
+    expect_cut[slot] = 64'h7FFF_FFFF_FFFF_FFFF;
+    expect_edges[slot] = 0;
+    matched[slot] = "";
+    checked_pixels[slot] = 0;
+    mismatches[slot] = 0;
+    edge_pixels[slot] = 0;
+    candidate_count[slot] = 0;
+    for (int k = 0; k < 3; k++) begin
+      if (names[k] == "") continue;
+      candidate_name[slot][candidate_count[slot]] = names[k];
+      if (names[k] == "input")
+        candidate_offset[slot][candidate_count[slot]] = frame_offset[index];
+      else
+        candidate_offset[slot][candidate_count[slot]] = expected_data(frame_name[index], names[k], expect_lines[slot]);
+      candidate_count[slot]++;
+    end
+    $display("expect frame %0d output: %s %s %s", index, first, second, third);
+    return slot;
+  endfunction
+
+  function automatic longint output_edge(input int slot, input int line, input int column);
+    int index;
+    index = expect_frame[slot];
+    return line_start(index, line + LATENCY_LINES) + DELAY + longint'(column) * frame_spacing[index];
+  endfunction
+
+  int head = 0;
+  int head_line = 0;
+  int head_column = 0;
+  bit [2:0] alive = '1;
+  int latency_excess = -1;
+  int rate_min = 1 << 30;
+  longint line_first = 0;
+  longint last_expected = 0;
+
+  function automatic void finish_slot();
+    int survivors;
+    string names;
+    survivors = 0;
+    names = "";
+    for (int k = 0; k < candidate_count[head]; k++) begin
+      if (alive[k]) begin
+        survivors++;
+        names = {names, " ", candidate_name[head][k]};
+        if (matched[head] == "") matched[head] = candidate_name[head][k];
+      end
+    end
+    if (checked_pixels[head] > 0 && (survivors == 0 || mismatches[head] > 0)) matched[head] = "none";
+    $display("frame %0d output: %0d pixels checked, %0d mismatches, matches%s", expect_frame[head],
+             checked_pixels[head], mismatches[head], (matched[head] != "" && matched[head] != "none") ? names : " none");
+    if (expect_edges[head])
+      $display("frame %0d edge region: %0d of 32 pixels in the last 8 columns of the last 4 lines match",
+               expect_frame[head], edge_pixels[head]);
+    head++;
+    head_line = 0;
+    head_column = 0;
+    alive = '1;
+  endfunction
+
+  // Skip finished and cut frames
+  function automatic void retire();
+    while (head < expect_count) begin
+      if (head_line >= expect_lines[head] || output_edge(head, head_line, head_column) >= expect_cut[head])
+        finish_slot();
+      else
+        break;
+    end
+  endfunction
+
+  function automatic void advance();
+    head_column++;
+    if (head_column == LINE) begin
+      head_column = 0;
+      head_line++;
+    end
+    retire();
+  endfunction
+
+  // Compare one output pixel with every candidate that still matches
+  function automatic void compare(input longint now, input logic [15:0] data, input logic user, input logic last);
+    int index;
+    int word;
+    longint due;
+    longint arrival;
+    int excess;
+    bit [2:0] earlier;
+    index = expect_frame[head];
+    due = output_edge(head, head_line, head_column);
+    arrival = line_start(index, head_line) + longint'(head_column) * frame_spacing[index];
+    excess = int'(now - arrival - longint'(LATENCY_LINES) * frame_period[index]);
+    if (latency_excess < 0) latency_excess = excess;
+    if (excess != latency_excess)
+      fail($sformatf("frame %0d pixel (%0d, %0d) latency is 12 P + %0d, earlier pixels had 12 P + %0d", index,
+                     head_line, head_column, excess, latency_excess));
+    if (now != due)
+      fail($sformatf("frame %0d pixel (%0d, %0d) left at cycle %0d, due at %0d", index, head_line, head_column,
+                     now, due));
+    if (data[15:12] !== 4'h0) fail($sformatf("pix_out_tdata[15:12] is %h", data[15:12]));
+    if (user !== (head_line == 0 && head_column == 0))
+      fail($sformatf("frame %0d pixel (%0d, %0d) has pix_out_tuser %b", index, head_line, head_column, user));
+    if (last !== (head_column == LINE - 1))
+      fail($sformatf("frame %0d pixel (%0d, %0d) has pix_out_tlast %b", index, head_line, head_column, last));
+    earlier = alive;
+    for (int k = 0; k < candidate_count[head]; k++) begin
+      word = candidate_offset[head][k] + head_line * LINE + head_column;
+      if (alive[k] && data[11:0] !== pool[word][11:0]) alive[k] = 0;
+    end
+    if ((alive & ((3'b1 << candidate_count[head]) - 1)) == 0) begin
+      word = candidate_offset[head][0] + head_line * LINE + head_column;
+      for (int k = candidate_count[head] - 1; k >= 0; k--)
+        if (earlier[k]) word = candidate_offset[head][k] + head_line * LINE + head_column;
+      fail($sformatf("frame %0d pixel (%0d, %0d): expected %03h, got %03h", index, head_line, head_column,
+                     pool[word][11:0], data[11:0]));
+      mismatches[head]++;
+      alive = earlier;
+    end else if (expect_edges[head] && head_line >= expect_lines[head] - 4 && head_column >= LINE - 8) begin
+      edge_pixels[head]++;
+    end
+    checked_pixels[head]++;
+
+    // Measure the rate along each line
+    if (head_column == 0) line_first = now;
+    if (head_column == LINE - 1 && int'(1000 * LINE / (now - line_first + 1)) < rate_min)
+      rate_min = int'(1000 * LINE / (now - line_first + 1));
+  endfunction
+
+  // Check the output port at every edge
+  always @(posedge clk) begin : monitor
+    longint now;
+    logic [15:0] data;
+    logic valid;
+    logic user;
+    logic last;
+    now = cycle;
+    data = pix_out_tdata;
+    valid = pix_out_tvalid;
+    user = pix_out_tuser;
+    last = pix_out_tlast;
+    if (monitor_on) begin
+      retire();
+      if (valid === 1'b1) begin
+        if (head < expect_count && now >= output_edge(head, head_line, head_column) - MISS_SLACK) begin
+          compare(now, data, user, last);
+          advance();
+        end else begin
+          fail($sformatf("unexpected output pixel %03h (tuser %b, tlast %b)", data[11:0], user, last));
+        end
+      end else begin
+        if (valid !== 1'b0 || data !== 16'h0000 || user !== 1'b0 || last !== 1'b0)
+          fail($sformatf("outputs valid %b, data %h, tuser %b, tlast %b while not valid", valid, data, user, last));
+        while (head < expect_count && now > output_edge(head, head_line, head_column) + MISS_SLACK) begin
+          fail($sformatf("frame %0d pixel (%0d, %0d) never left, due at cycle %0d", expect_frame[head], head_line,
+                         head_column, output_edge(head, head_line, head_column)));
+          advance();
+        end
+      end
+    end
+  end
+
+  // Wait until every expected pixel is due, and a little more for an extra line
+  task automatic drain();
+    longint last;
+    last = cycle;
+    for (int slot = 0; slot < expect_count; slot++) begin
+      if (output_edge(slot, expect_lines[slot], 0) > last) last = output_edge(slot, expect_lines[slot], 0);
+    end
+    wait_until(last + 200);
+    if (head < expect_count)
+      fail($sformatf("output of frame %0d stopped at pixel (%0d, %0d)", expect_frame[head], head_line, head_column));
+  endtask
+
+  // Timing helpers
+
+  task automatic wait_until(input longint edge_number);
+    while (cycle < edge_number) @(posedge clk);
+  endtask
+
+  task automatic ring_cycles(input int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  function automatic void cut_output(input longint edge_number);
+    for (int slot = 0; slot < expect_count; slot++)
+      if (expect_cut[slot] > edge_number) expect_cut[slot] = edge_number;
+    for (int index = 0; index < frame_count; index++)
+      if (frame_stop[index] > edge_number) frame_stop[index] = edge_number;
+  endfunction
+
+  // Hold rst_n low for the given cycles, and return the first edge after the synchronized release
+  task automatic core_reset(input int cycles, output longint first_edge);
+    @(posedge clk);
+    #(clk_period_ns * (0.1 + 0.3 * ($urandom % 100) / 100.0));
+    rst_n = 1'b0;
+    random_pixels = 0;
+    monitor_on = 1;
+    cut_output(cycle);
+    $display("rst_n asserted before cycle %0d", cycle);
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    first_edge = cycle + 2;
+    $display("rst_n released, first edge out of reset %0d", first_edge);
+  endtask
+
+  // Hold ring_rst_n low, and return at the negative edge before the first edge out of reset
+  task automatic ring_reset(input int cycles);
+    @(posedge ring_clk);
+    #(ring_period_ns * (0.1 + 0.3 * ($urandom % 100) / 100.0));
+    ring_rst_n = 1'b0;
+    u_ring.abort = 1;
+    $display("ring_rst_n asserted at %.1f ns", $realtime);
+    repeat (cycles) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    wait (u_ring.busy == 0);
+    u_ring.abort = 0;
+    $display("ring_rst_n released, ring cycle %0d is the first out of reset", u_ring.ring_cycle + 1);
+  endtask
+
+  // Write every register in which the staging model differs from the set
+  task automatic write_params(input string name);
+    int index;
+    int count;
+    index = params(name);
+    count = 0;
+    for (int address = 0; address < 256; address++) begin
+      if (u_ring.writable(8'(address)) && u_ring.staging[address] !== images[index][address]) begin
+        u_ring.write(8'(address), images[index][address]);
+        count++;
+      end
+    end
+    $display("wrote %0d registers for parameter set %s at cycle %0d", count, name, cycle);
+  endtask
+
+  task automatic read_all();
+    logic [7:0] data;
+    for (int address = 0; address < 256; address++) begin
+      if (u_ring.writable(8'(address))) u_ring.read(8'(address), data);
+    end
+  endtask
+
+  task automatic check_status(input logic [7:0] value, input logic [7:0] mask, input string what);
+    logic [7:0] data;
+    u_ring.read_status(value, mask, data);
+    $display("status %02h (%s)", data, what);
+  endtask
+
+  // Keep the ring side out of a copy while the test writes, and fail if a write ran late
+  task automatic before_frame(input longint start);
+    if (cycle > start - 200)
+      fail($sformatf("ring writes ran until cycle %0d, too close to the frame at %0d", cycle, start));
+  endtask
+
+  // Stop clk a few edges after a start of frame, while the ring side holds its freeze
+  task automatic stop_core_clock(input longint start, input int edges, input int ring_edges);
+    wait_until(start + 4);
+    clk_run = 0;
+    @(negedge clk);
+    $display("clk stopped after cycle %0d", cycle - 1);
+    ring_cycles(edges);
+    u_ring.freeze = 1;
+    ring_cycles(ring_edges);
+  endtask
+
+  task automatic start_core_clock();
+    clk_run = 1;
+    $display("clk restarted");
+    repeat (200) @(posedge clk);
+    ring_cycles(8);
+    u_ring.thaw();
+  endtask
+
+  // Check that a frame got the frozen values, or the old ones with copy_missed set
+  function automatic void check_copy(input int slot, input string frozen, input string reset_name, input bit missed);
+    string previous;
+    previous = (slot > 0) ? matched[slot - 1] : "";
+    if (missed && matched[slot] != previous)
+      fail($sformatf("frame %0d missed its copy but used %s, not the previous frame's %s", expect_frame[slot],
+                     matched[slot], previous));
+    if (!missed && matched[slot] != frozen && matched[slot] != reset_name)
+      fail($sformatf("frame %0d landed its copy but used %s, not %s", expect_frame[slot], matched[slot], frozen));
+    $display("frame %0d used %s, copy_missed %0d", expect_frame[slot], matched[slot], missed);
+  endfunction
+
+  // Bring both domains out of reset
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    ring_cycles(6);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    ring_cycles(4);
+    monitor_on = 1;
+    u_ring.check_on = 1;
+    $display("out of reset at cycle %0d", cycle);
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    longint start;
+    int index;
+    blank_noise = 0;
+    write_params("soft");
+    start = cycle + 300;
+    for (int k = 0; k < 3; k++) begin
+      index = schedule($sformatf("w%0d", k), 8, start, P_FULL, 1);
+      void'(expect_output(index, "soft"));
+      start = line_start(index, 8 + 8);
+    end
+    $display("FIGURE load_start_ns %0d", longint'(line_start(0, LATENCY_LINES) * clk_period_ns));
+    $display("FIGURE load_end_ns %0d", longint'(frame_end(2) * clk_period_ns));
+    drain();
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE pixels_per_kclk %0d", rate_min);
+    $display("FIGURE latency_excess_clk %0d", latency_excess);
+    if (latency_excess != DELAY) fail($sformatf("latency is 12 P + %0d, not 12 P + %0d", latency_excess, DELAY));
+  endtask
+
+  task automatic test_idle();
+    logic [7:0] data;
+    longint start;
+    blank_noise = 0;
+    u_ring.write(8'h00, 8'h34);
+    u_ring.write(8'h41, 8'h22);
+    u_ring.write(8'h81, 8'h28);
+    u_ring.read(8'h41, data);
+    start = cycle;
+    $display("FIGURE load_start_ns %0d", longint'(start * clk_period_ns));
+    wait_until(start + 10000);
+    $display("FIGURE load_end_ns %0d", longint'(cycle * clk_period_ns));
+    check_status(8'h00, 8'h07, "idle");
+  endtask
+
+  task automatic test_half_rate();
+    int index;
+    blank_noise = 0;
+    write_params("strong");
+    index = schedule("f8a", 8, cycle + 300, P_HALF, 2);
+    void'(expect_output(index, "strong"));
+    $display("FIGURE load_start_ns %0d", longint'(line_start(index, LATENCY_LINES) * clk_period_ns));
+    $display("FIGURE load_end_ns %0d", longint'(line_start(index, LATENCY_LINES + 8) * clk_period_ns));
+    drain();
+    $display("FIGURE half_rate_pixels_per_kclk %0d", rate_min);
+  endtask
+
+  task automatic test_edges();
+    int index;
+    int slot;
+    write_params("sharp");
+    index = schedule("f8c", 8, cycle + 300, P_FULL, 1);
+    slot = expect_output(index, "sharp");
+    expect_edges[slot] = 1;
+    index = schedule("f8d", 8, line_start(index, 8 + 8), P_FULL, 1);
+    slot = expect_output(index, "sharp");
+    expect_edges[slot] = 1;
+    drain();
+    for (slot = 0; slot < expect_count; slot++)
+      if (edge_pixels[slot] != 32)
+        fail($sformatf("frame %0d: %0d of the 32 edge pixels match", expect_frame[slot], edge_pixels[slot]));
+  endtask
+
+  task automatic test_tables();
+    logic [7:0] data;
+    int first;
+    int second;
+    int third;
+    write_params("strong");
+    first = schedule("f8a", 8, cycle + 300, P_FULL, 1);
+    void'(expect_output(first, "strong"));
+
+    // Change every table, writing one register twice before the freeze
+    wait_until(frame_start[first] + WINDOW_END);
+    u_ring.write(8'h80, 8'h77);
+    write_params("soft");
+    second = schedule("f8d", 8, line_start(first, 16), P_FULL, 1);
+    before_frame(frame_start[second]);
+    void'(expect_output(second, "soft"));
+
+    // Set bypass while clk is stopped in the copy, so that it waits for the next frame
+    stop_core_clock(frame_start[second], 6, 4);
+    u_ring.write(8'h04, 8'h01);
+    u_ring.read(8'h04, data);
+    start_core_clock();
+    u_ring.read(8'h04, data);
+    third = schedule("f8b", 8, line_start(second, 16), P_FULL, 1);
+    void'(expect_output(third, "input"));
+    drain();
+  endtask
+
+  task automatic test_blanking();
+    int first;
+    int second;
+    write_params("soft");
+    first = schedule("f8e", 8, cycle + 300, 1400, 1);
+    void'(expect_output(first, "soft"));
+    second = schedule("f8f", 8, line_start(first, 16) + 700, P_FULL, 1);
+    void'(expect_output(second, "soft"));
+    drain();
+  endtask
+
+  task automatic test_registers();
+    logic [7:0] data;
+    logic [7:0] bytes [8];
+    logic [7:0] unmapped [7];
+    int first;
+    int second;
+
+    // Read every register at its reset value
+    unmapped = '{8'h06, 8'h07, 8'h20, 8'h3F, 8'hC0, 8'hFE, 8'hFF};
+    read_all();
+    check_status(8'h00, 8'hFF, "after reset");
+    foreach (unmapped[i]) u_ring.read(unmapped[i], data);
+    $display("read every register at its reset value");
+
+    // Write every register, the read-only and unmapped ones too, and read them back
+    for (int address = 0; address < 256; address++) begin
+      if (u_ring.writable(8'(address))) u_ring.write(8'(address), 8'(address * 7 + 3));
+    end
+    u_ring.write(8'h04, 8'hFF);
+    u_ring.write(8'h05, 8'hFF);
+    foreach (unmapped[i]) u_ring.write(unmapped[i], 8'h5C);
+    read_all();
+    check_status(8'h00, 8'hFF, "after writes");
+    foreach (unmapped[i]) u_ring.read(unmapped[i], data);
+    $display("wrote and read back every register");
+
+    // Pass on frames for other nodes, unknown commands and wrong lengths
+    bytes = '{8'h5B, 8'h01, 8'h40, 8'h99, 8'h00, 8'h00, 8'h00, 8'h00};
+    u_ring.send(bytes, 4, 1);
+    bytes = '{8'hA5, 8'h02, 8'h41, 8'h99, 8'h00, 8'h00, 8'h00, 8'h00};
+    u_ring.send(bytes, 4, 1);
+    bytes = '{8'h00, 8'h01, 8'h42, 8'h99, 8'h00, 8'h00, 8'h00, 8'h00};
+    u_ring.send(bytes, 4, 2);
+    foreach (unmapped[i]) begin
+      bytes = '{8'h5A, unmapped[i], 8'h40, 8'h99, 8'h00, 8'h00, 8'h00, 8'h00};
+      u_ring.send(bytes, 4, 1);
+    end
+    for (int length = 1; length <= 6; length++) begin
+      if (length == 4) continue;
+      bytes = '{8'h5A, 8'h01, 8'h43, 8'h99, 8'h5A, 8'h01, 8'h44, 8'h98};
+      u_ring.send(bytes, length, 1);
+    end
+    bytes = '{8'h5A, 8'h02, 8'h45, 8'h11, 8'h22, 8'h00, 8'h00, 8'h00};
+    u_ring.send(bytes, 5, 1);
+    read_all();
+    $display("checked other nodes, unknown commands and wrong lengths");
+
+    // Check the one-register delay of every byte with data in the gaps
+    u_ring.idle_noise = 1;
+    u_ring.traffic(150);
+    u_ring.idle_noise = 0;
+    u_ring.send(bytes, 0, 2);
+    $display("checked forwarding of random traffic");
+
+    // Lose a write while clk is stopped in a copy, and set input_error with faults that keep the data
+    write_params("soft");
+    first = schedule("f8a", 8, cycle + 300, P_FULL, 1);
+    valid_low_line[first] = 3;
+    valid_low_column[first] = 100;
+    tlast_line[first] = 5;
+    tlast_column[first] = 640;
+    void'(expect_output(first, "soft"));
+    stop_core_clock(frame_start[first], 6, 4);
+    u_ring.write(8'h81, 8'h44);
+    u_ring.read(8'h81, data);
+    u_ring.write(8'h82, 8'h55);
+    start_core_clock();
+    u_ring.read(8'h81, data);
+    u_ring.read(8'h82, data);
+    wait_until(line_start(first, 7));
+    check_status(8'h06, 8'h07, "after a lost write and input faults");
+
+    // Clear input_error with the next copy, then write_lost with a ring reset
+    write_params("soft");
+    second = schedule("f8b", 8, line_start(first, 16), P_FULL, 1);
+    before_frame(frame_start[second]);
+    wait_until(frame_start[second] + WINDOW_END);
+    check_status(8'h04, 8'h07, "after the next copy");
+    ring_reset(4);
+    ring_cycles(2);
+    check_status(8'h00, 8'h07, "after ring reset");
+    read_all();
+    drain();
+  endtask
+
+  task automatic test_resets();
+    longint first_edge;
+    int first;
+    int second;
+    int third;
+    logic [7:0] data;
+
+    // Start both domains from random traffic
+    random_pixels = 1;
+    monitor_on = 0;
+    fork
+      u_ring.traffic(100000);
+    join_none
+    repeat (2000 + $urandom % 4000) @(posedge clk);
+
+    // Reset both at once, with a frame and a ring write in the first cycle after each release
+    fork
+      begin
+        core_reset(4, first_edge);
+        first = schedule("f8a", 8, first_edge, P_FULL, 1);
+      end
+      begin
+        ring_reset(4);
+        u_ring.write(8'h80, 8'h30);
+      end
+    join
+    void'(expect_output(first, "reset", "reset_boost"));
+    wait_until(frame_start[first] + WINDOW_END);
+    u_ring.read(8'h80, data);
+
+    // Reset the ring alone in mid-traffic while the core processes the frame
+    u_ring.traffic(5);
+    u_ring.write(8'h43, 8'h99);
+    fork
+      u_ring.traffic(100000);
+      begin
+        ring_cycles(10 + $urandom % 30);
+        ring_reset(4);
+      end
+    join
+    u_ring.write(8'h45, 8'h77);
+    read_all();
+    $display("ring reset alone: staging registers back at their reset values");
+
+    // Reset the core alone in its copy handshake, in mid-traffic on both ports
+    write_params("soft");
+    second = schedule("f8b", 8, line_start(first, 16), P_FULL, 1);
+    before_frame(frame_start[second]);
+    wait_until(frame_start[second] + 2);
+    fork
+      u_ring.traffic(100000);
+      begin
+        core_reset(4, first_edge);
+        u_ring.abort = 1;
+      end
+    join
+    u_ring.abort = 0;
+
+    // Keep sending the cut frame, whose pixels the core must ignore without a start of frame
+    frame_stop[second] = line_start(second, 3);
+
+    // Reset the core again with ring_clk stopped, so that the next frame keeps the reset values
+    wait_until(line_start(second, 3) + 400);
+    ring_run = 0;
+    core_reset(4, first_edge);
+    third = schedule("f8e", 8, first_edge, P_FULL, 1);
+    void'(expect_output(third, "reset"));
+    wait_until(frame_start[third] + WINDOW_END);
+    ring_run = 1;
+    ring_cycles(4);
+    check_status(8'h01, 8'h01, "after ring_clk stopped across a start of frame");
+    u_ring.write(8'h46, 8'h66);
+    u_ring.read(8'h46, data);
+    drain();
+  endtask
+
+  task automatic test_copy_reset();
+    int index;
+    int slot [4];
+    bit missed [4];
+    string frozen [4];
+    logic [7:0] data;
+    longint start;
+    int offsets [2];
+
+    // Hold a ring reset across a start of frame, so that the frame keeps the values it started with
+    write_params("odd");
+    start = cycle + 300;
+    index = schedule("f8a", 8, start, P_FULL, 1);
+    slot[0] = expect_output(index, "reset");
+    wait_until(start - 150);
+    ring_reset(int'((2048 + 350) * clk_period_ns / ring_period_ns));
+    ring_cycles(8);
+    check_status(8'h01, 8'h01, "after a ring reset across a start of frame");
+
+    // Start a minimum ring reset before the request is seen, and inside the freeze
+    offsets = '{-6, 16};
+    for (int step = 0; step < 2; step++) begin
+      frozen[step + 1] = (step % 2 == 0) ? "even" : "odd";
+      write_params(frozen[step + 1]);
+      start = line_start(index, 16);
+      index = schedule((step % 2 == 0) ? "f8b" : "f8a", 8, start, P_FULL, 1);
+      before_frame(start);
+      slot[step + 1] = expect_output(index, "even", "odd", "reset");
+      wait_until(start + offsets[step]);
+      $display("ring reset %0d cycles from the start of frame", offsets[step]);
+      ring_reset(4);
+      wait_until(start + WINDOW_END);
+      u_ring.read_status(8'h00, 8'h00, data);
+      missed[step + 1] = data[0];
+    end
+    drain();
+    for (int step = 1; step < 3; step++) check_copy(slot[step], frozen[step], "reset", missed[step]);
+  endtask
+
+  task automatic test_ring_stop();
+    int index;
+    longint start;
+
+    // Stop ring_clk across a start of frame, so that the frame keeps the values it started with
+    write_params("odd");
+    start = cycle + 300;
+    index = schedule("f8a", 8, start, P_FULL, 1);
+    void'(expect_output(index, "reset"));
+    wait_until(start - 100);
+    ring_run = 0;
+    $display("ring_clk stopped at cycle %0d", cycle);
+    wait_until(start + WINDOW_END);
+    ring_run = 1;
+    ring_cycles(4);
+    check_status(8'h01, 8'h01, "after ring_clk stopped across a start of frame");
+    read_all();
+
+    // The next copy lands every write so far and clears copy_missed
+    start = line_start(index, 16);
+    index = schedule("f8b", 8, start, P_FULL, 1);
+    void'(expect_output(index, "odd"));
+    wait_until(start + WINDOW_END);
+    check_status(8'h00, 8'h01, "after the next copy");
+    drain();
+  endtask
+
+  task automatic test_ring_reset_bytes();
+    logic [7:0] bytes [8];
+    logic [7:0] data;
+    longint release_cycle;
+
+    // Release the ring reset at each byte of a write, and of longer frames whose tail is a write
+    for (int length = 4; length <= 8; length++) begin
+      for (int late = -1; late < length; late++) begin
+        if (length > 4 && late != length - 4) continue;
+        if (length > 4 && late < 0) continue;
+        for (int i = 0; i < 8; i++) bytes[i] = 8'hE0 + 8'(i);
+        bytes[length - 4] = 8'h5A;
+        bytes[length - 3] = 8'h01;
+        bytes[length - 2] = 8'h40 + 8'(length * 8 + late);
+        bytes[length - 1] = 8'h80 + 8'(late);
+        fork
+          ring_reset(4);
+          begin
+            @(posedge ring_clk);
+            release_cycle = u_ring.ring_cycle + 6;
+            while (u_ring.ring_cycle < release_cycle - late) @(posedge ring_clk);
+            u_ring.send(bytes, length, 2);
+          end
+        join
+        ring_cycles(4);
+        $display("ring reset released at byte %0d of a %0d-byte frame", late, length);
+        u_ring.read(8'h40 + 8'(length * 8 + late), data);
+        u_ring.write(8'h3F, 8'h00);
+        u_ring.write(8'h41, 8'h11 + 8'(late));
+        u_ring.read(8'h41, data);
+      end
+    end
+    read_all();
+  endtask
+
+  task automatic test_input_faults();
+    int first;
+    int index;
+    longint start;
+
+    // Ignore a start of frame that comes before S(H+8)
+    write_params("soft");
+    first = schedule("f8e", 8, cycle + 300, P_FULL, 1);
+    void'(expect_output(first, "soft"));
+    wait_until(frame_start[first] + WINDOW_END);
+    check_status(8'h00, 8'h02, "after a clean copy");
+    index = schedule("f8f", 8, line_start(first, 12), P_FULL, 1, 2);
+    wait_until(line_start(first, 13));
+    check_status(8'h02, 8'h02, "after a start of frame inside the blanking");
+
+    // Drop frames with a line period below the minimum or a spacing of 3
+    start = line_start(first, 16);
+    index = schedule("f8a", 8, start, P_FULL - 2, 1, 2);
+    index = schedule("f8b", 8, start + 5000, 4000, 3, 1);
+
+    // End a frame of 10 lines after its whole quads, and take the data of a pixel without a valid,
+    // a stray pixel and a moved TLAST
+    index = schedule("f10a", 10, start + 10000, P_FULL, 1);
+    valid_low_line[index] = 2;
+    valid_low_column[index] = 500;
+    stray_line[index] = 4;
+    tlast_line[index] = 6;
+    tlast_column[index] = 1000;
+    void'(expect_output(index, "soft", "", "", 8));
+    wait_until(frame_start[index] + WINDOW_END);
+    check_status(8'h00, 8'h02, "after the next copy");
+    wait_until(line_start(index, 7));
+    check_status(8'h02, 8'h02, "after pixel faults");
+    drain();
+  endtask
+
+  // Run the test that the plusargs name
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    $display("test %s, clk period %.3f ns, ring period %.1f ns, %0d lanes", test_name, clk_period_ns, ring_period_ns,
+             LANES);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "half_rate": test_half_rate();
+      "edges": test_edges();
+      "tables": test_tables();
+      "blanking": test_blanking();
+      "registers": test_registers();
+      "resets": test_resets();
+      "copy_reset": test_copy_reset();
+      "ring_stop": test_ring_stop();
+      "ring_reset_bytes": test_ring_reset_bytes();
+      "input_faults": test_input_faults();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #(4_000_000.0);
+    fail("watchdog: the run did not finish within 4 ms of simulated time");
+    finish();
+  end
+
+  function automatic void finish();
+    errors += u_ring.errors;
+    $display("test %s: %0d pixel frames checked, %0d ring writes decoded, %0d errors at cycle %0d", test_name,
+             head, u_ring.write_count, errors, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+endmodule
