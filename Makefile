@@ -13,7 +13,7 @@ export RESULTS_DIR := $(PNR_DIR)
 export NETLIST := $(SYNTH_NETLIST)
 export SDC_FUNC := $(FUNC_SDC)
 
-.PHONY: floorplan scan macros pins pdn place early check-floorplan check-floorplan-selftest sram-read-flops picture clean-pnr FORCE
+.PHONY: floorplan scan macros pins pdn place early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -76,6 +76,10 @@ check-floorplan-selftest: $(PNR_DIR)/6_place.odb
 # SRAM read flops within reach of their pins
 sram-read-flops: $(PNR_DIR)/6_place.odb
 	DB=$(PNR_DIR)/6_place.odb $(PNR) scripts/sram_read_flops.tcl
+
+# global-route overflow of the placed design by tile
+congestion: $(PNR_DIR)/6_place.odb
+	python3 scripts/congestion_map.py $(PNR_DIR)/6_place_congestion.rpt
 
 # picture of the placed design
 picture: $(PNR_DIR)/6_place.odb
