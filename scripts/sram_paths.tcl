@@ -42,7 +42,7 @@ if {[info exists ::env(DEF)]} {
 set memories [get_cells -filter "ref_name == $sram" *]
 puts [format "paths: %d SRAMs, worst setup path from A_DOUT" [llength $memories]]
 set summary {}
-foreach memory [lsort [get_full_name $memories]] {
+foreach memory [lsort [lmap cell $memories {get_full_name $cell}]] {
   set outputs [get_pins $memory/A_DOUT*]
   set path [lindex [find_timing_paths -through $outputs -path_delay max] 0]
   if {$path eq ""} {
