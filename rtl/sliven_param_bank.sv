@@ -13,6 +13,7 @@ module sliven_param_bank #(
 );
 
   logic load;
+  logic clearing;
   logic gated_clk;
 
   // enable one clock ahead
@@ -24,16 +25,26 @@ module sliven_param_bank #(
     end
   end
 
+  // A reset that is low from power-up gives the bank no edge to act on, so the bank is cleared
+  // synchronously instead. The gate stays open while the reset is held and for the first edge after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+    end else begin
+      clearing <= 1'b0;
+    end
+  end
+
   sliven_clock_gate u_gate (
     .clk(clk),
-    .enable(load),
+    .enable(load || clearing),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 
   // copy on the gated edge
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gated_clk) begin
+    if (clearing) begin
       data_out <= RESET_VALUE;
     end else begin
       data_out <= data_in;

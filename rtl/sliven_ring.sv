@@ -38,6 +38,7 @@ module sliven_ring
   // copy handshake
   logic request_sync;
   logic freeze;
+  logic pending_clear;
 
   // The ring reset must not drop a freeze that a copy relies on, so the handshake flops have none. The core
   // holds copy_request low in its own reset, which clears them within three ring clocks.
@@ -48,8 +49,10 @@ module sliven_ring
     .data_out(request_sync)
   );
 
+  // A new freeze waits until the ring is out of reset and its staging is cleared, so a frame that starts
+  // during a ring reset misses its copy. A freeze already held stays until the request drops.
   always_ff @(posedge ring_clk) begin
-    freeze <= request_sync;
+    freeze <= request_sync && (freeze || (reset_n && !pending_clear));
     copy_acknowledge <= request_sync && freeze;
   end
 
@@ -92,7 +95,6 @@ module sliven_ring
   logic       release_now;
   logic       write_go;
   logic       clear_go;
-  logic       pending_clear;
   logic       write_apply;
   logic       clear_apply;
 
