@@ -4,10 +4,14 @@
 set DESIGN_NAME sliven_wts
 set PDK_DIR $::env(PDK_ROOT)/ihp-sg13g2
 set PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set TECH_LEF $PDK_DIR/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set SC_LEF $PDK_DIR/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Read the flow platform's LEF views, which sign-off reads the layout with. The
+# kit's technology LEF names its via rules otherwise, so a grid made with it
+# does not load there (ODB-0167).
+set TECH_LEF $PLATFORM_DIR/lef/sg13g2_tech.lef
+set SC_LEF $PLATFORM_DIR/lef/sg13g2_stdcell.lef
 set SRAM_MASTER RM_IHPSG13_1P_512x64_c2_bm_bist
-set SRAM_LEF $PDK_DIR/libs.ref/sg13g2_sram/lef/$SRAM_MASTER.lef
+set SRAM_LEF $PLATFORM_DIR/lef/$SRAM_MASTER.lef
 set SLOW_LIB_FILES [list \
   $PDK_DIR/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $PDK_DIR/libs.ref/sg13g2_sram/lib/${SRAM_MASTER}_slow_1p08V_125C.lib]
