@@ -27,3 +27,46 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the layout flow, and the RTL ties scan_out low"
+
+# Functional ports keep their budgets in shift mode, where the scan controls hold the rest.
+[[timing.port]]
+name = "pix_in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "pix_out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Chain outputs are timed in functional mode too, at the pixel output budget.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# clocks, resets and scan controls
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
