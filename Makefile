@@ -54,7 +54,7 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sha256
 
 # constraints and taps before routing
 early: $(PNR_DIR)/6_place.odb
-	signoff run signoff/sliven_wts.toml --early $(PNR_DIR)/6_place.def
+	signoff run signoff/sliven_wts.toml --early $(PNR_DIR)/6_place.def --out build/signoff-early
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PNR_DIR)/6_place.odb

@@ -87,8 +87,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/sliven_wts_func.sdc",
-      "constraints/sliven_wts_shift.sdc"
+      "constraints/sliven_wts_func.sdc"
     ]
   },
   "goal": {

@@ -42,6 +42,7 @@ report_checks -path_delay max -format full_clock_expanded -digits 3
 
 write_db $results/6_place.odb
 write_def $results/6_place.def
+write_verilog $results/6_place.v
 
 # route globally for the congestion report only
 puts "place: global route for congestion"
