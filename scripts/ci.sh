@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+rm -rf build/ci
+mkdir -p build/ci
+
+# Run one named step, keep its log and its verdict
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "ci: $name started"
+  if "$@" > build/ci/$name.log 2>&1; then
+    echo pass > build/ci/$name.result
+    echo "ci: $name passed in $(( $(date +%s) - start )) s"
+  else
+    echo fail > build/ci/$name.result
+    tail -n 40 build/ci/$name.log
+    echo "ci: $name FAILED in $(( $(date +%s) - start )) s"
+  fi
+  grep -E '^(SIGNOFF|FAIL|OPEN|figures:) ' build/ci/$name.log | head -n 40 || true
+}
+
+# Fail on a sign-off verdict of FAIL (exit 1) or ERROR (exit 2)
+signoff_run() {
+  signoff run signoff/sliven_wts.toml "$@"
+}
+
+# Check the clock-gating coverage of a netlist
+gating() {
+  NETLIST=$1 sta -no_init -exit scripts/gating_coverage.tcl
+}
+
+step model python3 model/test_model.py
+
+# The testbench and its mutants run beside the layout flow.
+step bench signoff_run --only lock,design,bench,mutants -j 4 --out build/signoff-bench &
+bench_job=$!
+
+step synthesis make synth
+step gating gating build/synth/sliven_wts.v
+step place make place
+step floorplan make check-floorplan
+step floorplan-selftest make check-floorplan-selftest
+step early signoff_run --early build/pnr/6_place.def --out build/signoff-early
+step equivalence make equiv EQUIV_NETLIST=build/pnr/6_place.v
+wait $bench_job
+
+passed=$(grep -l pass build/ci/*.result | wc -l)
+failed=$(grep -l fail build/ci/*.result | wc -l)
+echo "ci: failed steps: $(grep -l fail build/ci/*.result | xargs -r -n 1 basename | sed 's/.result//' | tr '\n' ' ')"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
