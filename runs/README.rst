@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner with 5% derate and 0.23 ns setup uncertainty, and with ideal clocks
+before the clock tree. Overflow is in global-route tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - 69348ae
+     - synthesis
+     - -0.076 (estimate)
+     -
+     -
+     -
+     -
+     - 3,415,963
+     - r01_trial_synthesis.rst
+   * - r02
+     - a4bd2e2
+     - placement
+     - +0.372
+     - 0
+     - not run
+     - 4,176
+     - not run
+     - 3,737,668
+     - r02_first_placement.rst
