@@ -29,7 +29,7 @@ before the clock tree. Overflow is in global-route tracks.
      - 3,415,963
      - r01_trial_synthesis.rst
    * - r02
-     - a4bd2e2
+     - 080d2b1
      - placement
      - +0.372
      - 0

@@ -1,8 +1,8 @@
 Run r02: first placement of the trial floorplan
 ===============================================
 
-The trial netlist (115,382 cells after the RTL fixes of commit 1c8a2c1 and
-later, 16,755 flip-flops) was taken through the floorplan, the scan flip-flop
+The trial netlist of commit 080d2b1 (115,382 cells, 16,755 flip-flops) was
+taken through the floorplan, the scan flip-flop
 swap, the SRAM bands, the pins, the grid and timing-driven placement with
 ``make place`` (8 threads). Figures are from ``build/pnr/6_place.log`` and the
 global route that the placement stage runs for its congestion report.
