@@ -510,9 +510,13 @@ Floorplan
 
 The outline is a rectangle 1.5 times as tall as wide, sized for 62%
 utilization of the cells and SRAMs of the trial netlist with its scan
-flip-flops swapped in. At the plan's 113,000 cells the core comes to about
-2,035 by 3,050 um; the flow derives the size from the netlist. Two SRAMs
-(784.48 um each) fit side by side with about 400 um to spare.
+flip-flops swapped in. The flow derives the size from the netlist. For the
+trial netlist (115,382 cells) the cells come to 2,008,267 um2 with every
+flip-flop counted at its scan twin, and the eleven SRAMs to 1,651,126 um2.
+At 62% that needs a core of 5.90 mm2, which at a ratio of 1.5 is 1,980.96 by
+2,978.64 um once snapped to the rows and tracks, inside a die of 2,001.12 by
+3,001.32 um. Two SRAMs (784.48 um each, 8 um apart) fit side by side against
+the east edge and leave a west column of about 400 um.
 
 * North band: LB0 to LB3 in two rows against the north and east core edges.
   The lower row faces south onto the block former; the upper row faces down
@@ -538,7 +542,10 @@ buffer.
 
 The west edge carries, north to south, the ring inputs, the pixel inputs, the
 core clock and reset, the pixel outputs and the ring outputs; the scan pins
-sit on the south edge. The grid uses Metal1 rails, Metal5 straps (dense over
-the SRAMs to reach their Metal4 supply pins) and TopMetal1 straps, which are
-also the block's supply pins. Nothing is drawn on TopMetal2, and signals stay
+sit on the south edge. The grid uses Metal1 rails, Metal5 straps over the
+SRAMs (1.8 um at a 20.16 um pitch, to reach their Metal4 supply pins) and
+TopMetal1 straps (2.2 um at a 75.6 um pitch), which are also the block's
+supply pins. Between the SRAMs the rails join the TopMetal1 straps directly,
+because Metal5 straps parallel to the rails would cut rails off from
+TopMetal1. Nothing is drawn on TopMetal2, and signals stay
 on Metal1 to Metal5.
