@@ -21,6 +21,10 @@ sdc = ["constraints/sliven_wts_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The kit's extra rules run on one core for over an hour on a die this size, and a release leaves them out too.
+[decks]
+extra_rules = false
+
 # scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
