@@ -74,3 +74,29 @@ load_ff = 20
 name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# clock-domain crossings of the parameter copy
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_control.u_param_copy.copy_missed", "u_frame_control.u_param_copy.copy_request", "u_frame_control.u_param_copy.input_error", "u_ring.copy_acknowledge"]
+reason = "the copy handshake and the status levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_noise_bank.data_out", "u_ring.g_tables[*].u_weight_bank.data_out", "u_ring.g_tables[*].u_boost_bank.data_out"]
+reason = "staging registers are frozen while the acknowledge is high, and the core copies them only on its synchronized acknowledge"
+
+# resets, released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_reset.first_stage", "u_ring.u_reset.second_stage"]
+modes = ["func"]
+reason = "ring reset pin, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through two stages"
