@@ -100,3 +100,14 @@ from = ["rst_n"]
 to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
 modes = ["func"]
 reason = "core reset pin, asserted asynchronously and released through two stages"
+
+# TDATA carries luma in bits 11:0 only
+[[allow]]
+what = "constant_output"
+names = ["pix_out_tdata[12]", "pix_out_tdata[13]", "pix_out_tdata[14]", "pix_out_tdata[15]"]
+reason = "the upper bits of the output TDATA are zero by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["pix_in_tdata[12]", "pix_in_tdata[13]", "pix_in_tdata[14]", "pix_in_tdata[15]"]
+reason = "the upper bits of the input TDATA are ignored by the interface"
