@@ -36,7 +36,7 @@ gating() {
 step model python3 model/test_model.py
 
 # The testbench and its mutants run beside the layout flow.
-step bench signoff_run --only lock,design,bench,mutants -j 4 --out build/signoff-bench &
+step bench signoff_run --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-bench &
 bench_job=$!
 
 step synthesis make synth
