@@ -23,7 +23,7 @@ def texture(rng, lines, sigma, width=LINE_PIXELS):
     return rng.normal(0.0, sigma, (lines, width))
 
 
-def make_frame(seed, lines):
+def make_frame(seed, lines, flat_level=None):
     rng = np.random.default_rng(seed)
     rows, columns = np.mgrid[0:lines, 0:LINE_PIXELS]
 
@@ -57,6 +57,11 @@ def make_frame(seed, lines):
     frame[:, -8:] += texture(rng, lines, 600, 8)
     frame[-4:, -16:-8] = PIXEL_MAX
     frame[:4, :8] = rng.choice([0, PIXEL_MAX], (min(4, lines), 8))
+
+    # At 774 one row-pass product of a flat block sits 4 below a rounding step, so that a wrong
+    # rounding constant in the forward transform reaches the output.
+    if flat_level is not None:
+        frame[:, 400:464] = flat_level
     return np.clip(np.rint(frame), 0, PIXEL_MAX).astype(np.int64)
 
 
@@ -108,6 +113,8 @@ FRAMES = {
     "f10a": (401, 10),
 }
 
+FLAT_LEVELS = {"w0": 774}
+
 PAIRS = [
     ("w0", "soft"), ("w1", "soft"), ("w2", "soft"),
     ("f8a", "reset"), ("f8a", "reset_boost"), ("f8a", "soft"), ("f8a", "strong"), ("f8a", "even"), ("f8a", "odd"),
@@ -131,7 +138,7 @@ def main():
     # Write the frames
     frames = {}
     for name, (seed, lines) in FRAMES.items():
-        frames[name] = make_frame(seed, lines)
+        frames[name] = make_frame(seed, lines, FLAT_LEVELS.get(name))
         model.write_frame(out / "frames" / f"{name}.hex", frames[name],
                           [HEADER, f"input frame {name}, {lines} lines, seed {seed}"])
         print(f"make_cases: frame {name}, {lines} lines")
