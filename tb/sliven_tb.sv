@@ -730,6 +730,13 @@ module sliven_tb;
     foreach (unmapped[i]) u_ring.read(unmapped[i], data);
     $display("wrote and read back every register");
 
+    // Write them again from the top down, so that a write that also lands in another register shows either way
+    for (int address = 255; address >= 0; address--) begin
+      if (u_ring.writable(8'(address))) u_ring.write(8'(address), ~8'(address * 7 + 3));
+    end
+    read_all();
+    $display("wrote every register again in descending order and read it back");
+
     // Pass on frames for other nodes, unknown commands and wrong lengths
     bytes = '{8'h5B, 8'h01, 8'h40, 8'h99, 8'h00, 8'h00, 8'h00, 8'h00};
     u_ring.send(bytes, 4, 1);
@@ -968,6 +975,7 @@ module sliven_tb;
 
   task automatic test_input_faults();
     int first;
+    int short_index;
     int index;
     longint start;
 
@@ -986,15 +994,23 @@ module sliven_tb;
     index = schedule("f8a", 8, start, P_FULL - 2, 1, 2);
     index = schedule("f8b", 8, start + 5000, 4000, 3, 1);
 
+    // Send a frame of 2 lines, which holds no whole quad, so that it starts no band and produces no output
+    short_index = schedule("f8b", 8, start + 10000, P_FULL, 1, 2);
+    start = line_start(short_index, 10);
+
     // End a frame of 10 lines after its whole quads, and take the data of a pixel without a valid,
     // a stray pixel and a moved TLAST
-    index = schedule("f10a", 10, start + 10000, P_FULL, 1);
+    index = schedule("f10a", 10, start, P_FULL, 1);
     valid_low_line[index] = 2;
     valid_low_column[index] = 500;
     stray_line[index] = 4;
     tlast_line[index] = 6;
     tlast_column[index] = 1000;
     void'(expect_output(index, "soft", "", "", 8));
+    wait_until(frame_start[short_index] + WINDOW_END);
+    check_status(8'h00, 8'h02, "after the copy of the short frame");
+    wait_until(line_start(short_index, 3));
+    check_status(8'h02, 8'h02, "after a frame without a whole quad");
     wait_until(frame_start[index] + WINDOW_END);
     check_status(8'h00, 8'h02, "after the next copy");
     wait_until(line_start(index, 7));
