@@ -81,5 +81,12 @@ puts [format "macros: west column %.1f um, middle %.1f um tall" \
 # keep cells off the SRAM edges
 cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
 
+# keep the column gap free of cells beside each pair of SRAMs
+foreach {west_group east_group} {LB0 LB1 LB2 LB3 RB0 RB1 RB2 RB3 PS0 PS1} {
+  set west_box [[$block findInst [dict get $srams $west_group]] getBBox]
+  set east_box [[$block findInst [dict get $srams $east_group]] getBBox]
+  odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+}
+
 write_db $results/3_macros.odb
 write_def $results/3_macros.def

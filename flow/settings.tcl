@@ -39,7 +39,11 @@ set SCAN_ENABLE_PORT scan_en
 # macros
 set MACRO_CHANNEL 100
 set MACRO_HALO 4
-set MACRO_COLUMN_GAP 8
+# The gap between the SRAM columns is the only way for Metal2 and Metal4 to
+# cross an SRAM band, so it is kept free of cells as a routing channel. At
+# 64 um it carries the line-buffer and reorder channels' vertical wires and
+# leaves a west column of 348 um.
+set MACRO_COLUMN_GAP 64
 
 # pins
 set IO_PLACER_H Metal3
@@ -59,5 +63,5 @@ set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER Metal5
 set PLACE_DENSITY 0.70
-set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.1}
 set TNS_END_PERCENT 100
