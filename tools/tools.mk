@@ -57,3 +57,9 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@sed "s|@LIBERTY@|$(EQUIV_LIBERTY)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	@cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
+
+# four-state simulation of a file list, from X
+SIM_FOUR_STATE = $(SIM) -f $(1) --top $(2)
+
+# Run a netlist without its delays and write switching activity (SAIF) from one time to another, in ps.
+SIM_ACTIVITY = -nospecify --activity $(1) --activity-from $(2) -timeout $(3)
