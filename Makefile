@@ -4,6 +4,7 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+include flow/verif.mk
 
 PNR_DIR := build/pnr
 FUNC_SDC := constraints/sliven_wts_func.sdc
