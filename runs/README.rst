@@ -38,3 +38,13 @@ before the clock tree. Overflow is in global-route tracks.
      - not run
      - 3,737,668
      - r02_first_placement.rst
+   * - r03
+     - 9671cd9
+     - placement
+     - +0.35 (global-route wires)
+     -
+     - not run
+     - 21
+     - not run
+     -
+     - the commit message (a 64 um SRAM column gap kept free of cells, and lower route adjustments on Metal2, Metal3 and Metal5); no record yet
