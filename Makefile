@@ -89,3 +89,5 @@ picture: $(PNR_DIR)/6_place.odb
 
 clean-pnr:
 	rm -f $(PNR_DIR)/[0-9]_*.* $(PNR_DIR)/selftest.*
+
+include flow/checks.mk
