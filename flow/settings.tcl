@@ -15,6 +15,9 @@ set SRAM_LEF $PLATFORM_DIR/lef/$SRAM_MASTER.lef
 set SLOW_LIB_FILES [list \
   $PDK_DIR/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $PDK_DIR/libs.ref/sg13g2_sram/lib/${SRAM_MASTER}_slow_1p08V_125C.lib]
+set FAST_LIB_FILES [list \
+  $PDK_DIR/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $PDK_DIR/libs.ref/sg13g2_sram/lib/${SRAM_MASTER}_fast_1p32V_m55C.lib]
 set PLACE_SITE CoreSite
 
 # floorplan
@@ -65,3 +68,21 @@ set MAX_ROUTING_LAYER Metal5
 set PLACE_DENSITY 0.70
 set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.1}
 set TNS_END_PERCENT 100
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster is larger.
+set CTS_CLUSTER_SIZE 8
+set CTS_MAX_SKEW 0.15
+set SRAM_CLOCK_BUFFER sg13g2_buf_8
+set HOLD_SLACK_MARGIN 0.1
+
+# routing
+set EXTRACTION_RULES $PLATFORM_DIR/rcx_patterns.rules
+set DIODE_CELL sg13g2_antennanp
+set ANTENNA_MARGIN 10
+
+# finishing
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells only.
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set PLATFORM_LYT $PLATFORM_DIR/sg13g2.lyt
+set CELL_GDS [list $PLATFORM_DIR/gds/sg13g2_stdcell.gds $PLATFORM_DIR/gds/$SRAM_MASTER.gds]
