@@ -4,6 +4,7 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+-include flow/scan.mk
 include flow/verif.mk
 
 PNR_DIR := build/pnr
@@ -14,7 +15,15 @@ export RESULTS_DIR := $(PNR_DIR)
 export NETLIST := $(SYNTH_NETLIST)
 export SDC_FUNC := $(FUNC_SDC)
 
-.PHONY: floorplan scan macros pins pdn place early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
+# The clock tree takes the stitched design once the scan stage is in the build.
+ifneq ($(wildcard flow/scan.mk),)
+CTS_FROM := 7_stitch
+else
+CTS_FROM := 6_place
+endif
+export CTS_INPUT := $(PNR_DIR)/$(CTS_FROM).odb
+
+.PHONY: floorplan scan macros pins pdn place cts groute route gds views picture-final early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -22,6 +31,8 @@ macros: $(PNR_DIR)/3_macros.odb
 pins: $(PNR_DIR)/4_pins.odb
 pdn: $(PNR_DIR)/5_pdn.odb
 place: $(PNR_DIR)/6_place.odb
+cts: $(PNR_DIR)/8_cts.odb
+groute: $(PNR_DIR)/9_groute.odb
 
 # stage inputs beyond the stage script and the settings
 $(PNR_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST)
@@ -30,6 +41,9 @@ $(PNR_DIR)/3_macros.sha256: $(PNR_DIR)/2_scan.sha256
 $(PNR_DIR)/4_pins.sha256: $(PNR_DIR)/3_macros.sha256
 $(PNR_DIR)/5_pdn.sha256: $(PNR_DIR)/4_pins.sha256
 $(PNR_DIR)/6_place.sha256: $(PNR_DIR)/5_pdn.sha256 $(FUNC_SDC)
+$(PNR_DIR)/8_cts.sha256: $(PNR_DIR)/$(CTS_FROM).sha256 $(FUNC_SDC) flow/reports.tcl
+$(PNR_DIR)/9_groute.sha256: $(PNR_DIR)/8_cts.sha256 flow/reports.tcl
+$(PNR_DIR)/10_route.sha256: $(PNR_DIR)/9_groute.sha256 flow/reports.tcl
 
 # each stage reads the database of the one before
 $(PNR_DIR)/2_scan.odb: | $(PNR_DIR)/1_floorplan.odb
@@ -37,6 +51,9 @@ $(PNR_DIR)/3_macros.odb: | $(PNR_DIR)/2_scan.odb
 $(PNR_DIR)/4_pins.odb: | $(PNR_DIR)/3_macros.odb
 $(PNR_DIR)/5_pdn.odb: | $(PNR_DIR)/4_pins.odb
 $(PNR_DIR)/6_place.odb: | $(PNR_DIR)/5_pdn.odb
+$(PNR_DIR)/8_cts.odb: | $(PNR_DIR)/$(CTS_FROM).odb
+$(PNR_DIR)/9_groute.odb: | $(PNR_DIR)/8_cts.odb
+$(PNR_DIR)/10_route.odb: | $(PNR_DIR)/9_groute.odb
 
 # Rewrite a stage's stamp only when the content of its inputs changes. The
 # stamp of the stage before is one of them, so a change runs on downstream.
@@ -51,7 +68,62 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sha256
 	@start=$$(date +%s); \
 	$(PNR) flow/$*.tcl > $(PNR_DIR)/$*.log 2>&1 || { rm -f $@; tail -n 30 $(PNR_DIR)/$*.log; exit 1; }; \
 	echo "$*: done in $$(( $$(date +%s) - start )) s" | tee $(PNR_DIR)/$*.time
-	@grep -E '^(floorplan|scan|macros|pins|place): ' $(PNR_DIR)/$*.log || true
+	@grep -E '^(floorplan|scan|macros|pins|place|cts|groute|route): ' $(PNR_DIR)/$*.log || true
+
+# final layout and its merged GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
+LAYOUT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/10_route.odb
+	cp $(PNR_DIR)/10_route.odb $(PNR_DIR)/final.odb
+	cp $(PNR_DIR)/10_route.v $(PNR_DIR)/final.v
+	cp $(PNR_DIR)/10_route.def $@
+
+# KLayout reads the LEF views from a run-time copy of the platform's technology, with whole paths.
+$(PNR_DIR)/layout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(LAYOUT_LEF),<lef-files>$(lef)</lef-files>)|' \
+	  -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' $< > $@
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/layout.lyt
+	@echo "gds: merging the cells into $@, log in $(PNR_DIR)/final_gds.log"
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=sliven_wts -rd in_def=$(PNR_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(PNR_DIR)/layout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/final_gds.log 2>&1 || { rm -f $@; tail -n 20 $(PNR_DIR)/final_gds.log; exit 1; }
+	@grep -iE 'error|missing' $(PNR_DIR)/final_gds.log || true
+
+gds: $(PNR_DIR)/final.gds
+
+# stop on any routing, supply, constraint or slack fault that signoff/pending does not list
+route: $(PNR_DIR)/final.gds
+	@echo "route: checking $(PNR_DIR)/final.odb, log in $(PNR_DIR)/route_checks.log"
+	@DB=$(PNR_DIR)/final.odb REPORT=$(PNR_DIR)/route_checks.rpt SETUP_REPORT=$(PNR_DIR)/route_setup.rpt \
+	  $(PNR) scripts/route_checks.tcl > $(PNR_DIR)/route_checks.log 2>&1 || { tail -n 20 $(PNR_DIR)/route_checks.log; exit 1; }
+	python3 scripts/check_route.py --checks $(PNR_DIR)/route_checks.rpt --setup $(PNR_DIR)/route_setup.rpt \
+	  --drc $(PNR_DIR)/10_route_drc.rpt --log $(PNR_DIR)/route_checks.log --sdc $(FUNC_SDC)
+
+# hand-off views, each corner's timing model written with that corner alone
+VIEWS_DIR := build/views
+VIEW_SDC := $(VIEWS_DIR)/timing_model.sdc
+views: $(PNR_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/sliven_wts.gds
+	cp constraints/*.sdc $(VIEWS_DIR)/
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEW_SDC)
+	@for corner in slow fast; do \
+	  echo "views: $$corner corner, log in $(VIEWS_DIR)/$$corner.log"; \
+	  CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	@ls -l $(VIEWS_DIR)
+
+# picture of the routed design
+picture-final: $(PNR_DIR)/final.def
+	DEF=$(PNR_DIR)/final.def IMAGE=$(PNR_DIR)/final.png WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 # constraints and taps before routing
 early: $(PNR_DIR)/6_place.odb
@@ -88,6 +160,6 @@ picture: $(PNR_DIR)/6_place.odb
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 clean-pnr:
-	rm -f $(PNR_DIR)/[0-9]_*.* $(PNR_DIR)/selftest.*
+	rm -f $(PNR_DIR)/[0-9]_*.* $(PNR_DIR)/[0-9][0-9]_*.* $(PNR_DIR)/final.* $(PNR_DIR)/selftest.*
 
 include flow/checks.mk
