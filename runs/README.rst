@@ -39,12 +39,12 @@ before the clock tree. Overflow is in global-route tracks.
      - 3,737,668
      - r02_first_placement.rst
    * - r03
-     - 9671cd9
-     - placement
-     - +0.35 (global-route wires)
-     -
-     - not run
-     - 21
-     - not run
-     -
-     - the commit message (a 64 um SRAM column gap kept free of cells, and lower route adjustments on Metal2, Metal3 and Metal5); no record yet
+     - 60d282e
+     - detailed route
+     - +0.278
+     - 0
+     - +0.046 slow, +0.022 fast
+     - 47 (global route after the tree)
+     - 0
+     - 64.6% utilization
+     - r03_first_route.rst
