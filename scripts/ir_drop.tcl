@@ -165,7 +165,6 @@ foreach {net voltage} [list VDD $supply VSS 0.0] {
   }
   lappend results [format "ir: %s  %s worst drop %.1f mV, %.2f%% of %.2f V (limit %.1f%%), at %s" \
     $verdict $net $drop_mv $drop_pct $supply $limit_pct $where]
-  puts [lindex $results end]
 }
 
 # summary
