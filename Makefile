@@ -4,7 +4,6 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
--include flow/scan.mk
 include flow/verif.mk
 
 PNR_DIR := build/pnr
@@ -15,15 +14,11 @@ export RESULTS_DIR := $(PNR_DIR)
 export NETLIST := $(SYNTH_NETLIST)
 export SDC_FUNC := $(FUNC_SDC)
 
-# The clock tree takes the stitched design once the scan stage is in the build.
-ifneq ($(wildcard flow/scan.mk),)
+# The clock tree takes the design with its scan chains stitched.
 CTS_FROM := 7_stitch
-else
-CTS_FROM := 6_place
-endif
 export CTS_INPUT := $(PNR_DIR)/$(CTS_FROM).odb
 
-.PHONY: floorplan scan macros pins pdn place cts groute route gds views picture-final early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
+.PHONY: floorplan scan macros pins pdn place stitch cts groute route gds views picture-final early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -31,6 +26,7 @@ macros: $(PNR_DIR)/3_macros.odb
 pins: $(PNR_DIR)/4_pins.odb
 pdn: $(PNR_DIR)/5_pdn.odb
 place: $(PNR_DIR)/6_place.odb
+stitch: $(PNR_DIR)/7_stitch.odb
 cts: $(PNR_DIR)/8_cts.odb
 groute: $(PNR_DIR)/9_groute.odb
 
@@ -41,6 +37,7 @@ $(PNR_DIR)/3_macros.sha256: $(PNR_DIR)/2_scan.sha256
 $(PNR_DIR)/4_pins.sha256: $(PNR_DIR)/3_macros.sha256
 $(PNR_DIR)/5_pdn.sha256: $(PNR_DIR)/4_pins.sha256
 $(PNR_DIR)/6_place.sha256: $(PNR_DIR)/5_pdn.sha256 $(FUNC_SDC)
+$(PNR_DIR)/7_stitch.sha256: $(PNR_DIR)/6_place.sha256 $(FUNC_SDC)
 $(PNR_DIR)/8_cts.sha256: $(PNR_DIR)/$(CTS_FROM).sha256 $(FUNC_SDC) flow/reports.tcl
 $(PNR_DIR)/9_groute.sha256: $(PNR_DIR)/8_cts.sha256 flow/reports.tcl
 $(PNR_DIR)/10_route.sha256: $(PNR_DIR)/9_groute.sha256 flow/reports.tcl
@@ -51,6 +48,7 @@ $(PNR_DIR)/3_macros.odb: | $(PNR_DIR)/2_scan.odb
 $(PNR_DIR)/4_pins.odb: | $(PNR_DIR)/3_macros.odb
 $(PNR_DIR)/5_pdn.odb: | $(PNR_DIR)/4_pins.odb
 $(PNR_DIR)/6_place.odb: | $(PNR_DIR)/5_pdn.odb
+$(PNR_DIR)/7_stitch.odb: | $(PNR_DIR)/6_place.odb
 $(PNR_DIR)/8_cts.odb: | $(PNR_DIR)/$(CTS_FROM).odb
 $(PNR_DIR)/9_groute.odb: | $(PNR_DIR)/8_cts.odb
 $(PNR_DIR)/10_route.odb: | $(PNR_DIR)/9_groute.odb
@@ -163,3 +161,4 @@ clean-pnr:
 	rm -f $(PNR_DIR)/[0-9]_*.* $(PNR_DIR)/[0-9][0-9]_*.* $(PNR_DIR)/final.* $(PNR_DIR)/selftest.*
 
 include flow/checks.mk
+include flow/scan.mk

@@ -31,7 +31,11 @@ puts "groute: timing repair"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -repair_tns $TNS_END_PERCENT
+# Free the shift controls for hold repair, so that it also sees each flop's
+# path to the next on its chain, which shift mode times at the same edges.
+unset_case_analysis [get_ports $SCAN_SHIFT_PORTS]
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+set_case_analysis 0 [get_ports $SCAN_SHIFT_PORTS]
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/9_groute_congestion.rpt
 

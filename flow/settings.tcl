@@ -38,6 +38,8 @@ set SCAN_TWINS {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set SCAN_ENABLE_PORT scan_en
+# ports that the functional constraints hold still and that shift moves
+set SCAN_SHIFT_PORTS {scan_en scan_in*}
 
 # macros
 set MACRO_CHANNEL 100
