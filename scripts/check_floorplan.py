@@ -291,32 +291,123 @@ def check_scan(design, settings):
     plain_count = sum(master in plain for master in masters)
     scan_count = sum(master in scan for master in masters)
     check("scan flops", plain_count == 0 and scan_count > 0, f"{scan_count} scan flops, {plain_count} plain flops")
-    # trace each scan input back through buffers, inverters and delay cells to its flop
+    check_chains(design, twins)
+
+
+CHAIN_COUNT = 16
+RING_CHAIN = 15
+CHAIN_BALANCE = 0.10
+OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK")
+PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
+
+
+def check_chains(design, twins):
+    """Trace every chain from scan_in[i] through the flops' scan data pins to scan_out[i]."""
+    components = design["components"]
+    scan_masters = set(twins[1::2])
+    flops = {name for name, (master, _) in components.items() if master in scan_masters}
+    net_of = {}
     driver = {}
-    buffer_input = {}
+    loads = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
-            if pin in ("X", "Y", "Q", "Q_N"):
-                driver[net] = instance
-            elif pin == "A" and design["components"].get(instance, ("",))[0].startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")):
-                buffer_input[instance] = net
-    self_tied = 0
-    stitched = 0
-    for net, pins in design["nets"].items():
-        for instance, pin in pins:
-            if pin != "SCD":
-                continue
-            source = driver.get(net)
-            while source in buffer_input:
-                source = driver.get(buffer_input[source])
-            if source == instance:
-                self_tied += 1
+            net_of[(instance, pin)] = net
+            if instance != "PIN" and pin in OUTPUT_PINS:
+                driver[net] = (instance, pin)
             else:
-                stitched += 1
-    if stitched == 0:
-        print("NOTE  scan chains: not stitched yet, every scan input is tied to its own flop")
-    else:
-        check("scan chains", self_tied == 0, f"{stitched} flops stitched, {self_tied} still tied to themselves")
+                loads.setdefault(net, []).append((instance, pin))
+
+    def passes(instance):
+        return instance != "PIN" and components.get(instance, ("",))[0].startswith(PASS_THROUGH)
+
+    def output_net(instance):
+        for pin in OUTPUT_PINS:
+            if (instance, pin) in net_of:
+                return net_of[(instance, pin)]
+        return None
+
+    # scan data pins and chain outputs that a net reaches through buffers, delay cells and inverters
+    def next_on_chain(net):
+        found = []
+        inversions = {}
+        work = [(net, 0)]
+        seen = set()
+        while work:
+            current, parity = work.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in loads.get(current, []):
+                if instance == "PIN" and pin.startswith("scan_out"):
+                    found.append(("PIN", pin))
+                    inversions[("PIN", pin)] = parity
+                elif pin == "SCD":
+                    found.append((instance, pin))
+                    inversions[(instance, pin)] = parity
+                elif passes(instance) and pin == "A":
+                    inverts = components[instance][0].startswith("sg13g2_inv_")
+                    work.append((output_net(instance), parity ^ inverts))
+        return found, inversions
+
+    # the clock port behind a flop, through the tree's buffers and the clock gates
+    def clock_port(instance):
+        net = net_of.get((instance, "CLK"))
+        for _ in range(200):
+            if net is None:
+                return None
+            ports = [pin for owner, pin in loads.get(net, []) if owner == "PIN"]
+            if ports:
+                return ports[0]
+            source = driver.get(net)
+            if source is None:
+                return None
+            owner, _pin = source
+            net = net_of.get((owner, "CLK")) or net_of.get((owner, "A"))
+        return None
+
+    chains = {}
+    problems = []
+    for chain in range(CHAIN_COUNT):
+        members = []
+        net = net_of.get(("PIN", f"scan_in[{chain}]"))
+        end = None
+        while net is not None and len(members) <= len(flops):
+            found, inversions = next_on_chain(net)
+            if len(found) != 1:
+                problems.append(f"chain {chain} reaches {len(found)} scan inputs after {len(members)} flops")
+                break
+            instance, pin = found[0]
+            if inversions[found[0]]:
+                problems.append(f"chain {chain} inverts before {instance}")
+            if instance == "PIN":
+                end = pin
+                break
+            members.append(instance)
+            net = net_of.get((instance, "Q"))
+        if end != f"scan_out[{chain}]":
+            problems.append(f"chain {chain} ends at {end or 'no output'}")
+        chains[chain] = members
+
+    on_chains = [flop for members in chains.values() for flop in members]
+    missing = len(flops - set(on_chains))
+    repeated = len(on_chains) - len(set(on_chains))
+    lengths = [len(chains[chain]) for chain in range(CHAIN_COUNT)]
+    mean = sum(lengths) / CHAIN_COUNT
+    spread = max(abs(length - mean) / mean for length in lengths) if mean else 1.0
+    check("scan chains", not problems and missing == 0 and repeated == 0,
+          f"{len(on_chains)} of {len(flops)} scan flops on {CHAIN_COUNT} chains, {missing} left off, "
+          f"{repeated} on two chains" + (f"; {'; '.join(problems[:4])}" if problems else ""))
+    check("chain balance", spread <= CHAIN_BALANCE,
+          f"{min(lengths)} to {max(lengths)} flops, at most {100 * spread:.1f}% from the mean of {mean:.0f}")
+    wrong_domain = []
+    for chain, members in chains.items():
+        wanted = "ring_clk" if chain == RING_CHAIN else "clk"
+        wrong_domain += [f"{chain}:{flop}" for flop in members if clock_port(flop) != wanted]
+    check("chain domains", not wrong_domain,
+          f"chain {RING_CHAIN} on ring_clk and the rest on clk" if not wrong_domain
+          else f"{len(wrong_domain)} flops on another clock, first {wrong_domain[0]}")
+    ends = [f"{chain}:{members[-1]}" for chain, members in chains.items() if members and "first_stage" in members[-1]]
+    check("chain ends", not ends, "no chain ends on a synchronizer's first stage" if not ends else " ".join(ends))
 
 
 def main():
