@@ -33,9 +33,14 @@ read_sdc constraints/sliven_wts_func.sdc
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
-if {[info exists ::env(DEF)]} {
+# Routed wires come from their extracted parasitics, placed ones from an estimate.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  puts "paths: parasitics from $::env(SPEF)"
+} elseif {[info exists ::env(DEF)]} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
+  puts "paths: parasitics estimated from placement"
 }
 
 # worst read path of each SRAM
