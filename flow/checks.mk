@@ -49,3 +49,53 @@ utilization:
 	@echo "utilization: latest stage"
 	@DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; \
 	  status=$$?; grep '^utilization: ' $(CHECKS_DIR)/utilization.log; exit $$status
+
+# RTL freeze
+RTL_FREEZE_LIST := rtl/frozen.sha256
+
+.PHONY: rtl-freeze rtl-freeze-selftest rtl-freeze-list gating-final sram-paths
+
+rtl-freeze:
+	@scripts/rtl_freeze.sh rtl $(RTL_FREEZE_LIST)
+
+# Add a comment line to one file in a copy of the RTL. The check must fail that copy on that file.
+rtl-freeze-selftest:
+	@rm -rf $(CHECKS_DIR)/freeze_selftest
+	@mkdir -p $(CHECKS_DIR)/freeze_selftest
+	@cp -r rtl $(CHECKS_DIR)/freeze_selftest/rtl
+	@echo "// changed after the freeze" >> $(CHECKS_DIR)/freeze_selftest/rtl/sliven_divider.sv
+	@if scripts/rtl_freeze.sh $(CHECKS_DIR)/freeze_selftest/rtl $(RTL_FREEZE_LIST) > $(CHECKS_DIR)/freeze_selftest/check.log; then \
+	  echo "selftest: the freeze check passed a changed file"; exit 1; fi
+	@grep -q 'found  rtl/sliven_divider.sv' $(CHECKS_DIR)/freeze_selftest/check.log
+	@echo "selftest: the freeze check failed the changed sliven_divider.sv"
+
+# Write the list anew: only in a commit that says why the RTL changed after the freeze.
+rtl-freeze-list:
+	@{ echo "# RTL freeze list, written by make rtl-freeze-list: the SHA-256 of every RTL file."; \
+	  echo "# A change to the RTL after the freeze rewrites it, in a commit that gives the change's reason."; \
+	  cd rtl && sha256sum *.sv | sed 's|  |  rtl/|'; } > $(RTL_FREEZE_LIST).new
+	@mv $(RTL_FREEZE_LIST).new $(RTL_FREEZE_LIST)
+	@scripts/rtl_freeze.sh rtl $(RTL_FREEZE_LIST)
+
+# clock-gating coverage of the final netlist
+GATING_NETLIST ?= $(PNR_DIR)/final.v
+gating-final:
+	@mkdir -p $(CHECKS_DIR)
+	@NETLIST=$(GATING_NETLIST) sta -no_init -exit scripts/gating_coverage.tcl > $(CHECKS_DIR)/gating_final.log 2>&1; \
+	  status=$$?; grep '^gating: ' $(CHECKS_DIR)/gating_final.log; exit $$status
+
+# worst read path of each SRAM and of the clock-gate enables at the slow corner,
+# after the tree (wires estimated) and on the routed design (extracted wires)
+ROUTED_SPEF ?= build/views/sliven_wts_slow.spef
+sram-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@test -s $(PNR_DIR)/8_cts.def && test -s $(PNR_DIR)/final.def && test -s $(ROUTED_SPEF) \
+	  || { echo "sram-paths: FAIL, needs $(PNR_DIR)/8_cts.def, $(PNR_DIR)/final.def and $(ROUTED_SPEF)"; exit 1; }
+	@DEF=$(PNR_DIR)/8_cts.def CLOCK_TREE=1 $(CHECK_OPENROAD) scripts/sram_paths.tcl > $(CHECKS_DIR)/sram_paths_cts.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_DIR)/sram_paths_cts.log; exit 1; }
+	@DEF=$(PNR_DIR)/final.def CLOCK_TREE=1 SPEF=$(ROUTED_SPEF) $(CHECK_OPENROAD) scripts/sram_paths.tcl \
+	  > $(CHECKS_DIR)/sram_paths_routed.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/sram_paths_routed.log; exit 1; }
+	@for stage in cts routed; do \
+	  echo "sram-paths: $$stage, log in $(CHECKS_DIR)/sram_paths_$$stage.log"; \
+	  sed -n '/^path  *slack (ns)/,$$p' $(CHECKS_DIR)/sram_paths_$$stage.log; \
+	done
