@@ -18,7 +18,7 @@ export SDC_FUNC := $(FUNC_SDC)
 CTS_FROM := 7_stitch
 export CTS_INPUT := $(PNR_DIR)/$(CTS_FROM).odb
 
-.PHONY: floorplan scan macros pins pdn place stitch cts groute route gds views picture-final early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
+.PHONY: floorplan scan macros pins pdn place stitch cts groute route gds views picture-final signoff own-checks early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -127,22 +127,25 @@ picture-final: $(PNR_DIR)/final.def
 early: $(PNR_DIR)/6_place.odb
 	signoff run signoff/sliven_wts.toml --early $(PNR_DIR)/6_place.def --out build/signoff-early
 
-# floorplan and scan targets on the placed design
-check-floorplan: $(PNR_DIR)/6_place.odb
-	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(PNR_DIR)/2_scan.def $(PNR_DIR)/6_place.def
+# floorplan and scan targets on the placed design with its chains stitched
+check-floorplan: $(PNR_DIR)/7_stitch.odb
+	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(PNR_DIR)/2_scan.def $(PNR_DIR)/7_stitch.def
 
-# Rotate LB0 and move clk to the east edge in a copy of the placed design.
-# The floorplan check must fail that copy on both counts.
-check-floorplan-selftest: $(PNR_DIR)/6_place.odb
+# Rotate LB0, move clk to the east edge and cut chain 7 off its output in a
+# copy of the stitched design. The floorplan check must fail that copy on all three.
+SELFTEST_FAILS := LB0 orientation|west core clock|scan chains
+check-floorplan-selftest: $(PNR_DIR)/7_stitch.odb
 	@sed -e '/u_lb0.u_macro RM_/s/) N ;/) FS ;/' \
 	  -e '/^ *- clk + NET/,/;/s/+ \(FIXED\|PLACED\) ( [0-9-]* /+ \1 ( 1000000000 /' \
-	  $(PNR_DIR)/6_place.def > $(PNR_DIR)/selftest.def
+	  -e 's/ ( PIN scan_out\[7\] )//' \
+	  $(PNR_DIR)/7_stitch.def > $(PNR_DIR)/selftest.def
 	@if python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(PNR_DIR)/2_scan.def \
 	  $(PNR_DIR)/selftest.def > $(PNR_DIR)/selftest.log; then \
 	  echo "selftest: the check passed a broken floorplan"; exit 1; fi
-	@grep -E '^FAIL  (LB0 orientation|west core clock)' $(PNR_DIR)/selftest.log
-	@test $$(grep -cE '^FAIL  (LB0 orientation|west core clock)' $(PNR_DIR)/selftest.log) -eq 2
-	@echo "selftest: the check failed the rotated SRAM and the moved pin"
+	@grep -E '^FAIL  ($(SELFTEST_FAILS))' $(PNR_DIR)/selftest.log
+	@test $$(grep -cE '^FAIL  ($(SELFTEST_FAILS))' $(PNR_DIR)/selftest.log) -eq 3
+	@grep -q '^FAIL  scan chains: .*chain 7 ends at no output' $(PNR_DIR)/selftest.log
+	@echo "selftest: the check failed the rotated SRAM, the moved pin and the cut chain"
 
 # SRAM read flops within reach of their pins
 sram-read-flops: $(PNR_DIR)/6_place.odb
@@ -156,6 +159,21 @@ congestion: $(PNR_DIR)/6_place.odb
 picture: $(PNR_DIR)/6_place.odb
 	DEF=$(PNR_DIR)/6_place.def IMAGE=$(PNR_DIR)/6_place.png WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
+
+# the project's own checks of the final layout, beside the sign-off command's
+OWN_CHECKS := check-floorplan scan-shift scan-shift-selftest rtl-freeze reset-check utilization gating-final \
+  clock-skew sram-paths power ir-drop
+own-checks:
+	$(MAKE) -k route views $(OWN_CHECKS)
+
+# Everything from a clean checkout: the layout to GDS and its views, the own
+# checks and the whole sign-off run, which goes on when an own check fails.
+# It runs outside CI (about an hour and a half).
+signoff:
+	@status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/sliven_wts.toml || status=1; \
+	exit $$status
 
 clean-pnr:
 	rm -f $(PNR_DIR)/[0-9]_*.* $(PNR_DIR)/[0-9][0-9]_*.* $(PNR_DIR)/final.* $(PNR_DIR)/selftest.*

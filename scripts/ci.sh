@@ -34,6 +34,8 @@ gating() {
 }
 
 step model python3 model/test_model.py
+step reset-check make reset-check
+step reset-check-selftest make reset-check-selftest
 
 # The testbench and its mutants run beside the layout flow.
 step bench signoff_run --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-bench &
@@ -42,10 +44,25 @@ bench_job=$!
 step synthesis make synth
 step gating gating build/synth/sliven_wts.v
 step place make place
+
+# Early sign-off reads the placed DEF while the flow goes on to detailed routing.
+step early signoff_run --early build/pnr/6_place.def --out build/signoff-early &
+early_job=$!
+
+# Stitch, clock trees, global and detailed route, GDS, then the route checks:
+# an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro, an unconnected supply, an unrouted net, a router violation or a
+# negative slack that signoff/pending does not list fails this step.
+step route make route
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
-step early signoff_run --early build/pnr/6_place.def --out build/signoff-early
-step equivalence make equiv EQUIV_NETLIST=build/pnr/6_place.v
+step scan-shift make scan-shift
+step scan-shift-selftest make scan-shift-selftest
+step gating-final make gating-final
+step rtl-freeze make rtl-freeze
+step rtl-freeze-selftest make rtl-freeze-selftest
+wait $early_job
+step equivalence make equiv EQUIV_NETLIST=build/pnr/final.v
 wait $bench_job
 
 passed=$(grep -l pass build/ci/*.result | wc -l)
