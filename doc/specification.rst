@@ -513,10 +513,14 @@ utilization of the cells and SRAMs of the trial netlist with its scan
 flip-flops swapped in. The flow derives the size from the netlist. For the
 trial netlist (115,382 cells) the cells come to 2,008,267 um2 with every
 flip-flop counted at its scan twin, and the eleven SRAMs to 1,651,126 um2.
-At 62% that needs a core of 5.90 mm2, which at a ratio of 1.5 is 1,980.96 by
-2,978.64 um once snapped to the rows and tracks, inside a die of 2,001.12 by
-3,001.32 um. Two SRAMs (784.48 um each, 8 um apart) fit side by side against
-the east edge and leave a west column of about 400 um.
+At 62% that needs a core of 5.90 mm2, which at a ratio of 1.5 is 1,981.44 by
+2,978.64 um once snapped to the rows and tracks (ratio 1.4995), inside a die
+of 2,001.60 by 3,001.32 um. Two SRAMs (784.48 um each) fit side by side
+against the east edge with a 64 um gap between them, and leave a west column
+of 348 um. The gap is kept free of cells: it is the only way for Metal2 and
+Metal4 wires to cross an SRAM band, and it carries the line-buffer and
+reorder channels' vertical wires (a gap of 8 um left 4,176 tracks of
+global-route overflow at placement, 64 um left 21).
 
 * North band: LB0 to LB3 in two rows against the north and east core edges.
   The lower row faces south onto the block former; the upper row faces down
@@ -525,9 +529,9 @@ the east edge and leave a west column of about 400 um.
   (R0) also face, and which opens west to the pixel-out logic. PS0 and PS1
   (MX) face up into a second channel that PS2 (R0, at the east end of the top
   row) also faces; the free slot west of PS2 opens it to the overlap-add.
-* West column, about 370 um wide: the ring, the pixel-in packer and the
+* West column, 348 um wide: the ring, the pixel-in packer and the
   pixel-out unpacker, with the pins on its west edge.
-* Between the bands, about 1,580 um tall, the pipeline runs north to south:
+* Between the bands, about 1,520 um tall, the pipeline runs north to south:
   block former and forward transform under the line buffer, the lanes side
   by side across the middle, the inverse transform and overlap-add above the
   partial-sum tiles.
@@ -549,3 +553,27 @@ supply pins. Between the SRAMs the rails join the TopMetal1 straps directly,
 because Metal5 straps parallel to the rails would cut rails off from
 TopMetal1. Nothing is drawn on TopMetal2, and signals stay
 on Metal1 to Metal5.
+
+Scan chains and clock trees
+---------------------------
+
+Synthesis maps plain flip-flops; after the floorplan each is swapped for its
+scan twin of the same drive, and after placement the chains are stitched by
+location. The 15 core chains take the clk flip-flops cut into 15 sectors of
+equal count around the scan pins at the south edge; chain 15 takes the
+ring_clk flip-flops. Each chain runs out from the pins and back in rings, so
+that both ends lie near them. A flip-flop that receives a clock-domain
+crossing or a reset release (a synchronizer's first stage among them) never
+ends a chain, since shift would present its unsettled input at a scan
+output. With the trial netlist the core chains hold 1,042 flip-flops each
+and the ring chain 1,125. ``scan_en`` reaches the 16,755 flip-flops and 385
+clock gates through a tree of buffers built by location, at most eight loads
+a buffer.
+
+Both clocks get a tree built at the slow corner, with at most eight sinks a
+buffer (the kit's fanout limit). Before the tree is built, each SRAM's
+``A_CLK`` and its read bank's clock gate are hung from one buffer placed
+between them, so that the two see the same clock to within a short wire and
+the tight read path from ``A_DOUT`` carries no skew of the tree. Hold repair
+after the tree and at global route runs with the scan controls free, so that
+it also covers each flip-flop's path to the next on its chain.
