@@ -58,6 +58,36 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	@sed "s|@LIBERTY@|$(EQUIV_LIBERTY)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	@cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
 
+# Equivalence of a layout netlist with the synthesized one, register by register.
+# With make equiv on the synthesized netlist this carries the RTL through to the
+# layout: the flow only sizes, buffers and swaps in scan flops, so every register
+# keeps its name and polarity.
+LAYOUT_NETLIST ?= build/pnr/final.v
+LAYOUT_EQUIV_DIR := $(SYNTH_DIR)/equiv_layout
+.PHONY: equiv-layout equiv-layout-selftest
+equiv-layout: $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
+	@echo "equivalence: $(LAYOUT_NETLIST) against $(SYNTH_NETLIST), register by register"
+	@rm -rf $(LAYOUT_EQUIV_DIR)
+	@mkdir -p $(LAYOUT_EQUIV_DIR)/in
+	@tclsh tools/drop_outputs.tcl $(SYNTH_NETLIST) $(LAYOUT_EQUIV_DIR)/in/golden.v sliven_wts scan_out
+	@tclsh tools/drop_outputs.tcl $(LAYOUT_NETLIST) $(LAYOUT_EQUIV_DIR)/in/net.v sliven_wts scan_out
+	@sed "s|@LIBERTY@|$(EQUIV_LIBERTY)|" tools/equiv_layout.yaml > $(LAYOUT_EQUIV_DIR)/job.yaml
+	@cd $$(realpath $(LAYOUT_EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E 'Verdict|Found difference' run.log; exit $$status
+
+# Turn the first two-input NAND of a copy of the layout netlist into a NOR.
+# The check must find that copy not equivalent (exit 1), not merely undecided.
+equiv-layout-selftest: $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
+	@mkdir -p $(SYNTH_DIR)/equiv_selftest
+	@sed '0,/^ sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(LAYOUT_NETLIST) > $(SYNTH_DIR)/equiv_selftest/broken.v
+	@if cmp -s $(LAYOUT_NETLIST) $(SYNTH_DIR)/equiv_selftest/broken.v; then echo "selftest: no NAND to change"; exit 1; fi
+	@$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(SYNTH_DIR)/equiv_selftest/broken.v \
+	  LAYOUT_EQUIV_DIR=$(SYNTH_DIR)/equiv_selftest/run; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "selftest: the check passed a netlist with a NAND made a NOR"; exit 1; fi; \
+	  grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(SYNTH_DIR)/equiv_selftest/run/run.log \
+	    || { echo "selftest: the check gave no clear difference"; exit 1; }
+	@echo "selftest: the check found the netlist with a NAND made a NOR not equivalent"
+
 # four-state simulation of a file list, from X
 SIM_FOUR_STATE = $(SIM) -f $(1) --top $(2)
 
