@@ -62,7 +62,11 @@ step gating-final make gating-final
 step rtl-freeze make rtl-freeze
 step rtl-freeze-selftest make rtl-freeze-selftest
 wait $early_job
-step equivalence make equiv EQUIV_NETLIST=build/pnr/final.v
+# The RTL against the synthesized netlist, then that against the routed one
+# register by register, which carries the proof through to the layout.
+step equivalence make equiv
+step equivalence-layout make equiv-layout
+step equivalence-layout-selftest make equiv-layout-selftest
 wait $bench_job
 
 passed=$(grep -l pass build/ci/*.result | wc -l)
