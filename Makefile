@@ -8,6 +8,7 @@ include flow/verif.mk
 
 PNR_DIR := build/pnr
 FUNC_SDC := constraints/sliven_wts_func.sdc
+SCAN_REPAIR_SDC := constraints/sliven_wts_scan_repair.sdc
 SETTINGS := flow/settings.tcl
 
 export RESULTS_DIR := $(PNR_DIR)
@@ -38,8 +39,8 @@ $(PNR_DIR)/4_pins.sha256: $(PNR_DIR)/3_macros.sha256
 $(PNR_DIR)/5_pdn.sha256: $(PNR_DIR)/4_pins.sha256
 $(PNR_DIR)/6_place.sha256: $(PNR_DIR)/5_pdn.sha256 $(FUNC_SDC)
 $(PNR_DIR)/7_stitch.sha256: $(PNR_DIR)/6_place.sha256 $(FUNC_SDC)
-$(PNR_DIR)/8_cts.sha256: $(PNR_DIR)/$(CTS_FROM).sha256 $(FUNC_SDC) flow/reports.tcl
-$(PNR_DIR)/9_groute.sha256: $(PNR_DIR)/8_cts.sha256 flow/reports.tcl
+$(PNR_DIR)/8_cts.sha256: $(PNR_DIR)/$(CTS_FROM).sha256 $(FUNC_SDC) $(SCAN_REPAIR_SDC) flow/reports.tcl
+$(PNR_DIR)/9_groute.sha256: $(PNR_DIR)/8_cts.sha256 $(SCAN_REPAIR_SDC) flow/reports.tcl
 $(PNR_DIR)/10_route.sha256: $(PNR_DIR)/9_groute.sha256 flow/reports.tcl
 
 # each stage reads the database of the one before

@@ -343,6 +343,27 @@ dict for {chain points} $chains {
 close $chain_file
 puts "scan: $removed cells of the scan_out tie-off removed"
 
+# Give each chain input a buffer beside its pin, as placement gave the other
+# inputs, so that no port meets a flop directly.
+set input_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$bterm getNet]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      reconnect $iterm $buffered
+    }
+  }
+  set buffer [odb::dbInst_create $block $input_buffer_master "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffered
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 10 * $dbu}]
+  $buffer setPlacementStatus PLACED
+}
+puts "scan: $chain_count chain inputs buffered"
+
 # walk the scan_en net through its buffers and inverters to the scan enable pins
 proc enable_tree {net level} {
   global tree_sinks tree_depth tree_fanout tree_cells

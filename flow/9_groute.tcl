@@ -32,8 +32,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -repair_tns $TNS_END_PERCENT
 # Free the shift controls for hold repair, so that it also sees each flop's
-# path to the next on its chain, which shift mode times at the same edges.
+# path to the next on its chain and from the chain inputs, which shift mode
+# times at the same edges.
 unset_case_analysis [get_ports $SCAN_SHIFT_PORTS]
+read_sdc $SCAN_REPAIR_SDC
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 set_case_analysis 0 [get_ports $SCAN_SHIFT_PORTS]
 detailed_placement

@@ -40,6 +40,8 @@ set SCAN_TWINS {
 set SCAN_ENABLE_PORT scan_en
 # ports that the functional constraints hold still and that shift moves
 set SCAN_SHIFT_PORTS {scan_en scan_in*}
+# the chain inputs' budgets for that repair
+set SCAN_REPAIR_SDC constraints/sliven_wts_scan_repair.sdc
 
 # macros
 set MACRO_CHANNEL 100

@@ -3,10 +3,14 @@ include = "signoff/sliven_wts.limits.toml"
 design = "design.json"
 patience = 3
 
+# the layout folder, which a trial layout may change with -D layout=FOLDER
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/sliven_wts.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # functional mode, both clocks at speed
 [[mode]]

@@ -1,0 +1,15 @@
+# Sliven-WTS scan chain inputs for hold repair in the flow
+
+# The flow repairs hold with the functional constraints and the scan controls
+# freed, so that it sees the shift paths too. This gives the chain inputs the
+# shift mode's minimum budget, chain 15 on the ring clock; functional mode
+# holds these ports constant, so the budgets change nothing there.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+set core_in {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_in "scan_in\[$chain\]"
+}
+set_input_delay {*}$core -min 0.0 [get_ports $core_in]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[15]}]
