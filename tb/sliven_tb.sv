@@ -798,6 +798,7 @@ module sliven_tb;
 
   task automatic test_resets();
     longint first_edge;
+    longint cut_edge;
     int first;
     int second;
     int third;
@@ -840,11 +841,39 @@ module sliven_tb;
     read_all();
     $display("ring reset alone: staging registers back at their reset values");
 
-    // Reset the core alone in its copy handshake, in mid-traffic on both ports
+    // Reset the core alone while band 2 is in flight and output line 2 leaves, with ring_clk stopped so that the
+    // next frame keeps the reset values
     write_params("soft");
-    second = schedule("f8b", 8, line_start(first, 16), P_FULL, 1);
-    before_frame(frame_start[second]);
-    wait_until(frame_start[second] + 2);
+    cut_edge = line_start(first, 14) + 640;
+    if (cycle >= cut_edge)
+      fail($sformatf("ring writes ran until cycle %0d, past the reset due at %0d", cycle, cut_edge));
+    wait_until(cut_edge);
+    if (pix_out_tvalid !== 1'b1) fail("no output pixel leaving when the core reset is due");
+    ring_run = 0;
+    fork
+      core_reset(4, first_edge);
+      begin
+        @(negedge rst_n);
+        #1;
+        if ({pix_out_tvalid, pix_out_tuser, pix_out_tlast, pix_out_tdata} !== 19'h0)
+          fail($sformatf("outputs valid %b, data %h, tuser %b, tlast %b one ns after rst_n", pix_out_tvalid,
+                         pix_out_tdata, pix_out_tuser, pix_out_tlast));
+      end
+    join
+    second = schedule("f8e", 8, first_edge, P_FULL, 1);
+    void'(expect_output(second, "reset"));
+    wait_until(frame_start[second] + WINDOW_END);
+    ring_run = 1;
+    ring_cycles(4);
+    check_status(8'h01, 8'h01, "after ring_clk stopped across a start of frame");
+    read_all();
+    u_ring.write(8'h46, 8'h66);
+    u_ring.read(8'h46, data);
+
+    // Reset the core alone in its copy handshake, in mid-traffic on both ports, once the last line has left
+    third = schedule("f8b", 8, line_start(second, 20) + DELAY, P_FULL, 1);
+    before_frame(frame_start[third]);
+    wait_until(frame_start[third] + 2);
     fork
       u_ring.traffic(100000);
       begin
@@ -855,20 +884,12 @@ module sliven_tb;
     u_ring.abort = 0;
 
     // Keep sending the cut frame, whose pixels the core must ignore without a start of frame
-    frame_stop[second] = line_start(second, 3);
+    frame_stop[third] = line_start(third, 3);
+    wait_until(line_start(third, 3) + 400);
 
-    // Reset the core again with ring_clk stopped, so that the next frame keeps the reset values
-    wait_until(line_start(second, 3) + 400);
-    ring_run = 0;
-    core_reset(4, first_edge);
-    third = schedule("f8e", 8, first_edge, P_FULL, 1);
-    void'(expect_output(third, "reset"));
-    wait_until(frame_start[third] + WINDOW_END);
-    ring_run = 1;
-    ring_cycles(4);
-    check_status(8'h01, 8'h01, "after ring_clk stopped across a start of frame");
-    u_ring.write(8'h46, 8'h66);
-    u_ring.read(8'h46, data);
+    // Write once more, which lands only if the ring side released its freeze
+    u_ring.write(8'h47, 8'h55);
+    u_ring.read(8'h47, data);
     drain();
   endtask
 
