@@ -26,7 +26,8 @@ ir-drop:
 	  SOURCE_PITCH=$(SOURCE_PITCH) $(CHECK_OPENROAD) scripts/ir_drop.tcl > $(CHECKS_DIR)/ir/ir_drop.log 2>&1; \
 	  status=$$?; grep '^ir: ' $(CHECKS_DIR)/ir/ir_drop.log; exit $$status
 
-# Each corner and mode runs in a session of its own, so that no latency mixes two corners.
+# Each corner and mode runs in a session of its own, so that no latency mixes two corners. The
+# final layout takes each corner's extracted parasitics from the hand-off views once they are built.
 clock-skew:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
@@ -34,7 +35,10 @@ clock-skew:
 	  for mode in func shift; do \
 	    log=$(CHECKS_DIR)/clock_skew_$${corner}_$${mode}.log; \
 	    echo "clock-skew: $(CHECK_DEF) at the $$corner corner in $$mode mode, log in $$log"; \
-	    DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) CORNER=$$corner MODE=$$mode \
+	    spef=$(CHECK_SPEF); \
+	    if [ -z "$$spef" ] && [ "$(CHECK_DEF)" = "$(PNR_DIR)/final.def" ] && [ -s build/views/sliven_wts_$$corner.spef ]; then \
+	      spef=build/views/sliven_wts_$$corner.spef; fi; \
+	    DEF=$(CHECK_DEF) SPEF=$$spef CORNER=$$corner MODE=$$mode \
 	      $(CHECK_OPENROAD) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
 	    grep '^clock: ' $$log | grep -v 'clock: reading'; \
 	  done; \

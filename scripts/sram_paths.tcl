@@ -4,10 +4,11 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set corner slow_1p08V_125C
 
-# slow corner views
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/$sram.lef
+# slow corner views, with the flow's LEF views, whose via rules the layout's grid uses
+source [file dirname [info script]]/../flow/settings.tcl
+read_lef $TECH_LEF
+read_lef $SC_LEF
+read_lef $SRAM_LEF
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_$corner.lib
 
