@@ -119,9 +119,10 @@ views: $(PNR_DIR)/final.gds
 	done
 	@ls -l $(VIEWS_DIR)
 
-# picture of the routed design
+# picture of the routed design; the README shows it at PICTURE_WIDTH=500
+PICTURE_WIDTH ?= 1000
 picture-final: $(PNR_DIR)/final.def
-	DEF=$(PNR_DIR)/final.def IMAGE=$(PNR_DIR)/final.png WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	DEF=$(PNR_DIR)/final.def IMAGE=$(PNR_DIR)/final.png WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 # constraints and taps before routing
