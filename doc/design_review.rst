@@ -72,9 +72,10 @@ A second reading of the plan added findings 12 and 13.
      - moderate
      - Four lanes are held unless trial synthesis is far from the planned
        size; two lanes would stand as a listed miss of the power target.
-     - the trial synthesis count and the LANES decision in the run table;
-       later the power runs of the ``workload``, ``idle`` and ``half_rate``
-       loads
+     - the trial synthesis count and the LANES decision in the run table
+       (r01); ``make power`` on the routed netlist of run r04, which
+       simulates the ``workload``, ``idle`` and ``half_rate`` loads: idle
+       12.8% and half rate 41.8% of full load at the typical corner
    * - 7
      - Closed SRAM channels of 60 um carry about 190 tracks against 220 to 400
        wires, plus the read flip-flops and hold buffers.
@@ -96,15 +97,18 @@ A second reading of the plan added findings 12 and 13.
      - moderate
      - A_CLK and the read bank's gate hang from one clock buffer, the read
        flip-flops sit within 50 um of A_DOUT, and the budget is corrected.
-     - slow-corner timing of the placed database, with the worst read path of
-       each SRAM reported
+     - slow-corner timing of the placed database (r02), and ``make
+       sram-paths`` after the clock tree and on the routed design of run r04
+       with extracted wires: every SRAM's worst read path has at least +0.31
+       ns
    * - 10
      - Gating only pipeline banks leaves about 74% of the flip-flops behind
        gates.
      - moderate
      - Storage is gated by its write or copy enable as well.
-     - the clock-gating coverage script on the synthesized netlist (at least
-       90%)
+     - the clock-gating coverage script on the synthesized netlist (r01,
+       94.5%) and on the final netlist (``make gating-final``, run r04,
+       94.4%), against at least 90%
    * - 11
      - The full-size flow may not fit CI's time.
      - moderate, no change
