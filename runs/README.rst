@@ -48,3 +48,28 @@ before the clock tree. Overflow is in global-route tracks.
      - 0
      - 64.6% utilization
      - r03_first_route.rst
+   * - r04a
+     - b7eb4b7
+     - whole sign-off, FAIL
+     - +0.248
+     - 0
+     - -0.056 (shift, fast)
+     - 34 (global route)
+     - 0
+     - 64.8% utilization
+     - r04_first_signoff.rst
+   * - r04
+     - 28a1f2e
+     - whole sign-off, PASS
+     - +0.333
+     - 0
+     - +0.063 (fast)
+     - 30 (global route)
+     - 0
+     - 64.7% utilization
+     - r04_first_signoff.rst
+
+Slack of r04a and r04 is the sign-off command's, over both modes and the
+slow, typical and fast corners with extracted wires. ``runs/signoff.csv``
+holds the figures of the r04 sign-off run, written by ``signoff run
+--record``.
