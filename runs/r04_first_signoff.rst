@@ -143,7 +143,8 @@ The project's own checks
    * - ``make gating-final``
      - 15,814 of 16,755 flip-flops behind 385 gates (94.4%)
    * - ``make utilization``
-     - 62.01% at the floorplan, 64.72% of cells and SRAMs routed
+     - 62.01% at the floorplan, 63.26% placed (``CHECK_DEF=build/pnr/6_place.def``),
+       64.72% routed, of cells and SRAMs over the core
    * - ``make reset-check``, ``make rtl-freeze``, ``make check-floorplan``
      - pass, each with its self-test failing as intended
    * - ``make equiv``, ``make equiv-layout``
