@@ -114,7 +114,9 @@ A second reading of the plan added findings 12 and 13.
      - moderate, no change
      - The design stays flat, since the place-and-route tool takes about
        150,000 cells to GDS in minutes.
-     - the measured time of the full-size CI flow in the run table
+     - the measured time of the full-size CI flow in the run table: 12 min
+       24 s from the RTL to the checked GDS with the bench and both
+       equivalence proofs (a63a046)
    * - 12
      - At P = 1,292 band k+2 starts writing quad k+1 into a reorder bank about
        77 + D clocks before the reader has finished line 3 of quad k-1 in the

@@ -69,6 +69,11 @@ before the clock tree. Overflow is in global-route tracks.
      - 64.7% utilization
      - r04_first_signoff.rst
 
+CI (``scripts/ci.sh`` in a clean clone with an empty home, a63a046) takes
+the full-size design from the RTL to the checked GDS, with the bench,
+coverage, mutants and both equivalence proofs beside it, in 12 min 24 s on
+this machine: 19 steps passed, 0 failed.
+
 Slack of r04a and r04 is the sign-off command's, over both modes and the
 slow, typical and fast corners with extracted wires. ``runs/signoff.csv``
 holds the figures of the r04 sign-off run, written by ``signoff run
