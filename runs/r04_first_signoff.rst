@@ -162,9 +162,11 @@ What was left unchecked or stays open
   the PS1-PS2 channel at x 1,400 to 1,500 um, where both SRAMs' pins face
   each other. Detailed routing clears it with 0 violations. Lowering the
   Metal3 adjustment to 0.1 everywhere moved the placement and left 35
-  tracks; lowering it at global route alone left 22 in the same GCells, so
-  the cause is the channel's pin crowding, not the adjustment. Spreading the
-  read flip-flops of PS1 and PS2 along the channel is the next step.
+  tracks; lowering it at global route alone left 22 in the same GCells, and
+  taking no capacity off Metal3 and Metal5 in the channel at global route
+  left 36, so the cause is the crowding of about 1,000 cells and the SRAMs'
+  address and control pins at x 1,400 to 1,600 um, not the adjustment.
+  Spreading that logic along the channel is the next step.
 * The sign-off IR drop is fed over every TopMetal1 pin shape; the own
   script, fed only at the strap ends on the block edge, reads 2.52%.
 * The DRC deck ran without the kit's extra rules and without density; the
