@@ -164,8 +164,10 @@ What was left unchecked or stays open
   Metal3 adjustment to 0.1 everywhere moved the placement and left 35
   tracks; lowering it at global route alone left 22 in the same GCells, and
   taking no capacity off Metal3 and Metal5 in the channel at global route
-  left 36, so the cause is the crowding of about 1,000 cells and the SRAMs'
-  address and control pins at x 1,400 to 1,600 um, not the adjustment.
+  left 36, so the cause is not the adjustment. About 1,000 cells crowd the
+  channel at x 1,400 to 1,600 um, just west of the SRAMs' address and
+  control pins (x about 1,595 um), where every wire of the channel that
+  leaves to the west passes.
   Spreading that logic along the channel is the next step.
 * The sign-off IR drop is fed over every TopMetal1 pin shape; the own
   script, fed only at the strap ends on the block edge, reads 2.52%.
