@@ -58,7 +58,7 @@ $(PNR_DIR)/10_route.odb: | $(PNR_DIR)/9_groute.odb
 # stamp of the stage before is one of them, so a change runs on downstream.
 $(PNR_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) $(SETTINGS) flow/$*.tcl > $@.new
+	@sha256sum $(filter-out FORCE,$^) $(SETTINGS) flow/load.tcl flow/$*.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 # run one stage script, with its log and run time

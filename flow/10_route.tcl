@@ -1,24 +1,17 @@
 # Detailed route
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
 set results $::env(RESULTS_DIR)
 
-define_corners slow fast
-foreach lib $SLOW_LIB_FILES {
-  read_liberty -corner slow $lib
-}
-foreach lib $FAST_LIB_FILES {
-  read_liberty -corner fast $lib
-}
+read_both_corners
 read_db $results/9_groute.odb
 read_guides $results/9_groute.guide
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-source $PLATFORM_DIR/setRC.tcl
-set_dont_use $DONT_USE_CELLS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_layout_rules 0
 
 # fill the rows before routing, so the router sees every cell
 puts "route: fill cells"

@@ -1,6 +1,7 @@
 # Placement
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/load.tcl
 set results $::env(RESULTS_DIR)
 
 read_db $results/5_pdn.odb
@@ -8,12 +9,7 @@ foreach lib $SLOW_LIB_FILES {
   read_liberty $lib
 }
 read_sdc $::env(SDC_FUNC)
-source $PLATFORM_DIR/setRC.tcl
-set_dont_use $DONT_USE_CELLS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_layout_rules
 
 # spread the cells
 puts "place: global placement"

@@ -1,6 +1,7 @@
 # Scan chain stitching
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/load.tcl
 set results $::env(RESULTS_DIR)
 
 read_db $results/6_place.odb
@@ -8,9 +9,7 @@ foreach lib $SLOW_LIB_FILES {
   read_liberty $lib
 }
 read_sdc $::env(SDC_FUNC)
-source $PLATFORM_DIR/setRC.tcl
-set_dont_use $DONT_USE_CELLS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_layout_rules 0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,25 +1,15 @@
 # Clock trees
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
 set results $::env(RESULTS_DIR)
 
 # read the design at both corners
-define_corners slow fast
-foreach lib $SLOW_LIB_FILES {
-  read_liberty -corner slow $lib
-}
-foreach lib $FAST_LIB_FILES {
-  read_liberty -corner fast $lib
-}
+read_both_corners
 read_db $::env(CTS_INPUT)
 read_sdc $::env(SDC_FUNC)
-source $PLATFORM_DIR/setRC.tcl
-set_dont_use $DONT_USE_CELLS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_layout_rules
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -92,13 +82,7 @@ puts "cts: timing repair"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns $TNS_END_PERCENT
-# Free the shift controls for hold repair, so that it also sees each flop's
-# path to the next on its chain and from the chain inputs, which shift mode
-# times at the same edges.
-unset_case_analysis [get_ports $SCAN_SHIFT_PORTS]
-read_sdc $SCAN_REPAIR_SDC
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
-set_case_analysis 0 [get_ports $SCAN_SHIFT_PORTS]
+repair_hold_with_scan
 detailed_placement
 check_placement
 

@@ -1,26 +1,16 @@
 # Global route
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/reports.tcl
 set results $::env(RESULTS_DIR)
 
-define_corners slow fast
-foreach lib $SLOW_LIB_FILES {
-  read_liberty -corner slow $lib
-}
-foreach lib $FAST_LIB_FILES {
-  read_liberty -corner fast $lib
-}
+read_both_corners
 read_db $results/8_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-source $PLATFORM_DIR/setRC.tcl
-set_dont_use $DONT_USE_CELLS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_layout_rules
 
 # route every net on the gcell grid, stopping on overflow
 puts "groute: global route"
@@ -31,13 +21,7 @@ puts "groute: timing repair"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -repair_tns $TNS_END_PERCENT
-# Free the shift controls for hold repair, so that it also sees each flop's
-# path to the next on its chain and from the chain inputs, which shift mode
-# times at the same edges.
-unset_case_analysis [get_ports $SCAN_SHIFT_PORTS]
-read_sdc $SCAN_REPAIR_SDC
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
-set_case_analysis 0 [get_ports $SCAN_SHIFT_PORTS]
+repair_hold_with_scan
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/9_groute_congestion.rpt
 
