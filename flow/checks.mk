@@ -75,11 +75,7 @@ rtl-freeze-selftest:
 
 # Write the list anew: only in a commit that says why the RTL changed after the freeze.
 rtl-freeze-list:
-	@{ echo "# RTL freeze list, written by make rtl-freeze-list: the SHA-256 of every RTL file."; \
-	  echo "# A change to the RTL after the freeze rewrites it, in a commit that gives the change's reason."; \
-	  cd rtl && sha256sum *.sv | sed 's|  |  rtl/|'; } > $(RTL_FREEZE_LIST).new
-	@mv $(RTL_FREEZE_LIST).new $(RTL_FREEZE_LIST)
-	@scripts/rtl_freeze.sh rtl $(RTL_FREEZE_LIST)
+	@scripts/rtl_freeze.sh --write rtl $(RTL_FREEZE_LIST)
 
 # clock-gating coverage of the final netlist
 GATING_NETLIST ?= $(PNR_DIR)/final.v

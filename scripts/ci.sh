@@ -28,11 +28,6 @@ signoff_run() {
   signoff run signoff/sliven_wts.toml "$@"
 }
 
-# Check the clock-gating coverage of a netlist
-gating() {
-  NETLIST=$1 sta -no_init -exit scripts/gating_coverage.tcl
-}
-
 step model python3 model/test_model.py
 step reset-check make reset-check
 step reset-check-selftest make reset-check-selftest
@@ -42,7 +37,7 @@ step bench signoff_run --only lock,design,bench,coverage,mutants -j 4 --out buil
 bench_job=$!
 
 step synthesis make synth
-step gating gating build/synth/sliven_wts.v
+step gating make gating-final GATING_NETLIST=build/synth/sliven_wts.v
 step place make place
 
 # Early sign-off reads the placed DEF while the flow goes on to detailed routing.

@@ -6,8 +6,14 @@
 set -u
 cd "$(dirname "$0")/.."
 
+if [ $# -eq 3 ] && [ "$1" = "--write" ]; then
+  shift
+  { echo "# RTL freeze list, written by make rtl-freeze-list: the SHA-256 of every RTL file."
+    echo "# A change to the RTL after the freeze rewrites it, in a commit that gives the change's reason."
+    (cd $1 && sha256sum *.sv | sed 's|  |  rtl/|'); } > $2
+fi
 if [ $# -ne 2 ]; then
-  echo "usage: scripts/rtl_freeze.sh RTL_DIR LIST" >&2
+  echo "usage: scripts/rtl_freeze.sh [--write] RTL_DIR LIST" >&2
   exit 2
 fi
 rtl=$1
