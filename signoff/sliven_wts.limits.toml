@@ -96,3 +96,8 @@ min = 0
 figure = "bench_latency_excess_clk"
 min = 0
 max = 96
+
+# outline frozen with the RTL: 2,001.60 by 3,001.32 um, cells and SRAMs at 62% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 6008000
