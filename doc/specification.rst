@@ -508,14 +508,17 @@ RTL with ``scan_out`` tied low, and the chains are stitched after placement.
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as tall as wide, sized for 62%
-utilization of the cells and SRAMs of the trial netlist with its scan
-flip-flops swapped in. The flow derives the size from the netlist. For the
-trial netlist (115,382 cells) the cells come to 2,008,267 um2 with every
-flip-flop counted at its scan twin, and the eleven SRAMs to 1,651,126 um2.
-At 62% that needs a core of 5.90 mm2, which at a ratio of 1.5 is 1,981.44 by
-2,978.64 um once snapped to the rows and tracks (ratio 1.4995), inside a die
-of 2,001.60 by 3,001.32 um. Two SRAMs (784.48 um each) fit side by side
+The outline is 2,001.60 by 3,001.32 um (6,007,442 um2), the area that the
+chip reserves for the block, and the floorplan takes it as fixed settings. It
+was derived once, at the RTL freeze, from the trial netlist (115,382 cells) as
+a rectangle 1.5 times as tall as wide at 62% utilization. With every
+flip-flop counted at its scan twin the cells come to 2,008,267 um2 and the
+eleven SRAMs to 1,651,126 um2. At 62% that needs a core of 5.90 mm2, which at
+a ratio of 1.5 is 1,981.44 by 2,978.64 um once snapped to the rows and tracks
+(ratio 1.4995). Margins of 10.08 um (21 sites) and 11.34 um (3 rows) give the
+die. The floorplan stage now reports the utilization that a netlist reaches
+in this outline, and the floorplan check holds it within 2 points of 62%.
+Two SRAMs (784.48 um each) fit side by side
 against the east edge with a 64 um gap between them, and leave a west column
 of 348 um. The gap is kept free of cells: it is the only way for Metal2 and
 Metal4 wires to cross an SRAM band, and it carries the line-buffer and

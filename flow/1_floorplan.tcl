@@ -37,21 +37,17 @@ set total_area [expr {$cell_area + $macro_area}]
 puts [format "floorplan: %d instances, %d flops, cells %.0f um2, SRAMs %.0f um2" \
   [llength [$block getInsts]] $flops $cell_area $macro_area]
 
-# solve for a die of the given aspect whose core holds the area at the target utilization
-set core_target [expr {$total_area * 100.0 / $CORE_UTILIZATION}]
-set ratio $DIE_ASPECT_RATIO
-set linear [expr {2.0 * $CORE_MARGIN_Y + 2.0 * $ratio * $CORE_MARGIN_X}]
-set constant [expr {4.0 * $CORE_MARGIN_X * $CORE_MARGIN_Y - $core_target}]
-set die_width [expr {($linear + sqrt($linear * $linear - 4.0 * $ratio * $constant)) / (2.0 * $ratio)}]
-
-# snap the core to whole sites and rows
+# take the reserved outline, with the core on whole sites and rows
 set site [[$db findLib [file rootname [file tail $SC_LEF]]] findSite $PLACE_SITE]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {round(($die_width - 2.0 * $CORE_MARGIN_X) / $site_width) * $site_width}]
-set core_height [expr {round(($ratio * $die_width - 2.0 * $CORE_MARGIN_Y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2.0 * $CORE_MARGIN_X}]
-set die_height [expr {$core_height + 2.0 * $CORE_MARGIN_Y}]
+set core_width [expr {floor(($DIE_WIDTH - 2.0 * $CORE_MARGIN_X) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($DIE_HEIGHT - 2.0 * $CORE_MARGIN_Y) / $row_height + 1e-6) * $row_height}]
+if {abs($core_width + 2.0 * $CORE_MARGIN_X - $DIE_WIDTH) > 1e-3 || abs($core_height + 2.0 * $CORE_MARGIN_Y - $DIE_HEIGHT) > 1e-3} {
+  error "the outline less its margins is not a whole number of sites and rows"
+}
+set die_width $DIE_WIDTH
+set die_height $DIE_HEIGHT
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $CORE_MARGIN_X $CORE_MARGIN_Y \
@@ -71,8 +67,9 @@ set sram [$db findMaster $SRAM_MASTER]
 set west_column [expr {$core_width - 2.0 * [$sram getWidth] / $dbu}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, aspect %.4f" \
   $die_width $die_height $core_width $core_height [expr {$die_height / $die_width}]]
-puts [format "floorplan: utilization %.2f %%, west column %.1f um" \
-  [expr {100.0 * $total_area / ($core_width * $core_height)}] $west_column]
+set utilization [expr {100.0 * $total_area / ($core_width * $core_height)}]
+puts [format "floorplan: utilization %.2f %% against a target of %d %%, west column %.1f um" \
+  $utilization $UTILIZATION_TARGET $west_column]
 if {$west_column < $WEST_COLUMN_MIN} {
   error [format "west column of %.1f um is below %d um" $west_column $WEST_COLUMN_MIN]
 }

@@ -21,8 +21,12 @@ set FAST_LIB_FILES [list \
 set PLACE_SITE CoreSite
 
 # floorplan
-set CORE_UTILIZATION 62
-set DIE_ASPECT_RATIO 1.5
+# The outline is the area that the chip reserves for the block. It was sized
+# from the trial netlist with its scan flip-flops at 62% of the core and a
+# height of 1.5 widths, and stays fixed from the RTL freeze on.
+set DIE_WIDTH 2001.60
+set DIE_HEIGHT 3001.32
+set UTILIZATION_TARGET 62
 set CORE_MARGIN_X 10.08
 set CORE_MARGIN_Y 11.34
 set WEST_COLUMN_MIN 350

@@ -8,6 +8,7 @@ import sys
 
 UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 2.0
+OUTLINE = (2001.60, 3001.32)
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
 CHANNEL = 100.0
@@ -139,9 +140,11 @@ def pin_matches(name, patterns):
 
 def check_settings(settings):
     print("settings")
-    check("utilization setting", abs(float(settings["CORE_UTILIZATION"]) - UTILIZATION) < 1e-6,
-          f"{settings['CORE_UTILIZATION']} %")
-    check("aspect setting", abs(float(settings["DIE_ASPECT_RATIO"]) - ASPECT) < 1e-6, settings["DIE_ASPECT_RATIO"])
+    check("utilization setting", abs(float(settings["UTILIZATION_TARGET"]) - UTILIZATION) < 1e-6,
+          f"{settings['UTILIZATION_TARGET']} %")
+    outline = (float(settings["DIE_WIDTH"]), float(settings["DIE_HEIGHT"]))
+    check("outline setting", all(abs(a - b) < 1e-6 for a, b in zip(outline, OUTLINE)),
+          f"{outline[0]:.2f} x {outline[1]:.2f} um")
     check("channel setting", abs(float(settings["MACRO_CHANNEL"]) - CHANNEL) < 1e-6, f"{settings['MACRO_CHANNEL']} um")
     layers = [settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]]
     check("routing layers", all(layer in SIGNAL_LAYERS for layer in layers), "-".join(layers))
@@ -168,6 +171,8 @@ def check_outline(design):
     print("outline")
     x0, y0, x1, y1 = design["die"]
     aspect = (y1 - y0) / (x1 - x0)
+    check("die", abs(x1 - x0 - OUTLINE[0]) < 1e-3 and abs(y1 - y0 - OUTLINE[1]) < 1e-3,
+          f"{x1 - x0:.2f} x {y1 - y0:.2f} um against the reserved {OUTLINE[0]:.2f} x {OUTLINE[1]:.2f} um")
     check("aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
           f"{x1 - x0:.2f} x {y1 - y0:.2f} um, height over width {aspect:.4f}")
 
