@@ -1,0 +1,557 @@
+Sliven-WTS integration
+======================
+
+Sliven-WTS is a flat hard macro in IHP SG13G2 that denoises and sharpens the
+12-bit luma stream of the image pipeline at 130 MHz. It holds about 115,000
+synthesized cells and eleven 512x64 SRAMs, takes its parameters from the SoC's
+register ring at 25 MHz, and has all of its streams on the west edge. The
+function, the stream rules and the registers are in the specification and the
+interface description.
+
+Figures marked "run r04" were measured on the layout of run r04 (commit
+28a1f2e), which passed sign-off. Rows marked "final layout" are measured again
+on the layout that is handed off.
+
+Outline
+-------
+
+The block is a rectangle of 2,001.60 by 3,001.32 um (6,007,442 um2), the area
+that the chip reserves for it. The origin is the south-west corner, and the
+views are drawn in orientation R0 with north up. The core holds the cells and
+SRAMs and runs from (10.08, 11.34) to (1,991.52, 2,989.98) um, which makes it
+1,981.44 by 2,978.64 um. The line-buffer SRAMs sit against the north edge, the
+partial-sum and reorder SRAMs against the south edge, and a column of logic
+348 um wide behind the west edge holds the stream interfaces (the
+specification, section Floorplan).
+
+The pin order and the supply straps below are given for R0. If you place the
+block mirrored or rotated, the edges, the order of the pins and the direction
+of the straps turn with it.
+
+Pins
+----
+
+The signal pins lie on the outline. The streams use the west edge on
+Metal3, and the scan pins use the south edge on Metal4. Pins of a group are
+5.04 um apart, snapped to the Metal4 tracks on the south edge. Each bus runs
+from its most significant bit, so north to south on the west edge and west to
+east on the south edge. The LEF gives the
+coordinates and the antenna data of each pin.
+
+.. list-table:: West edge, north to south
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Count
+     - Clock
+     - Placed
+   * - ring inputs
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``,
+       ``ring_in_frame``
+     - 11
+     - ``ring_clk``
+     - just north of the pixel inputs
+   * - pixel inputs
+     - ``pix_in_tdata[15:0]``, ``pix_in_tvalid``, ``pix_in_tuser``,
+       ``pix_in_tlast``
+     - 19
+     - ``clk``
+     - centred on the channel between the two rows of line-buffer SRAMs
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - 2
+     - ``clk``
+     - at half the height
+   * - pixel outputs
+     - ``pix_out_tdata[15:0]``, ``pix_out_tvalid``, ``pix_out_tuser``,
+       ``pix_out_tlast``
+     - 19
+     - ``clk``
+     - centred on the channel between the two rows of reorder SRAMs
+   * - ring outputs
+     - ``ring_out_data[7:0]``, ``ring_out_frame``
+     - 9
+     - ``ring_clk``
+     - just south of the pixel outputs
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Count
+     - Clock
+     - Placed
+   * - scan
+     - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 34
+     - see Scan
+     - under the west column, from about 50 um east of the corner
+
+The block has 94 signal pins, 60 on the west edge and 34 on the south edge,
+and none on the north and east edges. The ports themselves are described in
+the interface description, section Ports.
+
+Supply
+------
+
+``VDD`` feeds the cells and both supplies of each SRAM (``VDD!`` and
+``VDDARRAY!``), and ``VSS`` is the only ground. The block's supply pins are its
+TopMetal1 straps, which run north to south over the whole core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Value
+   * - layer and direction
+     - TopMetal1, north to south
+   * - width
+     - 2.2 um
+   * - pitch of one net
+     - 75.6 um, with ``VDD`` and ``VSS`` alternating every 37.8 um
+   * - first strap
+     - ``VSS``, centred 13.6 um east of the core's west edge (x = 23.68 um)
+   * - straps (LEF of run r04)
+     - 26 of ``VDD`` and 27 of ``VSS``
+   * - length (LEF of run r04)
+     - from y = 11.12 to 2,990.20 um, 11.12 um short of the north and south
+       edges
+
+Inside the block the Metal1 rails join the TopMetal1 straps directly, and
+Metal5 straps over the SRAMs join their Metal4 supply pins to TopMetal1.
+Nothing is drawn on TopMetal2.
+
+Your grid connects to the block from TopMetal2, which belongs to the chip and
+is left empty over the block. Run your TopMetal2 straps east to west across
+the block and place TopVia2 wherever they cross a TopMetal1 strap of the same
+net. How often they cross sets the block's IR drop (see Power and IR drop).
+Over the block, as elsewhere, keep 5 um between TopMetal2 lines where one of
+them is wider than 5 um and they run side by side for more than 50 um (the
+kit's rule TM2.bR).
+
+Routing over the block and halos
+--------------------------------
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so you may route
+over the block on TopMetal2 only, signals as well as supply. The block's
+parasitics were extracted with nothing above TopMetal1, so wires that you run
+over it add coupling that its timing did not include.
+
+Cells and SRAMs stay inside the core, 10.08 um from the east and west edges
+and 11.34 um from the north and south edges. Signal wires on Metal2 to Metal5
+run in that margin. They reach the outline at the pins and come within 0.5 um
+of the east edge (run r04). The obstructions keep your router at the kit's
+spacing from them, and a placement halo around the block is needed only for
+the chip's rules, such as well spacing to your cells.
+
+Clocks
+------
+
+``clk`` runs at 130 MHz (7.692 ns) and ``ring_clk`` at 25 MHz (40 ns). The
+two are asynchronous, and the crossings between them are synchronized inside
+the block, so you need no phase relation between them. In scan shift both run
+at 25 MHz. Each clock has a tree of its own, built at the slow corner with at
+most eight sinks a buffer. The block was timed with a setup uncertainty of
+0.23 ns, a hold uncertainty of 50 ps and a derate of 5% on cells and wires, at
+the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C)
+corners.
+
+Insertion delay runs from the clock pin to the clock pins of the registers.
+``make clock-skew`` measures it on the extracted wires of the hand-off SPEF,
+and it is the same in both modes.
+
+.. list-table:: Insertion delay (min to max, mean) and skew
+   :header-rows: 1
+
+   * - Clock
+     - Layout
+     - Slow insertion (ns)
+     - Slow skew (ps)
+     - Fast insertion (ns)
+     - Fast skew (ps)
+   * - ``clk``
+     - run r04
+     - 1.88 to 2.16, mean 2.01
+     - 276
+     - 0.82 to 0.96, mean 0.87
+     - 141
+   * - ``ring_clk``
+     - run r04
+     - 1.11 to 1.16, mean 1.14
+     - 44
+     - 0.49 to 0.51, mean 0.50
+     - 17
+   * - ``clk``
+     - final layout
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``ring_clk``
+     - final layout
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+Port budgets are not referenced to the clock pin. Each input and output delay
+in the block's constraints is taken from the clock's arrival at one register,
+the one that stays nearest the mean arrival of all registers of that clock at
+every corner. A budget therefore starts when the clock edge reaches the
+block's registers, which at slow is about 2.0 ns after it enters the ``clk``
+pin (run r04). The registers next to the ports lie within 80 ps of that mean
+at slow (run r04). If your registers on the other side of a port see the
+clock at the same arrival, the budgets below apply to your paths as written.
+Any difference between the two arrivals comes out of your share or adds to
+it.
+
+Port budgets
+------------
+
+An input delay is the time after the clock edge by which your path must
+deliver the data to the pin. An output delay is the time that your path needs
+after the pin, setup of your register included. The block keeps the rest of
+the period, less the uncertainty. A minimum of 0 means that an input may
+change at the clock edge and no earlier, and that an output keeps its value
+until that edge. Outputs come straight from flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode
+     - Maximum (ns)
+     - Minimum (ns)
+   * - ``pix_in_*``
+     - ``clk``
+     - functional and shift
+     - input 3.5
+     - 0.0
+   * - ``pix_out_*``
+     - ``clk``
+     - functional and shift
+     - output 3.1
+     - 0.0
+   * - ``ring_in_*``
+     - ``ring_clk``
+     - functional and shift
+     - input 16.0
+     - 0.0
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - functional and shift
+     - output 16.0
+     - 0.0
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - shift
+     - 16.0 each way
+     - 0.0
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - shift
+     - 16.0 each way
+     - 0.0
+   * - ``scan_out[15:0]``
+     - as in shift
+     - functional
+     - output 3.1
+     - 0.0
+   * - ``rst_n``
+     - none
+     - functional
+     - 7.692 from the pin to its synchronizer
+     - no hold check
+   * - ``ring_rst_n``
+     - none
+     - functional
+     - 40.0 from the pin to its synchronizer
+     - no hold check
+
+Each input was timed as driven by an ``sg13g2_buf_2`` and each output with a
+load of 20 fF, clocks, resets and scan pins included. Drive no input more
+weakly and load no output more heavily than that, or time the block again at
+the chip level with your drivers and loads.
+
+Resets
+------
+
+Each clock domain has an active-low reset. A reset is asserted
+asynchronously and released through a two-stage synchronizer, so the logic
+leaves reset two edges of its clock after the pin rises. Hold a reset low for
+at least its minimum length with its clock running. You may assert the two
+resets alone, together or in either order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Clears the core domain: the frame in progress, the pipeline, the
+       output and the active parameters, which return to their reset values.
+       ``pix_out_*`` go low. The ring keeps running with its staging values,
+       and a parameter copy in progress is abandoned.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Clears the ring domain: the decoder, the forwarding registers and the
+       staging registers. If a copy holds the staging registers frozen, they
+       clear when the freeze is released. The core keeps processing.
+
+While ``ring_rst_n`` is low, ``ring_out_*`` stay low and the block passes no
+byte on, so the nodes after it see an idle ring. After the release the block
+forwards and decodes nothing until it has seen ``ring_in_frame`` low, so a
+ring frame under way at the release is lost. After ``rst_n`` the block ignores
+the pixel input until the next ``pix_in_tuser``, which may come in the first
+clock after the synchronized release. The interface description, section
+Resets, gives the details.
+
+Scan
+----
+
+Scan is full. Each flip-flop is a scan flip-flop on one of 16 chains, which
+were stitched by location after placement so that both ends of each chain lie
+near the scan pins. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and
+each ``scan_in`` pin drives its chain through a buffer beside the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops a chain, run r04
+     - Flip-flops a chain, final layout
+   * - 0 to 14
+     - ``clk``
+     - 1,042
+     - not yet measured
+   * - 15
+     - ``ring_clk``
+     - 1,125
+     - not yet measured
+
+No chain crosses between the clocks, so the tester may run ``clk`` and
+``ring_clk`` unrelated, each at 25 MHz. ``scan_mode`` takes both reset
+synchronizers out of the path, so that the reset pins reach the flip-flops
+directly. ``scan_en`` selects the scan input of the flip-flops and opens
+the clock gates through its test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional mode
+     - Shift
+   * - ``scan_mode``
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``scan_in[15:0]``
+     - 0
+     - chain data
+   * - ``scan_out[15:0]``
+     - follows the last flip-flop of its chain, and you can leave it open
+     - chain data
+   * - ``rst_n``, ``ring_rst_n``
+     - as the chip needs
+     - 1
+   * - ``clk``, ``ring_clk``
+     - 130 MHz and 25 MHz
+     - 25 MHz each
+
+SRAM BIST ports
+---------------
+
+Inside each SRAM wrapper the BIST inputs (``A_BIST_EN``, ``A_BIST_CLK``,
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN`` and ``A_BIST_BM``) are tied low, and ``A_DLY`` is tied high as
+the kit recommends. No BIST port reaches the outline, so the chip cannot run a
+memory BIST on these SRAMs. The SRAM arrays are not on any scan chain.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the routed layout into
+``build/views/``, and runs the flow first where the layout is out of date. It
+builds all views in one go. For each corner it loads that corner's Liberty
+alone, extracts the routed wires and writes the SPEF and the timing model. At
+the slow corner it also writes the LEF and the netlist. The GDS and the SDCs
+are copied from the layout and the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner
+     - Mode
+     - Contents
+   * - GDS
+     - ``sliven_wts.gds``
+     - all
+     - all
+     - routed layout merged with the standard-cell and SRAM layouts, top cell
+       ``sliven_wts``, no metal fill
+   * - LEF
+     - ``sliven_wts.lef``
+     - all
+     - all
+     - outline, signal pins with antenna data, TopMetal1 supply pins,
+       obstructions on Metal1 to TopMetal1
+   * - Liberty
+     - ``sliven_wts_slow.lib``
+     - slow, 1.08 V, 125 C
+     - functional
+     - timing model at the boundary, with the clock tree's insertion delay
+   * - Liberty
+     - ``sliven_wts_fast.lib``
+     - fast, 1.32 V, -40 C (SRAM model at -55 C)
+     - functional
+     - as the slow model
+   * - netlist
+     - ``sliven_wts.v``
+     - all
+     - all
+     - routed netlist with the scan chains and the fill cells, without supply
+       ports
+   * - SPEF
+     - ``sliven_wts_slow.spef``, ``sliven_wts_fast.spef``
+     - slow, fast
+     - all
+     - routed wires, extracted with the platform's nominal rules
+   * - SDC
+     - ``sliven_wts_func.sdc``
+     - all
+     - functional
+     - clocks, budgets, resets and clock-domain crossings
+   * - SDC
+     - ``sliven_wts_shift.sdc``
+     - all
+     - shift
+     - both clocks at 25 MHz, scan held on, resets held off
+
+Use the Liberty models to time the block at the chip level in functional mode.
+For shift, and for any corner or check that the models do not cover, time the
+netlist with its SPEF and the SDC of the mode. There is no view at the typical
+corner. The netlist has no supply ports, so it is not a netlist for LVS. The
+folder also holds ``sliven_wts_scan_repair.sdc`` and ``timing_model.sdc``,
+which the flow uses for hold repair and for the timing models, and which you
+do not need.
+
+In the views of run r04 the two SDCs are copies of the project's constraints
+and are not self-contained. They source the SDC procedures of the sign-off
+command and find the reference register of each clock on the layout that is
+loaded, so your timing run needs those procedures, the netlist and its SPEF.
+
+Power and IR drop
+-----------------
+
+Power is given for three loads of the testbench. Full load is its sustained
+workload, one pixel a clock at the shortest line period of 1,292 clocks. Idle
+keeps both clocks running with no pixels. Half rate sends one pixel every
+other clock at a line period of 2,584 clocks. ``make power`` simulates each
+load on the routed netlist and reads the standard-cell power at the typical
+corner, with wire loads estimated from placement.
+
+.. list-table:: Standard-cell power at the typical corner
+   :header-rows: 1
+
+   * - Load
+     - Run r04
+     - Share of full load, run r04
+     - Limit
+     - Final layout
+   * - full
+     - 110.8 mW
+     - 100%
+     -
+     - not yet measured
+   * - idle
+     - 14.2 mW
+     - 12.8%
+     - at most 15%
+     - not yet measured
+   * - half rate
+     - 46.3 mW
+     - 41.8%
+     - at most 60%
+     - not yet measured
+
+The SRAMs add 9.5 mW under the full load (run r04). The sign-off run read
+106.3 mW for the whole block under the full load, SRAMs (8.7 mW) included,
+with extracted wires (run r04).
+
+The static IR drop is measured at the typical corner (1.2 V) from the block's
+TopMetal1 pins to its cells, and the limit is 3% of a rail. Where your grid
+feeds the straps sets the drop, so it was measured for the best and the worst
+feed.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Feed assumed
+     - Power assumed
+     - Layout
+     - ``VDD``
+     - ``VSS``
+   * - each TopMetal1 pin fed along its whole length (sign-off)
+     - 106.3 mW, full load
+     - run r04
+     - 0.18%
+     - 0.16%
+   * - each strap fed at its two ends only (``make ir-drop``)
+     - 250 mW, 0.2 toggles a clock on each net
+     - run r04
+     - 2.52%
+     - 2.34%
+   * - each TopMetal1 pin fed along its whole length (sign-off)
+     - full load
+     - final layout
+     - not yet measured
+     - not yet measured
+   * - each strap fed at its two ends only (``make ir-drop``)
+     - 0.2 toggles a clock on each net
+     - final layout
+     - not yet measured
+     - not yet measured
+
+Your TopMetal2 straps feed the block where they cross it, which lies between
+these two cases. ``make ir-drop SOURCE_PITCH=75`` adds a feed every 75 um
+along each strap, so you can measure the drop for the pitch of your grid.
+The drop in your grid down to the block's pins adds to the block's drop, so
+the chip and the block must share the limit.
+
+What was not run or rests on an estimate
+----------------------------------------
+
+* The kit's DRC deck ran without its extra rules and without the density
+  rules, and the GDS carries no metal fill. Your fill and density checks must
+  cover the block's area.
+* Extraction used the platform's nominal rules only. Sign-off took the slow
+  and fast corners as 1.12 and 0.88 times the nominal capacitance. The
+  hand-off SPEF files of both corners hold the nominal extraction without this
+  spread, and the clock figures above were measured on them.
+* The SRAMs were timed with the kit's Liberty models at the slow, typical
+  and fast corners. The kit's fast SRAM model is characterized at -55 C while
+  the standard cells' is at -40 C, so the fast corner combines the two. No
+  figure here rests on an abstract or typical-only SRAM model.
+* ``make power`` estimates the wires from placement. Under the full load it
+  read 110.8 mW for the standard cells, where sign-off read 97.6 mW on
+  extracted wires (run r04). ``make ir-drop`` gives each net 0.2 toggles a
+  clock in place of the testbench's activity, which comes to more than twice
+  the power of the full load.
+* Only the functional and shift modes were timed. Capture, with
+  ``scan_mode`` high and ``scan_en`` low, was not timed as a separate mode.
+  The shift was simulated through all 16 chains of the routed netlist, but no
+  test patterns were generated, so the fault coverage of the chains is not
+  known.
+* The Liberty models cover the functional mode only. When they were written,
+  the tool warned that it leaves out path exceptions with ``-through`` or
+  ``-to``, so a model may be tighter than the block.
