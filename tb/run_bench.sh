@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 build=build/tb
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-tests="workload idle half_rate edges tables blanking registers resets copy_reset ring_stop ring_reset_bytes input_faults"
+tests="workload idle half_rate edges tables blanking registers resets core_reset_write ring_reset_copy copy_reset ring_stop ring_reset_bytes input_faults"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi
@@ -15,7 +15,7 @@ mkdir -p $build/logs
 # Build the bench like the sign-off check does
 echo "run_bench: building"
 start=$(date +%s)
-verilator --binary --timing -Wno-fatal --top-module sliven_tb -j 4 -Mdir $build/obj \
+verilator --binary --timing -Wno-fatal --top-module sliven_tb -j 3 -Mdir $build/obj \
   +define+FUNCTIONAL \
   rtl/sliven_pkg.sv $(ls rtl/*.sv | grep -v sliven_pkg.sv) tb/sliven_tb_ring.sv tb/sliven_tb.sv \
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \

@@ -481,23 +481,29 @@ module sliven_tb;
   function automatic void cut_output(input longint edge_number);
     for (int slot = 0; slot < expect_count; slot++)
       if (expect_cut[slot] > edge_number) expect_cut[slot] = edge_number;
+  endfunction
+
+  function automatic void stop_input(input longint edge_number);
     for (int index = 0; index < frame_count; index++)
       if (frame_stop[index] > edge_number) frame_stop[index] = edge_number;
   endfunction
 
-  // Hold rst_n low for the given cycles, and return the first edge after the synchronized release
-  task automatic core_reset(input int cycles, output longint first_edge);
+  // Hold rst_n low for the given cycles, and return the first edge after the synchronized release.
+  // With keep_input the frame on the input goes on, pixels with valid included, up to that edge.
+  task automatic core_reset(input int cycles, output longint first_edge, input bit keep_input = 0);
     @(posedge clk);
     #(clk_period_ns * (0.1 + 0.3 * ($urandom % 100) / 100.0));
     rst_n = 1'b0;
     random_pixels = 0;
     monitor_on = 1;
     cut_output(cycle);
+    if (!keep_input) stop_input(cycle);
     $display("rst_n asserted before cycle %0d", cycle);
     repeat (cycles) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     first_edge = cycle + 2;
+    if (keep_input) stop_input(first_edge);
     $display("rst_n released, first edge out of reset %0d", first_edge);
   endtask
 
@@ -517,13 +523,14 @@ module sliven_tb;
     $display("ring_rst_n released, ring cycle %0d is the first out of reset", u_ring.ring_cycle + 1);
   endtask
 
-  // Write every register in which the staging model differs from the set
-  task automatic write_params(input string name);
+  // Write every register in which the staging model differs from the set, but the one to hold back
+  task automatic write_params(input string name, input int held = -1);
     int index;
     int count;
     index = params(name);
     count = 0;
     for (int address = 0; address < 256; address++) begin
+      if (address == held) continue;
       if (u_ring.writable(8'(address)) && u_ring.staging[address] !== images[index][address]) begin
         u_ring.write(8'(address), images[index][address]);
         count++;
@@ -893,6 +900,125 @@ module sliven_tb;
     drain();
   endtask
 
+  task automatic test_core_reset_write();
+    longint first_edge;
+    int first;
+    int second;
+    int third;
+    logic [7:0] held;
+    logic [7:0] data;
+
+    // Lose a write while clk is stopped in the first copy, so that write_lost is set before the core reset
+    write_params("soft");
+    first = schedule("f8e", 8, cycle + 300, P_FULL, 1);
+    void'(expect_output(first, "soft"));
+    stop_core_clock(frame_start[first], 6, 4);
+    u_ring.write(8'h81, 8'h44);
+    u_ring.write(8'h82, 8'h55);
+    start_core_clock();
+    wait_until(frame_start[first] + WINDOW_END);
+    check_status(8'h04, 8'h07, "after a lost write");
+
+    // Stage the next set but its noise_a low byte, which the write in flight at the reset completes
+    held = 8'h00;
+    write_params("odd", held);
+
+    // Reset the core alone in band 0 while lines 4 to 7 arrive, after byte 3 of the write was sampled and before the
+    // frame closes. The write then lands within two ring clocks, before the next frame's request can reach the ring
+    // side.
+    wait_until(line_start(first, 4) + 300 + $urandom % 3500);
+    fork
+      u_ring.write(held, images[params("odd")][held]);
+      begin
+        @(posedge ring_in_frame);
+        repeat (3) @(negedge ring_clk);
+        #(ring_period_ns * (0.5 + 0.5 * ($urandom % 100) / 100.0));
+        core_reset(4, first_edge, 1);
+      end
+    join
+    $display("core reset in band 0 at line %0d of the input, with byte 3 of a write on the ring",
+             int'((first_edge - frame_start[first]) / P_FULL));
+
+    // Start a frame in the first cycle out of reset, which must copy the whole staged set
+    second = schedule("f8a", 8, first_edge, P_FULL, 1);
+    void'(expect_output(second, "odd"));
+    wait_until(frame_start[second] + WINDOW_END);
+    check_status(8'h04, 8'h07, "after the core reset and the next copy");
+    read_all();
+    $display("staging registers kept across the core reset");
+
+    // Check that the next copy works as usual
+    write_params("even");
+    third = schedule("f8b", 8, line_start(second, 16), P_FULL, 1);
+    before_frame(frame_start[third]);
+    void'(expect_output(third, "even"));
+    drain();
+    u_ring.read(8'h00, data);
+  endtask
+
+  task automatic test_ring_reset_copy();
+    int first;
+    int second;
+    int third;
+    int slot;
+    longint start;
+    logic [7:0] data;
+    bit missed;
+
+    // Set write_lost and input_error in the first frame: a lost write while clk is stopped in its copy, and a pixel
+    // without valid
+    write_params("soft");
+    first = schedule("f8b", 8, cycle + 300, P_FULL, 1);
+    valid_low_line[first] = 2;
+    valid_low_column[first] = 700;
+    void'(expect_output(first, "soft"));
+    stop_core_clock(frame_start[first], 6, 4);
+    u_ring.write(8'h81, 8'h44);
+    u_ring.write(8'h82, 8'h55);
+    start_core_clock();
+    wait_until(line_start(first, 3));
+    check_status(8'h06, 8'h07, "after a lost write and a pixel without valid");
+
+    // Stage a set that the ring reset must clear before the next copy
+    write_params("odd");
+    start = line_start(first, 16);
+    second = schedule("f8a", 8, start, P_FULL, 1);
+    before_frame(start);
+    slot = expect_output(second, "reset", "reset_boost", "soft");
+
+    // Assert the ring reset 1 to 24 clocks before the start of frame, with traffic for other nodes on the ring,
+    // and release it after the start of frame while pixels arrive
+    fork
+      u_ring.traffic(100000);
+      begin
+        wait_until(start - 8 - $urandom % 16);
+        ring_reset(4);
+      end
+    join
+    $display("ring reset released %0d cycles after the start of frame", cycle - start);
+
+    // Write in the first ring cycle out of reset
+    u_ring.write(8'h80, 8'h30);
+
+    // The frame gets the cleared staging, with or without the write, or the old values with copy_missed
+    wait_until(start + WINDOW_END);
+    ring_cycles(4);
+    u_ring.read_status(8'h00, 8'h04, data);
+    missed = data[0];
+    if (data[1] !== missed)
+      fail($sformatf("input_error %b with copy_missed %b after the ring reset", data[1], data[0]));
+    $display("status %02h after a ring reset across the start of frame", data);
+    read_all();
+
+    // Check that the next copy takes the write and clears the status
+    third = schedule("f8a", 8, line_start(second, 16), P_FULL, 1);
+    void'(expect_output(third, "reset_boost"));
+    wait_until(frame_start[third] + WINDOW_END);
+    check_status(8'h00, 8'h07, "after the next copy");
+    drain();
+    check_copy(slot, "reset_boost", "reset", missed);
+  endtask
+
   task automatic test_copy_reset();
     int index;
     int slot [4];
@@ -1056,6 +1182,8 @@ module sliven_tb;
       "blanking": test_blanking();
       "registers": test_registers();
       "resets": test_resets();
+      "core_reset_write": test_core_reset_write();
+      "ring_reset_copy": test_ring_reset_copy();
       "copy_reset": test_copy_reset();
       "ring_stop": test_ring_stop();
       "ring_reset_bytes": test_ring_reset_bytes();
