@@ -934,13 +934,13 @@ module sliven_tb;
         repeat (3) @(negedge ring_clk);
         #(ring_period_ns * (0.5 + 0.5 * ($urandom % 100) / 100.0));
         core_reset(4, first_edge, 1);
+
+        // Start a frame in the first cycle out of reset, which must copy the whole staged set
+        second = schedule("f8a", 8, first_edge, P_FULL, 1);
       end
     join
     $display("core reset in band 0 at line %0d of the input, with byte 3 of a write on the ring",
              int'((first_edge - frame_start[first]) / P_FULL));
-
-    // Start a frame in the first cycle out of reset, which must copy the whole staged set
-    second = schedule("f8a", 8, first_edge, P_FULL, 1);
     void'(expect_output(second, "odd"));
     wait_until(frame_start[second] + WINDOW_END);
     check_status(8'h04, 8'h07, "after the core reset and the next copy");
