@@ -3,15 +3,17 @@
 VERIF_DIR := build/verif
 POWER_NETLIST ?= $(firstword $(wildcard build/pnr/final.v) build/pnr/6_place.v)
 
-.PHONY: reset-check reset-check-selftest power
+.PHONY: reset-check reset-check-selftest reset-check-selftest-output reset-check-selftest-overlap-add power
 
-# outputs known after both resets, from X
+# outputs known from X after both resets, and in the first frame after each reset alone
 reset-check:
 	scripts/reset_check.sh rtl $(VERIF_DIR)/reset_check \
 	  "$(call SIM_FOUR_STATE,$(VERIF_DIR)/reset_check/files.f,sliven_reset_check)"
 
+reset-check-selftest: reset-check-selftest-output reset-check-selftest-overlap-add
+
 # Remove the reset of pix_out_tvalid in a copy of the RTL. The check must fail that copy.
-reset-check-selftest:
+reset-check-selftest-output:
 	@rm -rf $(VERIF_DIR)/reset_selftest
 	@mkdir -p $(VERIF_DIR)/reset_selftest
 	@cp -r rtl $(VERIF_DIR)/reset_selftest/rtl
@@ -24,6 +26,25 @@ reset-check-selftest:
 	  echo "selftest: the check passed an output without reset"; exit 1; fi
 	@grep -m 1 "pixel outputs unknown" $(VERIF_DIR)/reset_selftest/check.log
 	@echo "selftest: the check failed the copy without the reset of pix_out_tvalid"
+
+# Remove every reset of the overlap-add in a copy of the RTL. No pixel output turns unknown, so the
+# check must fail that copy through the design's own assertions.
+reset-check-selftest-overlap-add:
+	@rm -rf $(VERIF_DIR)/reset_selftest_overlap_add
+	@mkdir -p $(VERIF_DIR)/reset_selftest_overlap_add
+	@cp -r rtl $(VERIF_DIR)/reset_selftest_overlap_add/rtl
+	@sed -i -e 's/@(posedge clk or negedge rst_n)/@(posedge clk)/' -e "s/if (!rst_n) begin/if (1'b0) begin/" \
+	  $(VERIF_DIR)/reset_selftest_overlap_add/rtl/sliven_overlap_add.sv
+	@if grep -q "negedge rst_n\|if (!rst_n)" $(VERIF_DIR)/reset_selftest_overlap_add/rtl/sliven_overlap_add.sv \
+	  || cmp -s rtl/sliven_overlap_add.sv $(VERIF_DIR)/reset_selftest_overlap_add/rtl/sliven_overlap_add.sv; then \
+	  echo "selftest: the overlap-add's resets were not all removed"; exit 1; fi
+	@if scripts/reset_check.sh $(VERIF_DIR)/reset_selftest_overlap_add/rtl $(VERIF_DIR)/reset_selftest_overlap_add \
+	  "$(call SIM_FOUR_STATE,$(VERIF_DIR)/reset_selftest_overlap_add/files.f,sliven_reset_check)" \
+	  > $(VERIF_DIR)/reset_selftest_overlap_add/check.log; then \
+	  echo "selftest: the check passed an overlap-add without reset"; exit 1; fi
+	@grep -m 1 -iE "error.*sliven_(overlap_add|param_copy)\.sv" $(VERIF_DIR)/reset_selftest_overlap_add/sim.log \
+	  || { echo "selftest: the check failed the overlap-add copy, but not on its assertions"; exit 1; }
+	@echo "selftest: the check failed the copy without the overlap-add's reset"
 
 # standard-cell power of the full, idle and half-rate loads
 power:
