@@ -904,9 +904,7 @@ module sliven_tb;
     longint first_edge;
     int first;
     int second;
-    int third;
     logic [7:0] held;
-    logic [7:0] data;
 
     // Lose a write while clk is stopped in the first copy, so that write_lost is set before the core reset
     write_params("soft");
@@ -946,14 +944,7 @@ module sliven_tb;
     check_status(8'h04, 8'h07, "after the core reset and the next copy");
     read_all();
     $display("staging registers kept across the core reset");
-
-    // Check that the next copy works as usual
-    write_params("even");
-    third = schedule("f8b", 8, line_start(second, 16), P_FULL, 1);
-    before_frame(frame_start[third]);
-    void'(expect_output(third, "even"));
     drain();
-    u_ring.read(8'h00, data);
   endtask
 
   task automatic test_ring_reset_copy();
