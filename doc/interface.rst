@@ -272,7 +272,8 @@ Resets
      - Minimum length
      - What it does
    * - ``rst_n`` alone
-     - 4 ``clk`` cycles
+     - 4 ``ring_clk`` cycles (160 ns, 21 ``clk`` cycles), with ``ring_clk``
+       running
      - clears the whole core domain: the frame in progress, the pipeline,
        the output and the active parameters, which return to the reset
        values. ``pix_out_*`` go low. The ring keeps running and keeps its
@@ -285,8 +286,18 @@ Resets
        the freeze, the staging registers clear when the freeze is released,
        so a copy never sees them clear. The core keeps processing.
    * - both
-     - 4 cycles of each clock
+     - 4 ``ring_clk`` cycles, with ``ring_clk`` running
      - both of the above
+
+The core reset must outlast the copy handshake. The core drops its copy
+request as soon as ``rst_n`` falls, and the ring side releases a freeze and
+its acknowledge only when it has seen the request low through its
+synchronizer, about three ``ring_clk`` cycles later. Held for four
+``ring_clk`` cycles, the reset ends with the acknowledge already low, so the
+first copy after it is a new handshake. A shorter core reset can leave a
+stale acknowledge standing, and after power-up that acknowledge holds a
+random value, so the first frame could copy staging registers that were
+never written.
 
 Both resets are asserted at once and released through two-stage
 synchronizers, so the logic leaves reset two edges of its clock after the pin
