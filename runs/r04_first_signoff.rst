@@ -152,8 +152,9 @@ The project's own checks
        routed one register by register (6 s)
 
 The sign-off power (106.3 mW, extracted parasitics, activity of the bench's
-workload) and ``make power`` (110.8 mW, placement estimates) differ by 4%,
-because the own script estimates wires from placement.
+workload) counts the SRAMs (8.7 mW), so its standard cells take 97.6 mW.
+``make power`` counts standard cells only and gives 110.8 mW, about 13.5%
+more, because it estimates wires from placement.
 
 What was left unchecked or stays open
 -------------------------------------
