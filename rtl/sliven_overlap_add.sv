@@ -489,7 +489,7 @@ module sliven_overlap_add
   );
 
   // read registers, one an SRAM
-  logic [63:0] read_word [3];
+  logic [63:0] read_word [4];
 
   for (genvar position = 0; position < 3; position++) begin : g_read
     logic        read_clk;
@@ -508,6 +508,10 @@ module sliven_overlap_add
 
     assign read_word[position] = captured;
   end
+
+  // Read the unused position 3 as zero, because the 2-bit positions can name it and synthesis would
+  // otherwise leave its value free.
+  assign read_word[3] = '0;
 
   // column 3 shares its SRAM with column 0
   logic        column3_clk;

@@ -498,9 +498,25 @@ module sliven_reorder
   logic        output_gate;
   logic        output_clk;
   logic [59:0] current_word;
+  logic [11:0] current_pixel;
   logic [11:0] output_pixel;
 
-  assign current_word = prefetch[prefetch_pop_slot];
+  // Pick the slot and pixel due, and read the codes past the buffer or the word as zero, because
+  // synthesis would otherwise leave their value free.
+  always_comb begin
+    current_word = '0;
+    for (int slot = 0; slot < PREFETCH_DEPTH; slot++) begin
+      if (prefetch_pop_slot == 2'(slot)) begin
+        current_word = prefetch[slot];
+      end
+    end
+    current_pixel = '0;
+    for (int pixel = 0; pixel < WORD_PIXELS; pixel++) begin
+      if (word_pixel == 3'(pixel)) begin
+        current_pixel = current_word[PIXEL_BITS*pixel +: PIXEL_BITS];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -524,7 +540,7 @@ module sliven_reorder
       pix_out_tuser <= 1'b0;
       pix_out_tlast <= 1'b0;
     end else begin
-      output_pixel <= emit ? current_word[12*word_pixel +: 12] : 12'd0;
+      output_pixel <= emit ? current_pixel : 12'd0;
       pix_out_tvalid <= emit;
       pix_out_tuser <= line_begin && lead_first;
       pix_out_tlast <= line_done;
