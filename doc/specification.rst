@@ -505,6 +505,22 @@ with every chain inside one domain. Scan is full, with 16 chains balanced by
 length and the ring domain on chains of its own. The scan ports stand in the
 RTL with ``scan_out`` tied low, and the chains are stitched after placement.
 
+The ``scan_mode`` bypass of each reset synchronizer (``u_core_reset`` and
+``u_ring.u_reset``) is a two-input multiplexer that drives the clear pin of
+every reset register in its domain, the first stages of the crossing
+synchronizers among them. The kit has no AND-OR cell of three pairs, so the
+multiplexer is built without the redundant term that would hold its output
+steady when the select and an arm change together. The bypass relies instead
+on a select that never changes while an arm does. In ``func`` ``scan_mode`` is
+held at 0, and the multiplexer passes the synchronizer's second stage alone.
+A change of ``rst_n`` or ``ring_rst_n`` reaches the clears only through the
+synchronizer. In ``shift`` ``scan_mode`` is held at 1, and the multiplexer
+passes the reset pin, which the tester holds high, while the synchronizer's
+two flip-flops shift on their chain and can change at every clock. You must
+change ``scan_mode`` only while both reset pins are held low. Both arms are
+then low, because the pin also clears the synchronizer, and the clears stay
+asserted whatever the select does.
+
 Floorplan
 ---------
 
