@@ -535,11 +535,13 @@ a ratio of 1.5 is 1,981.44 by 2,978.64 um once snapped to the rows and tracks
 die. The floorplan stage now reports the utilization that a netlist reaches
 in this outline, and the floorplan check holds it within 2 points of 62%.
 Two SRAMs (784.48 um each) fit side by side
-against the east edge with a 64 um gap between them, and leave a west column
-of 348 um. The gap is kept free of cells: it is the only way for Metal2 and
+against the east edge with a 70 um gap between them, and leave a west column
+of 342 um. The gap is kept free of cells over its whole height, across the
+channels between the SRAM rows too: it is the only way for Metal2 and
 Metal4 wires to cross an SRAM band, and it carries the line-buffer and
 reorder channels' vertical wires (a gap of 8 um left 4,176 tracks of
-global-route overflow at placement, 64 um left 21).
+global-route overflow at placement, 64 um left 21, and 64 um with cells in
+its channel crossings left a few tracks after the clock tree).
 
 * North band: LB0 to LB3 in two rows against the north and east core edges.
   The lower row faces south onto the block former; the upper row faces down
@@ -548,9 +550,14 @@ global-route overflow at placement, 64 um left 21).
   (R0) also face, and which opens west to the pixel-out logic. PS0 and PS1
   (MX) face up into a second channel that PS2 (R0, at the east end of the top
   row) also faces; the free slot west of PS2 opens it to the overlap-add.
-* West column, 348 um wide: the ring, the pixel-in packer and the
+  This channel is 160 um tall. It holds the read registers of PS1 and PS2
+  and the overlap-add's read multiplexer, which takes all three words, and
+  at 100 um global route overflowed there by about 30 horizontal tracks.
+  The cell-free column gap goes on beside the channel and PS2, so that the
+  vertical wires that cross the band keep their way clear.
+* West column, 342 um wide: the ring, the pixel-in packer and the
   pixel-out unpacker, with the pins on its west edge.
-* Between the bands, about 1,520 um tall, the pipeline runs north to south:
+* Between the bands, about 1,460 um tall, the pipeline runs north to south:
   block former and forward transform under the line buffer, the lanes side
   by side across the middle, the inverse transform and overlap-add above the
   partial-sum tiles.

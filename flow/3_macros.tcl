@@ -49,7 +49,7 @@ set lb_lower [expr {floor(($lb_upper - $MACRO_CHANNEL - $height) / $pitch_y) * $
 set rb_lower [expr {ceil($south / $pitch_y) * $pitch_y}]
 set rb_upper [expr {ceil(($rb_lower + $height + $MACRO_CHANNEL) / $pitch_y) * $pitch_y}]
 set ps_lower [expr {ceil(($rb_upper + $height + $gap) / $pitch_y) * $pitch_y}]
-set ps_upper [expr {ceil(($ps_lower + $height + $MACRO_CHANNEL) / $pitch_y) * $pitch_y}]
+set ps_upper [expr {ceil(($ps_lower + $height + $PS_CHANNEL) / $pitch_y) * $pitch_y}]
 
 set plan [list \
   LB0 $west_column $lb_upper R0 \
@@ -87,6 +87,19 @@ foreach {west_group east_group} {LB0 LB1 LB2 LB3 RB0 RB1 RB2 RB3 PS0 PS1} {
   set east_box [[$block findInst [dict get $srams $east_group]] getBBox]
   odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
 }
+
+# carry the gap through the line-buffer and reorder channels
+foreach {lower upper east} {LB2 LB0 LB3 RB0 RB2 RB1} {
+  set lower_box [[$block findInst [dict get $srams $lower]] getBBox]
+  set upper_box [[$block findInst [dict get $srams $upper]] getBBox]
+  set east_box [[$block findInst [dict get $srams $east]] getBBox]
+  odb::dbBlockage_create $block [$lower_box xMax] [$lower_box yMax] [$east_box xMin] [$upper_box yMin]
+}
+
+# carry the gap on beside the PS1-PS2 channel and PS2, which has no partner to its west
+set ps0_box [[$block findInst [dict get $srams PS0]] getBBox]
+set ps2_box [[$block findInst [dict get $srams PS2]] getBBox]
+odb::dbBlockage_create $block [$ps0_box xMax] [$ps0_box yMax] [$ps2_box xMin] [$ps2_box yMax]
 
 write_db $results/3_macros.odb
 write_def $results/3_macros.def

@@ -49,12 +49,17 @@ set SCAN_REPAIR_SDC constraints/sliven_wts_scan_repair.sdc
 
 # macros
 set MACRO_CHANNEL 100
+# PS1 and PS2 face each other across their channel, and the overlap-add's read
+# multiplexer sits in it beside both sets of pins. At 100 um global route
+# overflowed there by about 30 horizontal tracks; 160 um leaves none.
+set PS_CHANNEL 160
 set MACRO_HALO 4
 # The gap between the SRAM columns is the only way for Metal2 and Metal4 to
-# cross an SRAM band, so it is kept free of cells as a routing channel. At
-# 64 um it carries the line-buffer and reorder channels' vertical wires and
-# leaves a west column of 348 um.
-set MACRO_COLUMN_GAP 64
+# cross an SRAM band, so it is kept free of cells as a routing channel, also
+# across the channels between the SRAM rows. At 70 um it carries the vertical
+# wires of the line-buffer and reorder channels and leaves a west column of
+# 342 um.
+set MACRO_COLUMN_GAP 70
 
 # pins
 set IO_PLACER_H Metal3
@@ -74,7 +79,10 @@ set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER Metal5
 set PLACE_DENSITY 0.70
-set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.1}
+# The last global-route overflow sat on vertical edges at SRAM corners and in
+# the column gap, where detailed routing found free tracks, so the vertical
+# layers keep a smaller reserve than the horizontal ones.
+set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.25 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set TNS_END_PERCENT 100
 
 # clock tree

@@ -12,6 +12,7 @@ OUTLINE = (2001.60, 3001.32)
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
 CHANNEL = 100.0
+PS_CHANNEL = 160.0
 CHANNEL_TOLERANCE = 1.0
 WEST_COLUMN_MIN = 340.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -146,6 +147,7 @@ def check_settings(settings):
     check("outline setting", all(abs(a - b) < 1e-6 for a, b in zip(outline, OUTLINE)),
           f"{outline[0]:.2f} x {outline[1]:.2f} um")
     check("channel setting", abs(float(settings["MACRO_CHANNEL"]) - CHANNEL) < 1e-6, f"{settings['MACRO_CHANNEL']} um")
+    check("PS channel setting", abs(float(settings["PS_CHANNEL"]) - PS_CHANNEL) < 1e-6, f"{settings['PS_CHANNEL']} um")
     layers = [settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]]
     check("routing layers", all(layer in SIGNAL_LAYERS for layer in layers), "-".join(layers))
     pin_layers = [settings["IO_PLACER_H"], settings["IO_PLACER_V"]]
@@ -218,9 +220,9 @@ def check_srams(design, sizes, settings, core):
           f"LB0 top {core_y1 - srams['LB0'][3]:.2f} um below the core edge")
     check("south band flush", srams["RB0"][1] - core_y0 < 0.5 and srams["RB1"][1] - core_y0 < 0.5,
           f"RB0 bottom {srams['RB0'][1] - core_y0:.2f} um above the core edge")
-    for lower, upper in (("LB2", "LB0"), ("RB0", "RB2"), ("PS1", "PS2")):
+    for lower, upper, width in (("LB2", "LB0", CHANNEL), ("RB0", "RB2", CHANNEL), ("PS1", "PS2", PS_CHANNEL)):
         gap = srams[upper][1] - srams[lower][3]
-        check(f"channel {lower}-{upper}", abs(gap - CHANNEL) <= CHANNEL_TOLERANCE, f"{gap:.2f} um")
+        check(f"channel {lower}-{upper}", abs(gap - width) <= CHANNEL_TOLERANCE, f"{gap:.2f} um")
     gap = srams["PS0"][1] - srams["RB2"][3]
     check("RB2-PS0 back to back", 0 <= gap <= 2 * halo + 0.5, f"{gap:.2f} um")
     slot = (srams["PS0"][0], srams["PS2"][1], srams["PS0"][2], srams["PS2"][3])
