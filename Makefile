@@ -170,11 +170,13 @@ own-checks:
 
 # Everything from a clean checkout: the layout to GDS and its views, the own
 # checks and the whole sign-off run, which goes on when an own check fails.
-# It runs outside CI (about an hour and a half).
+# It runs outside CI (about an hour and a half). SIGNOFF_OPTIONS passes
+# --record or --release to the sign-off command.
+SIGNOFF_OPTIONS ?=
 signoff:
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/sliven_wts.toml || status=1; \
+	signoff run signoff/sliven_wts.toml $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status
 
 clean-pnr:

@@ -604,3 +604,27 @@ between them, so that the two see the same clock to within a short wire and
 the tight read path from ``A_DOUT`` carries no skew of the tree. Hold repair
 after the tree and at global route runs with the scan controls free, so that
 it also covers each flip-flop's path to the next on its chain.
+
+The tree is built to a skew of 150 ps on the placement estimate. The tree
+builder keeps about 210 ps of that limit back for what cells, legalization
+and routing add, and routing adds about 110 ps, so the routed tree of clk
+spreads over about 250 ps at the slow corner and 100 ps at the fast one
+(insertion about 1.9 to 2.1 ns and 0.8 to 0.9 ns). The SRAM clock buffers and
+the gate levels do not set this spread. Each sink's latency, estimated at the
+tree and extracted after routing, differs by 75 to 325 ps, and the sinks that
+end late sit in the closed channels of the reorder buffer, the partial-sum
+tiles and the line buffer, whose clock wires run around the SRAMs where the
+estimate goes straight across. Rebalancing the tree at global route or after
+detailed routing, building it without timing or to 80 ps, and estimating
+with the extraction rules left it at 218 ps or more at slow, and cost hold
+slack or routing. A target of 300 ps lets the builder spend skew on purpose,
+up to 420 ps.
+
+The design needs no tighter tree. Each SRAM and its read registers share the
+last buffer, so the read paths carry no skew of the tree. The port budgets
+count from the mean register arrival, and the port registers lie within
+0.1 ns of it. The remaining spread lies mostly between units that exchange
+no data (the lanes against the south band), and where it meets a path the
+setup and hold slack after routing and at sign-off stay positive, with hold
+repair covering the fast corner. The insertion and skew of the final layout
+are given in the integration guide.
