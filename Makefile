@@ -19,7 +19,7 @@ export SDC_FUNC := $(FUNC_SDC)
 CTS_FROM := 7_stitch
 export CTS_INPUT := $(PNR_DIR)/$(CTS_FROM).odb
 
-.PHONY: floorplan scan macros pins pdn place stitch cts groute route gds views picture-final signoff own-checks early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
+.PHONY: floorplan scan macros pins pdn place stitch cts groute route gds views views-selftest picture-final signoff own-checks early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -104,20 +104,68 @@ route: $(PNR_DIR)/final.gds
 	python3 scripts/check_route.py --checks $(PNR_DIR)/route_checks.rpt --setup $(PNR_DIR)/route_setup.rpt \
 	  --drc $(PNR_DIR)/10_route_drc.rpt --log $(PNR_DIR)/route_checks.log --sdc $(FUNC_SDC)
 
-# hand-off views, each corner's timing model written with that corner alone
+# hand-off views
 VIEWS_DIR := build/views
-VIEW_SDC := $(VIEWS_DIR)/timing_model.sdc
-views: $(PNR_DIR)/final.gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/sliven_wts.gds
-	cp constraints/*.sdc $(VIEWS_DIR)/
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEW_SDC)
-	@for corner in slow fast; do \
-	  echo "views: $$corner corner, log in $(VIEWS_DIR)/$$corner.log"; \
-	  CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
-	    || { tail -n 20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
-	done
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_SPEF := $(foreach corner,typ $(VIEW_CORNERS),$(VIEWS_DIR)/sliven_wts_$(corner).spef)
+
+# run one step of the views script, with its log
+view_step = VIEW_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl > $(VIEWS_WORK)/$(2).log 2>&1 \
+  || { tail -n 20 $(VIEWS_WORK)/$(2).log; exit 1; }; grep '^views: ' $(VIEWS_WORK)/$(2).log
+
+# extracted wires, nominal and at each corner
+$(VIEW_SPEF) &: $(PNR_DIR)/final.def flow/views.tcl
+	@mkdir -p $(VIEWS_WORK)
+	@echo "views: extracting $(PNR_DIR)/final.odb, log in $(VIEWS_WORK)/parasitics.log"
+	@$(call view_step,parasitics,parasitics)
+
+# Write each corner's constraints and timing model in a session of that corner alone. The
+# constraints are read once more in a fresh session, which must give the source's port slacks.
+views: $(PNR_DIR)/final.gds $(VIEW_SPEF)
+	@start=$$(date +%s); \
+	mkdir -p $(VIEWS_WORK); \
+	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/sliven_wts.gds; \
+	for corner in $(VIEW_CORNERS); do \
+	  export CORNER=$$corner; \
+	  for mode in $(VIEW_MODES); do \
+	    export MODE=$$mode; \
+	    echo "views: $$mode constraints at the $$corner corner, logs in $(VIEWS_WORK)"; \
+	    $(call view_step,constraints,constraints_$${mode}_$$corner); \
+	    $(call view_step,check,check_$${mode}_$$corner); \
+	    if grep -E '^\[(WARNING|ERROR)' $(VIEWS_WORK)/check_$${mode}_$$corner.log; then \
+	      echo "views: FAIL, the written $$mode constraints did not read cleanly"; exit 1; fi; \
+	  done; \
+	  echo "views: $$corner timing model, log in $(VIEWS_WORK)/model_$$corner.log"; \
+	  grep -v set_driving_cell $(VIEWS_DIR)/sliven_wts_func_$$corner.sdc > $(VIEWS_WORK)/model_$$corner.sdc; \
+	  $(call view_step,model,model_$$corner); \
+	  { echo "/* Sliven-WTS timing model at the $$corner corner, written by make views */"; \
+	    echo "/* The arcs with an sdf_cond give the early clock-to-output times. */"; \
+	    grep -v '^ */\*.*\*/ *$$' $(VIEWS_WORK)/sliven_wts_$$corner.lib; } > $(VIEWS_DIR)/sliven_wts_$$corner.lib; \
+	done; \
+	{ echo "# Sliven-WTS abstract, written by make views"; grep -v '^#' $(VIEWS_WORK)/sliven_wts.lef; } \
+	  > $(VIEWS_DIR)/sliven_wts.lef; \
+	echo "views: done in $$(( $$(date +%s) - start )) s"
 	@ls -l $(VIEWS_DIR)
+
+# Move the pixel input budget in a copy of the slow functional constraints by 10 ps, and load
+# sign-off's at_mean_arrival in another copy. The constraint check must fail both copies.
+views-selftest:
+	@test -s $(VIEWS_DIR)/sliven_wts_func_slow.sdc || { echo "selftest: no constraints, run make views first"; exit 1; }
+	@awk '!done && /^set_input_delay -clock clk -max / {$$5 = sprintf("%.4f", $$5 + 0.010); done = 1} {print}' \
+	  $(VIEWS_DIR)/sliven_wts_func_slow.sdc > $(VIEWS_WORK)/selftest_moved.sdc
+	@{ echo "source /opt/signoff/sdc.tcl"; cat $(VIEWS_DIR)/sliven_wts_func_slow.sdc; } > $(VIEWS_WORK)/selftest_sourced.sdc
+	@for copy in moved sourced; do \
+	  echo "selftest: checking the $$copy constraints, log in $(VIEWS_WORK)/selftest_$$copy.log"; \
+	  if CORNER=slow MODE=func VIEW_SDC=$(VIEWS_WORK)/selftest_$$copy.sdc VIEW_STEP=check VIEWS_DIR=$(VIEWS_DIR) \
+	    $(PNR) flow/views.tcl > $(VIEWS_WORK)/selftest_$$copy.log 2>&1; then \
+	    echo "selftest: the check passed the $$copy constraints"; exit 1; fi; \
+	  grep '^views: .*\(largest\|FAIL\)' $(VIEWS_WORK)/selftest_$$copy.log; \
+	done
+	@grep -q 'moves a port slack' $(VIEWS_WORK)/selftest_moved.log
+	@grep -q "loads sign-off's at_mean_arrival" $(VIEWS_WORK)/selftest_sourced.log
+	@echo "selftest: the check failed the moved budget and the constraints that load at_mean_arrival"
 
 # picture of the routed design; the README shows it at PICTURE_WIDTH=500
 PICTURE_WIDTH ?= 1000
