@@ -25,6 +25,19 @@ sdc = ["constraints/sliven_wts_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# committed hand-off views, which make views writes again from the final layout
+[[rebuilt]]
+committed = "views/sliven_wts.lef"
+built = "build/views/sliven_wts.lef"
+
+[[rebuilt]]
+committed = "views/sliven_wts_slow.lib"
+built = "build/views/sliven_wts_slow.lib"
+
+[[rebuilt]]
+committed = "views/sliven_wts_fast.lib"
+built = "build/views/sliven_wts_fast.lib"
+
 # The kit's extra rules run on one core for over an hour on a die this size, and a release leaves them out too.
 [decks]
 extra_rules = false
