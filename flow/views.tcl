@@ -321,7 +321,7 @@ if {$step eq "parasitics"} {
     puts $line
   }
   puts [format "views: %s %s largest slack change without the shared-path credit %.4f ns" $mode $corner $worst_gap]
-  if {$worst_gap > 0.001} {
+  if {$worst_gap > 0.002} {
     fail "$sdc moves a port slack by more than 2 ps"
   }
   puts "views: $mode $corner written constraints give the source's port slacks"
