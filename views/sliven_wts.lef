@@ -14,17 +14,17 @@ MACRO sliven_wts
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 19.044900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 9.082000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 9.300900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 12.154000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 85.878000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 41.049000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 42.030000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 54.873000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 13.592225 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 61.451613 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 17.827130 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 80.508685 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
@@ -52,10 +52,10 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 14.124240 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 65.492530 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.242674 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 107.770147 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2771.06 0.72 2771.26 ;
@@ -64,13 +64,13 @@ MACRO sliven_wts
   PIN pix_in_tdata[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.997000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.166500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 12.574710 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 58.519646 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 23.473444 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 104.308609 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2776.1 0.72 2776.3 ;
@@ -126,13 +126,13 @@ MACRO sliven_wts
   PIN pix_in_tdata[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.997000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.166500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 35.891026 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 160.187729 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 12.574710 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 58.519646 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2730.74 0.72 2730.94 ;
@@ -144,10 +144,10 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 24.242674 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 107.770147 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 15.053957 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 69.676259 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2735.78 0.72 2735.98 ;
@@ -159,61 +159,16 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.053957 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 69.676259 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.242674 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 107.770147 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2740.82 0.72 2741.02 ;
     END
   END pix_in_tdata[4]
   PIN pix_in_tdata[5]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 23.473444 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 104.308609 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 2745.86 0.72 2746.06 ;
-    END
-  END pix_in_tdata[5]
-  PIN pix_in_tdata[6]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.194522 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 61.308800 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 2750.9 0.72 2751.1 ;
-    END
-  END pix_in_tdata[6]
-  PIN pix_in_tdata[7]
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 14.124240 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 65.492530 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
-    PORT
-      LAYER Metal3 ;
-        RECT  0 2755.94 0.72 2756.14 ;
-    END
-  END pix_in_tdata[7]
-  PIN pix_in_tdata[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 1.997000 LAYER Metal3 ;
@@ -225,18 +180,63 @@ MACRO sliven_wts
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 2760.98 0.72 2761.18 ;
+        RECT  0 2745.86 0.72 2746.06 ;
     END
-  END pix_in_tdata[8]
-  PIN pix_in_tdata[9]
+  END pix_in_tdata[5]
+  PIN pix_in_tdata[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 24.242674 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 107.770147 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 27.319598 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 121.616301 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 2750.9 0.72 2751.1 ;
+    END
+  END pix_in_tdata[6]
+  PIN pix_in_tdata[7]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal3 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 38.967949 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 174.033883 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 2755.94 0.72 2756.14 ;
+    END
+  END pix_in_tdata[7]
+  PIN pix_in_tdata[8]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 23.473444 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 104.308609 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 2760.98 0.72 2761.18 ;
+    END
+  END pix_in_tdata[8]
+  PIN pix_in_tdata[9]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 40.726191 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 181.945971 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -244,6 +244,21 @@ MACRO sliven_wts
     END
   END pix_in_tdata[9]
   PIN pix_in_tlast
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.574000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.763000 LAYER Metal3 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 13.439025 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 61.927768 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 2705.54 0.72 2705.74 ;
+    END
+  END pix_in_tlast
+  PIN pix_in_tuser
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
@@ -255,33 +270,18 @@ MACRO sliven_wts
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
-        RECT  0 2705.54 0.72 2705.74 ;
-    END
-  END pix_in_tlast
-  PIN pix_in_tuser
-    DIRECTION INPUT ;
-    USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
-    ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 14.124240 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 65.492530 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
-    PORT
-      LAYER Metal3 ;
         RECT  0 2710.58 0.72 2710.78 ;
     END
   END pix_in_tuser
   PIN pix_in_tvalid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 12.608819 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 58.191839 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 17.618199 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 80.734053 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -346,8 +346,8 @@ MACRO sliven_wts
   PIN pix_out_tdata[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.093000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.598500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -456,8 +456,8 @@ MACRO sliven_wts
   PIN pix_out_tdata[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.573000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.758500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -500,13 +500,13 @@ MACRO sliven_wts
   PIN ring_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 4.013000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 18.238500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.093000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.598500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.450800 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 3.250138 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 14.495796 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.049766 LAYER Via3 ;
+    ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 3.789634 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 16.854839 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2871.86 0.72 2872.06 ;
@@ -534,8 +534,8 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.002815 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 59.964822 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 16.942777 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 77.694653 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -545,12 +545,12 @@ MACRO sliven_wts
   PIN ring_in_data[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 12.608819 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 58.191839 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 14.860226 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 68.323171 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -575,12 +575,12 @@ MACRO sliven_wts
   PIN ring_in_data[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.002815 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 59.964822 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 19.194184 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 87.825985 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -609,8 +609,8 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.002815 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 59.964822 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 14.578800 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 67.056755 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -750,18 +750,15 @@ MACRO sliven_wts
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 1.740900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 9.562000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 22.738000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.010000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 43.209000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 102.501000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.314600 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 86.831533 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 392.539733 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.458996 LAYER TopVia1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 145.224959 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 656.419480 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2866.82 0.72 2867.02 ;
@@ -770,12 +767,12 @@ MACRO sliven_wts
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.398500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.194522 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 61.308800 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 15.319591 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 70.871611 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -801,14 +798,14 @@ MACRO sliven_wts
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 43.451900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.403000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 20.345000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 195.709500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 92.173500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 92.092500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 879.812272 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 194.924909 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 879.070513 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -818,15 +815,15 @@ MACRO sliven_wts
   PIN scan_in[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.267000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 91.741500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.459900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.263000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.245500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 91.723500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 193.624543 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 873.218865 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 193.697803 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 873.548535 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -836,15 +833,15 @@ MACRO sliven_wts
   PIN scan_in[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 91.835900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.475000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 413.437500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 92.497500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 1.031900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.467000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.819500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 92.641500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
     ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 879.812272 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 881.460623 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -854,15 +851,15 @@ MACRO sliven_wts
   PIN scan_in[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 92.467900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 89.443900 LAYER Metal4 ;
     ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 416.281500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 402.673500 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 163.468865 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 734.221612 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 158.963370 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 713.946887 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -872,15 +869,15 @@ MACRO sliven_wts
   PIN scan_in[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 104.479900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 92.299900 LAYER Metal4 ;
     ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 470.335500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 415.525500 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 131.463370 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 590.196887 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 114.787546 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 515.155678 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -890,16 +887,16 @@ MACRO sliven_wts
   PIN scan_in[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.879900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 7.066000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.135500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 31.977000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 7.354000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 33.273000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 956.728938 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 4303.891942 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 895.510990 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 4028.411173 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -909,13 +906,17 @@ MACRO sliven_wts
   PIN scan_in[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.879900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 4.570000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.135500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 20.745000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 28.652931 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 125.938645 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.991759 LAYER Via4 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 772.967262 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 3476.955129 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
         RECT  60.38 0 60.58 0.72 ;
@@ -924,10 +925,10 @@ MACRO sliven_wts
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 41.015900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 18.123000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 184.747500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 81.913500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 43.283900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 19.239000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 194.953500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 86.935500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
@@ -942,10 +943,10 @@ MACRO sliven_wts
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 57.059900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.487000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 256.945500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 92.551500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 57.899900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 13.371000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 260.725500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 60.529500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
@@ -960,15 +961,15 @@ MACRO sliven_wts
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 142.911900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 643.639500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 58.571900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.487000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 263.749500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 92.551500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 21.948718 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 99.029305 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 879.812272 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -978,15 +979,15 @@ MACRO sliven_wts
   PIN scan_in[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 142.765900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 643.162500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 18.914000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 88.893000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 15.794872 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 71.336997 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 184.897436 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 863.617217 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -997,14 +998,14 @@ MACRO sliven_wts
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 141.731900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 16.471000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 13.286000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 637.969500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 74.659500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 61.407000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 160.217949 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 722.889195 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 149.622711 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 685.100733 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1014,15 +1015,15 @@ MACRO sliven_wts
   PIN scan_in[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 141.407900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 14.356000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 636.511500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 65.322000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.879900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 8.804000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.135500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 41.238000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 143.157510 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 647.765568 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 139.567766 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 639.853480 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1032,15 +1033,15 @@ MACRO sliven_wts
   PIN scan_in[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.627900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 14.085000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.001500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 64.102500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.711900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.650000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.379500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 94.725000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 194.924909 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 880.718865 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 197.131869 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 900.540294 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1050,15 +1051,15 @@ MACRO sliven_wts
   PIN scan_in[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.795900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.351000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.757500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 92.479500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 1.367900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.467000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 6.331500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 92.641500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 194.393773 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 879.977107 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 881.460623 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1068,15 +1069,15 @@ MACRO sliven_wts
   PIN scan_in[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 83.603900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.487000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 376.393500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 92.551500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.627900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.467000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.001500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 92.641500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
     ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 879.812272 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 881.460623 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1089,10 +1090,10 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.725400 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 4.601462 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 20.750621 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.149297 LAYER Via4 ;
+    ANTENNAGATEAREA 0.314600 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 9.495550 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 43.968532 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.344247 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
         RECT  55.58 0 55.78 0.72 ;
@@ -1101,8 +1102,8 @@ MACRO sliven_wts
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.525000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.542500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1156,8 +1157,8 @@ MACRO sliven_wts
   PIN scan_out[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.189000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.030500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1167,8 +1168,8 @@ MACRO sliven_wts
   PIN scan_out[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.273000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.408500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1233,8 +1234,8 @@ MACRO sliven_wts
   PIN scan_out[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.273000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.408500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
