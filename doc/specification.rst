@@ -608,8 +608,9 @@ it also covers each flip-flop's path to the next on its chain.
 The tree is built to a skew of 150 ps on the placement estimate. The tree
 builder keeps about 210 ps of that limit back for what cells, legalization
 and routing add, and routing adds about 110 ps, so the routed tree of clk
-spreads over about 250 ps at the slow corner and 100 ps at the fast one
-(insertion about 1.9 to 2.1 ns and 0.8 to 0.9 ns). The SRAM clock buffers and
+spreads over 250 to 270 ps at the slow corner and 100 to 110 ps at the fast
+one (insertion about 2.0 to 2.3 ns and 0.85 to 0.96 ns), the lower figures
+with nominal extraction and the higher with the corners' capacitance. The SRAM clock buffers and
 the gate levels do not set this spread. Each sink's latency, estimated at the
 tree and extracted after routing, differs by 75 to 325 ps, and the sinks that
 end late sit in the closed channels of the reorder buffer, the partial-sum
@@ -623,7 +624,7 @@ up to 420 ps.
 The design needs no tighter tree. Each SRAM and its read registers share the
 last buffer, so the read paths carry no skew of the tree. The port budgets
 count from the mean register arrival, and the port registers lie within
-0.1 ns of it. The remaining spread lies mostly between units that exchange
+70 ps of it. The remaining spread lies mostly between units that exchange
 no data (the lanes against the south band), and where it meets a path the
 setup and hold slack after routing and at sign-off stay positive, with hold
 repair covering the fast corner. The insertion and skew of the final layout
