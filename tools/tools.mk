@@ -89,7 +89,13 @@ equiv-layout-selftest: $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
 	@echo "selftest: the check found the netlist with a NAND made a NOR not equivalent"
 
 # four-state simulation of a file list, from X
-SIM_FOUR_STATE = $(SIM) -f $(1) --top $(2)
+SIM_THREADS ?= 3
+SIM_FOUR_STATE = $(SIM) -f $(1) --top $(2) --threads $(SIM_THREADS)
 
 # Run a netlist without its delays and write switching activity (SAIF) from one time to another, in ps.
 SIM_ACTIVITY = -nospecify --activity $(1) --activity-from $(2) -timeout $(3)
+
+# Two-state simulation of a file list from a random start of one module, drawn from a seed. The fast forms and
+# the module's dropped delays keep a run of 26,000 clocks to about two seconds on one thread and its helper.
+SIM_RANDOM_START = $(SIM) -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(4) \
+  --two-state-fast --two-state-untimed --threads 1 --build-threads 1 --cache $(5)
