@@ -6,7 +6,8 @@ module sliven_reset_check;
 
   localparam real CLK_PERIOD = 7.692;
   localparam real RING_PERIOD = 40.0;
-  localparam int RESET_CYCLES = 4;
+  localparam int CORE_RESET_CYCLES = 21;
+  localparam int RING_RESET_CYCLES = 4;
   localparam int LINE = 1280;
   localparam int PERIOD = 1292;
   localparam int LATENCY = 12 * PERIOD + 32;
@@ -162,22 +163,23 @@ module sliven_reset_check;
     while (cycle < edge_number) @(posedge clk);
   endtask
 
-  // Hold both resets for their minimum length with every input unknown, then release them
+  // Hold both resets for their minimum length with every input unknown, then release them, and start a frame at the
+  // first core edge out of reset
   initial begin
     fork
       begin
-        repeat (RESET_CYCLES) @(posedge clk);
-        @(negedge clk);
+        #(CLK_PERIOD * CORE_RESET_CYCLES);
         rst_n = 1'b1;
         pix_in_tdata = 16'h0000;
         pix_in_tvalid = 1'b0;
         pix_in_tuser = 1'b0;
         pix_in_tlast = 1'b0;
+        void'(schedule(cycle + 2, 4));
         drive_on = 1;
         core_checked = 1;
       end
       begin
-        repeat (RESET_CYCLES) @(posedge ring_clk);
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
         ring_in_data = 8'h00;
@@ -211,8 +213,7 @@ module sliven_reset_check;
     rst_n = 1'b0;
     last_reset = "the core reset";
     $display("reset_check: rst_n asserted before cycle %0d", cycle);
-    repeat (RESET_CYCLES) @(posedge clk);
-    @(negedge clk);
+    #(CLK_PERIOD * CORE_RESET_CYCLES);
     rst_n = 1'b1;
     first_edge = cycle + 2;
   endtask
@@ -224,7 +225,7 @@ module sliven_reset_check;
     ring_rst_n = 1'b0;
     last_reset = "the ring reset";
     $display("reset_check: ring_rst_n asserted at cycle %0d", cycle);
-    repeat (RESET_CYCLES) @(posedge ring_clk);
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge ring_clk);
@@ -237,17 +238,6 @@ module sliven_reset_check;
     int fourth;
 
     wait (core_checked && ring_checked);
-
-    // Start a frame at the first core edge after the ring side leaves reset, which comes last. A start of frame
-    // while the ring side is still in reset is left out, because its copy can meet the ring's handshake flops in
-    // their power-up state.
-    fork
-      begin
-        repeat (2) @(posedge ring_clk);
-        @(negedge clk);
-        void'(schedule(cycle + 1, 4));
-      end
-    join_none
 
     // Write in the first ring cycle out of reset, with reads beside the first frame
     @(negedge ring_clk);
