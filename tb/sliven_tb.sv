@@ -16,10 +16,12 @@ module sliven_tb;
   localparam int MAX_FRAMES = 32;
   localparam int MISS_SLACK = 64;
   localparam logic [12:0] EMPTY = 13'h1000;
+  localparam int RING_RESET_CYCLES = 4;
 
   string test_name = "workload";
   real clk_period_ns = 7.692;
   real ring_period_ns = 40.0;
+  int core_reset_cycles = 21;
   int errors = 0;
   int reported = 0;
 
@@ -488,8 +490,8 @@ module sliven_tb;
       if (frame_stop[index] > edge_number) frame_stop[index] = edge_number;
   endfunction
 
-  // Hold rst_n low for the given cycles, and return the first edge after the synchronized release.
-  // With keep_input the frame on the input goes on, pixels with valid included, up to that edge.
+  // Hold rst_n low for exactly the given clk periods from a random phase, and return the first edge after the
+  // synchronized release. With keep_input the frame on the input goes on, pixels with valid included, up to that edge.
   task automatic core_reset(input int cycles, output longint first_edge, input bit keep_input = 0);
     @(posedge clk);
     #(clk_period_ns * (0.1 + 0.3 * ($urandom % 100) / 100.0));
@@ -498,26 +500,25 @@ module sliven_tb;
     monitor_on = 1;
     cut_output(cycle);
     if (!keep_input) stop_input(cycle);
-    $display("rst_n asserted before cycle %0d", cycle);
-    repeat (cycles) @(posedge clk);
-    @(negedge clk);
+    $display("rst_n asserted before cycle %0d for %0d clk periods", cycle, cycles);
+    #(clk_period_ns * cycles);
     rst_n = 1'b1;
     first_edge = cycle + 2;
     if (keep_input) stop_input(first_edge);
     $display("rst_n released, first edge out of reset %0d", first_edge);
   endtask
 
-  // Hold ring_rst_n low, and return at the negative edge before the first edge out of reset
+  // Hold ring_rst_n low for exactly the given ring_clk periods, and return at the negative edge before the first edge
+  // out of reset
   task automatic ring_reset(input int cycles);
     @(posedge ring_clk);
     #(ring_period_ns * (0.1 + 0.3 * ($urandom % 100) / 100.0));
     ring_rst_n = 1'b0;
     u_ring.abort = 1;
     $display("ring_rst_n asserted at %.1f ns", $realtime);
-    repeat (cycles) @(posedge ring_clk);
-    @(negedge ring_clk);
+    #(ring_period_ns * cycles);
     ring_rst_n = 1'b1;
-    @(negedge ring_clk);
+    repeat (2) @(negedge ring_clk);
     wait (u_ring.busy == 0);
     u_ring.abort = 0;
     $display("ring_rst_n released, ring cycle %0d is the first out of reset", u_ring.ring_cycle + 1);
@@ -796,7 +797,7 @@ module sliven_tb;
     before_frame(frame_start[second]);
     wait_until(frame_start[second] + WINDOW_END);
     check_status(8'h04, 8'h07, "after the next copy");
-    ring_reset(4);
+    ring_reset(RING_RESET_CYCLES);
     ring_cycles(2);
     check_status(8'h00, 8'h07, "after ring reset");
     read_all();
@@ -822,11 +823,11 @@ module sliven_tb;
     // Reset both at once, with a frame and a ring write in the first cycle after each release
     fork
       begin
-        core_reset(4, first_edge);
+        core_reset(core_reset_cycles, first_edge);
         first = schedule("f8a", 8, first_edge, P_FULL, 1);
       end
       begin
-        ring_reset(4);
+        ring_reset(RING_RESET_CYCLES);
         u_ring.write(8'h80, 8'h30);
       end
     join
@@ -841,30 +842,34 @@ module sliven_tb;
       u_ring.traffic(100000);
       begin
         ring_cycles(10 + $urandom % 30);
-        ring_reset(4);
+        ring_reset(RING_RESET_CYCLES);
       end
     join
     u_ring.write(8'h45, 8'h77);
     read_all();
     $display("ring reset alone: staging registers back at their reset values");
 
-    // Reset the core alone while band 2 is in flight and output line 2 leaves, with ring_clk stopped so that the
-    // next frame keeps the reset values
+    // Reset the core alone while band 2 is in flight and output line 2 leaves. Stop ring_clk as rst_n rises, after
+    // the reset has run its length with ring_clk running, so that the next frame misses its copy and keeps the reset
+    // values.
     write_params("soft");
     cut_edge = line_start(first, 14) + 640;
     if (cycle >= cut_edge)
       fail($sformatf("ring writes ran until cycle %0d, past the reset due at %0d", cycle, cut_edge));
     wait_until(cut_edge);
     if (pix_out_tvalid !== 1'b1) fail("no output pixel leaving when the core reset is due");
-    ring_run = 0;
     fork
-      core_reset(4, first_edge);
+      core_reset(core_reset_cycles, first_edge);
       begin
         @(negedge rst_n);
         #1;
         if ({pix_out_tvalid, pix_out_tuser, pix_out_tlast, pix_out_tdata} !== 19'h0)
           fail($sformatf("outputs valid %b, data %h, tuser %b, tlast %b one ns after rst_n", pix_out_tvalid,
                          pix_out_tdata, pix_out_tuser, pix_out_tlast));
+      end
+      begin
+        @(posedge rst_n);
+        ring_run = 0;
       end
     join
     second = schedule("f8e", 8, first_edge, P_FULL, 1);
@@ -884,7 +889,7 @@ module sliven_tb;
     fork
       u_ring.traffic(100000);
       begin
-        core_reset(4, first_edge);
+        core_reset(core_reset_cycles, first_edge);
         u_ring.abort = 1;
       end
     join
@@ -931,7 +936,7 @@ module sliven_tb;
         @(posedge ring_in_frame);
         repeat (3) @(negedge ring_clk);
         #(ring_period_ns * (0.5 + 0.5 * ($urandom % 100) / 100.0));
-        core_reset(4, first_edge, 1);
+        core_reset(core_reset_cycles, first_edge, 1);
 
         // Start a frame in the first cycle out of reset, which must copy the whole staged set
         second = schedule("f8a", 8, first_edge, P_FULL, 1);
@@ -983,7 +988,7 @@ module sliven_tb;
       u_ring.traffic(100000);
       begin
         wait_until(start - 8 - $urandom % 16);
-        ring_reset(4);
+        ring_reset(RING_RESET_CYCLES);
       end
     join
     $display("ring reset released %0d cycles after the start of frame", cycle - start);
@@ -1040,7 +1045,7 @@ module sliven_tb;
       slot[step + 1] = expect_output(index, "even", "odd", "reset");
       wait_until(start + offsets[step]);
       $display("ring reset %0d cycles from the start of frame", offsets[step]);
-      ring_reset(4);
+      ring_reset(RING_RESET_CYCLES);
       wait_until(start + WINDOW_END);
       u_ring.read_status(8'h00, 8'h00, data);
       missed[step + 1] = data[0];
@@ -1092,7 +1097,7 @@ module sliven_tb;
         bytes[length - 2] = 8'h40 + 8'(length * 8 + late);
         bytes[length - 1] = 8'h80 + 8'(late);
         fork
-          ring_reset(4);
+          ring_reset(RING_RESET_CYCLES);
           begin
             @(posedge ring_clk);
             release_cycle = u_ring.ring_cycle + 6;
