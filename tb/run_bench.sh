@@ -6,9 +6,13 @@ cd "$(dirname "$0")/.."
 
 build=build/tb
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-tests="workload idle half_rate edges tables blanking registers resets core_reset_write ring_reset_copy copy_reset ring_stop ring_reset_bytes input_faults"
+tests=$(grep -o '"+test=[a-z_]*"' design.json | sed 's/"+test=\(.*\)"/\1/')
 if [ $# -gt 0 ]; then
   tests="$*"
+fi
+if [ -z "$tests" ]; then
+  echo "run_bench: no test named in design.json"
+  exit 1
 fi
 mkdir -p $build/logs
 
@@ -29,7 +33,7 @@ if [ $? -ne 0 ]; then
 fi
 echo "run_bench: built in $(( $(date +%s) - start )) s"
 
-# Run each test and keep its log
+# Run each test of the sign-off list, or the ones named, and keep its log
 failed=0
 total=0
 for test in $tests; do

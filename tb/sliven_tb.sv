@@ -13,10 +13,11 @@ module sliven_tb;
   localparam int P_FULL = 1292;
   localparam int P_HALF = 2584;
   localparam int POOL_WORDS = 1 << 20;
-  localparam int MAX_FRAMES = 32;
+  localparam int MAX_FRAMES = 64;
   localparam int MISS_SLACK = 64;
   localparam logic [12:0] EMPTY = 13'h1000;
   localparam int RING_RESET_CYCLES = 4;
+  localparam int HANDSHAKE_CYCLES = 42;
 
   string test_name = "workload";
   real clk_period_ns = 7.692;
@@ -726,7 +727,25 @@ module sliven_tb;
     foreach (unmapped[i]) u_ring.read(unmapped[i], data);
     $display("read every register at its reset value");
 
-    // Write every register, the read-only and unmapped ones too, and read them back
+    // Lose a write while clk is stopped in a copy, and set input_error with faults that keep the data
+    write_params("soft");
+    first = schedule("f8a", 8, cycle + 300, P_FULL, 1);
+    valid_low_line[first] = 3;
+    valid_low_column[first] = 100;
+    tlast_line[first] = 5;
+    tlast_column[first] = 640;
+    void'(expect_output(first, "soft"));
+    stop_core_clock(frame_start[first], 6, 4);
+    u_ring.write(8'h81, 8'h44);
+    u_ring.read(8'h81, data);
+    u_ring.write(8'h82, 8'h55);
+    start_core_clock();
+    u_ring.read(8'h81, data);
+    u_ring.read(8'h82, data);
+
+    // Go through the registers while the frame is processed, once its parameters are copied. Write every register,
+    // the read-only and unmapped ones too, and read them back.
+    wait_until(frame_start[first] + WINDOW_END);
     for (int address = 0; address < 256; address++) begin
       if (u_ring.writable(8'(address))) u_ring.write(8'(address), 8'(address * 7 + 3));
     end
@@ -734,7 +753,8 @@ module sliven_tb;
     u_ring.write(8'h05, 8'hFF);
     foreach (unmapped[i]) u_ring.write(unmapped[i], 8'h5C);
     read_all();
-    check_status(8'h00, 8'hFF, "after writes");
+    wait_until(line_start(first, 7));
+    check_status(8'h06, 8'hFF, "after writes, a lost write and input faults");
     foreach (unmapped[i]) u_ring.read(unmapped[i], data);
     $display("wrote and read back every register");
 
@@ -773,28 +793,8 @@ module sliven_tb;
     u_ring.send(bytes, 0, 2);
     $display("checked forwarding of random traffic");
 
-    // Lose a write while clk is stopped in a copy, and set input_error with faults that keep the data
-    write_params("soft");
-    first = schedule("f8a", 8, cycle + 300, P_FULL, 1);
-    valid_low_line[first] = 3;
-    valid_low_column[first] = 100;
-    tlast_line[first] = 5;
-    tlast_column[first] = 640;
-    void'(expect_output(first, "soft"));
-    stop_core_clock(frame_start[first], 6, 4);
-    u_ring.write(8'h81, 8'h44);
-    u_ring.read(8'h81, data);
-    u_ring.write(8'h82, 8'h55);
-    start_core_clock();
-    u_ring.read(8'h81, data);
-    u_ring.read(8'h82, data);
-    wait_until(line_start(first, 7));
-    check_status(8'h06, 8'h07, "after a lost write and input faults");
-
     // Clear input_error with the next copy, then write_lost with a ring reset
-    write_params("soft");
-    second = schedule("f8b", 8, line_start(first, 16), P_FULL, 1);
-    before_frame(frame_start[second]);
+    second = schedule("f8b", 8, (cycle + 300 > line_start(first, 16)) ? cycle + 300 : line_start(first, 16), P_FULL, 1);
     wait_until(frame_start[second] + WINDOW_END);
     check_status(8'h04, 8'h07, "after the next copy");
     ring_reset(RING_RESET_CYCLES);
@@ -810,6 +810,8 @@ module sliven_tb;
     int first;
     int second;
     int third;
+    int index;
+    logic [7:0] held;
     logic [7:0] data;
 
     // Start both domains from random traffic
@@ -882,44 +884,41 @@ module sliven_tb;
     u_ring.write(8'h46, 8'h66);
     u_ring.read(8'h46, data);
 
-    // Reset the core alone in its copy handshake, in mid-traffic on both ports, once the last line has left
+    // Sweep the core reset over each clock of a copy handshake, from the TUSER edge to the edge at which the core
+    // sees the acknowledge low again, in mid-traffic on both ports and once the last line has left. Each frame after
+    // the first starts at the first edge out of the previous reset.
     third = schedule("f8b", 8, line_start(second, 20) + DELAY, P_FULL, 1);
     before_frame(frame_start[third]);
-    wait_until(frame_start[third] + 2);
+    index = third;
     fork
       u_ring.traffic(100000);
       begin
-        core_reset(core_reset_cycles, first_edge);
+        for (int offset = 0; offset < HANDSHAKE_CYCLES; offset++) begin
+          wait_until(frame_start[index] + offset - 1);
+          core_reset(core_reset_cycles, first_edge);
+          if (offset < HANDSHAKE_CYCLES - 1) index = schedule("f8b", 8, first_edge, P_FULL, 1);
+        end
         u_ring.abort = 1;
       end
     join
     u_ring.abort = 0;
+    $display("core reset swept over %0d clocks of the copy handshake", HANDSHAKE_CYCLES);
 
-    // Keep sending the cut frame, whose pixels the core must ignore without a start of frame
-    frame_stop[third] = line_start(third, 3);
-    wait_until(line_start(third, 3) + 400);
+    // Keep sending the last cut frame, whose pixels the core must ignore without a start of frame
+    frame_stop[index] = line_start(index, 3);
+    wait_until(line_start(index, 3) + 400);
 
     // Write once more, which lands only if the ring side released its freeze
     u_ring.write(8'h47, 8'h55);
     u_ring.read(8'h47, data);
-    drain();
-  endtask
 
-  task automatic test_core_reset_write();
-    longint first_edge;
-    int first;
-    int second;
-    logic [7:0] held;
-
-    // Lose a write while clk is stopped in the first copy, so that write_lost is set before the core reset
-    write_params("soft");
-    first = schedule("f8e", 8, cycle + 300, P_FULL, 1);
-    void'(expect_output(first, "soft"));
-    stop_core_clock(frame_start[first], 6, 4);
+    // Lose a write while clk is stopped in the next copy, so that write_lost is set before the next core reset
+    index = schedule("f8e", 8, cycle + 300, P_FULL, 1);
+    stop_core_clock(frame_start[index], 6, 4);
     u_ring.write(8'h81, 8'h44);
     u_ring.write(8'h82, 8'h55);
     start_core_clock();
-    wait_until(frame_start[first] + WINDOW_END);
+    wait_until(frame_start[index] + WINDOW_END);
     check_status(8'h04, 8'h07, "after a lost write");
 
     // Stage the next set but its noise_a low byte, which the write in flight at the reset completes
@@ -927,9 +926,8 @@ module sliven_tb;
     write_params("odd", held);
 
     // Reset the core alone in band 0 while lines 4 to 7 arrive, after byte 3 of the write was sampled and before the
-    // frame closes. The write then lands within two ring clocks, before the next frame's request can reach the ring
-    // side.
-    wait_until(line_start(first, 4) + 300 + $urandom % 3500);
+    // frame closes. The write then lands within two ring clocks, while the core is still in reset.
+    wait_until(line_start(index, 4) + 300 + $urandom % 3500);
     fork
       u_ring.write(held, images[params("odd")][held]);
       begin
@@ -939,80 +937,17 @@ module sliven_tb;
         core_reset(core_reset_cycles, first_edge, 1);
 
         // Start a frame in the first cycle out of reset, which must copy the whole staged set
-        second = schedule("f8a", 8, first_edge, P_FULL, 1);
+        third = schedule("f8a", 8, first_edge, P_FULL, 1);
       end
     join
     $display("core reset in band 0 at line %0d of the input, with byte 3 of a write on the ring",
-             int'((first_edge - frame_start[first]) / P_FULL));
-    void'(expect_output(second, "odd"));
-    wait_until(frame_start[second] + WINDOW_END);
+             int'((first_edge - frame_start[index]) / P_FULL));
+    void'(expect_output(third, "odd"));
+    wait_until(frame_start[third] + WINDOW_END);
     check_status(8'h04, 8'h07, "after the core reset and the next copy");
     read_all();
     $display("staging registers kept across the core reset");
     drain();
-  endtask
-
-  task automatic test_ring_reset_copy();
-    int first;
-    int second;
-    int third;
-    int slot;
-    longint start;
-    logic [7:0] data;
-    bit missed;
-
-    // Set write_lost and input_error in the first frame: a lost write while clk is stopped in its copy, and a pixel
-    // without valid
-    write_params("soft");
-    first = schedule("f8b", 8, cycle + 300, P_FULL, 1);
-    valid_low_line[first] = 2;
-    valid_low_column[first] = 700;
-    void'(expect_output(first, "soft"));
-    stop_core_clock(frame_start[first], 6, 4);
-    u_ring.write(8'h81, 8'h44);
-    u_ring.write(8'h82, 8'h55);
-    start_core_clock();
-    wait_until(line_start(first, 3));
-    check_status(8'h06, 8'h07, "after a lost write and a pixel without valid");
-
-    // Stage a set that the ring reset must clear before the next copy
-    write_params("odd");
-    start = line_start(first, 16);
-    second = schedule("f8a", 8, start, P_FULL, 1);
-    before_frame(start);
-    slot = expect_output(second, "reset", "reset_boost", "soft");
-
-    // Assert the ring reset 1 to 24 clocks before the start of frame, with traffic for other nodes on the ring,
-    // and release it after the start of frame while pixels arrive
-    fork
-      u_ring.traffic(100000);
-      begin
-        wait_until(start - 8 - $urandom % 16);
-        ring_reset(RING_RESET_CYCLES);
-      end
-    join
-    $display("ring reset released %0d cycles after the start of frame", cycle - start);
-
-    // Write in the first ring cycle out of reset
-    u_ring.write(8'h80, 8'h30);
-
-    // The frame gets the cleared staging, with or without the write, or the old values with copy_missed
-    wait_until(start + WINDOW_END);
-    ring_cycles(4);
-    u_ring.read_status(8'h00, 8'h04, data);
-    missed = data[0];
-    if (data[1] !== missed)
-      fail($sformatf("input_error %b with copy_missed %b after the ring reset", data[1], data[0]));
-    $display("status %02h after a ring reset across the start of frame", data);
-    read_all();
-
-    // Check that the next copy takes the write and clears the status
-    third = schedule("f8a", 8, line_start(second, 16), P_FULL, 1);
-    void'(expect_output(third, "reset_boost"));
-    wait_until(frame_start[third] + WINDOW_END);
-    check_status(8'h00, 8'h07, "after the next copy");
-    drain();
-    check_copy(slot, "reset_boost", "reset", missed);
   endtask
 
   task automatic test_copy_reset();
@@ -1055,14 +990,20 @@ module sliven_tb;
   endtask
 
   task automatic test_ring_stop();
-    int index;
+    int first;
+    int second;
+    int third;
+    int fourth;
+    int slot;
     longint start;
+    logic [7:0] data;
+    bit missed;
 
     // Stop ring_clk across a start of frame, so that the frame keeps the values it started with
     write_params("odd");
     start = cycle + 300;
-    index = schedule("f8a", 8, start, P_FULL, 1);
-    void'(expect_output(index, "reset"));
+    first = schedule("f8a", 8, start, P_FULL, 1);
+    void'(expect_output(first, "reset"));
     wait_until(start - 100);
     ring_run = 0;
     $display("ring_clk stopped at cycle %0d", cycle);
@@ -1072,13 +1013,60 @@ module sliven_tb;
     check_status(8'h01, 8'h01, "after ring_clk stopped across a start of frame");
     read_all();
 
-    // The next copy lands every write so far and clears copy_missed
-    start = line_start(index, 16);
-    index = schedule("f8b", 8, start, P_FULL, 1);
-    void'(expect_output(index, "odd"));
+    // The next copy lands every write so far and clears copy_missed. Set write_lost and input_error after it: a lost
+    // write while clk is stopped in the copy, and a pixel without valid.
+    start = line_start(first, 16);
+    second = schedule("f8b", 8, start, P_FULL, 1);
+    valid_low_line[second] = 2;
+    valid_low_column[second] = 700;
+    void'(expect_output(second, "odd"));
+    stop_core_clock(start, 6, 4);
+    u_ring.write(8'h81, 8'h44);
+    u_ring.write(8'h82, 8'h55);
+    start_core_clock();
     wait_until(start + WINDOW_END);
     check_status(8'h00, 8'h01, "after the next copy");
+    wait_until(line_start(second, 3));
+    check_status(8'h06, 8'h07, "after a lost write and a pixel without valid");
+
+    // Stage a set that the ring reset must clear before the next copy
+    write_params("soft");
+    start = line_start(second, 16);
+    third = schedule("f8a", 8, start, P_FULL, 1);
+    before_frame(start);
+    slot = expect_output(third, "reset", "reset_boost", "odd");
+
+    // Assert the ring reset 1 to 24 clocks before the start of frame, with traffic for other nodes on the ring,
+    // and release it after the start of frame while pixels arrive
+    fork
+      u_ring.traffic(100000);
+      begin
+        wait_until(start - 8 - $urandom % 16);
+        ring_reset(RING_RESET_CYCLES);
+      end
+    join
+    $display("ring reset released %0d cycles after the start of frame", cycle - start);
+
+    // Write in the first ring cycle out of reset
+    u_ring.write(8'h80, 8'h30);
+
+    // The frame gets the cleared staging, with or without the write, or the old values with copy_missed
+    wait_until(start + WINDOW_END);
+    ring_cycles(4);
+    u_ring.read_status(8'h00, 8'h04, data);
+    missed = data[0];
+    if (data[1] !== missed)
+      fail($sformatf("input_error %b with copy_missed %b after the ring reset", data[1], data[0]));
+    $display("status %02h after a ring reset across the start of frame", data);
+    read_all();
+
+    // Check that the next copy takes the write and clears the status
+    fourth = schedule("f8a", 8, line_start(third, 16), P_FULL, 1);
+    void'(expect_output(fourth, "reset_boost"));
+    wait_until(frame_start[fourth] + WINDOW_END);
+    check_status(8'h00, 8'h07, "after the next copy");
     drain();
+    check_copy(slot, "reset_boost", "reset", missed);
   endtask
 
   task automatic test_ring_reset_bytes();
@@ -1178,8 +1166,6 @@ module sliven_tb;
       "blanking": test_blanking();
       "registers": test_registers();
       "resets": test_resets();
-      "core_reset_write": test_core_reset_write();
-      "ring_reset_copy": test_ring_reset_copy();
       "copy_reset": test_copy_reset();
       "ring_stop": test_ring_stop();
       "ring_reset_bytes": test_ring_reset_bytes();
