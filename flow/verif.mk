@@ -4,6 +4,7 @@ VERIF_DIR := build/verif
 POWER_NETLIST ?= $(firstword $(wildcard build/pnr/final.v) build/pnr/6_place.v)
 
 .PHONY: reset-check reset-check-selftest reset-check-selftest-output reset-check-selftest-overlap-add power
+.PHONY: reset-random reset-random-selftest
 
 # outputs known from X after both resets, and in the first frame after each reset alone
 reset-check:
@@ -45,6 +46,32 @@ reset-check-selftest-overlap-add:
 	@grep -m 1 -iE "error.*sliven_(overlap_add|param_copy)\.sv" $(VERIF_DIR)/reset_selftest_overlap_add/sim.log \
 	  || { echo "selftest: the check failed the overlap-add copy, but not on its assertions"; exit 1; }
 	@echo "selftest: the check failed the copy without the overlap-add's reset"
+
+# both resets at their minimum length from random start states, and a frame at the first core edge out of reset
+RANDOM_SEEDS ?= $(shell seq 1 24)
+RANDOM_SELFTEST_SEEDS ?= 1 2 3
+RANDOM_CORE_RESET_CYCLES ?= 21
+
+reset-random:
+	scripts/reset_random.sh rtl $(VERIF_DIR)/reset_random $(RANDOM_CORE_RESET_CYCLES) "$(RANDOM_SEEDS)" \
+	  "$(call SIM_RANDOM_START,$(VERIF_DIR)/reset_random/files.f,sliven_tb,%s,sliven_wts,$(VERIF_DIR)/reset_random/cache)"
+
+# Let the ring reset leave the staging registers at their power-up values in a copy of the RTL. The first frame
+# then copies unwritten values, which the check must see as wrong pixels.
+reset-random-selftest:
+	@rm -rf $(VERIF_DIR)/reset_random_selftest
+	@mkdir -p $(VERIF_DIR)/reset_random_selftest
+	@cp -r rtl $(VERIF_DIR)/reset_random_selftest/rtl
+	@sed -i "s/pending_clear <= 1'b1;/pending_clear <= 1'b0;/" $(VERIF_DIR)/reset_random_selftest/rtl/sliven_ring.sv
+	@if cmp -s rtl/sliven_ring.sv $(VERIF_DIR)/reset_random_selftest/rtl/sliven_ring.sv; then \
+	  echo "selftest: no staging clear to remove"; exit 1; fi
+	@if scripts/reset_random.sh $(VERIF_DIR)/reset_random_selftest/rtl $(VERIF_DIR)/reset_random_selftest \
+	  $(RANDOM_CORE_RESET_CYCLES) "$(RANDOM_SELFTEST_SEEDS)" \
+	  "$(call SIM_RANDOM_START,$(VERIF_DIR)/reset_random_selftest/files.f,sliven_tb,%s,sliven_wts,$(VERIF_DIR)/reset_random_selftest/cache)"; then \
+	  echo "selftest: the check passed a ring reset that leaves the staging registers"; exit 1; fi
+	@grep -l "frame 0 pixel .* expected" $(VERIF_DIR)/reset_random_selftest/seed_*.log \
+	  || { echo "selftest: the check failed, but on no wrong pixel"; exit 1; }
+	@echo "selftest: the check failed the copy whose ring reset leaves the staging registers"
 
 # standard-cell power of the full, idle and half-rate loads
 power:

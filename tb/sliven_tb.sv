@@ -22,6 +22,7 @@ module sliven_tb;
   string test_name = "workload";
   real clk_period_ns = 7.692;
   real ring_period_ns = 40.0;
+  real ring_phase = 0.37;
   int core_reset_cycles = 21;
   int errors = 0;
   int reported = 0;
@@ -40,7 +41,8 @@ module sliven_tb;
   end
 
   initial begin
-    #(ring_period_ns * 0.37);
+    void'($value$plusargs("ring_phase=%f", ring_phase));
+    #(ring_period_ns * ring_phase);
     forever begin
       #(ring_period_ns / 2.0);
       if (ring_run || ring_clk) ring_clk = ~ring_clk;
@@ -1149,6 +1151,55 @@ module sliven_tb;
     drain();
   endtask
 
+  // Assert both resets at once from the power-up state, hold each for its minimum length, and start a frame at the
+  // first core edge out of reset. The frame must use the reset values, whether its copy lands or is missed.
+  task automatic test_random_start();
+    int index;
+    logic [7:0] data;
+    blank_noise = 0;
+    $display("random start: ring_clk phase %.1f ns, rst_n held %0d clk periods, ring_rst_n %0d ring_clk periods",
+             ring_period_ns * ring_phase, core_reset_cycles, RING_RESET_CYCLES);
+
+    // Assert both resets just after time zero with scan_mode high, which takes the synchronizers out of the path, and
+    // then lower scan_mode. The simulator resets a flip-flop only on an edge of its reset, and a synchronized reset
+    // that the random start left low would never fall, leaving flip-flops behind a closed clock gate at their random
+    // values.
+    scan_mode = 1'b1;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.001;
+    u_ring.check_on = 1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #0.001;
+    scan_mode = 1'b0;
+    fork
+      begin
+        #1;
+        if ({pix_out_tvalid, pix_out_tuser, pix_out_tlast, pix_out_tdata} !== 19'h0)
+          fail($sformatf("outputs valid %b, data %h, tuser %b, tlast %b one ns after rst_n", pix_out_tvalid,
+                         pix_out_tdata, pix_out_tuser, pix_out_tlast));
+        monitor_on = 1;
+      end
+      begin
+        #(clk_period_ns * core_reset_cycles);
+        rst_n = 1'b1;
+        index = schedule("f8a", 8, cycle + 2, P_FULL, 1);
+      end
+      begin
+        #(ring_period_ns * RING_RESET_CYCLES);
+        ring_rst_n = 1'b1;
+      end
+    join
+    void'(expect_output(index, "reset"));
+    wait_until(frame_start[index] + WINDOW_END);
+    ring_cycles(4);
+    u_ring.read_status(8'h00, 8'h06, data);
+    $display("random start: copy_missed %0d", data[0]);
+    read_all();
+    drain();
+  endtask
+
   // Run the test that the plusargs name
 
   initial begin
@@ -1156,7 +1207,8 @@ module sliven_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     $display("test %s, clk period %.3f ns, ring period %.1f ns, %0d lanes", test_name, clk_period_ns, ring_period_ns,
              LANES);
-    start_up();
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    if (test_name != "random_start") start_up();
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();
@@ -1170,6 +1222,7 @@ module sliven_tb;
       "ring_stop": test_ring_stop();
       "ring_reset_bytes": test_ring_reset_bytes();
       "input_faults": test_input_faults();
+      "random_start": test_random_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
