@@ -294,10 +294,11 @@ request as soon as ``rst_n`` falls, and the ring side releases a freeze and
 its acknowledge only when it has seen the request low through its
 synchronizer, about three ``ring_clk`` cycles later. Held for four
 ``ring_clk`` cycles, the reset ends with the acknowledge already low, so the
-first copy after it is a new handshake. A shorter core reset can leave a
-stale acknowledge standing, and after power-up that acknowledge holds a
-random value, so the first frame could copy staging registers that were
-never written.
+first frame after it gets its copy. After a shorter core reset the
+acknowledge can still stand, the core then raises no request, and the first
+frame keeps the reset values with ``copy_missed`` set (from a random start
+state, 9 of 24 seeds did so with a reset of 4 ``clk`` cycles, and none with
+21).
 
 Both resets are asserted at once and released through two-stage
 synchronizers, so the logic leaves reset two edges of its clock after the pin
