@@ -211,7 +211,7 @@ picture: $(PNR_DIR)/6_place.odb
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 # the project's own checks of the final layout, beside the sign-off command's
-OWN_CHECKS := check-floorplan scan-shift scan-shift-selftest rtl-freeze reset-check utilization gating-final \
+OWN_CHECKS := check-floorplan scan-shift scan-shift-selftest rtl-freeze reset-check reset-random utilization gating-final \
   clock-skew sram-paths power ir-drop
 own-checks:
 	$(MAKE) -k route views $(OWN_CHECKS)
