@@ -4,7 +4,9 @@ Sliven-WTS design review
 The plan was reviewed against the requirements alone before any design work.
 The table keeps each finding with its failing case, its severity, the fix that
 the specification now holds, and the testbench run or flow run that covers it.
-A second reading of the plan added findings 12 and 13.
+A second reading of the plan added findings 12 and 13. Finding 14 came from
+the global-route report of run r04 and changed the floorplan. The floorplan check (channel widths, the column gap, the west
+column and the pin groups) passed on the changed floorplan in run r05.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +141,14 @@ A second reading of the plan added findings 12 and 13.
        slot, and the pixel spacing is latched with P.
      - every testbench run checks the output clock of every pixel, including
        the last 12 lines of each frame
+   * - 14
+     - The PS1-PS2 channel at 100 um: PS1 and PS2 face each other, and the
+       overlap-add's multiplexer of all three partial-sum words sits between
+       their pins, so global route after the clock tree overflowed by 30
+       horizontal tracks at x 1,400 to 1,500 um (run r04). Turning PS2 to face
+       the middle moved the multiplexer to the channel's mouth and gave 108.
+     - moderate
+     - The channel is 160 um tall, and the cell-free column gap (70 um) runs
+       through the channels and beside PS2.
+     - global-route report of run r05 (no overflow), and the floorplan check
+       in CI, which holds the channel widths
