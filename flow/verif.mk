@@ -1,10 +1,10 @@
 # Verification runs beside the bench
 
 VERIF_DIR := build/verif
-POWER_NETLIST ?= $(firstword $(wildcard build/pnr/final.v) build/pnr/6_place.v)
 
 .PHONY: reset-check reset-check-selftest reset-check-selftest-output reset-check-selftest-overlap-add power
 .PHONY: reset-random reset-random-selftest
+.PHONY: power-selftest
 
 # outputs known from X after both resets, and in the first frame after each reset alone
 reset-check:
@@ -73,7 +73,43 @@ reset-random-selftest:
 	  || { echo "selftest: the check failed, but on no wrong pixel"; exit 1; }
 	@echo "selftest: the check failed the copy whose ring reset leaves the staging registers"
 
-# standard-cell power of the full, idle and half-rate loads
-power:
-	scripts/power_loads.sh $(POWER_NETLIST) $(VERIF_DIR)/power \
+# standard-cell power of the full, idle and half-rate loads on the final layout's extracted wires
+POWER_DIR := $(VERIF_DIR)/power
+POWER_NETLIST := build/pnr/final.v
+POWER_SPEF_DIR := build/views
+POWER_SPEF := $(POWER_SPEF_DIR)/sliven_wts_typ.spef $(POWER_SPEF_DIR)/sliven_wts_slow.spef
+
+# the specification's limits on idle and half-rate power against full load
+POWER_IDLE_LIMIT ?= 0.15
+POWER_HALF_RATE_LIMIT ?= 0.60
+
+# 1 reports again from the activity of the last run on the same netlist
+POWER_REUSE_ACTIVITY ?= 0
+
+power: $(POWER_SPEF)
+	IDLE_LIMIT=$(POWER_IDLE_LIMIT) HALF_RATE_LIMIT=$(POWER_HALF_RATE_LIMIT) REUSE_ACTIVITY=$(POWER_REUSE_ACTIVITY) \
+	  scripts/power_loads.sh $(POWER_NETLIST) $(POWER_SPEF_DIR) $(POWER_DIR) \
 	  "$(call SIM_FOUR_STATE,%s,sliven_tb)" "$(call SIM_ACTIVITY,%s,%s,%s)"
+
+# Report a copy of the last run's activity again with the idle limit below its ratio, and
+# with the slow parasitics missing. The check must fail both.
+POWER_SELFTEST := $(VERIF_DIR)/power_selftest
+power-selftest:
+	@rm -rf $(POWER_SELFTEST)
+	@mkdir -p $(POWER_SELFTEST)/run/layout $(POWER_SELFTEST)/spef
+	@cp $(POWER_DIR)/*_pins.saif $(POWER_DIR)/*.progress $(POWER_SELFTEST)/run/
+	@cp $(POWER_DIR)/layout/$(notdir $(POWER_NETLIST)) $(POWER_SELFTEST)/run/layout/
+	@cp $(POWER_SPEF_DIR)/sliven_wts_typ.spef $(POWER_SELFTEST)/spef/
+	@echo "selftest: idle limit 0.05, log in $(POWER_SELFTEST)/limit.log"
+	@if IDLE_LIMIT=0.05 HALF_RATE_LIMIT=$(POWER_HALF_RATE_LIMIT) REUSE_ACTIVITY=1 \
+	  scripts/power_loads.sh $(POWER_NETLIST) $(POWER_SPEF_DIR) $(POWER_SELFTEST)/run \
+	  "$(call SIM_FOUR_STATE,%s,sliven_tb)" "$(call SIM_ACTIVITY,%s,%s,%s)" > $(POWER_SELFTEST)/limit.log; then \
+	  echo "selftest: the check passed idle power over its limit"; exit 1; fi
+	@grep -E 'idle power is over|POWER LOADS FAIL' $(POWER_SELFTEST)/limit.log
+	@echo "selftest: no slow parasitics, log in $(POWER_SELFTEST)/spef.log"
+	@if IDLE_LIMIT=$(POWER_IDLE_LIMIT) HALF_RATE_LIMIT=$(POWER_HALF_RATE_LIMIT) REUSE_ACTIVITY=1 \
+	  scripts/power_loads.sh $(POWER_NETLIST) $(POWER_SELFTEST)/spef $(POWER_SELFTEST)/run \
+	  "$(call SIM_FOUR_STATE,%s,sliven_tb)" "$(call SIM_ACTIVITY,%s,%s,%s)" > $(POWER_SELFTEST)/spef.log; then \
+	  echo "selftest: the check passed without slow parasitics"; exit 1; fi
+	@grep -E 'FAIL no .*sliven_wts_slow.spef' $(POWER_SELFTEST)/spef.log
+	@echo "selftest: the check failed the idle limit below its ratio and the missing parasitics"
