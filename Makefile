@@ -212,7 +212,7 @@ picture: $(PNR_DIR)/6_place.odb
 
 # the project's own checks of the final layout, beside the sign-off command's
 OWN_CHECKS := check-floorplan scan-shift scan-shift-selftest rtl-freeze reset-check reset-random utilization gating-final \
-  clock-skew sram-paths power ir-drop
+  clock-skew sram-paths power power-selftest views-selftest ir-drop
 own-checks:
 	$(MAKE) -k route views $(OWN_CHECKS)
 
