@@ -113,9 +113,9 @@ TopMetal1 straps, which run north to south over the whole core.
      - 75.6 um, with ``VDD`` and ``VSS`` alternating every 37.8 um
    * - first strap
      - ``VSS``, centred 13.6 um east of the core's west edge (x = 23.68 um)
-   * - straps (LEF of run r04)
+   * - straps (LEF of run r05)
      - 26 of ``VDD`` and 27 of ``VSS``
-   * - length (LEF of run r04)
+   * - length (LEF of run r05)
      - from y = 11.12 to 2,990.20 um, 11.12 um short of the north and south
        edges
 
@@ -172,37 +172,30 @@ and it is the same in both modes.
      - Fast insertion (ns)
      - Fast skew (ps)
    * - ``clk``
-     - run r04
-     - 1.88 to 2.16, mean 2.01
-     - 276
-     - 0.82 to 0.96, mean 0.87
-     - 141
+     - run r05
+     - 1.98 to 2.25, mean 2.09
+     - 271
+     - 0.85 to 0.96, mean 0.89
+     - 110
    * - ``ring_clk``
-     - run r04
-     - 1.11 to 1.16, mean 1.14
-     - 44
-     - 0.49 to 0.51, mean 0.50
+     - run r05
+     - 1.24 to 1.27, mean 1.25
+     - 31
+     - 0.54 to 0.56, mean 0.55
      - 17
-   * - ``clk``
-     - final layout
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - ``ring_clk``
-     - final layout
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+
+The SPEF of each corner scales the extracted capacitance by 1.12 (slow) and
+0.88 (fast). With the nominal extraction the skew of ``clk`` is 253 ps at
+slow and 98 ps at fast. The specification derives why the design needs no
+tighter tree (section Scan chains and clock trees).
 
 Port budgets are not referenced to the clock pin. Each input and output delay
 in the block's constraints is taken from the clock's arrival at one register,
 the one that stays nearest the mean arrival of all registers of that clock at
 every corner. A budget therefore starts when the clock edge reaches the
-block's registers, which at slow is about 2.0 ns after it enters the ``clk``
-pin (run r04). The registers next to the ports lie within 80 ps of that mean
-at slow (run r04). If your registers on the other side of a port see the
+block's registers, which at slow is about 2.1 ns after it enters the ``clk``
+pin (run r05). The registers next to the ports lie within 70 ps of that mean
+at slow and 22 ps at fast (run r05). If your registers on the other side of a port see the
 clock at the same arrival, the budgets below apply to your paths as written.
 Any difference between the two arrivals comes out of your share or adds to
 it.
@@ -324,16 +317,13 @@ each ``scan_in`` pin drives its chain through a buffer beside the pin.
 
    * - Chains
      - Clock
-     - Flip-flops a chain, run r04
-     - Flip-flops a chain, final layout
+     - Flip-flops a chain, run r05
    * - 0 to 14
      - ``clk``
      - 1,042
-     - not yet measured
    * - 15
      - ``ring_clk``
      - 1,125
-     - not yet measured
 
 No chain crosses between the clocks, so the tester may run ``clk`` and
 ``ring_clk`` unrelated, each at 25 MHz. ``scan_mode`` takes both reset
@@ -445,10 +435,15 @@ folder also holds ``sliven_wts_scan_repair.sdc`` and ``timing_model.sdc``,
 which the flow uses for hold repair and for the timing models, and which you
 do not need.
 
-In the views of run r04 the two SDCs are copies of the project's constraints
-and are not self-contained. They source the SDC procedures of the sign-off
-command and find the reference register of each clock on the layout that is
-loaded, so your timing run needs those procedures, the netlist and its SPEF.
+Each mode's SDC is written for each corner (``sliven_wts_func_slow.sdc``
+and so on) and needs nothing but the block's ports. The budgets are resolved
+to numbers after the clock tree: in a timing session of the routed block at
+that corner, the mean early and late arrival of each clock at its registers
+is added to each input budget and taken off each output budget, which gives
+plain ``set_input_delay`` and ``set_output_delay`` values against the clock
+pin (for example 3.5 ns becomes 5.71 ns at slow for ``pix_in_*``). ``make views`` then reads
+each written SDC in a fresh session and requires the source constraints'
+port slacks within 2 ps. Use the SDC of the corner that you time.
 
 Power and IR drop
 -----------------
@@ -536,8 +531,8 @@ What was not run or rests on an estimate
   cover the block's area.
 * Extraction used the platform's nominal rules only. Sign-off took the slow
   and fast corners as 1.12 and 0.88 times the nominal capacitance. The
-  hand-off SPEF files of both corners hold the nominal extraction without this
-  spread, and the clock figures above were measured on them.
+  hand-off SPEF files apply the same factors, and the clock figures above
+  were measured on them.
 * The SRAMs were timed with the kit's Liberty models at the slow, typical
   and fast corners. The kit's fast SRAM model is characterized at -55 C while
   the standard cells' is at -40 C, so the fast corner combines the two. No
