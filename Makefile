@@ -219,7 +219,7 @@ own-checks:
 # Everything from a clean checkout: the layout to GDS and its views, the own
 # checks and the whole sign-off run, which goes on when an own check fails.
 # It runs outside CI (about an hour and a half). SIGNOFF_OPTIONS passes
-# --record or --release to the sign-off command.
+# --record or --release to the sign-off command, which takes one of them a run.
 SIGNOFF_OPTIONS ?=
 signoff:
 	@status=0; \

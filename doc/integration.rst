@@ -8,9 +8,8 @@ register ring at 25 MHz, and has all of its streams on the west edge. The
 function, the stream rules and the registers are in the specification and the
 interface description.
 
-Figures marked "run r04" were measured on the layout of run r04 (commit
-28a1f2e), which passed sign-off. Rows marked "final layout" are measured again
-on the layout that is handed off.
+Figures marked "run r05" were measured on the layout of release 1.0, which
+run r05 built from a clean checkout and signed off.
 
 Outline
 -------
@@ -142,7 +141,7 @@ over it add coupling that its timing did not include.
 Cells and SRAMs stay inside the core, 10.08 um from the east and west edges
 and 11.34 um from the north and south edges. Signal wires on Metal2 to Metal5
 run in that margin. They reach the outline at the pins and come within 0.5 um
-of the east edge (run r04). The obstructions keep your router at the kit's
+of the east edge (run r05). The obstructions keep your router at the kit's
 spacing from them, and a placement halo around the block is needed only for
 the chip's rules, such as well spacing to your cells.
 
@@ -452,36 +451,82 @@ Power is given for three loads of the testbench. Full load is its sustained
 workload, one pixel a clock at the shortest line period of 1,292 clocks. Idle
 keeps both clocks running with no pixels. Half rate sends one pixel every
 other clock at a line period of 2,584 clocks. ``make power`` simulates each
-load on the routed netlist and reads the standard-cell power at the typical
-corner, with wire loads estimated from placement.
+load on the routed netlist and reports it on the extracted wires of the
+hand-off SPEF at the typical and slow corners, with the SRAMs apart, since
+the limits count standard cells only.
 
-.. list-table:: Standard-cell power at the typical corner
+.. list-table:: Power in mW, run r05
    :header-rows: 1
 
-   * - Load
-     - Run r04
-     - Share of full load, run r04
-     - Limit
-     - Final layout
-   * - full
-     - 110.8 mW
+   * - Corner
+     - Load
+     - Clock tree
+     - Registers
+     - Combinational
+     - Leakage
+     - Standard cells
+     - Share of full load
+     - SRAMs
+   * - typical
+     - full
+     - 25.44
+     - 53.32
+     - 30.92
+     - 0.03
+     - 109.70
      - 100%
-     -
-     - not yet measured
-   * - idle
-     - 14.2 mW
-     - 12.8%
-     - at most 15%
-     - not yet measured
-   * - half rate
-     - 46.3 mW
-     - 41.8%
-     - at most 60%
-     - not yet measured
+     - 9.46
+   * - typical
+     - idle
+     - 7.38
+     - 5.13
+     - 0.16
+     - 0.03
+     - 12.70
+     - 11.6% (at most 15%)
+     - 0.51
+   * - typical
+     - half rate
+     - 13.42
+     - 21.45
+     - 9.86
+     - 0.03
+     - 44.76
+     - 40.8% (at most 60%)
+     - 3.99
+   * - slow
+     - full
+     - 20.34
+     - 45.22
+     - 24.89
+     - 0.13
+     - 90.57
+     - 100%
+     - 7.79
+   * - slow
+     - idle
+     - 5.90
+     - 4.11
+     - 0.13
+     - 0.12
+     - 10.26
+     - 11.3%
+     - 0.75
+   * - slow
+     - half rate
+     - 10.73
+     - 17.99
+     - 7.94
+     - 0.13
+     - 36.79
+     - 40.6%
+     - 3.50
 
-The SRAMs add 9.5 mW under the full load (run r04). The sign-off run read
-106.3 mW for the whole block under the full load, SRAMs (8.7 mW) included,
-with extracted wires (run r04).
+The clock tree column holds the clock buffers and gates, and the registers
+column the flip-flops with their clock pins. ``make power`` takes each load
+over its window of steady activity (for the full load 148 to 426 us of the
+workload run), while the sign-off run averages the whole workload run, so its
+figure (108.3 mW with the SRAMs, run r05) is not the same measure.
 
 The static IR drop is measured at the typical corner (1.2 V) from the block's
 TopMetal1 pins to its cells, and the limit is 3% of a rail. Where your grid
@@ -497,25 +542,15 @@ feed.
      - ``VDD``
      - ``VSS``
    * - each TopMetal1 pin fed along its whole length (sign-off)
-     - 106.3 mW, full load
-     - run r04
-     - 0.18%
-     - 0.16%
+     - 108.3 mW, full load
+     - run r05
+     - 0.068%
+     - 0.063%
    * - each strap fed at its two ends only (``make ir-drop``)
-     - 250 mW, 0.2 toggles a clock on each net
-     - run r04
-     - 2.52%
-     - 2.34%
-   * - each TopMetal1 pin fed along its whole length (sign-off)
-     - full load
-     - final layout
-     - not yet measured
-     - not yet measured
-   * - each strap fed at its two ends only (``make ir-drop``)
-     - 0.2 toggles a clock on each net
-     - final layout
-     - not yet measured
-     - not yet measured
+     - 256 mW, 0.2 toggles a clock on each net
+     - run r05
+     - 2.60%
+     - 2.41%
 
 Your TopMetal2 straps feed the block where they cross it, which lies between
 these two cases. ``make ir-drop SOURCE_PITCH=75`` adds a feed every 75 um
@@ -537,11 +572,13 @@ What was not run or rests on an estimate
   and fast corners. The kit's fast SRAM model is characterized at -55 C while
   the standard cells' is at -40 C, so the fast corner combines the two. No
   figure here rests on an abstract or typical-only SRAM model.
-* ``make power`` estimates the wires from placement. Under the full load it
-  read 110.8 mW for the standard cells, where sign-off read 97.6 mW on
-  extracted wires (run r04). ``make ir-drop`` gives each net 0.2 toggles a
-  clock in place of the testbench's activity, which comes to more than twice
-  the power of the full load.
+* ``make power`` and the hand-off views read the kit's Liberty files, while
+  the sign-off command reads the flow platform's copy of an older revision,
+  and the views' extraction gives about 3% more wire capacitance than the
+  sign-off's. The timing models are therefore slower than the sign-off
+  timing (run r06). ``make ir-drop`` gives each net 0.2 toggles a clock in
+  place of the testbench's activity, which comes to more than twice the
+  power of the full load.
 * Only the functional and shift modes were timed. Capture, with
   ``scan_mode`` high and ``scan_en`` low, was not timed as a separate mode.
   The shift was simulated through all 16 chains of the routed netlist, but no

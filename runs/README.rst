@@ -68,13 +68,34 @@ before the clock tree. Overflow is in global-route tracks.
      - 0
      - 64.7% utilization
      - r04_first_signoff.rst
+   * - r05
+     - 8da2109
+     - whole sign-off from a clean checkout, PASS
+     - +0.292
+     - 0
+     - +0.094 (fast)
+     - 0 (global route)
+     - 0
+     - 65.0% utilization
+     - r05_closure.rst
+   * - r06
+     - 8da2109
+     - hand-off views and power on the r05 layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - r06_views_power.rst
 
-CI (``scripts/ci.sh`` in a clean clone with an empty home, a63a046) takes
-the full-size design from the RTL to the checked GDS, with the bench,
-coverage, mutants and both equivalence proofs beside it, in 12 min 24 s on
-this machine: 19 steps passed, 0 failed.
+CI (``scripts/ci.sh`` in a clean clone with an empty home) takes the
+full-size design from the RTL to the checked GDS, with the bench, coverage,
+mutants, the reset checks and both equivalence proofs beside it. At 8da2109
+it took 14 min 44 s on this machine, with the release run of r05 going on
+beside it: 21 steps passed, 0 failed. At a63a046 it had taken 12 min 24 s.
 
-Slack of r04a and r04 is the sign-off command's, over both modes and the
-slow, typical and fast corners with extracted wires. ``runs/signoff.csv``
-holds the figures of the r04 sign-off run, written by ``signoff run
+Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
+the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``
+holds the figures of the r05 sign-off run, written by ``signoff run
 --record``.

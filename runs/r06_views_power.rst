@@ -5,8 +5,9 @@ Run r06: hand-off views and power on extracted wires
 builds at 4a3931a: every stage stamp in ``build/pnr`` matches that commit's
 scripts, and ``final.def`` has the MD5 sum e56a0b5235ab7abd2f5092afbea32193.
 The README records this layout as the one signed off at 28a1f2e. The place
-and route tool ran with 4 threads (``PNR_THREADS=4``). The figures below come
-from this layout and are to be taken again on the final one.
+and route tool ran with 4 threads (``PNR_THREADS=4``). The sections below first give the figures of that
+layout, where the views and the power script were developed, and then those
+of the release layout (run r05), in the section On the release layout.
 
 Views
 -----
@@ -374,6 +375,162 @@ by hand, stopped the report before any figure:
 
    power: FAIL 131181 loaded nets have no parasitics, for example _099318_/Y
 
+On the release layout
+---------------------
+
+``make signoff`` in the clean checkout of run r05 (commit 8da2109, eight
+threads) ran ``make views`` and ``make power`` on the release layout, whose
+``final.def`` is the one of ``build/pnr`` in the working tree (MD5
+29d7e633a8940eac4d519e3fe15d5816). The committed LEF and Liberty models were
+written from it, and sign-off's rebuilt check held them equal to the rebuilt
+ones (3 of 3 items).
+
+.. code-block:: text
+
+   sliven_wts.lef       MACRO sliven_wts / CLASS BLOCK ; / SIZE 2001.6 BY 3001.32 ; 96 PIN entries
+   sliven_wts_slow.lib  cell ("sliven_wts") / area : 5723095.597 ; 94 pins, 6 buses, 2 supply pins
+   sliven_wts_func_slow.sdc
+     # clk: early 1.9599 ns, late 2.2149 ns, mean of 15641 registers
+     set_input_delay -clock clk -max 5.7149 [get_ports pix_in_*]
+
+The 96 LEF pins and the 94 Liberty pins are the 94 signal bits of the port
+table in the interface description, with ``VDD`` and ``VSS``. The Liberty
+area is the cells' and SRAMs' area, not the outline. Mean clock arrivals
+(ns) that the written constraints hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow early / late
+     - Fast early / late
+   * - ``clk``
+     - 1.9599 / 2.2149
+     - 0.8321 / 0.9520
+   * - ``ring_clk``
+     - 1.1725 / 1.3334
+     - 0.5089 / 0.5854
+
+Each written constraint file read back in a fresh session moved no port
+slack by more than 1.3 ps without the shared-path credit. Worst bit of each
+pixel port, model against block (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, arc
+     - Model, slow
+     - Block, slow
+     - Model, fast
+     - Block, fast
+   * - ``pix_in_tdata`` setup
+     - -0.3563
+     - -0.1263
+     - -0.2864
+     - -0.0564
+   * - ``pix_in_tdata`` hold
+     - 1.3150
+     - 1.3650
+     - 0.6620
+     - 0.7120
+   * - ``pix_in_tvalid`` setup
+     - -0.7084
+     - -0.4784
+     - -0.3690
+     - -0.1391
+   * - ``pix_in_tvalid`` hold
+     - 1.3444
+     - 1.3944
+     - 0.6440
+     - 0.6940
+   * - ``pix_out_tdata`` late
+     - 3.2325
+     - 3.4012
+     - 1.2948
+     - 1.3617
+   * - ``pix_out_tdata`` early
+     - 2.8333
+     - 2.6970
+     - 1.1526
+     - 1.0968
+   * - ``pix_out_tvalid`` late
+     - 2.9445
+     - 3.0979
+     - 1.2036
+     - 1.2655
+   * - ``pix_out_tvalid`` early
+     - 2.8475
+     - 2.7106
+     - 1.1569
+     - 1.1008
+
+As on the earlier layout, the inputs differ by the clock uncertainty and the
+outputs by the 5% derate. Power of the three loads on the release layout
+(mW, standard cells unless marked):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Load
+     - Clock tree
+     - Registers
+     - Combinational
+     - Leakage
+     - Cells
+     - SRAMs
+   * - typical
+     - full
+     - 25.439
+     - 53.317
+     - 30.919
+     - 0.028
+     - 109.704
+     - 9.457
+   * - typical
+     - idle
+     - 7.375
+     - 5.133
+     - 0.161
+     - 0.027
+     - 12.696 (11.6%)
+     - 0.510
+   * - typical
+     - half rate
+     - 13.421
+     - 21.450
+     - 9.858
+     - 0.028
+     - 44.757 (40.8%)
+     - 3.986
+   * - slow
+     - full
+     - 20.337
+     - 45.215
+     - 24.889
+     - 0.125
+     - 90.566
+     - 7.786
+   * - slow
+     - idle
+     - 5.901
+     - 4.112
+     - 0.133
+     - 0.115
+     - 10.261 (11.3%)
+     - 0.745
+   * - slow
+     - half rate
+     - 10.732
+     - 17.993
+     - 7.938
+     - 0.125
+     - 36.788 (40.6%)
+     - 3.504
+
+``make power-selftest`` and ``make views-selftest`` ran in the same
+``make signoff`` and failed their broken inputs as they should.
+
 What was left unchecked or stays open
 -------------------------------------
 
@@ -390,8 +547,8 @@ What was left unchecked or stays open
   there than the block.
 * 3,718 of 469,042 pins have no activity in each load and take the timer's
   default.
-* ``make views-selftest`` and ``make power-selftest`` run neither in CI nor
-  in ``make signoff``.
+* ``make views-selftest`` and ``make power-selftest`` run in ``make signoff``
+  but not in CI.
 * ``make clock-skew`` and ``make sram-paths`` read the slow and fast SPEF of
-  the views, which now carry the corners' capacitance scale. Neither was run
-  again.
+  the views, which now carry the corners' capacitance scale; run r05 gives
+  their figures on the release layout.
