@@ -93,7 +93,8 @@ CI (``scripts/ci.sh`` in a clean clone with an empty home) takes the
 full-size design from the RTL to the checked GDS, with the bench, coverage,
 mutants, the reset checks and both equivalence proofs beside it. At 8da2109
 it took 14 min 44 s on this machine, with the release run of r05 going on
-beside it: 21 steps passed, 0 failed. At a63a046 it had taken 12 min 24 s.
+beside it: 21 steps passed, 0 failed. At e2f6d6a it took 17 min 31 s beside
+the release run, again 21 passed. At a63a046 it had taken 12 min 24 s.
 
 Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
 the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``

@@ -302,3 +302,8 @@ What was left unchecked or stays open
 * The last global-route tracks depend on the draw (see above).
 * The bench's twelve runs take about 60 s, above the 40 s that the sign-off
   bench asks for.
+
+The release run, ``signoff run signoff/sliven_wts.toml --release -j 8`` at
+e2f6d6a on the same layout, compared the figures with the record and ended
+with ``SIGNOFF PASS sliven_wts: 31 passed; not applicable: frozen, levels,
+faults`` in 51 minutes.
