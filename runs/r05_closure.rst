@@ -69,12 +69,13 @@ the flow's eight threads.
      - +0.306
      - 8,866,958
      - what is left is vertical, beside PS2's corners and in the column gap
-   * - channel 140 um, 100 router passes (4)
-     - 30 on r04's floorplan
-     -
-     -
+   * - r04's floorplan, 100 router passes (4)
+     - 30, 33
+     - +0.320
+     - not read
      - the router ends after 26 passes either way
-   * - capacity given back in the cell-free gaps (4)
+   * - channel 160 um, capacity given back in the cell-free gaps (r04
+       netlist)
      - 360
      -
      -
@@ -302,6 +303,15 @@ What was left unchecked or stays open
 * The last global-route tracks depend on the draw (see above).
 * The bench's twelve runs take about 60 s, above the 40 s that the sign-off
   bench asks for.
+
+Two attempts came first. A ``make signoff`` at d108bd5 was stopped during
+its own checks, so that the power script on extracted wires could join the
+release. The next, at 8da2109 with ``SIGNOFF_OPTIONS="--record --release"``,
+built the layout and passed every own check, but the command then ended
+with ``SIGNOFF ERROR: CI and releases compare figures with the record; write
+it in a run of your own``, so the recorded run above was started by hand on
+the same build, and the Makefile's comment now says that the command takes
+one of the two options a run.
 
 The release run, ``signoff run signoff/sliven_wts.toml --release -j 8`` at
 e2f6d6a on the same layout, compared the figures with the record and ended
