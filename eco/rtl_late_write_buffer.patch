@@ -11,10 +11,11 @@
    logic       write_lost;
  
    logic       frame_byte;
-@@ -97,6 +101,11 @@
+@@ -97,6 +101,12 @@
    logic       clear_go;
    logic       write_apply;
    logic       clear_apply;
++  logic       write_close;
 +  logic       address_byte;
 +  logic       head_free;
 +  logic       head_free_next;
@@ -23,7 +24,15 @@
  
    // A frame that starts in the first clock out of reset is new if the input was low the clock before. This
    // flop has no reset so that it sees that low while the rest of the decoder is still held.
-@@ -120,6 +129,15 @@
+@@ -114,12 +124,21 @@
+   assign frame_byte = armed_now && ring_in_frame;
+   assign frame_close = armed && !ring_in_frame && (byte_count == 3'd4);
+   assign answer = frame_byte && (byte_count == 3'd3) && command_read;
+-  assign commit = frame_close && write_frame && captured;
++  assign write_close = frame_close && write_frame;
++  assign commit = write_close && captured;
+   assign commit_now = commit && !freeze;
+   assign release_now = buffer_valid && !freeze;
    assign write_go = commit_now || release_now;
    assign clear_go = pending_clear && !freeze;
  
@@ -31,15 +40,14 @@
 +  // a write moves up from the second entry only into a head that is free in the next clock.
 +  assign address_byte = frame_byte && (byte_count == 3'd2) && command_write && writable;
 +  assign head_free = !buffer_valid && !second_valid && !move_load;
-+  assign head_free_next = buffer_valid ? release_now : !(commit && freeze);
-+  assign second_waits = second_valid || (second_captured && frame_close)
-+                        || (second_load && frame_byte && (byte_count == 3'd3));
-+  assign move_closed = move_load && (second_valid || (second_captured && frame_close));
++  assign head_free_next = !(freeze && (commit || buffer_valid));
++  assign second_waits = second_valid || (second_captured && write_close) || (second_load && ring_in_frame);
++  assign move_closed = move_load && (second_valid || (second_captured && write_close));
 +
    always_ff @(posedge ring_clk or negedge reset_n) begin
      if (!reset_n) begin
        armed <= 1'b0;
-@@ -131,6 +149,10 @@
+@@ -131,6 +150,10 @@
        capture_load <= 1'b0;
        captured <= 1'b0;
        buffer_valid <= 1'b0;
@@ -50,7 +58,7 @@
        write_lost <= 1'b0;
        write_apply <= 1'b0;
        clear_apply <= 1'b0;
-@@ -159,23 +181,34 @@
+@@ -159,8 +182,9 @@
          write_frame <= command_write && writable;
        end
  
@@ -62,14 +70,15 @@
  
        if (frame_byte && (byte_count == 3'd3)) begin
          captured <= capture_load;
-+        second_captured <= second_load;
-       end else if (!ring_in_frame) begin
+@@ -168,14 +192,25 @@
          captured <= 1'b0;
-+        second_captured <= 1'b0;
        end
  
 -      // hold a write that arrives during the freeze
 -      if (commit && freeze) begin
++      // A frame that stops after byte 2 clears the second entry's claim, as one that stops later does.
++      second_captured <= ring_in_frame && (second_load || second_captured);
++
 +      // hold a write that arrives during the freeze, or that waits behind another
 +      if ((commit && freeze) || move_closed) begin
          buffer_valid <= 1'b1;
@@ -80,17 +89,17 @@
 -      if (frame_close && write_frame && !captured) begin
 +      if (move_load) begin
 +        second_valid <= 1'b0;
-+      end else if (second_captured && frame_close) begin
++      end else if (second_captured && write_close) begin
 +        second_valid <= 1'b1;
 +      end
 +
 +      move_load <= second_waits && !move_load && head_free_next;
 +
-+      if (frame_close && write_frame && !captured && !second_captured) begin
++      if (write_close && !captured && !second_captured) begin
          write_lost <= 1'b1;
        end
  
-@@ -193,21 +226,38 @@
+@@ -193,21 +228,38 @@
      end
    end
  
