@@ -152,3 +152,140 @@ column and the pin groups) passed on the changed floorplan in run r05.
        through the channels and beside PS2.
      - global-route report of run r05 (no overflow), and the floorplan check
        in CI, which holds the channel widths
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0 that
+gives the ring's late-write buffer a second entry. Its design was reviewed
+twice before its RTL was written, with cases worked by hand from the RTL of
+release 1.0. The first reading was of a design, since withdrawn, that made
+``write_lost`` write-one-to-clear through the late-write buffer, and the
+second was of the two-entry buffer that replaced it. These findings
+keep the numbers of that review with the prefix 1.1, so 1.1-12 is not finding
+12 above. Finding 1.1-20 records a limit of the release 1.0 layout that the
+ECO has to work around.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1.1-12
+     - Release 1.0 loses ring writes with both clocks at speed. A write that
+       closes during the copy freeze holds the one-entry buffer until the
+       first ring clock after the release, about five ring clocks. A second
+       write sent one or two idle bytes later reaches its byte 2 in that
+       time, is dropped and sets ``write_lost``, in two of the five
+       alignments of a burst that spans a start of frame. The interface
+       description of release 1.0 says that this needs a stopped core clock,
+       and the reason given for one entry (a write frame lasts at least four
+       bytes) does not hold.
+     - serious, in the released design
+     - Release 1.1 is the fix: the buffer gets a second entry. The
+       write-one-to-clear design was withdrawn.
+     - testbench run ``late_writes``: two write frames one idle byte apart at
+       every alignment against the freeze, in one bank and in two banks. It
+       runs on release 1.0 through ``make eco-fault``, where it must fail,
+       and on release 1.1 through ``make eco-bench``.
+   * - 1.1-13
+     - With ``clk`` stopped in a copy, a status clear waits in the buffer,
+       the next write is dropped and sets ``write_lost``, and the clear then
+       lands and reads 0x00, which hides the loss.
+     - serious, in the withdrawn design
+     - A status write must never use the buffer. The write-one-to-clear
+       design was withdrawn, so this was not carried into release 1.1, whose
+       ``status`` stays read-only as in release 1.0.
+     - not applicable, since release 1.1 has no status write
+   * - 1.1-14
+     - A status write would take the buffer's entry and drop a write that
+       release 1.0 kept.
+     - moderate, in the withdrawn design
+     - As for 1.1-13, withdrawn and not carried into release 1.1.
+     - not applicable, as for 1.1-13
+   * - 1.1-15
+     - The routed database of release 1.0 has no free sites, because filler
+       fills every empty site before detailed routing.
+     - moderate
+     - Filler is removed only in a bounded box beside the ring decoder and
+       refilled after the new cells are placed. The removed filler is listed
+       under the except entry of the frozen table, with the reason.
+     - the frozen placement check of the release 1.1 sign-off configuration
+       (``signoff/sliven_wts_eco.toml``), with its list of removed filler
+   * - 1.1-16
+     - A staging bank decodes the write address in the clock of the write
+       for its gate enable and again one clock later for the data. A head
+       entry that moves on after one clock leaves one bank unclocked or
+       clocked with the wrong address, while ``write_lost`` stays 0.
+     - serious
+     - Writes land at most one every two ring clocks. The head entry holds
+       the address for both clocks, and a write moves up from the second
+       entry only in a clock in which the head is free in the next one. A
+       write lands two ring clocks after byte 3, or behind a late write at
+       the later of two ring clocks after that write lands and three after
+       its own byte 3.
+     - testbench run ``late_writes`` at the alignment in which the first
+       write closes in the first clock of the freeze, in one bank and in two
+       banks, and the ``make eco-bench`` runs with ``clk`` stopped (three
+       writes, the third lost) and with two writes to one register across
+       the freeze
+   * - 1.1-17
+     - The new clock gate would drive about 20 clock pins, but the fanout
+       limit of eight binds clock nets as well, and the ECO does not run the
+       tree builder.
+     - moderate
+     - The gate drives its flip-flops through clock buffers of at most eight
+       loads and hangs on a node of the ring tree with a free slot, or on a
+       new leaf buffer there. The ring tree's skew and the spread of its
+       port registers are measured again.
+     - the sign-off electrical check on the release 1.1 layout (clock
+       fanout), and ``make eco-clock-skew`` (ring skew and port-register
+       spread)
+   * - 1.1-18
+     - ``scan_en`` has no spare fanout near the ring decoder, because the
+       flow buffers it in full groups of eight.
+     - moderate
+     - The new ``scan_en`` pins get leaf buffers of their own, driven from a
+       node with a free slot. Shift mode is timed at the fast corner with the
+       scan hold-repair constraints, and release 1.1 gets its own chain list.
+     - the sign-off electrical check and the shift-mode hold check of the
+       release 1.1 sign-off, and ``make eco-scan-shift`` (scan enable, and
+       shift through every chain of the release 1.1 chain list)
+   * - 1.1-19
+     - Incremental routing rips up neighboring nets and can stop on nets
+       that were not touched, and a release 1.0 gate that is removed fails
+       the frozen placement check.
+     - moderate
+     - The goal on rerouted nets is sized from a trial ECO. Gates of release
+       1.0 are rewired in place where they still serve, and a removed gate is
+       listed under except with the reason.
+     - the frozen checks of the release 1.1 sign-off configuration and its
+       goals on added cells and rerouted nets
+   * - 1.1-20
+     - Release 1.0 placed no spare cells, so no change to it can be made in
+       metal alone. This ECO needs new cells in the base layers, placed in
+       filler freed in a bounded box beside the ring decoder.
+     - moderate
+     - None in release 1.1, whose placement is frozen. The fix belongs to a
+       later full release, which places spare-cell clusters in every region
+       of the pipeline and in the west column.
+     - for release 1.1, the frozen placement check and the goal on added
+       cells of its sign-off configuration
+
+The second reading also worked these cases through and found them sound.
+Each is covered in release 1.1 as given in parentheses.
+
+* Two entries cover every spacing of write frames that the framing allows at
+  speed, once writes land two ring clocks apart (testbench run
+  ``late_writes``).
+* A ring reset that empties both entries keeps the deferred clear of the
+  staging registers correct (``make eco-bench`` run with a ring reset while
+  entries wait).
+* A core reset lets the waiting entries land before the next copy (``make
+  eco-bench`` run with a core reset while entries wait).
+* A frame of the wrong length takes no entry (``make eco-bench`` runs with
+  frames of three and five bytes).
