@@ -492,12 +492,38 @@ At each start of frame the core raises ``copy_request``. The ring side
 synchronizes it, freezes the staging registers and raises
 ``copy_acknowledge``. The core synchronizes the acknowledge and, inside its
 window, copies every field in one clock and drops the request. The ring side
-then drops the acknowledge and releases the freeze. A ring write that arrives
-during the freeze waits in a one-entry buffer and lands at the release. If
-the window closes first, the core drops the request, keeps its old values for
-the whole frame and sets the status bit ``copy_missed``; a late acknowledge is
-then only answered by the ring side's release. The core raises no new request
-while the acknowledge it sees is high.
+then drops the acknowledge and releases the freeze. If the window closes
+first, the core drops the request, keeps its old values for the whole frame
+and sets the status bit ``copy_missed``; a late acknowledge is then only
+answered by the ring side's release. The core raises no new request while the
+acknowledge it sees is high.
+
+A ring write that closes during the freeze waits in the late-write buffer and
+lands after the release, and a write that arrives while another waits queues
+behind it. A staging bank decodes the write address in the ring clock in which
+a write lands and again in the next one, when its gated clock takes the data.
+The buffer therefore holds the address for both clocks, and writes land in
+arrival order, at most one every two ring clocks. Release 1.0 has one entry in
+the buffer and release 1.1 has two.
+
+The depth of two is set by the freeze and the ring framing. At speed a freeze
+lasts four ring clocks. The acknowledge rises one ring clock after the freeze,
+the core copies and drops its request within three core clocks (23 ns), well
+inside the next ring clock, and the fall then takes two ring clocks through
+the request synchronizer and one into the freeze register. Write frames close
+at least five ring clocks apart (four bytes and one idle byte), so at most one
+write closes inside a freeze, and that holds for a freeze of five ring clocks
+as well. That write keeps the first entry until the ring clock after the
+release, and the next write, whose byte 2 can arrive before then, takes the
+second entry. By the time a third write reaches its byte 2, the first has
+landed and the second has moved up.
+
+Release 1.0 was given one entry because a write frame lasts at least four
+bytes. That reasoning overlooks that the entry stays full past the release,
+so release 1.0 loses a write at speed when it is sent one or two idle bytes
+after a write that closed in the freeze. Release 1.1 can lose a write only with
+both entries full, which needs ``clk`` stopped in a copy. The interface
+description gives the landing times and ``write_lost`` for each release.
 
 Sign-off has two modes. In ``func`` both clocks run at their own rates. In
 ``shift`` ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz,
