@@ -185,10 +185,12 @@ one byte time with it low:
        it received
 
 A frame of another length is passed on and ignored. Because the length is
-known only when ``ring_in_frame`` falls, a write lands in its staging register
-two ring clocks after byte 3, once the frame has closed after exactly four
-bytes. A read is answered in byte 3 before the length is known, so a longer
-read frame still carries the answer.
+known only when ``ring_in_frame`` falls, a write takes effect only when its
+frame closes, at the ring clock edge that samples ``ring_in_frame`` low after
+exactly four bytes. It lands in its staging register two ring clocks after
+byte 3, unless it has to wait for a copy (see Which writes meet which frame).
+A read is answered in byte 3 before the length is known, so a longer read
+frame still carries the answer.
 
 Register map
 ------------
@@ -238,8 +240,9 @@ addresses return 0x00. Reads return the staging values, not the active ones.
 Status bits
 ~~~~~~~~~~~
 
-The status bits are set in the core domain and reach the ring through
-synchronizers, so a read sees a change a few ring clocks late.
+``copy_missed`` and ``input_error`` are set in the core domain and reach the
+ring through synchronizers, so a read sees a change a few ring clocks late.
+``write_lost`` is set in the ring domain.
 
 * ``copy_missed`` is set at the end of a copy window without an acknowledge
   and cleared by the next copy that lands. A TUSER that finds the
@@ -247,20 +250,68 @@ synchronizers, so a read sees a change a few ring clocks late.
   ends with ``copy_missed`` set.
 * ``input_error`` is set by any fault in the table above and cleared by the
   next copy that lands, for the faults seen before that copy's TUSER.
-* ``write_lost`` is set in the ring domain when a write arrives while the
-  one-entry late-write buffer is full, which can happen only while the core
-  clock is stopped in the middle of a copy. The write is dropped. The bit is
-  cleared by a ring reset.
+* ``write_lost`` is set when a write closes without a place in the
+  late-write buffer, and the write is dropped. When this can happen depends
+  on the release, as the table below gives. The bit is cleared by a ring
+  reset.
 
 Which writes meet which frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A frame uses the staging values at the moment the ring side froze them for
-its copy. A write that lands before the freeze meets that frame. A write that
-arrives during the freeze waits in the late-write buffer and meets the next
-frame. If a frame's copy is missed, the frame keeps the previous frame's
-values, and every write so far meets the next copy that lands. Two writes to
-one register before a freeze leave the second value.
+its copy. The freeze starts at the ring clock edge at which ``u_ring.freeze``
+rises and ends at the release, the edge at which it falls together with
+``copy_acknowledge``. A write that closes at or before the edge at which the
+freeze starts meets that frame. A write that closes during the freeze waits
+in the late-write buffer and meets the next frame, and so does a write that
+arrives while another waits, because it queues behind it. If a frame's copy
+is missed, the frame keeps the previous frame's values, and every write so
+far meets the next copy that lands. Writes land in the order in which they
+arrived, so of two writes to one register the later one is kept.
+
+A staging bank decodes the write address in the ring clock in which a write
+lands and again in the next one, so writes land at most one every two ring
+clocks. These rules hold in both releases:
+
+* A write whose byte 2 arrives while no other write waits, and which closes
+  outside the freeze, lands two ring clocks after byte 3.
+* A write whose byte 2 arrives while no other write waits, and which closes
+  during the freeze, waits in the first entry until the first ring clock
+  after the release and lands two ring clocks after the release.
+* A frame of another length takes no entry and sets no status bit.
+* A ring reset empties the buffer, and the writes waiting there are dropped
+  along with the staging values.
+
+Release 1.0 has one entry and release 1.1 has two, which changes what
+happens to a write whose byte 2 arrives while another write waits:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * -
+     - Release 1.0
+     - Release 1.1
+   * - Entries
+     - one
+     - two
+   * - A write whose byte 2 arrives while another waits
+     - is dropped when it closes and sets ``write_lost``
+     - takes the second entry if that is free, moves up when the first entry
+       is free, and lands at the later of two ring clocks after the write
+       ahead of it lands and three ring clocks after its own byte 3
+   * - A write is dropped and sets ``write_lost`` if its byte 2 arrives
+     - after the close of a write in the freeze, up to and including the
+       first ring clock after the release
+     - while the second entry holds a closed write, which lasts at most up
+       to and including the second ring clock after the release
+   * - With ``clk`` at speed
+     - a write sent one or two idle bytes after a write that closed in the
+       freeze is lost, a known fault of release 1.0
+     - no write is lost
+   * - With ``clk`` stopped in a copy
+     - the second write that arrives in the freeze is lost
+     - the third write that arrives in the freeze is lost
 
 Resets
 ------
@@ -281,10 +332,11 @@ Resets
        releases its freeze when it sees the request low.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
-     - clears the ring domain: the decoder, the forwarding registers and the
-       staging registers, which return to the reset values. If a copy holds
-       the freeze, the staging registers clear when the freeze is released,
-       so a copy never sees them clear. The core keeps processing.
+     - clears the ring domain: the decoder, the late-write buffer, the
+       forwarding registers and the staging registers, which return to the
+       reset values. If a copy holds the freeze, the staging registers clear
+       when the freeze is released, so a copy never sees them clear. The core
+       keeps processing.
    * - both
      - 4 ``ring_clk`` cycles, with ``ring_clk`` running
      - both of the above
