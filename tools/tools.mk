@@ -29,6 +29,10 @@ $(SYNTH_DIR)/inputs.sha256: content-stamp
 	@{ gatesyn --version; sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
 
+# Synthesize another copy of the sources with the same script: $(call SYNTHESIZE,OUT_DIR,FILES).
+SYNTHESIZE = gatesyn tools/synth.tcl $(1) $(SYNTH_SDC) $(2)
+SYNTH_VERSION = gatesyn --version
+
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synthesis: sliven_wts at the slow corner, log in $(SYNTH_DIR)/synth.log"
 	@rm -rf $(SYNTH_DIR)/stages
