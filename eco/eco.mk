@@ -1,0 +1,170 @@
+# Release 1.1: the layout change on release 1.0's routed design
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH := $(ECO_SYNTH_DIR)/sliven_wts.v
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_START := build/pnr/final.odb
+ECO_CHAINS_START := build/pnr/7_stitch.chains
+
+.PHONY: eco eco-synth eco-route eco-views eco-timing eco-equiv eco-equiv-selftest eco-scan-shift \
+  eco-scan-shift-selftest eco-clock-skew eco-own-checks signoff-eco
+
+eco: eco-route
+
+# The release's layout as make route leaves it
+$(ECO_START): $(PNR_DIR)/final.def
+	@test -s $@
+
+# synthesis of the patched copy, the reference for equivalence
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/source.stamp FORCE
+	@mkdir -p $(@D)
+	@{ $(SYNTH_VERSION); sha256sum $(ECO_RTL_FILES) $(SYNTH_SDC) tools/synth.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-synth: inputs changed"; fi
+
+$(ECO_SYNTH): $(ECO_SYNTH_DIR)/inputs.sha256
+	@echo "eco-synth: the patched copy at the slow corner, log in $(ECO_SYNTH_DIR)/synth.log"
+	@rm -rf $(ECO_SYNTH_DIR)/stages
+	@$(call SYNTHESIZE,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(ECO_SYNTH_DIR)/summary.txt
+
+eco-synth: $(ECO_SYNTH)
+
+# the design description of release 1.1, with the patched copy's sources and tests
+$(ECO_DIR)/design.json: $(ECO_DIR)/source.stamp
+	@python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1] + "/design.json")); \
+	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $@
+	@echo "eco: wrote $@"
+
+# The change itself, redone when the start layout, its chains or the scripts change.
+$(ECO_PNR)/11_eco.sha256: $(ECO_START) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_START) $(ECO_CHAINS_START) eco/late_write_buffer.tcl $(SETTINGS) flow/load.tcl \
+	  $(FUNC_SDC) $(SCAN_REPAIR_SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
+
+$(ECO_PNR)/11_eco.odb: $(ECO_PNR)/11_eco.sha256
+	@echo "eco: changing $(ECO_START), log in $(ECO_PNR)/11_eco.log"
+	@start=$$(date +%s); \
+	ECO_START=$(ECO_START) ECO_CHAINS=$(ECO_CHAINS_START) ECO_RESULTS=$(ECO_PNR) \
+	  $(PNR) eco/late_write_buffer.tcl > $(ECO_PNR)/11_eco.log 2>&1 || { rm -f $@; tail -n 30 $(ECO_PNR)/11_eco.log; exit 1; }; \
+	echo "eco: done in $$(( $$(date +%s) - start )) s" | tee $(ECO_PNR)/11_eco.time
+	@grep '^eco: ' $(ECO_PNR)/11_eco.log | grep -v '^eco: hold .* padded$$' || true
+	@echo "eco: $$(grep -c '^eco: hold .* padded$$' $(ECO_PNR)/11_eco.log) inputs padded for hold"
+
+# A sub-make that writes the GDS or views with PNR_DIR set here has the release's rule for this file.
+ifneq ($(PNR_DIR),$(ECO_PNR))
+$(ECO_PNR)/final.def: $(ECO_PNR)/11_eco.odb
+	cp $(ECO_PNR)/11_eco.odb $(ECO_PNR)/final.odb
+	cp $(ECO_PNR)/11_eco.v $(ECO_PNR)/final.v
+	cp $(ECO_PNR)/11_eco.def $@
+endif
+
+# GDS and the route checks with the release's own rules, on the changed layout
+eco-route: $(ECO_PNR)/final.def
+	@$(MAKE) --no-print-directory gds PNR_DIR=$(ECO_PNR) -o $(ECO_PNR)/final.def
+	@echo "eco: checking $(ECO_PNR)/final.odb, log in $(ECO_PNR)/route_checks.log"
+	@DB=$(ECO_PNR)/final.odb REPORT=$(ECO_PNR)/route_checks.rpt SETUP_REPORT=$(ECO_PNR)/route_setup.rpt \
+	  $(PNR) scripts/route_checks.tcl > $(ECO_PNR)/route_checks.log 2>&1 || { tail -n 20 $(ECO_PNR)/route_checks.log; exit 1; }
+	python3 scripts/check_route.py --checks $(ECO_PNR)/route_checks.rpt --setup $(ECO_PNR)/route_setup.rpt \
+	  --drc $(ECO_PNR)/eco_drc.rpt --log $(ECO_PNR)/route_checks.log --sdc $(FUNC_SDC)
+
+# Release 1.1's hand-off views, written from the changed layout with the release's views
+# script, step by step as make views runs it. A written SDC whose port slacks stray from the
+# source's does not stop the other views here, but fails the target at its end.
+eco_view_step = VIEW_STEP=$(1) VIEWS_DIR=$(ECO_VIEWS) RESULTS_DIR=$(ECO_PNR) $(PNR) flow/views.tcl \
+  > $(ECO_VIEWS)/work/$(2).log 2>&1
+eco-views: eco-route
+	@$(MAKE) --no-print-directory $(foreach corner,typ $(VIEW_CORNERS),$(ECO_VIEWS)/sliven_wts_$(corner).spef) \
+	  PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO_VIEWS) -o $(ECO_PNR)/final.def
+	@mkdir -p $(ECO_VIEWS)/work
+	@cp $(ECO_PNR)/final.gds $(ECO_VIEWS)/sliven_wts.gds
+	@cp $(ECO_PNR)/final.v $(ECO_VIEWS)/sliven_wts.v
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  export CORNER=$$corner; \
+	  for mode in $(VIEW_MODES); do \
+	    export MODE=$$mode; \
+	    echo "eco-views: $$mode constraints at the $$corner corner, logs in $(ECO_VIEWS)/work"; \
+	    $(call eco_view_step,constraints,constraints_$${mode}_$$corner) || { tail -n 20 $(ECO_VIEWS)/work/constraints_$${mode}_$$corner.log; exit 1; }; \
+	    $(call eco_view_step,check,check_$${mode}_$$corner) || failed=1; \
+	    grep -E '^views: .*(largest|FAIL|give the source)' $(ECO_VIEWS)/work/check_$${mode}_$$corner.log; \
+	  done; \
+	  echo "eco-views: $$corner timing model, log in $(ECO_VIEWS)/work/model_$$corner.log"; \
+	  grep -v set_driving_cell $(ECO_VIEWS)/sliven_wts_func_$$corner.sdc > $(ECO_VIEWS)/work/model_$$corner.sdc; \
+	  $(call eco_view_step,model,model_$$corner) || { tail -n 20 $(ECO_VIEWS)/work/model_$$corner.log; exit 1; }; \
+	  { echo "/* Sliven-WTS release 1.1 timing model at the $$corner corner, written by make eco-views */"; \
+	    echo "/* The arcs with an sdf_cond give the early clock-to-output times. */"; \
+	    grep -v '^ */\*.*\*/ *$$' $(ECO_VIEWS)/work/sliven_wts_$$corner.lib; } > $(ECO_VIEWS)/sliven_wts_$$corner.lib; \
+	done; \
+	{ echo "# Sliven-WTS release 1.1 abstract, written by make eco-views"; grep -v '^#' $(ECO_VIEWS)/work/sliven_wts.lef; } \
+	  > $(ECO_VIEWS)/sliven_wts.lef; \
+	ls -l $(ECO_VIEWS); \
+	if [ $$failed -ne 0 ]; then echo "eco-views: FAIL, a written SDC moves a port slack by more than 2 ps"; fi; \
+	exit $$failed
+
+# Time the changed layout on the views' extraction, each corner and mode in a session of its
+# own, and show release 1.0's sign-off figures beside it.
+eco-timing:
+	@test -s $(ECO_VIEWS)/sliven_wts_func_slow.sdc || { echo "eco-timing: FAIL, no views, run make eco-views first"; exit 1; }
+	@failed=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    log=$(ECO_PNR)/timing_$${mode}_$$corner.log; \
+	    ECO_LAYOUT=$(ECO_PNR)/final.odb ECO_PARASITICS=$(ECO_VIEWS) CORNER=$$corner MODE=$$mode \
+	      $(PNR) eco/eco_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep '^eco: ' $$log || { echo "eco-timing: FAIL, no slack in $$log"; failed=1; }; \
+	  done; \
+	done; \
+	awk -F, '$$1 == "sliven_wts" && $$2 ~ /^(setup|hold)_slack_ns$$/ {printf "eco-timing: release 1.0 sign-off, %s %.3f ns\n", $$2, $$3}' runs/signoff.csv; \
+	if grep -h '^eco: .* slack .* -[0-9]' $(ECO_PNR)/timing_*.log; then echo "eco-timing: FAIL, negative slack"; failed=1; fi; \
+	exit $$failed
+
+# The changed layout against the patched synthesis, register by register. The self-test gives
+# the check release 1.0's layout, which must differ from the patched synthesis.
+eco-equiv: $(ECO_SYNTH) $(ECO_PNR)/final.def
+	@$(MAKE) --no-print-directory equiv-layout -o $(ECO_SYNTH) SYNTH_NETLIST=$(ECO_SYNTH) \
+	  LAYOUT_NETLIST=$(ECO_PNR)/final.v LAYOUT_EQUIV_DIR=$(ECO_DIR)/equiv_layout
+
+eco-equiv-selftest: $(ECO_SYNTH)
+	@$(MAKE) --no-print-directory equiv-layout -o $(ECO_SYNTH) SYNTH_NETLIST=$(ECO_SYNTH) \
+	  LAYOUT_NETLIST=$(PNR_DIR)/final.v LAYOUT_EQUIV_DIR=$(ECO_DIR)/equiv_selftest; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "selftest: the check passed release 1.0's layout against release 1.1"; exit 1; fi; \
+	  grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_DIR)/equiv_selftest/run.log \
+	    || { echo "selftest: the check gave no clear difference"; exit 1; }
+	@echo "selftest: the check found release 1.0's layout not equivalent to release 1.1"
+
+# every chain of the changed netlist, with release 1.1's chain list
+eco-scan-shift: $(ECO_PNR)/final.def
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_PNR)/final.v SCAN_CHAINS=$(ECO_PNR)/eco.chains \
+	  SCAN_DIR=$(ECO_DIR)/scan
+
+# the release's own self-test of the shift simulation, on the changed netlist
+eco-scan-shift-selftest: $(ECO_PNR)/final.def
+	@$(MAKE) --no-print-directory scan-shift-selftest SCAN_NETLIST=$(ECO_PNR)/final.v \
+	  SCAN_CHAINS=$(ECO_PNR)/eco.chains SCAN_DIR=$(ECO_DIR)/scan
+
+# ring clock skew and port-register spread on the changed layout and its extraction
+eco-clock-skew:
+	@test -s $(ECO_VIEWS)/sliven_wts_slow.spef || { echo "eco-clock-skew: FAIL, no views, run make eco-views first"; exit 1; }
+	@$(MAKE) --no-print-directory clock-skew PNR_DIR=$(ECO_PNR) CHECKS_DIR=$(ECO_DIR)/checks \
+	  'CHECK_SPEF=$(ECO_VIEWS)/sliven_wts_$$$$corner.spef'
+
+# Release 1.1 from a clean checkout: release 1.0's layout, the change, its views and own
+# checks, and the whole sign-off of the change's configuration.
+ECO_OWN_CHECKS := eco-fault eco-bench eco-timing eco-equiv eco-equiv-selftest eco-scan-shift \
+  eco-scan-shift-selftest eco-clock-skew
+eco-own-checks:
+	$(MAKE) -k eco-views $(ECO_DIR)/design.json $(ECO_OWN_CHECKS)
+
+signoff-eco:
+	@status=0; \
+	$(MAKE) route || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	signoff run signoff/sliven_wts_eco.toml $(SIGNOFF_OPTIONS) || status=1; \
+	exit $$status
