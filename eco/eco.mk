@@ -23,12 +23,15 @@ $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/source.stamp FORCE
 	@{ $(SYNTH_VERSION); sha256sum $(ECO_RTL_FILES) $(SYNTH_SDC) tools/synth.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-synth: inputs changed"; fi
 
+# A sub-make that checks equivalence with SYNTH_NETLIST set here has the release's rule for this file.
+ifneq ($(SYNTH_NETLIST),$(ECO_SYNTH))
 $(ECO_SYNTH): $(ECO_SYNTH_DIR)/inputs.sha256
 	@echo "eco-synth: the patched copy at the slow corner, log in $(ECO_SYNTH_DIR)/synth.log"
 	@rm -rf $(ECO_SYNTH_DIR)/stages
 	@$(call SYNTHESIZE,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH_DIR)/summary.txt
+endif
 
 eco-synth: $(ECO_SYNTH)
 
@@ -125,19 +128,29 @@ eco-timing:
 	if grep -h '^eco: .* slack .* -[0-9]' $(ECO_PNR)/timing_*.log; then echo "eco-timing: FAIL, negative slack"; failed=1; fi; \
 	exit $$failed
 
-# The changed layout against the patched synthesis, register by register. The self-test gives
-# the check release 1.0's layout, which must differ from the patched synthesis.
+# The changed layout against the patched synthesis, register by register
 eco-equiv: $(ECO_SYNTH) $(ECO_PNR)/final.def
 	@$(MAKE) --no-print-directory equiv-layout -o $(ECO_SYNTH) SYNTH_NETLIST=$(ECO_SYNTH) \
 	  LAYOUT_NETLIST=$(ECO_PNR)/final.v LAYOUT_EQUIV_DIR=$(ECO_DIR)/equiv_layout
 
-eco-equiv-selftest: $(ECO_SYNTH)
+# The check must refuse release 1.0's layout, whose 20 missing registers leave it no verdict of
+# equal, and must find the changed layout with the write_lost update made an OR not equivalent.
+eco-equiv-selftest: $(ECO_SYNTH) $(ECO_PNR)/final.def
 	@$(MAKE) --no-print-directory equiv-layout -o $(ECO_SYNTH) SYNTH_NETLIST=$(ECO_SYNTH) \
-	  LAYOUT_NETLIST=$(PNR_DIR)/final.v LAYOUT_EQUIV_DIR=$(ECO_DIR)/equiv_selftest; status=$$?; \
-	  if [ $$status -eq 0 ]; then echo "selftest: the check passed release 1.0's layout against release 1.1"; exit 1; fi; \
-	  grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_DIR)/equiv_selftest/run.log \
-	    || { echo "selftest: the check gave no clear difference"; exit 1; }
-	@echo "selftest: the check found release 1.0's layout not equivalent to release 1.1"
+	  LAYOUT_NETLIST=$(PNR_DIR)/final.v LAYOUT_EQUIV_DIR=$(ECO_DIR)/equiv_selftest_release; \
+	  if [ $$? -eq 0 ]; then echo "selftest: the check passed release 1.0's layout against release 1.1"; exit 1; fi
+	@grep -E 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE \(exit 2\): unmatched-registers)' \
+	  $(ECO_DIR)/equiv_selftest_release/run.log > /dev/null \
+	  || { echo "selftest: release 1.0's layout failed for another reason"; exit 1; }
+	@mkdir -p $(ECO_DIR)/equiv_selftest
+	@sed '/u_ring.write_lost_next_cell /s/^ sg13g2_and2_1 / sg13g2_or2_1 /' $(ECO_PNR)/final.v > $(ECO_DIR)/equiv_selftest/broken.v
+	@if cmp -s $(ECO_PNR)/final.v $(ECO_DIR)/equiv_selftest/broken.v; then echo "selftest: no write_lost update to change"; exit 1; fi
+	@$(MAKE) --no-print-directory equiv-layout -o $(ECO_SYNTH) SYNTH_NETLIST=$(ECO_SYNTH) \
+	  LAYOUT_NETLIST=$(ECO_DIR)/equiv_selftest/broken.v LAYOUT_EQUIV_DIR=$(ECO_DIR)/equiv_selftest/run; \
+	  if [ $$? -eq 0 ]; then echo "selftest: the check passed a changed layout with the write_lost update broken"; exit 1; fi
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_DIR)/equiv_selftest/run/run.log \
+	  || { echo "selftest: the check gave no clear difference for the broken write_lost update"; exit 1; }
+	@echo "selftest: the check refused release 1.0's layout and found the broken write_lost update"
 
 # every chain of the changed netlist, with release 1.1's chain list
 eco-scan-shift: $(ECO_PNR)/final.def

@@ -296,22 +296,29 @@ wire $head_gate GATE [gate sg13g2_or2_1 u_ring.head_load A $capture_load B $move
 
 # Clocks
 
-# The new gate and the control flops hang on the leaf that clocks the head entry's gate, so
-# both entries see about the same clock. That leaf has free slots for all five.
-set head_leaf_net [pin_net $head_gate CLK]
-set sinks [expr {[llength $control_flops] + 1}]
-if {[signal_loads $head_leaf_net] + $sinks > $CTS_CLUSTER_SIZE} {
-  fail "ring tree leaf [$head_leaf_net getName] drives [signal_loads $head_leaf_net], no room for $sinks more"
+# The control flops get a leaf of their own beside the decoder's leaf, on the node that drives
+# that leaf alone, so they see the decoder's clock. The new gate hangs on the node of the head
+# entry's gate, so that the second entry's flops see about the head entry's clock.
+set decoder_leaf [driver [pin_net [register capture_load] CLK]]
+set leaf_node [pin_net $decoder_leaf A]
+set gate_node [pin_net $head_gate CLK]
+foreach node [list $leaf_node $gate_node] {
+  if {[signal_loads $node] >= $CTS_CLUSTER_SIZE} {
+    fail "ring tree node [$node getName] has no free slot"
+  }
+  puts "eco: ring tree node [$node getName] drives [signal_loads $node] and takes one more"
 }
-puts "eco: ring tree leaf [$head_leaf_net getName] drives [signal_loads $head_leaf_net] and takes $sinks more"
+set leaf [add_cell [master_of $decoder_leaf] u_ring.second_clock_leaf]
+set leaf_net [add_net u_ring.second_clock_leaf]
+wire $leaf A $leaf_node X $leaf_net
 foreach flop $control_flops {
-  wire $flop CLK $head_leaf_net
+  wire $flop CLK $leaf_net
 }
 
 # the second entry's gate and two leaves of eight under it
 set entry_gate [add_cell sg13g2_slgcp_1 u_ring.u_second_gate.u_cell]
 set entry_clock [add_net u_ring.second_clk]
-wire $entry_gate CLK $head_leaf_net GATE $second_load GCLK $entry_clock
+wire $entry_gate CLK $gate_node GATE $second_load GCLK $entry_clock
 foreach half {0 1} {
   set buffer [add_cell sg13g2_buf_8 "u_ring.second_clock_buffer\[$half\]"]
   set net [add_net "u_ring.second_clk\[$half\]"]
