@@ -35,12 +35,14 @@ endif
 
 eco-synth: $(ECO_SYNTH)
 
-# the design description of release 1.1, with the patched copy's sources and tests
+# the design description of release 1.1, with the patched copy's sources, tests and cases
 $(ECO_DIR)/design.json: $(ECO_DIR)/source.stamp
 	@python3 -c 'import json, sys; \
 	  design = json.load(open(sys.argv[1] + "/design.json")); \
 	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
 	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
+	  design["bench"]["data"] = [sys.argv[1] + "/" + name for name in design["bench"]["data"]]; \
+	  design["bench"]["plusargs"] = [run + " +cases=" + sys.argv[1] + "/tests/cases" for run in design["bench"]["plusargs"]]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $@
 	@echo "eco: wrote $@"
 

@@ -309,7 +309,7 @@ foreach node [list $leaf_node $gate_node] {
   puts "eco: ring tree node [$node getName] drives [signal_loads $node] and takes one more"
 }
 set leaf [add_cell [master_of $decoder_leaf] u_ring.second_clock_leaf]
-set leaf_net [add_net u_ring.second_clock_leaf]
+set leaf_net [add_net u_ring.second_control_clock]
 wire $leaf A $leaf_node X $leaf_net
 foreach flop $control_flops {
   wire $flop CLK $leaf_net
@@ -597,7 +597,14 @@ if {$opens} {
   fail "$opens wiring faults after routing"
 }
 
-# cell lists for the frozen checks
+# A netlist cannot give one name to a cell and a net.
+foreach inst $added {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    fail "cell [$inst getName] has the name of a net"
+  }
+}
+
+# cell list for the run record
 set file [open $results/eco_cells.txt w]
 puts $file "# added cells"
 foreach inst $added {
