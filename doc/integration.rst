@@ -9,7 +9,9 @@ function, the stream rules and the registers are in the specification and the
 interface description.
 
 Figures marked "run r05" were measured on the layout of release 1.0, which
-run r05 built from a clean checkout and signed off.
+run r05 built from a clean checkout and signed off. Release 1.1 changes the
+ring interface only, as a change on that layout. The section Release 1.1 says
+what it changes for the chip, and figures marked "run r07" come from it.
 
 Outline
 -------
@@ -284,15 +286,16 @@ resets alone, together or in either order.
      - Minimum length
      - What it does alone
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 4 ``ring_clk`` cycles (160 ns, 21 ``clk`` cycles), with ``ring_clk``
+       running
      - Clears the core domain: the frame in progress, the pipeline, the
        output and the active parameters, which return to their reset values.
        ``pix_out_*`` go low. The ring keeps running with its staging values,
        and a parameter copy in progress is abandoned.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - Clears the ring domain: the decoder, the forwarding registers and the
-       staging registers. If a copy holds the staging registers frozen, they
+     - Clears the ring domain: the decoder, the forwarding registers, the
+       late-write buffer and the staging registers. If a copy holds the staging registers frozen, they
        clear when the freeze is released. The core keeps processing.
 
 While ``ring_rst_n`` is low, ``ring_out_*`` stay low and the block passes no
@@ -558,8 +561,58 @@ along each strap, so you can measure the drop for the pitch of your grid.
 The drop in your grid down to the block's pins adds to the block's drop, so
 the chip and the block must share the limit.
 
+Release 1.1
+-----------
+
+Release 1.1 gives the ring interface's late-write buffer a second entry, so
+that no ring write is lost at a start of frame with both clocks at speed.
+Release 1.0 loses the second of two writes sent one or two idle bytes apart
+when the first closes in the first two ring clocks of the copy freeze, and
+sets ``write_lost``. The change was made on release 1.0's routed layout: 62
+cells were added in the rows north of the ring decoder, where filler was
+taken out and put back, and no cell of release 1.0 moved or was removed
+(run r07).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 against release 1.0
+   * - outline, pins and LEF
+     - unchanged; the LEF differs in its title line only
+   * - ring writes
+     - a write lands two ring clocks after its byte 3, or later behind a
+       write that waited in the freeze, and writes land at most one every two
+       ring clocks, in arrival order (the interface description, section
+       Register ring)
+   * - ``write_lost``
+     - set only when a write finds both entries full, which needs ``clk``
+       stopped in a copy
+   * - ``ring_clk`` tree
+     - skew 61 ps at slow and 33 ps at fast, the ring's port registers
+       within 43 ps of the mean (31 and 17 ps in release 1.0)
+   * - timing models
+     - ``clk``, pixel and scan arcs unchanged; the ``ring_clk`` insertion
+       of the model 32 ps later at most and 21 ps earlier at least at slow;
+       ``ring_out_data`` clock to output within 1 ps at slow; the ring's
+       minimum period 8.674 ns at slow (8.654 ns)
+   * - scan
+     - the ring domain's chain (chain 15) holds 1,145 flip-flops, 20 more;
+       the chain list of release 1.1 is ``build/eco/pnr/eco.chains``
+
+You build release 1.1 with ``make eco-views``, which first builds release
+1.0's layout, then the change and its views into ``build/eco/views/``. Its LEF
+and Liberty models are also committed under ``views/release_1.1/``.
+
 What was not run or rests on an estimate
 ----------------------------------------
+
+* Release 1.1's written slow-corner SDC gives the pixel ports' slacks 3.1 ps
+  away from the sign-off command's, more than the 2 ps that the views
+  check allows (run r07). The written budgets count from the mean clock
+  arrival and the sign-off command's from the one register nearest it, which
+  on the changed layout sits 3.1 ps inside the means. The written SDC is the
+  more pessimistic of the two on both setup and hold.
 
 * The kit's DRC deck ran without its extra rules and without the density
   rules, and the GDS carries no metal fill. Your fill and density checks must

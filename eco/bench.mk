@@ -5,7 +5,9 @@ ECO_SOURCE := $(ECO_DIR)/source
 ECO_FAULT := $(ECO_DIR)/fault
 ECO_RTL_PATCHES := $(sort $(wildcard eco/rtl*.patch))
 ECO_BENCH_PATCH := eco/testbench.patch
-ECO_TESTS := late_writes late_writes_stopped
+# Sign-off takes at most twelve runs, so the new tests go on inside registers and ring_stop and
+# none is listed here.
+ECO_TESTS :=
 ECO_FAULT_TEST := late_writes
 ECO_FAULT_PATCHES :=
 ECO_LOST_MESSAGE := late write to [0-9a-f]* lost

@@ -9,7 +9,7 @@ ECO_START := build/pnr/final.odb
 ECO_CHAINS_START := build/pnr/7_stitch.chains
 
 .PHONY: eco eco-synth eco-route eco-views eco-timing eco-equiv eco-equiv-selftest eco-scan-shift \
-  eco-scan-shift-selftest eco-clock-skew eco-own-checks signoff-eco
+  eco-scan-shift-selftest eco-clock-skew eco-model-diff eco-own-checks signoff-eco
 
 eco: eco-route
 
@@ -153,6 +153,15 @@ eco-equiv-selftest: $(ECO_SYNTH) $(ECO_PNR)/final.def
 	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_DIR)/equiv_selftest/run/run.log \
 	  || { echo "selftest: the check gave no clear difference for the broken write_lost update"; exit 1; }
 	@echo "selftest: the check refused release 1.0's layout and found the broken write_lost update"
+
+# release 1.1's committed timing models against release 1.0's, arc by arc
+eco-model-diff:
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "eco-model-diff: $$corner corner"; \
+	  python3 eco/compare_models.py views/sliven_wts_$$corner.lib views/release_1.1/sliven_wts_$$corner.lib \
+	    | tee $(ECO_DIR)/model_diff_$$corner.txt; \
+	  if grep -q FAIL $(ECO_DIR)/model_diff_$$corner.txt; then exit 1; fi; \
+	done
 
 # every chain of the changed netlist, with release 1.1's chain list
 eco-scan-shift: $(ECO_PNR)/final.def
