@@ -188,10 +188,12 @@ ECO has to work around.
      - serious, in the released design
      - Release 1.1 is the fix: the buffer gets a second entry. The
        write-one-to-clear design was withdrawn.
-     - testbench run ``late_writes``: two write frames one idle byte apart at
-       every alignment against the freeze, in one bank and in two banks. It
-       runs on release 1.0 through ``make eco-fault``, where it must fail,
-       and on release 1.1 through ``make eco-bench``.
+     - testbench test ``late_writes``: bursts of writes one idle byte apart
+       at every alignment against the freeze, in one bank and in two banks.
+       On release 1.0 ``make eco-fault`` runs it alone and requires it to
+       fail; 4 of 20 alignments lose a write there (run r07). On release 1.1
+       it opens the ``registers`` run of ``make eco-bench`` and of the
+       sign-off bench.
    * - 1.1-13
      - With ``clk`` stopped in a copy, a status clear waits in the buffer,
        the next write is dropped and sets ``write_lost``, and the clear then
@@ -212,10 +214,13 @@ ECO has to work around.
        fills every empty site before detailed routing.
      - moderate
      - Filler is removed only in a bounded box beside the ring decoder and
-       refilled after the new cells are placed. The removed filler is listed
-       under the except entry of the frozen table, with the reason.
+       refilled after the new cells are placed. The sign-off command's
+       frozen placement comparison leaves filler out and fails an exception
+       that matches no change, so the removed filler is listed in the
+       change's cell list (``build/eco/pnr/eco_cells.txt``) and not under
+       except.
      - the frozen placement check of the release 1.1 sign-off configuration
-       (``signoff/sliven_wts_eco.toml``), with its list of removed filler
+       (``signoff/sliven_wts_eco.toml``)
    * - 1.1-16
      - A staging bank decodes the write address in the clock of the write
        for its gate enable and again one clock later for the data. A head
@@ -228,11 +233,11 @@ ECO has to work around.
        write lands two ring clocks after byte 3, or behind a late write at
        the later of two ring clocks after that write lands and three after
        its own byte 3.
-     - testbench run ``late_writes`` at the alignment in which the first
+     - testbench test ``late_writes`` at the alignment in which the first
        write closes in the first clock of the freeze, in one bank and in two
-       banks, and the ``make eco-bench`` runs with ``clk`` stopped (three
-       writes, the third lost) and with two writes to one register across
-       the freeze
+       banks, and test ``late_writes_stopped``, which goes on the
+       ``ring_stop`` run, with ``clk`` stopped (three writes, the third lost)
+       and with two writes to one register across the freeze
    * - 1.1-17
      - The new clock gate would drive about 20 clock pins, but the fanout
        limit of eight binds clock nets as well, and the ECO does not run the
@@ -280,12 +285,15 @@ The second reading also worked these cases through and found them sound.
 Each is covered in release 1.1 as given in parentheses.
 
 * Two entries cover every spacing of write frames that the framing allows at
-  speed, once writes land two ring clocks apart (testbench run
+  speed, once writes land two ring clocks apart (testbench test
   ``late_writes``).
 * A ring reset that empties both entries keeps the deferred clear of the
-  staging registers correct (``make eco-bench`` run with a ring reset while
-  entries wait).
-* A core reset lets the waiting entries land before the next copy (``make
-  eco-bench`` run with a core reset while entries wait).
-* A frame of the wrong length takes no entry (``make eco-bench`` runs with
-  frames of three and five bytes).
+  staging registers correct (test ``late_writes_stopped``, with a ring reset
+  while entries wait).
+* A core reset lets the waiting entries land before the next copy (test
+  ``late_writes_stopped``, with a core reset while entries wait).
+* A frame of the wrong length takes no entry (test ``late_writes_stopped``,
+  with frames of three and five bytes).
+
+Note that ``late_writes`` sweeps the alignments at one phase of the start of
+frame against ``ring_clk`` and with one idle byte between writes only.

@@ -9,7 +9,7 @@ ECO_START := build/pnr/final.odb
 ECO_CHAINS_START := build/pnr/7_stitch.chains
 
 .PHONY: eco eco-synth eco-route eco-views eco-timing eco-equiv eco-equiv-selftest eco-scan-shift \
-  eco-scan-shift-selftest eco-clock-skew eco-model-diff eco-own-checks signoff-eco
+  eco-scan-shift-selftest eco-clock-skew eco-model-diff eco-synth-diff eco-own-checks signoff-eco
 
 eco: eco-route
 
@@ -153,6 +153,10 @@ eco-equiv-selftest: $(ECO_SYNTH) $(ECO_PNR)/final.def
 	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_DIR)/equiv_selftest/run/run.log \
 	  || { echo "selftest: the check gave no clear difference for the broken write_lost update"; exit 1; }
 	@echo "selftest: the check refused release 1.0's layout and found the broken write_lost update"
+
+# the patched synthesis against the release's, registers by name and other cells by kind
+eco-synth-diff: $(ECO_SYNTH) $(SYNTH_NETLIST)
+	@python3 eco/compare_netlists.py $(SYNTH_NETLIST) $(ECO_SYNTH) | tee $(ECO_DIR)/synth_diff.txt
 
 # release 1.1's committed timing models against release 1.0's, arc by arc
 eco-model-diff:
