@@ -589,13 +589,14 @@ taken out and put back, and no cell of release 1.0 moved or was removed
      - set only when a write finds both entries full, which needs ``clk``
        stopped in a copy
    * - ``ring_clk`` tree
-     - skew 61 ps at slow and 33 ps at fast, the ring's port registers
-       within 43 ps of the mean (31 and 17 ps in release 1.0)
+     - skew 103 ps at slow and 44 ps at fast, the ring's port registers
+       within 58 ps of the mean (31 and 17 ps in release 1.0)
    * - timing models
      - ``clk``, pixel and scan arcs unchanged; the ``ring_clk`` insertion
-       of the model 32 ps later at most and 21 ps earlier at least at slow;
-       ``ring_out_data`` clock to output within 1 ps at slow; the ring's
-       minimum period 8.674 ns at slow (8.654 ns)
+       of the model up to 44 ps later at most and 41 ps earlier at least at
+       slow; ``ring_out_data`` clock to output within 1 ps at slow, one of
+       its transition tables indexed anew; the ring's minimum period 8.771
+       ns at slow (8.654 ns in release 1.0), against its 40 ns
    * - scan
      - the ring domain's chain (chain 15) holds 1,145 flip-flops, 20 more;
        the chain list of release 1.1 is ``build/eco/pnr/eco.chains``
@@ -607,12 +608,6 @@ and Liberty models are also committed under ``views/release_1.1/``.
 What was not run or rests on an estimate
 ----------------------------------------
 
-* Release 1.1's written slow-corner SDC gives the pixel ports' slacks 3.1 ps
-  away from the sign-off command's, more than the 2 ps that the views
-  check allows (run r07). The written budgets count from the mean clock
-  arrival and the sign-off command's from the one register nearest it, which
-  on the changed layout sits 3.1 ps inside the means. The written SDC is the
-  more pessimistic of the two on both setup and hold.
 
 * The kit's DRC deck ran without its extra rules and without the density
   rules, and the GDS carries no metal fill. Your fill and density checks must

@@ -80,14 +80,14 @@ eco-route: $(ECO_PNR)/final.def
 	  --drc $(ECO_PNR)/eco_drc.rpt --log $(ECO_PNR)/route_checks.log --sdc $(FUNC_SDC)
 
 # Release 1.1's hand-off views, written from the changed layout with the release's views
-# script, step by step as make views runs it. A written SDC whose port slacks stray from the
+# script, step by step as make views runs it, the extraction included every time. A written SDC whose port slacks stray from the
 # source's does not stop the other views here, but fails the target at its end.
 eco_view_step = VIEW_STEP=$(1) VIEWS_DIR=$(ECO_VIEWS) RESULTS_DIR=$(ECO_PNR) $(PNR) flow/views.tcl \
   > $(ECO_VIEWS)/work/$(2).log 2>&1
 eco-views: eco-route
-	@$(MAKE) --no-print-directory $(foreach corner,typ $(VIEW_CORNERS),$(ECO_VIEWS)/sliven_wts_$(corner).spef) \
-	  PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO_VIEWS) -o $(ECO_PNR)/final.def
 	@mkdir -p $(ECO_VIEWS)/work
+	@echo "eco-views: extracting $(ECO_PNR)/final.odb, log in $(ECO_VIEWS)/work/parasitics.log"
+	@$(call eco_view_step,parasitics,parasitics) || { tail -n 20 $(ECO_VIEWS)/work/parasitics.log; exit 1; }
 	@cp $(ECO_PNR)/final.gds $(ECO_VIEWS)/sliven_wts.gds
 	@cp $(ECO_PNR)/final.v $(ECO_VIEWS)/sliven_wts.v
 	@failed=0; \
@@ -114,7 +114,7 @@ eco-views: eco-route
 	exit $$failed
 
 # Time the changed layout on the views' extraction, each corner and mode in a session of its
-# own, and show release 1.0's sign-off figures beside it.
+# own, and show the recorded sign-off figures of both releases beside it.
 eco-timing:
 	@test -s $(ECO_VIEWS)/sliven_wts_func_slow.sdc || { echo "eco-timing: FAIL, no views, run make eco-views first"; exit 1; }
 	@failed=0; \
@@ -126,7 +126,8 @@ eco-timing:
 	    grep '^eco: ' $$log || { echo "eco-timing: FAIL, no slack in $$log"; failed=1; }; \
 	  done; \
 	done; \
-	awk -F, '$$1 == "sliven_wts" && $$2 ~ /^(setup|hold)_slack_ns$$/ {printf "eco-timing: release 1.0 sign-off, %s %.3f ns\n", $$2, $$3}' runs/signoff.csv; \
+	awk -F, '$$2 ~ /^(setup|hold)_slack_ns$$/ && $$1 ~ /^sliven_wts(_eco)?$$/ { \
+	  printf "eco-timing: recorded sign-off of release %s, %s %.3f ns\n", ($$1 == "sliven_wts" ? "1.0" : "1.1"), $$2, $$3}' runs/signoff.csv; \
 	if grep -h '^eco: .* slack .* -[0-9]' $(ECO_PNR)/timing_*.log; then echo "eco-timing: FAIL, negative slack"; failed=1; fi; \
 	exit $$failed
 
