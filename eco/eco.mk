@@ -9,7 +9,7 @@ ECO_START := build/pnr/final.odb
 ECO_CHAINS_START := build/pnr/7_stitch.chains
 
 .PHONY: eco eco-synth eco-route eco-views eco-timing eco-equiv eco-equiv-selftest eco-scan-shift \
-  eco-scan-shift-selftest eco-clock-skew eco-model-diff eco-synth-diff eco-own-checks signoff-eco
+  eco-scan-shift-selftest eco-clock-skew eco-model-diff eco-synth-diff eco-picture eco-own-checks signoff-eco
 
 eco: eco-route
 
@@ -154,6 +154,11 @@ eco-equiv-selftest: $(ECO_SYNTH) $(ECO_PNR)/final.def
 	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_DIR)/equiv_selftest/run/run.log \
 	  || { echo "selftest: the check gave no clear difference for the broken write_lost update"; exit 1; }
 	@echo "selftest: the check refused release 1.0's layout and found the broken write_lost update"
+
+# picture of the changed area with the new cells marked; the run record shows it at 500 pixels
+eco-picture: $(ECO_PNR)/final.def
+	DEF=$(ECO_PNR)/final.def IMAGE=$(ECO_PNR)/change.png WIDTH=500 AREA="0 2270 190 2450" QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_splash eco/change_picture.tcl
 
 # the patched synthesis against the release's, registers by name and other cells by kind
 eco-synth-diff: $(ECO_SYNTH) $(SYNTH_NETLIST)

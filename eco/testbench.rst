@@ -4,7 +4,7 @@ Release 1.1 testbench
 Release 1.1 gives the ring's late-write buffer a second entry, so that no
 ring write is lost at a start of frame while both clocks run at speed. The
 testbench change is ``eco/testbench.patch``, which make applies to a copy of
-release 1.0. It adds two runs, gives the ring reference two late entries, and
+release 1.0. It adds two tests, gives the ring reference two late entries, and
 makes the ``registers``, ``resets`` and ``ring_stop`` runs send a third write
 while ``clk`` is stopped in a copy, since two writes no longer lose one. The
 patch also adds two parameter sets to ``tests/make_cases.py`` and their cases
@@ -25,8 +25,7 @@ You build and run the copies with three make targets:
    * - ``make eco-source``
      - copies ``rtl/``, ``tb/``, ``tests/``, ``model/`` and ``design.json``
        to ``build/eco/source/``, applies every ``eco/rtl*.patch`` and then
-       ``eco/testbench.patch``, and lists the two new runs after the twelve
-       in the copy's ``design.json``; it runs again when a patch changes
+       ``eco/testbench.patch``; it runs again when a patch changes
    * - ``make eco-bench``
      - runs every test of the copy's ``design.json``
    * - ``make eco-fault``
@@ -38,13 +37,18 @@ You build and run the copies with three make targets:
      - runs ``eco-fault`` with the RTL patches applied as well, and passes
        only if ``eco-fault`` fails there
 
-New runs
---------
+New tests
+---------
+
+Sign-off takes at most twelve runs, so the release keeps its twelve. The
+``registers`` run starts with ``late_writes`` and the ``ring_stop`` run goes on
+with ``late_writes_stopped``, each after the other test's output has drained.
+``make eco-fault`` runs ``late_writes`` alone.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Test
      - Stimulus
      - What it checks
      - Release 1.0
@@ -102,46 +106,11 @@ Results on release 1.1
 ----------------------
 
 One call of ``make eco-bench`` with ``eco/rtl_late_write_buffer.patch`` ran
-all fourteen runs in 61.0 s, and every run passed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Seconds
-   * - ``workload``
-     - 4.7
-   * - ``idle``
-     - 0.9
-   * - ``half_rate``
-     - 5.0
-   * - ``edges``
-     - 3.6
-   * - ``tables``
-     - 4.3
-   * - ``blanking``
-     - 3.5
-   * - ``registers``
-     - 2.6
-   * - ``resets``
-     - 5.3
-   * - ``copy_reset``
-     - 4.5
-   * - ``ring_stop``
-     - 5.5
-   * - ``ring_reset_bytes``
-     - 0.4
-   * - ``input_faults``
-     - 4.0
-   * - ``late_writes``
-     - 12.7
-   * - ``late_writes_stopped``
-     - 4.1
-
-The two new runs add 16.8 s and 284,817 clocks to the bench. Ten frames are
-the fewest that place each of the ten alignments in one bank and in two,
-since a start of frame places a burst at one alignment only and a burst
-covers two pairs.
+the twelve runs in 60.1 s, and every run passed. ``registers`` took 14.8 s
+and ``ring_stop`` 9.7 s with the new tests inside them. ``late_writes`` takes
+212,530 clocks and ``late_writes_stopped`` 72,287. Ten frames are the fewest
+that place each of the ten alignments in one bank and in two, since a start
+of frame places a burst at one alignment only and a burst covers two pairs.
 
 Not checked
 -----------
