@@ -568,7 +568,7 @@ Release 1.1 gives the ring interface's late-write buffer a second entry, so
 that no ring write is lost at a start of frame with both clocks at speed.
 Release 1.0 loses the second of two writes sent one or two idle bytes apart
 when the first closes in the first two ring clocks of the copy freeze, and
-sets ``write_lost``. The change was made on release 1.0's routed layout: 62
+sets ``write_lost``. The change was made on release 1.0's routed layout: 66
 cells were added in the rows north of the ring decoder, where filler was
 taken out and put back, and no cell of release 1.0 moved or was removed
 (run r07).
@@ -589,13 +589,13 @@ taken out and put back, and no cell of release 1.0 moved or was removed
      - set only when a write finds both entries full, which needs ``clk``
        stopped in a copy
    * - ``ring_clk`` tree
-     - skew 103 ps at slow and 44 ps at fast, the ring's port registers
-       within 58 ps of the mean (31 and 17 ps in release 1.0)
+     - skew 99 ps at slow and 44 ps at fast, the ring's port registers
+       within 57 ps of the mean (31 and 17 ps in release 1.0)
    * - timing models
      - ``clk``, pixel and scan arcs unchanged; the ``ring_clk`` insertion
-       of the model up to 44 ps later at most and 41 ps earlier at least at
+       of the model up to 44 ps later at most and 38 ps earlier at least at
        slow; ``ring_out_data`` clock to output within 1 ps at slow, one of
-       its transition tables indexed anew; the ring's minimum period 8.771
+       its transition tables indexed anew; the ring's minimum period 8.687
        ns at slow (8.654 ns in release 1.0), against its 40 ns
    * - scan
      - the ring domain's chain (chain 15) holds 1,145 flip-flops, 20 more;
@@ -607,6 +607,13 @@ and Liberty models are also committed under ``views/release_1.1/``.
 
 What was not run or rests on an estimate
 ----------------------------------------
+
+* Release 1.1's written fast-corner SDCs give the pixel ports' slacks 3.2 ps
+  away from the sign-off command's, more than the 2 ps that the views check
+  allows (run r07). The written budgets count from the mean clock arrival,
+  and the sign-off command's from the one register that it takes as nearest
+  the mean, whose early and late arrivals at fast lie 3.2 ps outside the
+  means on the changed layout.
 
 
 * The kit's DRC deck ran without its extra rules and without the density

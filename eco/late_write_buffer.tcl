@@ -188,12 +188,14 @@ proc add_cell {master name} {
   return $inst
 }
 
+set new_nets {}
 proc add_net {name} {
-  global block
+  global block new_nets
   set net [odb::dbNet_create $block [escaped $name]]
   if {$net eq "NULL"} {
     fail "could not create net $name"
   }
+  lappend new_nets $net
   return $net
 }
 
@@ -450,6 +452,43 @@ foreach name $chain {
 }
 close $file
 puts "eco: chain $ring_chain now holds [llength $chain] flops"
+
+# Hold every touched net to the fanout limit of eight. Buffers take the loads beyond it, the
+# change's own pins first, and the driver keeps the rest and the buffers.
+set fanout_buffers 0
+proc limit_fanout {net} {
+  global added fanout_buffers
+  set own {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[$iterm getInst] in $added} {
+      lappend own $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  set loads [concat $own $others]
+  set count [llength $loads]
+  if {$count <= 8} return
+  set buffers [expr {($count - 8 + 6) / 7}]
+  set moved [lrange $loads 0 [expr {$count - 8 + $buffers - 1}]]
+  for {set index 0} {$index < $buffers} {incr index} {
+    set buffer [add_cell sg13g2_buf_2 "u_ring.fanout_buffer\[$fanout_buffers\]"]
+    set output [add_net "u_ring.fanout\[$fanout_buffers\]"]
+    wire $buffer A $net X $output
+    foreach iterm [lrange $moved [expr {8 * $index}] [expr {8 * $index + 7}]] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr fanout_buffers
+  }
+  puts "eco: [$net getName] had $count loads, $buffers buffers take [llength $moved] of them"
+}
+
+foreach net [concat [dict values $touched] $new_nets] {
+  limit_fanout $net
+}
 
 # Placement
 

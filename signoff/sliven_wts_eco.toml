@@ -32,13 +32,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# The trial change added 62 cells: 20 flip-flops, their clock gate, 16 gates of control,
-# 16 multiplexers, a clock leaf and 2 clock buffers, 3 scan-enable leaves, a reset buffer and
-# 2 ties. Hold padding may add a delay cell to a few of the 40 rewired inputs, so a tenth more
-# is allowed.
+# The trial change added 66 cells: 20 flip-flops, their clock gate, 16 gates of control,
+# 16 multiplexers, a clock leaf and 2 clock buffers, 3 scan-enable leaves, a reset buffer,
+# 2 ties and 4 buffers that keep two nets at the fanout limit. Hold padding may add a delay
+# cell to a few of the 40 rewired inputs, so a tenth more is allowed.
 [[goal]]
 figure = "cells_added"
-max = 68
+max = 72
 
 # The trial change rerouted 115 nets: the 30 nets of 1.0 that it rewired, its new nets, and
 # neighbours that the router moved. A third more leaves room for a few hold pads.
