@@ -327,8 +327,9 @@ each ``scan_in`` pin drives its chain through a buffer beside the pin.
      - ``ring_clk``
      - 1,125
 
-No chain crosses between the clocks, so the tester may run ``clk`` and
-``ring_clk`` unrelated, each at 25 MHz. ``scan_mode`` takes both reset
+In release 1.1 chain 15 holds 1,145 flip-flops, and its order is in
+``build/eco/pnr/eco.chains``. No chain crosses between the clocks, so the
+tester may run ``clk`` and ``ring_clk`` unrelated, each at 25 MHz. ``scan_mode`` takes both reset
 synchronizers out of the path, so that the reset pins reach the flip-flops
 directly. ``scan_en`` selects the scan input of the flip-flops and opens
 the clock gates through its test enable.

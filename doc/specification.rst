@@ -618,7 +618,8 @@ that both ends lie near them. A flip-flop that receives a clock-domain
 crossing or a reset release (a synchronizer's first stage among them) never
 ends a chain, since shift would present its unsettled input at a scan
 output. With the trial netlist the core chains hold 1,042 flip-flops each
-and the ring chain 1,125. Each ``scan_in`` pin drives its chain through a
+and the ring chain 1,125 (1,145 in release 1.1, whose layout change adds
+20 flip-flops to it). Each ``scan_in`` pin drives its chain through a
 buffer beside the pin. ``scan_en`` reaches the 16,755 flip-flops and 385
 clock gates through a tree of buffers built by location, at most eight loads
 a buffer.
