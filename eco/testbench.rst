@@ -58,7 +58,9 @@ with ``late_writes_stopped``, each after the other test's output has drained.
        five bursts in one staging bank and five across two banks
      - every write read back, ``write_lost`` 0, and each frame against the
        model with the first write of its burst and the late writes of the
-       burst before
+       burst before; then one more frame whose burst ends with a write frame
+       of five bytes, whose byte 3 comes in the clock that ends the freeze
+       behind a late write, which must not land
      - fails: 4 of 20 alignments lose a write and set ``write_lost``
    * - ``late_writes_stopped``
      - ``clk`` stopped in a copy with three writes, then a ring reset, two

@@ -88,13 +88,29 @@ before the clock tree. Overflow is in global-route tracks.
      -
      -
      - r06_views_power.rst
+   * - r07
+     - 474ded9
+     - release 1.1, the change on r05's layout, whole sign-off from a clean
+       checkout, PASS
+     - +0.292
+     - 0
+     - +0.094 (fast)
+     - not run (incremental route)
+     - 0
+     - 62 cells added
+     - r07_release_1_1.rst
 
 CI (``scripts/ci.sh`` in a clean clone with an empty home) takes the
 full-size design from the RTL to the checked GDS, with the bench, coverage,
 mutants, the reset checks and both equivalence proofs beside it. At 8da2109
 it took 14 min 44 s on this machine, with the release run of r05 going on
 beside it: 21 steps passed, 0 failed. At e2f6d6a it took 17 min 31 s beside
-the release run, again 21 passed. At a63a046 it had taken 12 min 24 s.
+the release run, again 21 passed. At a63a046 it had taken 12 min 24 s. With
+release 1.1's steps added (the failing case on release 1.0, the patched
+bench with coverage and mutants, the change to GDS, its synthesis,
+equivalence with self-test, chains and frozen check), it took 19 min 57 s at
+474ded9, beside the own checks and the sign-off run of r07: 30 passed, 0
+failed.
 
 Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
 the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``
