@@ -231,15 +231,18 @@ byte lands in its register. No test sent such a frame in the clock that ends
 a freeze behind a late write. ``late_writes`` now ends with that case at
 4214a56: it passes on release 1.1, and with the mutant applied by hand to a
 copy the ``registers`` run fails when 0x82 reads 0x14 in place of 0x20. The
-release run above predates that test; the bench with coverage and mutants
-ran again in CI at 4214a56 (see below).
+release run above predates that test. CI at 4214a56 ran the bench with
+coverage and mutants on it (``signoff run signoff/sliven_wts_eco.toml --only
+lock,design,bench,coverage,mutants``): mutants 93.3% over all modules and 90%
+in control logic, and the four survivors left are release 1.0's.
 
 Every own check of ``make signoff-eco`` passed but ``make eco-views``, whose
 SDC check failed as described above: ``eco-fault``, ``eco-bench`` (twelve
 runs, 75.3 s in that call), ``eco-timing``, ``eco-equiv`` and its self-test,
 ``eco-scan-shift`` and its self-test, and ``eco-clock-skew``. CI at 474ded9
 (``scripts/ci.sh`` in a clean clone with an empty home) passed 30 steps in
-19 min 57 s beside this run.
+19 min 57 s beside this run, and at 4214a56, with the five-byte case, 30
+steps in 18 min 33 s.
 
 Before and after
 ----------------
