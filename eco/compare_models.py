@@ -5,34 +5,36 @@ import re
 import sys
 
 
+# fields that a timing group names before its tables
+FIELDS = {
+    "related": r'\s*related_pin : "([^"]+)"',
+    "kind": r'\s*timing_type : (\w+)',
+    "sense": r'\s*timing_sense : (\w+)',
+    "table": r'\s*(\w+)\s*\(\w+\)\s*\{',
+}
+
+
 def arcs(path):
     # Map (pin, related pin, timing type, sense, table) to the table's values, in ns.
     found = {}
-    pin = related = kind = sense = table = ""
+    pin = ""
+    current = dict.fromkeys(FIELDS, "")
     for line in open(path):
         match = re.match(r'\s*pin\s*\("?([^")]+)"?\)', line)
         if match:
             pin = match.group(1)
             continue
         if re.match(r'\s*timing\s*\(\)', line):
-            related = kind = sense = ""
+            current = dict.fromkeys(FIELDS, "")
             continue
-        match = re.match(r'\s*related_pin : "([^"]+)"', line)
-        if match:
-            related = match.group(1)
-        match = re.match(r'\s*timing_type : (\w+)', line)
-        if match:
-            kind = match.group(1)
-        match = re.match(r'\s*timing_sense : (\w+)', line)
-        if match:
-            sense = match.group(1)
-        match = re.match(r'\s*(\w+)\s*\(\w+\)\s*\{', line)
-        if match:
-            table = match.group(1)
+        for field, pattern in FIELDS.items():
+            match = re.match(pattern, line)
+            if match:
+                current[field] = match.group(1)
         match = re.match(r'\s*values\("([^"]*)"\)', line)
         if match and pin:
             numbers = [float(value) for value in match.group(1).split(",")]
-            found[(pin, related, kind, sense, table)] = numbers
+            found[(pin, current["related"], current["kind"], current["sense"], current["table"])] = numbers
     return found
 
 
@@ -48,19 +50,21 @@ def main():
     missing = sorted(set(old) ^ set(new))
     for key in missing:
         print("compare_models: arc only in %s: %s" % ("the old model" if key in old else "the new model", " ".join(key)))
+    resized = []
     groups = {}
     for key in sorted(set(old) & set(new)):
         if len(old[key]) != len(new[key]):
             print("compare_models: table sizes differ: %s" % " ".join(key))
-            missing.append(key)
+            resized.append(key)
             continue
         group = re.sub(r'\[\d+\]$', '', key[0])
         change = max(abs(a - b) for a, b in zip(old[key], new[key]))
         groups[group] = max(groups.get(group, 0.0), change)
     for group in sorted(groups):
         print("compare_models: %-16s largest change %.1f ps" % (group, 1000 * groups[group]))
-    print("compare_models: %d arcs compared, %d in one model only" % (len(set(old) & set(new)), len(missing)))
-    return 1 if missing else 0
+    print("compare_models: %d arcs in both models, %d of them with tables of another size, %d in one model only" % (
+        len(set(old) & set(new)), len(resized), len(missing)))
+    return 1 if missing or resized else 0
 
 
 if __name__ == "__main__":

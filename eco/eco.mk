@@ -80,8 +80,9 @@ eco-route: $(ECO_PNR)/final.def
 	  --drc $(ECO_PNR)/eco_drc.rpt --log $(ECO_PNR)/route_checks.log --sdc $(FUNC_SDC)
 
 # Release 1.1's hand-off views, written from the changed layout with the release's views
-# script, step by step as make views runs it, the extraction included every time. A written SDC whose port slacks stray from the
-# source's does not stop the other views here, but fails the target at its end.
+# script, step by step as make views runs it, the extraction included every time. A written
+# SDC whose port slacks stray from the source's does not stop the other views here, but fails
+# the target at its end.
 eco_view_step = VIEW_STEP=$(1) VIEWS_DIR=$(ECO_VIEWS) RESULTS_DIR=$(ECO_PNR) $(PNR) flow/views.tcl \
   > $(ECO_VIEWS)/work/$(2).log 2>&1
 eco-views: eco-route
@@ -162,14 +163,17 @@ eco-picture: $(ECO_PNR)/final.def
 
 # the patched synthesis against the release's, registers by name and other cells by kind
 eco-synth-diff: $(ECO_SYNTH) $(SYNTH_NETLIST)
-	@python3 eco/compare_netlists.py $(SYNTH_NETLIST) $(ECO_SYNTH) | tee $(ECO_DIR)/synth_diff.txt
+	@python3 eco/compare_netlists.py $(SYNTH_NETLIST) $(ECO_SYNTH) > $(ECO_DIR)/synth_diff.txt; \
+	  status=$$?; cat $(ECO_DIR)/synth_diff.txt; exit $$status
 
-# release 1.1's committed timing models against release 1.0's, arc by arc
+# Compare release 1.1's committed timing models with release 1.0's, arc by arc. The report
+# fails only when it reads no arc; arcs in one model only are listed and left to the reader.
 eco-model-diff:
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "eco-model-diff: $$corner corner"; \
 	  python3 eco/compare_models.py views/sliven_wts_$$corner.lib views/release_1.1/sliven_wts_$$corner.lib \
-	    | tee $(ECO_DIR)/model_diff_$$corner.txt; \
+	    > $(ECO_DIR)/model_diff_$$corner.txt; \
+	  cat $(ECO_DIR)/model_diff_$$corner.txt; \
 	  if grep -q FAIL $(ECO_DIR)/model_diff_$$corner.txt; then exit 1; fi; \
 	done
 
