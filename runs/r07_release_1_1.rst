@@ -244,6 +244,14 @@ runs, 75.3 s in that call), ``eco-timing``, ``eco-equiv`` and its self-test,
 19 min 57 s beside this run, and at 4214a56, with the five-byte case, 30
 steps in 18 min 33 s.
 
+Two earlier whole runs were stopped. The first, at ddb9e23, failed
+``rebuilt`` at once: the committed release 1.1 Liberty models had been
+written from the extraction of an earlier trial layout, because the views
+target ran the extraction in a sub-make that took the layout as old.
+``make eco-views`` now extracts every time, and the committed views are
+those of the clean checkout. The second, at da33a43, failed ``electrical``
+on the two fanout pins described above. Neither left a verdict.
+
 Before and after
 ----------------
 
