@@ -233,6 +233,3 @@ clean-pnr:
 include flow/checks.mk
 include flow/scan.mk
 
-# release 1.1, the change on this layout
-include eco/bench.mk
-include eco/eco.mk

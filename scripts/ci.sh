@@ -38,14 +38,6 @@ step reset-random-selftest make reset-random-selftest
 step bench signoff_run --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-bench &
 bench_job=$!
 
-# Release 1.1: the new case must fail on release 1.0's RTL, and the patched bench, with its
-# coverage and mutants, runs on the patched copy beside the flow.
-step eco-fault make eco-fault
-step eco-source make eco-source build/eco/design.json
-step eco-bench signoff run signoff/sliven_wts_eco.toml --only lock,design,bench,coverage,mutants -j 4 \
-  --out build/signoff-eco-bench &
-eco_bench_job=$!
-
 step synthesis make synth
 step gating make gating-final GATING_NETLIST=build/synth/sliven_wts.v
 step place make place
@@ -67,15 +59,6 @@ step gating-final make gating-final
 step rtl-freeze make rtl-freeze
 step rtl-freeze-selftest make rtl-freeze-selftest
 
-# Release 1.1 on the layout just routed: the change to GDS with its route checks, the
-# equivalence with the patched synthesis and its self-test, and the chains.
-step eco-route make eco-route
-step eco-synthesis make eco-synth
-step eco-equivalence make eco-equiv
-step eco-equivalence-selftest make eco-equiv-selftest
-step eco-scan-shift make eco-scan-shift
-step eco-frozen-signoff signoff run signoff/sliven_wts_eco.toml --only frozen --out build/signoff-eco-frozen &
-eco_frozen_job=$!
 wait $early_job
 # The RTL against the synthesized netlist, then that against the routed one
 # register by register, which carries the proof through to the layout.
@@ -83,8 +66,6 @@ step equivalence make equiv
 step equivalence-layout make equiv-layout
 step equivalence-layout-selftest make equiv-layout-selftest
 wait $bench_job
-wait $eco_bench_job
-wait $eco_frozen_job
 
 passed=$(grep -l pass build/ci/*.result | wc -l)
 failed=$(grep -l fail build/ci/*.result | wc -l)

@@ -101,3 +101,8 @@ max = 96
 [[goal]]
 figure = "die_area_um2"
 max = 6008000
+
+# full-load power on the sustained workload, a tenth below the 108.3 mW of releases 1.0 and 1.1
+[[goal]]
+figure = "power_mw"
+max = 97.4

@@ -122,6 +122,9 @@ module sliven_tb;
   int image_count = 0;
 
   // Load a hex file and prove that it held exactly the expected number of words
+  // A patched copy of the project names its own case folder with +cases.
+  string cases_dir = "tests/cases";
+
   function automatic int load(input string path, input int words);
     int base;
     if (offset_of.exists(path)) return offset_of[path];
@@ -146,11 +149,11 @@ module sliven_tb;
   endfunction
 
   function automatic int frame_data(input string name, input int lines);
-    return load({"tests/cases/frames/", name, ".hex"}, lines * LINE);
+    return load({cases_dir, "/frames/", name, ".hex"}, lines * LINE);
   endfunction
 
   function automatic int expected_data(input string frame, input string params, input int lines);
-    return load({"tests/cases/expected/", frame, ".", params, ".hex"}, lines * LINE);
+    return load({cases_dir, "/expected/", frame, ".", params, ".hex"}, lines * LINE);
   endfunction
 
   // Read a parameter set into a register image
@@ -159,7 +162,7 @@ module sliven_tb;
     string path;
     int index;
     if (image_of.exists(name)) return image_of[name];
-    path = {"tests/cases/params/", name, ".hex"};
+    path = {cases_dir, "/params/", name, ".hex"};
     for (int i = 0; i < 131; i++) words[i] = 17'h10000;
     $readmemh(path, words);
     for (int i = 0; i < 131; i++) begin
@@ -581,6 +584,98 @@ module sliven_tb;
     u_ring.thaw();
   endtask
 
+  // Edge times for placing ring bursts against a start of frame
+
+  real clk_edge_ns = 0.0;
+  longint clk_edge_index = 0;
+  real ring_edge_ns = 0.0;
+
+  always @(posedge clk) begin
+    clk_edge_ns = $realtime;
+    clk_edge_index = cycle;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edge_ns = $realtime;
+  end
+
+  function automatic real tuser_ns(input longint start);
+    return clk_edge_ns + real'(start - clk_edge_index) * clk_period_ns;
+  endfunction
+
+  // Time of ring edge number edge after the TUSER of start, edge 1 being the first after it
+  function automatic real ring_edge_after(input longint start, input int edge_number);
+    real first;
+    first = ring_edge_ns + ring_period_ns * $ceil((tuser_ns(start) - ring_edge_ns) / ring_period_ns);
+    return first + ring_period_ns * (edge_number - 1);
+  endfunction
+
+  // Find the first start from earliest on whose TUSER comes 1 to 8.7 ns after a ring edge. The copy request then
+  // rises well clear of the next ring edge, so that every frame freezes the staging at the same ring edge.
+  function automatic longint phased_start(input longint earliest);
+    real phase;
+    for (longint start = earliest; start < earliest + 16; start++) begin
+      phase = tuser_ns(start) - ring_edge_ns;
+      phase = phase - ring_period_ns * $floor(phase / ring_period_ns);
+      if (phase >= 1.0 && phase < 1.0 + clk_period_ns) return start;
+    end
+    fail($sformatf("no start from cycle %0d has its TUSER at the wanted ring phase", earliest));
+    return earliest;
+  endfunction
+
+  // Send writes one idle byte apart, the first closing at ring edge first_close after the TUSER of start
+  task automatic late_burst(input longint start, input int first_close, input int count,
+                            input logic [7:0] addresses [3], input logic [7:0] values [3]);
+    real begin_ns;
+    real due_ns;
+    begin_ns = ring_edge_after(start, first_close - 5) + 1.0;
+    if (begin_ns < $realtime) fail($sformatf("burst due at %.1f ns placed too late", begin_ns));
+    else #(begin_ns - $realtime);
+    u_ring.commit_times.delete();
+    for (int i = 0; i < count; i++) u_ring.write(addresses[i], values[i]);
+    ring_cycles(2);
+
+    // Check that every write closed at the edge it was placed at
+    for (int i = 0; i < count; i++) begin
+      due_ns = ring_edge_after(start, first_close + 5 * i);
+      if (i >= u_ring.commit_times.size() || u_ring.commit_times[i] > due_ns + 1.0
+          || u_ring.commit_times[i] < due_ns - 1.0)
+        fail($sformatf("write %0d of the burst did not close at %.1f ns", i, due_ns));
+    end
+  endtask
+
+  // Two writes as in a burst, then a write frame of five bytes, which must be ignored
+  task automatic long_burst(input longint start, input int first_close);
+    logic [7:0] bytes [8];
+    real begin_ns;
+    begin_ns = ring_edge_after(start, first_close - 5) + 1.0;
+    if (begin_ns < $realtime) fail($sformatf("burst due at %.1f ns placed too late", begin_ns));
+    else #(begin_ns - $realtime);
+    u_ring.write(8'h80, 8'h30);
+    u_ring.write(8'h81, 8'h3C);
+    bytes = '{8'h5A, 8'h01, 8'h82, 8'h14, 8'h55, 8'h00, 8'h00, 8'h00};
+    u_ring.send(bytes, 5, 1);
+    ring_cycles(2);
+  endtask
+
+  function automatic string signed_text(input int value);
+    return (value > 0) ? $sformatf("+%0d", value) : $sformatf("%0d", value);
+  endfunction
+
+  // Name the parameter set whose registers equal a staging image, or none
+  function automatic string case_of(input logic [7:0] staging [256], input string names [4]);
+    int index;
+    bit same;
+    foreach (names[k]) begin
+      index = params(names[k]);
+      same = 1;
+      for (int address = 0; address < 256; address++)
+        if (u_ring.writable(8'(address)) && staging[address] !== images[index][address]) same = 0;
+      if (same) return names[k];
+    end
+    return "";
+  endfunction
+
   // Check that a frame got the frozen values, or the old ones with copy_missed set
   function automatic void check_copy(input int slot, input string frozen, input string reset_name, input bit missed);
     string previous;
@@ -729,7 +824,7 @@ module sliven_tb;
     foreach (unmapped[i]) u_ring.read(unmapped[i], data);
     $display("read every register at its reset value");
 
-    // Lose a write while clk is stopped in a copy, and set input_error with faults that keep the data
+    // Lose a third write while clk is stopped in a copy, and set input_error with faults that keep the data
     write_params("soft");
     first = schedule("f8a", 8, cycle + 300, P_FULL, 1);
     valid_low_line[first] = 3;
@@ -741,9 +836,11 @@ module sliven_tb;
     u_ring.write(8'h81, 8'h44);
     u_ring.read(8'h81, data);
     u_ring.write(8'h82, 8'h55);
+    u_ring.write(8'h83, 8'h66);
     start_core_clock();
     u_ring.read(8'h81, data);
     u_ring.read(8'h82, data);
+    u_ring.read(8'h83, data);
 
     // Go through the registers while the frame is processed, once its parameters are copied. Write every register,
     // the read-only and unmapped ones too, and read them back.
@@ -914,11 +1011,12 @@ module sliven_tb;
     u_ring.write(8'h47, 8'h55);
     u_ring.read(8'h47, data);
 
-    // Lose a write while clk is stopped in the next copy, so that write_lost is set before the next core reset
+    // Lose a third write while clk is stopped in the next copy, so that write_lost is set before the next core reset
     index = schedule("f8e", 8, cycle + 300, P_FULL, 1);
     stop_core_clock(frame_start[index], 6, 4);
     u_ring.write(8'h81, 8'h44);
     u_ring.write(8'h82, 8'h55);
+    u_ring.write(8'h83, 8'h66);
     start_core_clock();
     wait_until(frame_start[index] + WINDOW_END);
     check_status(8'h04, 8'h07, "after a lost write");
@@ -1015,8 +1113,8 @@ module sliven_tb;
     check_status(8'h01, 8'h01, "after ring_clk stopped across a start of frame");
     read_all();
 
-    // The next copy lands every write so far and clears copy_missed. Set write_lost and input_error after it: a lost
-    // write while clk is stopped in the copy, and a pixel without valid.
+    // The next copy lands every write so far and clears copy_missed. Set write_lost and input_error after it: a third
+    // write lost while clk is stopped in the copy, and a pixel without valid.
     start = line_start(first, 16);
     second = schedule("f8b", 8, start, P_FULL, 1);
     valid_low_line[second] = 2;
@@ -1025,6 +1123,7 @@ module sliven_tb;
     stop_core_clock(start, 6, 4);
     u_ring.write(8'h81, 8'h44);
     u_ring.write(8'h82, 8'h55);
+    u_ring.write(8'h83, 8'h66);
     start_core_clock();
     wait_until(start + WINDOW_END);
     check_status(8'h00, 8'h01, "after the next copy");
@@ -1151,6 +1250,214 @@ module sliven_tb;
     drain();
   endtask
 
+  // Sweep bursts of three writes, one idle byte apart, over a start of frame with both clocks at speed. The first
+  // write closes 5 to 1 ring clocks before the four clocks of the freeze, so the first write of the second pair
+  // closes in each clock of the freeze and in the one after it. One sweep keeps the burst in one staging bank and
+  // one moves between two banks. Every other burst writes the registers back, so that each frame also shows the
+  // late writes of the burst before.
+  task automatic test_late_writes();
+    string bank_name [2];
+    logic [7:0] addresses [2][3];
+    logic [7:0] forward [2][3];
+    logic [7:0] back [2][3];
+    string names [4];
+    logic [7:0] values [3];
+    logic [7:0] after_first [256];
+    logic [7:0] data;
+    logic [7:0] status;
+    bit lost [3];
+    string lost_text;
+    int first_close;
+    int position;
+    int index;
+    int slot [10];
+    string intended [10];
+    string summary [10];
+    longint earliest;
+    longint start;
+    bit go_forward;
+    int lost_alignments;
+
+    bank_name = '{"one bank", "two banks"};
+    addresses = '{'{8'h80, 8'h81, 8'h82}, '{8'h80, 8'h03, 8'h81}};
+    forward = '{'{8'h30, 8'h3C, 8'h14}, '{8'h30, 8'h04, 8'h3C}};
+    back = '{'{8'h20, 8'h20, 8'h20}, '{8'h20, 8'h00, 8'h20}};
+    names = '{"reset", "reset_boost", "late_bank", "late_banks"};
+    blank_noise = 0;
+    lost_alignments = 0;
+    // Leave the blanking after a frame that the run before this test sent
+    earliest = cycle + 300;
+    if (frame_count > 0 && line_start(frame_count - 1, 16) > earliest) earliest = line_start(frame_count - 1, 16);
+
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      write_params("reset");
+      ring_cycles(2);
+      for (int step = 0; step < 5; step++) begin
+        start = phased_start((earliest > cycle + 300) ? earliest : cycle + 300);
+        index = schedule("f8a", 8, start, P_FULL, 1);
+
+        // Predict the frame: the first write lands before the freeze and the other two wait for the next frame
+        go_forward = 1;
+        for (int i = 0; i < 3; i++) if (u_ring.staging[addresses[sweep][i]] !== back[sweep][i]) go_forward = 0;
+        for (int i = 0; i < 3; i++) values[i] = go_forward ? forward[sweep][i] : back[sweep][i];
+        after_first = u_ring.staging;
+        after_first[addresses[sweep][0]] = values[0];
+        intended[5 * sweep + step] = case_of(after_first, names);
+        if (intended[5 * sweep + step] == "")
+          fail($sformatf("no case holds the tables predicted for frame %0d", index));
+
+        // The first write of the last step closes in the clock that raises the freeze, so either frame may take it
+        first_close = step - 1;
+        if (step == 4)
+          slot[5 * sweep + step] = expect_output(index, intended[5 * sweep + step], case_of(u_ring.staging, names));
+        else
+          slot[5 * sweep + step] = expect_output(index, intended[5 * sweep + step]);
+
+        wait_until(start - 60);
+        late_burst(start, first_close, 3, addresses[sweep], values);
+        // The request crosses two synchronizer stages and the freeze register, so at this phase the freeze
+        // rises at the fourth ring edge after the TUSER. The ports cannot show it, and the losses on
+        // release 1.0 fall where this places them.
+        position = first_close - 4;
+
+        // Read every write back once the freeze is over, and the status
+        ring_cycles(8);
+        for (int i = 0; i < 3; i++) begin
+          u_ring.read(addresses[sweep][i], data);
+          lost[i] = (data !== values[i]);
+          if (lost[i]) fail($sformatf("late write to %02h lost, reads %02h instead of %02h", addresses[sweep][i], data,
+                                      values[i]));
+        end
+        u_ring.read_status(8'h00, 8'h07, status);
+
+        // Report each pair of the burst as one alignment
+        for (int pair = 0; pair < 2; pair++) begin
+          lost_text = "both kept";
+          if (lost[pair] || lost[pair + 1]) begin
+            lost_text = $sformatf("write to %02h lost", addresses[sweep][lost[pair] ? pair : pair + 1]);
+            lost_alignments++;
+          end
+          $display("late_writes: %s, writes to %02h and %02h, first close at freeze %s: %s, %s %02h (write_lost %0d)",
+                   bank_name[sweep], addresses[sweep][pair], addresses[sweep][pair + 1],
+                   signed_text(position + 5 * pair), lost_text, "status after the burst", status, status[2]);
+        end
+        summary[5 * sweep + step] = $sformatf("%s, burst from freeze %s", bank_name[sweep], signed_text(position));
+
+        // Start again from the reset values after a loss, which also clears write_lost
+        if (lost[0] || lost[1] || lost[2] || status[2]) begin
+          ring_reset(RING_RESET_CYCLES);
+          ring_cycles(2);
+        end
+        earliest = line_start(index, 16);
+      end
+    end
+
+    // A five-byte write whose byte 3 comes in the clock that ends the freeze, behind a late write, is taken
+    // by the second entry and moves up into the head in its fourth byte, but must never land
+    write_params("reset");
+    ring_cycles(2);
+    start = phased_start((earliest > cycle + 300) ? earliest : cycle + 300);
+    index = schedule("f8a", 8, start, P_FULL, 1);
+    after_first = u_ring.staging;
+    after_first[8'h80] = 8'h30;
+    void'(expect_output(index, case_of(after_first, names)));
+    wait_until(start - 60);
+    long_burst(start, -1);
+    ring_cycles(8);
+    u_ring.read(8'h80, data);
+    if (data !== 8'h30) fail($sformatf("write to 80 before the five-byte frame reads %02h", data));
+    u_ring.read(8'h81, data);
+    if (data !== 8'h3C) fail($sformatf("late write to 81 before the five-byte frame reads %02h", data));
+    u_ring.read(8'h82, data);
+    if (data !== 8'h20) fail($sformatf("the five-byte frame to 82 landed, 82 reads %02h", data));
+    u_ring.read_status(8'h00, 8'h07, status);
+    $display("late_writes: five-byte frame behind a late write ignored, 82 reads %02h, status %02h", data, status);
+    drain();
+
+    for (int k = 0; k < 10; k++)
+      $display("late_writes: frame %0d (%s) used %s, predicted %s", expect_frame[slot[k]], summary[k], matched[slot[k]],
+               intended[k]);
+    $display("late_writes: %0d of 20 alignments lost a write", lost_alignments);
+  endtask
+
+  // Fill both entries of the late-write buffer while clk is stopped in a copy, and end the wait with a ring reset
+  // and then a core reset, or by restarting clk with a third write lost and frames of the wrong length sent.
+  // Between them two writes to one register go across a freeze at speed. The frame after each case checks it.
+  task automatic test_late_writes_stopped();
+    logic [7:0] bytes [8];
+    logic [7:0] data;
+    logic [7:0] addresses [3];
+    logic [7:0] values [3];
+    int cut;
+    int first;
+    int second;
+    int third;
+
+    // Fill both entries and lose a third write, then empty them with a ring reset, which clears write_lost
+    blank_noise = 0;
+    cut = schedule("f8a", 8, cycle + 300, P_FULL, 1);
+    stop_core_clock(frame_start[cut], 6, 4);
+    u_ring.write(8'h04, 8'h01);
+    u_ring.write(8'h80, 8'h55);
+    u_ring.write(8'h80, 8'h20);
+    check_status(8'h04, 8'h04, "with a third write lost in the freeze");
+    ring_reset(RING_RESET_CYCLES);
+    ring_cycles(2);
+    check_status(8'h00, 8'h04, "after a ring reset in the freeze");
+
+    // Fill them again and let both land through a core reset, which cuts the frame whose copy they wait on. The
+    // staging registers take the ring reset's clear first and the two writes after it.
+    u_ring.write(8'h80, 8'h55);
+    u_ring.write(8'h80, 8'h30);
+    rst_n = 1'b0;
+    cut_output(cycle);
+    stop_input(cycle);
+    $display("rst_n asserted with clk stopped and two writes waiting");
+    ring_cycles(6);
+    u_ring.thaw();
+    clk_run = 1;
+    #(clk_period_ns * core_reset_cycles);
+    rst_n = 1'b1;
+    read_all();
+    check_status(8'h00, 8'h07, "after the core reset with two writes waiting");
+
+    // Send two writes to one register one idle byte apart, the first closing one clock into the freeze
+    first = schedule("f8a", 8, phased_start(cycle + 300), P_FULL, 1);
+    void'(expect_output(first, "reset_boost"));
+    addresses = '{8'h80, 8'h80, 8'h00};
+    values = '{8'h55, 8'h20, 8'h00};
+    wait_until(frame_start[first] - 60);
+    late_burst(frame_start[first], 5, 2, addresses, values);
+    ring_cycles(8);
+    u_ring.read(8'h80, data);
+    check_status(8'h00, 8'h07, "after two writes to one register across the freeze");
+
+    // Fill both entries around frames of three and five bytes, then lose a third write
+    second = schedule("f8a", 8, line_start(first, 16), P_FULL, 1);
+    void'(expect_output(second, "reset"));
+    stop_core_clock(frame_start[second], 6, 4);
+    bytes = '{8'h5A, 8'h01, 8'h80, 8'h44, 8'h99, 8'h00, 8'h00, 8'h00};
+    u_ring.send(bytes, 3, 1);
+    u_ring.write(8'h80, 8'h55);
+    u_ring.send(bytes, 5, 1);
+    u_ring.send(bytes, 3, 2);
+    u_ring.write(8'h80, 8'h30);
+    check_status(8'h00, 8'h04, "with both entries full");
+    u_ring.read(8'h80, data);
+    u_ring.write(8'h04, 8'h01);
+    check_status(8'h04, 8'h04, "after a third write in the freeze");
+    start_core_clock();
+    u_ring.read(8'h80, data);
+    u_ring.read(8'h04, data);
+
+    // The next frame takes both writes, the later value of the register, and not the lost one
+    third = schedule("f8a", 8, line_start(second, 16), P_FULL, 1);
+    void'(expect_output(third, "reset_boost"));
+    wait_until(frame_start[third] + WINDOW_END);
+    check_status(8'h04, 8'h07, "after the next copy");
+    drain();
+  endtask
+
   // Assert both resets at once from the power-up state, hold each for its minimum length, and start a frame at the
   // first core edge out of reset. The frame must use the reset values, whether its copy lands or is missed.
   task automatic test_random_start();
@@ -1204,6 +1511,7 @@ module sliven_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     $display("test %s, clk period %.3f ns, ring period %.1f ns, %0d lanes", test_name, clk_period_ns, ring_period_ns,
              LANES);
@@ -1216,13 +1524,23 @@ module sliven_tb;
       "edges": test_edges();
       "tables": test_tables();
       "blanking": test_blanking();
-      "registers": test_registers();
+      "registers": begin
+        test_late_writes();
+        drain();
+        test_registers();
+      end
       "resets": test_resets();
       "copy_reset": test_copy_reset();
-      "ring_stop": test_ring_stop();
+      "ring_stop": begin
+        test_ring_stop();
+        drain();
+        test_late_writes_stopped();
+      end
       "ring_reset_bytes": test_ring_reset_bytes();
       "input_faults": test_input_faults();
       "random_start": test_random_start();
+      "late_writes": test_late_writes();
+      "late_writes_stopped": test_late_writes_stopped();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

@@ -25,10 +25,11 @@ module sliven_tb_ring (
   int busy = 0;
 
   // staging model, by register address
+  localparam int LATE_ENTRIES = 2;
   logic [7:0] staging [256];
-  logic [7:0] late_address;
-  logic [7:0] late_data;
-  bit late_full = 0;
+  logic [7:0] late_address [LATE_ENTRIES];
+  logic [7:0] late_data [LATE_ENTRIES];
+  int late_count = 0;
   bit freeze = 0;
   bit clear_at_thaw = 0;
   bit write_lost = 0;
@@ -47,6 +48,7 @@ module sliven_tb_ring (
   bit reply_due = 0;
   int reply_count = 0;
   int write_count = 0;
+  real commit_times [$];
 
   function automatic void fail(input string message);
     errors++;
@@ -75,27 +77,28 @@ module sliven_tb_ring (
     staging[address] = (address == 8'h04) ? (data & 8'h01) : data;
   endfunction
 
-  // Writes that the freeze holds back go to the one-entry buffer, and a second one is lost
+  // Writes that the freeze holds back wait in the two-entry buffer in arrival order, and a third one is lost
   function automatic void commit(input logic [7:0] address, input logic [7:0] data);
     write_count++;
+    commit_times.push_back($realtime);
     if (!freeze) begin
       land(address, data);
-    end else if (!late_full) begin
-      late_full = 1;
-      late_address = address;
-      late_data = data;
+    end else if (late_count < LATE_ENTRIES) begin
+      late_address[late_count] = address;
+      late_data[late_count] = data;
+      late_count++;
     end else begin
       write_lost = 1;
     end
   endfunction
 
-  // Release the model's freeze, as the ring side does once it sees the request low
+  // Release the model's freeze, as the ring side does once it sees the request low, and land the oldest entry first
   function automatic void thaw();
     freeze = 0;
     if (clear_at_thaw) clear_staging();
     clear_at_thaw = 0;
-    if (late_full) land(late_address, late_data);
-    late_full = 0;
+    for (int entry = 0; entry < late_count; entry++) land(late_address[entry], late_data[entry]);
+    late_count = 0;
   endfunction
 
   initial begin
@@ -116,6 +119,7 @@ module sliven_tb_ring (
     expected_out = '0;
     expected_mask = '1;
     write_lost = 0;
+    late_count = 0;
     if (freeze) clear_at_thaw = 1;
     else clear_staging();
     #1;

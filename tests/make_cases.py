@@ -101,6 +101,16 @@ def make_params():
     sets["reset_boost"] = model.reset_params()
     sets["reset_boost"]["boosts"] = list(sets["reset_boost"]["boosts"])
     sets["reset_boost"]["boosts"][0] = 0x30
+
+    # The late writes of the start-of-frame bursts on top of the reset values, one bank of boosts and two banks
+    sets["late_bank"] = model.reset_params()
+    sets["late_bank"]["boosts"] = list(sets["late_bank"]["boosts"])
+    sets["late_bank"]["boosts"][1] = 0x3C
+    sets["late_bank"]["boosts"][2] = 0x14
+    sets["late_banks"] = model.reset_params()
+    sets["late_banks"]["noise_b"] = 0x0400
+    sets["late_banks"]["boosts"] = list(sets["late_banks"]["boosts"])
+    sets["late_banks"]["boosts"][1] = 0x3C
     return sets
 
 
@@ -118,6 +128,7 @@ FLAT_LEVELS = {"w0": 774}
 PAIRS = [
     ("w0", "soft"), ("w1", "soft"), ("w2", "soft"),
     ("f8a", "reset"), ("f8a", "reset_boost"), ("f8a", "soft"), ("f8a", "strong"), ("f8a", "even"), ("f8a", "odd"),
+    ("f8a", "late_bank"), ("f8a", "late_banks"),
     ("f8b", "reset"), ("f8b", "soft"), ("f8b", "even"), ("f8b", "odd"),
     ("f8c", "sharp"),
     ("f8d", "sharp"), ("f8d", "soft"),
