@@ -656,3 +656,133 @@ no data (the lanes against the south band), and where it meets a path the
 setup and hold slack after routing and at sign-off stay positive, with hold
 repair covering the fast corner. The insertion and skew of the final layout
 are given in the integration guide.
+
+Power
+-----
+
+Budget
+~~~~~~
+
+Release 1.2 must bring sign-off's power figure on the sustained workload, at
+the typical corner on extracted wires with the standard cells and the SRAMs
+together, from the 108.3 mW of releases 1.0 and 1.1 to at most 97.4 mW, the
+specification's goal. Idle and half-rate power stay within 15% and 60% of the
+new full load, so the idle and half-rate figures must fall with it. Sign-off
+averages the activity of the whole workload run, reads an older revision of
+the kit's Liberty than the flow, and counts the clock tree, the registers,
+the logic and the SRAMs. The power analysis in the run records gives each
+unit's share and the factor between the flow's figures and sign-off's.
+
+At full load every valid is high, so the valid-driven gates save nothing,
+and most of the power goes into registers that are clocked every beat and
+into the clock tree that drives them. The tree has about one leaf buffer for
+each eight flip-flops, because of the kit's fanout limit. A saving therefore
+comes from clocking fewer flip-flops each beat. Release 1.2 makes three
+changes, none of which moves a port, a slot or the output delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Flip-flops clocked at full load
+   * - divider retires two quotient bits a stage
+     - 3,296 to 1,664 in the four lanes
+   * - phase of the lanes' coefficients from shared registers and a counter
+     - 272 to 12
+   * - transposes clock only the line that a beat writes
+     - 512 to 64 a clock in each transpose, on average, with 64 clock gates
+       in place of 16
+
+Each change also adds logic that switches every beat: the divider's third
+trial and wider select, and the transposes' read multiplexers and gates. The
+savings in the run records are net of it. At idle and half rate the changes
+save little, so those loads' ratios to the full load rise. The idle and
+half-rate figures of release 1.0 (11.6% and 40.8% of the standard cells'
+full load, run r08) leave room for that.
+
+Divider
+~~~~~~~
+
+G is the 12-bit quotient of 2048 (E - N) by E, formed by restoring
+division, most significant bit first. The first bit compares E - N with E,
+and each later bit compares twice the remainder with E. Release 1.2 forms two
+bits a stage. With A the stage's dividend (E - N in the first stage, twice
+the previous remainder after it) and d = E, the stage forms three trial
+differences at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Decides
+   * - A - d
+     - the first bit, 1 where it is not negative
+   * - 2A - d
+     - the second bit after a first bit of 0
+   * - 2A - 3d
+     - the second bit after a first bit of 1
+
+The remainder is 2A - 3d, 2A - 2d, 2A - d or 2A for the bit pairs 11, 10,
+01 and 00. Where E is not above N the start stage takes a zero dividend and
+forces d odd, as release 1.1 does, so that E = 0 (X = 1 after Xp = 0, for
+example) divides zero by one and gives G = 0 rather than all ones. 3d is formed in each stage from d by a carry-save adder in front
+of the subtraction, so no stage carries it in a register, and each trial
+difference takes one carry-propagate subtraction. The remainder stays below
+E, which is at most 2^30, so it keeps 30 bits, and the quotient is exactly
+that of release 1.1. The divider holds a start stage (d and E - N, or zero
+where E is not above N), five double stages and the quotient register, seven
+clocks in place of thirteen. The gain lane's depth falls from 20 to 14 clocks.
+
+The double stage's delay is derived from release 1.0's single stage at the
+slow corner. There a stage takes 5.83 ns from the clock to the next stage's
+data pin, of which the 31-bit subtraction and the remainder select take
+about 5.4 ns, and ends 1.22 ns inside the clock's period. Two such stages in
+series would need about 11 ns. With the three trials in parallel a stage adds
+one full-adder level (about 0.3 ns) and a three-way select (about 0.2 ns) to
+the one subtraction, so it ends about 0.7 ns inside the period with the
+subtractor as release 1.0 maps it, and synthesis can map a faster adder where
+it needs the margin.
+
+The coefficient store is read back when the scaled coefficient is formed,
+now 12 clocks after the coefficient entered the lane in place of 18. The next
+block writes the same entry 18 clocks after the coefficient entered, so the
+read still sees the right block. The block tag is taken for the output at
+stage 13, before the next block's first beat replaces it at stage 16, so the
+late tag register of release 1.1 goes. The inverse transform follows the
+lanes' valid, so it starts 6 clocks earlier in every slot, and the band
+drains 6 clocks sooner. The band lead, the output timer and the delay D do
+not change.
+
+Phase of the lane's coefficient
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane carries the phase of the same beat, and the beats of a block come
+one a clock with phases 0 to 15 in order. In release 1.1 each lane carried
+its 4-bit phase through its input stages and every divider stage (about 270
+flip-flops in the four lanes). In release 1.2 the lanes take the phase from
+the gain-lane unit: the phase of the input stages from shared registers, and
+the phase at the divider's output from a counter that restarts at each
+block's first beat and counts the valid beats, as the output phase
+``gl_phase`` already does. The phase indexes the weights, the boosts and the
+coefficient store as before.
+
+Transposes
+~~~~~~~~~~
+
+Each transpose is an array of 8 by 8 values of 16 bits. In release 1.1 a
+block entered by shifting the whole array one place every beat, which pushed
+out one line of the block before, so all 1,024 flip-flops were clocked on each
+of the 8 beats of a block. In release 1.2 the array is written and read in
+place. Beat k of a block writes line k and reads line k of the block before,
+before the write replaces it. A line is a column of the array for one block
+and a row for the next, so a block is read across the lines in which the
+block before was written. The values leave in the same order and in the same
+clock as from the shifting array, and a block still leaves only while the
+next one enters, so the flush slots still push the last blocks out. Each
+value has a clock gate of its own, enabled for the beat that writes its line,
+so a beat clocks 8 values (128 flip-flops). The gate enables are decoded one
+clock ahead from the beat index and the direction into registers beside the
+array. In the forward transform the direction toggles on the edge that loads
+the enables of a block's first beat, so that decode takes the direction as it
+will be after the toggle. The read takes one of 16 values for each output (the line index and
+the direction) through a multiplexer that the shifting array did not need.
