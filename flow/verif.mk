@@ -4,7 +4,7 @@ VERIF_DIR := build/verif
 
 .PHONY: reset-check reset-check-selftest reset-check-selftest-output reset-check-selftest-overlap-add power
 .PHONY: reset-random reset-random-selftest
-.PHONY: power-selftest
+.PHONY: power-selftest power-stage
 
 # outputs known from X after both resets, and in the first frame after each reset alone
 reset-check:
@@ -113,3 +113,16 @@ power-selftest:
 	  echo "selftest: the check passed without slow parasitics"; exit 1; fi
 	@grep -E 'FAIL no .*sliven_wts_slow.spef' $(POWER_SELFTEST)/spef.log
 	@echo "selftest: the check failed the idle limit below its ratio and the missing parasitics"
+
+# workload power of a netlist by unit and class, on both Liberty revisions: the synthesized
+# netlist without wires by default, or a placed one with POWER_STAGE=place
+POWER_STAGE ?= synth
+POWER_STAGE_DIR = $(VERIF_DIR)/power_$(POWER_STAGE)
+power-stage:
+	@case $(POWER_STAGE) in \
+	  synth) netlist=$(SYNTH_NETLIST); layout=none ;; \
+	  place) netlist=build/pnr/6_place.v; layout=build/pnr/6_place.def ;; \
+	  *) echo "power-stage: POWER_STAGE is synth or place"; exit 2 ;; \
+	esac; \
+	scripts/power_stage.sh $$netlist $$layout none $(POWER_STAGE_DIR) \
+	  "$(call SIM_FOUR_STATE,%s,sliven_tb)|$(call SIM_ACTIVITY,%s,%s,%s)"
