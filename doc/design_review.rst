@@ -297,3 +297,147 @@ Each is covered in release 1.1 as given in parentheses.
 
 Note that ``late_writes`` sweeps the alignments at one phase of the start of
 frame against ``ring_clk`` and with one idle byte between writes only.
+
+Release 1.2
+-----------
+
+Release 1.2 must cut sign-off's full-load power on the sustained workload
+from 108.3 mW to at most 97.4 mW as a drop-in replacement for release 1.1.
+Its first plan was reviewed against the requirements, the released RTL, the
+run records and the committed views (findings 1.2-20 to 1.2-27). The three
+changes that alter the architecture, the divider, the lanes' phase and the
+transposes, were then written into the specification, section Power, and
+reviewed before their RTL by a reader who had only the requirements, the
+plan and the released RTL, and who worked each case by hand or with small
+calculations (findings 1.2-28 to 1.2-32). The specification holds every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1.2-20
+     - Most of the waste that the first plan listed was already closed in
+       the released RTL: the DC term and M are clocked once a block, the
+       divider reads the coefficient back from the store, SRAM enables are
+       low when idle, and the fanout limit, not the skew target, sizes the
+       tree. That list saves about 5 mW where about 11 mW is needed.
+     - serious
+     - The plan rests on the RTL: a divider that retires two quotient bits a
+       stage carries the goal, with the transposes and the lanes' phase
+       bits, and the divider's stage delay is derived from release 1.0's
+       divider paths before its RTL.
+     - the power analysis of run r08, and each change's saving measured at
+       synthesis and placement
+   * - 1.2-21
+     - The activity of release 1.0's netlist misprices a changed netlist,
+       since renamed or new registers take a default activity.
+     - moderate
+     - Each changed netlist is simulated on the held workload for its own
+       activity.
+     - ``make power-stage`` at synthesis and placement
+   * - 1.2-22
+     - An equal LEF cannot be rebuilt: a rebuild of release 1.0 from the
+       same outline and pin file changed 399 antenna lines and moved the
+       port arcs (late ``pix_out_tdata`` at slow from 3.335 to 3.233 ns).
+     - serious
+     - The LEF keeps size, pins, pin shapes, layers and obstructions; the
+       antenna figures and every port arc are compared with release 1.1's
+       in a table, and each arc stays inside the budget that sign-off
+       holds.
+     - the views comparison of release 1.2's layout
+   * - 1.2-23
+     - Moving the flow to sign-off's older Liberty would give away about
+       0.13 ns of setup slack.
+     - moderate
+     - Timing closure and the views stay on the kit's newer Liberty, and
+       power is reported on both revisions; only the via resistances move
+       to the technology LEF's.
+     - the flow's timing reports, and the power analysis on both revisions
+       (run r08)
+   * - 1.2-24
+     - The hand-off SDC check passes or fails on a random draw: it allows
+       2 ps between the written SDC and sign-off's port slacks, while
+       sign-off counts a budget from one register whose offset from the
+       mean arrival was 1.3 ps on release 1.0 and 3.2 ps on release 1.1.
+     - serious
+     - The check compares like with like, and is seen to fail once on a
+       wrong budget.
+     - the views check and its self-test on release 1.2's layout
+   * - 1.2-25
+     - Earlier releases can no longer be signed off at their commits, since
+       the lock now holds the power goal and the testbench.
+     - minor
+     - The README names each release's commit, what it was signed off
+       against, and that a rerun there fails the lock.
+     - the README, section Status
+   * - 1.2-26
+     - A test for a mutant in changed RTL cannot join the held bench, which
+       already has the twelve runs that sign-off allows.
+     - minor
+     - A survivor in changed RTL gets a test in a bench of its own, which
+       counts in CI but not at a release; if the release's mutant check
+       then falls short, the survivor stays open and names that test.
+     - the mutant check in CI and at the release run
+   * - 1.2-27
+     - Sign-off's figure is an average over the whole workload run, so a
+       saving inside the load window counts less there.
+     - minor
+     - The analysis gives the factor between the flow's figure and
+       sign-off's.
+     - run r08
+   * - 1.2-28
+     - The plan's start stage took d = E, so E = 0 (X = 1 after Xp = 0)
+       makes every trial zero and gives G = 4095 and Y = 2 where the model
+       gives 0.
+     - moderate
+     - The start stage forces d odd where E is not above N, as release 1.1
+       does.
+     - the divider's unit test with E = 0, and the bench runs
+   * - 1.2-29
+     - At idle every valid is low, so the changes save nothing there, and
+       the transposes' added gates raise the idle clock load; idle and half
+       rate rise as fractions of the lower full load.
+     - moderate
+     - Release 1.0's idle and half-rate figures (11.6% and 40.8% of the
+       standard cells' full load) were read before the RTL and leave room;
+       the three loads are measured again on release 1.2's layout.
+     - run r08, and ``make power`` on release 1.2's layout
+   * - 1.2-30
+     - The savings table counted flip-flops only, not the logic that the
+       changes add: the divider's third trial and wider select, the
+       transposes' gates and read multiplexers (about 640 mux4 cells each).
+     - moderate
+     - Each saving is stated net of the added logic, from the per-unit
+       analysis, and measured.
+     - ``make power-stage`` at synthesis and placement, by unit and class
+   * - 1.2-31
+     - The table's counts did not match the RTL: the phase bits were counted
+       in the divider and again apart, the shared phase needs 12 flip-flops,
+       not 8, and the plan's "512 of 1,024 opened on a column write" is
+       wrong, since every beat opens all 1,024.
+     - minor
+     - The specification's table gives the counts of the RTL.
+     - flip-flop counts by unit of the synthesized netlists
+   * - 1.2-32
+     - In the forward transform the direction toggles on the edge that loads
+       the first beat's enables, so enables decoded from the register open
+       row 0 instead of column 0 and the next read returns the new block's
+       value.
+     - minor
+     - The decode takes the direction after the toggle.
+     - the transposes' unit test against the shifting array, and the bench
+       runs
+
+The reader also worked these cases through and found them sound: the
+two-bit stage against restoring division on edge cases and random pairs,
+with 30 bits of remainder enough; the lane's depth of 14 against the
+coefficient store's write and read-back and the tag handover; the units
+downstream and the band's drain; the phase counter for whole and truncated
+blocks; the in-place arrays against the shifting arrays over whole blocks of
+both directions; and the power-structure rules after the changes (about 92%
+of flip-flops behind gates, at most 41 on a gate).

@@ -734,14 +734,15 @@ where E is not above N), five double stages and the quotient register, seven
 clocks in place of thirteen. The gain lane's depth falls from 20 to 14 clocks.
 
 The double stage's delay is derived from release 1.0's single stage at the
-slow corner. There a stage takes 5.83 ns from the clock to the next stage's
-data pin, of which the 31-bit subtraction and the remainder select take
-about 5.4 ns, and ends 1.22 ns inside the clock's period. Two such stages in
-series would need about 11 ns. With the three trials in parallel a stage adds
-one full-adder level (about 0.3 ns) and a three-way select (about 0.2 ns) to
-the one subtraction, so it ends about 0.7 ns inside the period with the
-subtractor as release 1.0 maps it, and synthesis can map a faster adder where
-it needs the margin.
+slow corner (run r08). There a stage takes 5.8 to 6.4 ns from the clock to
+the next stage's data pin, of which the 31-bit subtraction and the remainder
+select take about 5.4 ns, and ends 0.68 to 1.22 ns inside the clock's period.
+Two such stages in series would need about 11 ns. With the three trials in
+parallel a stage adds one full-adder level (about 0.3 ns) and a wider select
+(about 0.2 ns) to the one subtraction. With the subtractor as release 1.0
+maps it, where synthesis had slack to spare, the worst stage would then end
+about 0.2 ns inside the period before sign-off's derate, so synthesis must
+map a faster subtraction there.
 
 The coefficient store is read back when the scaled coefficient is formed,
 now 12 clocks after the coefficient entered the lane in place of 18. The next

@@ -115,14 +115,15 @@ power-selftest:
 	@echo "selftest: the check failed the idle limit below its ratio and the missing parasitics"
 
 # workload power of a netlist by unit and class, on both Liberty revisions: the synthesized
-# netlist without wires by default, or a placed one with POWER_STAGE=place
+# netlist without wires by default, or a placed one with POWER_STAGE=place (no clock tree) or cts
 POWER_STAGE ?= synth
 POWER_STAGE_DIR = $(VERIF_DIR)/power_$(POWER_STAGE)
 power-stage:
 	@case $(POWER_STAGE) in \
 	  synth) netlist=$(SYNTH_NETLIST); layout=none ;; \
 	  place) netlist=build/pnr/6_place.v; layout=build/pnr/6_place.def ;; \
-	  *) echo "power-stage: POWER_STAGE is synth or place"; exit 2 ;; \
+	  cts) netlist=from-layout; layout=build/pnr/8_cts.def ;; \
+	  *) echo "power-stage: POWER_STAGE is synth, place or cts"; exit 2 ;; \
 	esac; \
 	scripts/power_stage.sh $$netlist $$layout none $(POWER_STAGE_DIR) \
 	  "$(call SIM_FOUR_STATE,%s,sliven_tb)|$(call SIM_ACTIVITY,%s,%s,%s)"

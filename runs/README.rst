@@ -99,6 +99,17 @@ before the clock tree. Overflow is in global-route tracks.
      - 0
      - 62 cells added
      - r07_release_1_1.rst
+   * - r08
+     - e2f6d6a on r05's layout
+     - power analysis by unit and class, sign-off's power check alone
+       (108.28 mW)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r05's layout
+     - r08_power_analysis.rst
 
 CI (``scripts/ci.sh`` in a clean clone with an empty home) takes the
 full-size design from the RTL to the checked GDS, with the bench, coverage,

@@ -24,11 +24,21 @@ fail() {
   echo "power_stage: FAIL $1"
   exit 1
 }
+mkdir -p $out
+
+# Write the netlist of a layout that has none
+if [ $netlist = from-layout ]; then
+  [ -s $layout ] || fail "no $layout"
+  { echo "source flow/settings.tcl"; echo 'read_lef $TECH_LEF'; echo 'read_lef $SC_LEF'; echo 'read_lef $SRAM_LEF'
+    echo "read_def $layout"; echo "write_verilog $out/layout.v"; } > $out/write_netlist.tcl
+  openroad -no_init -no_splash -exit -threads 2 $out/write_netlist.tcl > $out/write_netlist.log 2>&1 \
+    || fail "no netlist written from $layout, see $out/write_netlist.log"
+  netlist=$out/layout.v
+fi
 for file in $netlist $liberty_kit $liberty_signoff $sram_liberty $([ $layout = none ] || echo $layout) \
   $([ $spef = none ] || echo $spef); do
   [ -s $file ] || fail "no $file"
 done
-mkdir -p $out
 cp $netlist $out/netlist.v
 
 # List the RTL and the netlist, each with the kit's models and the bench
