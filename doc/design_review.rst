@@ -164,7 +164,8 @@ release 1.0. The first reading was of a design, since withdrawn, that made
 second was of the two-entry buffer that replaced it. These findings
 keep the numbers of that review with the prefix 1.1, so 1.1-12 is not finding
 12 above. Finding 1.1-20 records a limit of the release 1.0 layout that the
-ECO has to work around.
+ECO has to work around. The make targets and files named in this table are
+those of release 1.1's commits (README, section Status).
 
 .. list-table::
    :header-rows: 1

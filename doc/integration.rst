@@ -602,9 +602,10 @@ taken out and put back, and no cell of release 1.0 moved or was removed
      - the ring domain's chain (chain 15) holds 1,145 flip-flops, 20 more;
        the chain list of release 1.1 is ``build/eco/pnr/eco.chains``
 
-You build release 1.1 with ``make eco-views``, which first builds release
-1.0's layout, then the change and its views into ``build/eco/views/``. Its LEF
-and Liberty models are also committed under ``views/release_1.1/``.
+You build release 1.1 at its commit (cf078e9) with ``make eco-views``,
+which first builds release 1.0's layout, then the change and its views into
+``build/eco/views/``. Its LEF and Liberty models are committed there under
+``views/release_1.1/``.
 
 What was not run or rests on an estimate
 ----------------------------------------
