@@ -7,10 +7,8 @@ module sliven_divider (
   input  logic        in_valid,
   input  logic [30:0] energy,
   input  logic [23:0] noise,
-  input  logic [3:0]  in_phase,
   output logic        out_valid,
-  output logic [11:0] gain,
-  output logic [3:0]  out_phase
+  output logic [11:0] gain
 );
 
   // stage valids
@@ -38,7 +36,6 @@ module sliven_divider (
   logic start_remainder_clk;
   logic [30:0] start_divisor;
   logic [30:0] start_remainder;
-  logic [3:0] start_phase;
 
   assign difference = {1'b0, energy} - {8'd0, noise};
   assign positive = !difference[31] && difference[30:0] != 31'd0;
@@ -64,14 +61,12 @@ module sliven_divider (
 
   always_ff @(posedge start_remainder_clk) begin
     start_remainder <= positive ? difference[30:0] : 31'd0;
-    start_phase <= in_phase;
   end
 
   // restoring steps, quotient bit 11 first
   for (genvar step = 0; step < 11; step++) begin : g_step
     logic [30:0] dividend;
     logic [30:0] divisor_in;
-    logic [3:0] phase_in;
     logic [step:0] quotient_next;
     logic [31:0] trial;
     logic quotient_bit;
@@ -80,7 +75,6 @@ module sliven_divider (
     logic [30:0] divisor;
     logic [step:0] quotient;
     logic [29:0] remainder;
-    logic [3:0] phase;
 
     assign trial = {1'b0, dividend} - {1'b0, divisor_in};
     assign quotient_bit = !trial[31];
@@ -88,12 +82,10 @@ module sliven_divider (
     if (step == 0) begin : g_source
       assign dividend = start_remainder;
       assign divisor_in = start_divisor;
-      assign phase_in = start_phase;
       assign quotient_next = quotient_bit;
     end else begin : g_source
       assign dividend = {g_step[step-1].remainder, 1'b0};
       assign divisor_in = g_step[step-1].divisor;
-      assign phase_in = g_step[step-1].phase;
       assign quotient_next = {g_step[step-1].quotient, quotient_bit};
     end
 
@@ -118,7 +110,6 @@ module sliven_divider (
 
     always_ff @(posedge remainder_clk) begin
       remainder <= quotient_bit ? trial[29:0] : dividend[29:0];
-      phase <= phase_in;
     end
   end
 
@@ -137,7 +128,6 @@ module sliven_divider (
 
   always_ff @(posedge last_clk) begin
     gain <= {g_step[10].quotient, !last_trial[31]};
-    out_phase <= g_step[10].phase;
   end
 
 endmodule

@@ -6,6 +6,9 @@ module sliven_gain_lane (
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic [3:0]   in_phase,
+  input  logic [3:0]   stage1_phase,
+  input  logic [3:0]   stage2_phase,
+  input  logic [3:0]   gain_phase,
   input  logic         in_first,
   input  logic         in_store,
   input  logic [15:0]  in_data,
@@ -49,7 +52,6 @@ module sliven_gain_lane (
   // input bank
   logic input_clk;
   logic signed [15:0] x1;
-  logic [3:0] phase1;
   logic first1;
 
   sliven_clock_gate u_input_gate (
@@ -61,7 +63,6 @@ module sliven_gain_lane (
 
   always_ff @(posedge input_clk) begin
     x1 <= in_data;
-    phase1 <= in_phase;
     first1 <= in_first;
   end
 
@@ -92,7 +93,6 @@ module sliven_gain_lane (
   logic stage2_clk;
   logic signed [15:0] x2;
   logic signed [15:0] previous2;
-  logic [3:0] phase2;
 
   sliven_clock_gate u_stage2_gate (
     .clk(clk),
@@ -103,8 +103,7 @@ module sliven_gain_lane (
 
   always_ff @(posedge stage2_clk) begin
     x2 <= x1;
-    previous2 <= first1 ? x1 : stored[phase1];
-    phase2 <= phase1;
+    previous2 <= first1 ? x1 : stored[stage1_phase];
   end
 
   // squares and weight
@@ -115,7 +114,6 @@ module sliven_gain_lane (
   logic [30:0] square3;
   logic [30:0] previous_square3;
   logic [7:0] weight3;
-  logic [3:0] phase3;
 
   assign square_current = x2 * x2;
   assign square_previous = previous2 * previous2;
@@ -136,12 +134,11 @@ module sliven_gain_lane (
 
   always_ff @(posedge stage3_current_clk) begin
     square3 <= square_current[30:0];
-    weight3 <= lane_weights[8*phase2 +: 8];
+    weight3 <= lane_weights[8*stage2_phase +: 8];
   end
 
   always_ff @(posedge stage3_previous_clk) begin
     previous_square3 <= square_previous[30:0];
-    phase3 <= phase2;
   end
 
   // energy and noise
@@ -150,7 +147,6 @@ module sliven_gain_lane (
   logic stage4_clk;
   logic [30:0] energy4;
   logic [23:0] noise4;
-  logic [3:0] phase4;
 
   assign square_sum = square3 + previous_square3;
   assign weighted_noise = weight3 * noise_product;
@@ -165,12 +161,10 @@ module sliven_gain_lane (
   always_ff @(posedge stage4_clk) begin
     energy4 <= square_sum[31:1];
     noise4 <= weighted_noise[39:16];
-    phase4 <= phase3;
   end
 
   // gain
   logic [11:0] gain17;
-  logic [3:0] phase17;
 
   sliven_divider u_divider (
     .clk(clk),
@@ -179,10 +173,8 @@ module sliven_gain_lane (
     .in_valid(valid4),
     .energy(energy4),
     .noise(noise4),
-    .in_phase(phase4),
     .out_valid(valid17),
-    .gain(gain17),
-    .out_phase(phase17)
+    .gain(gain17)
   );
 
   // scale and coefficient
@@ -191,7 +183,7 @@ module sliven_gain_lane (
   logic [19:0] scale18;
   logic signed [15:0] x18;
 
-  assign scale = gain17 * lane_boosts[8*phase17 +: 8];
+  assign scale = gain17 * lane_boosts[8*gain_phase +: 8];
 
   sliven_clock_gate u_stage18_gate (
     .clk(clk),
@@ -204,7 +196,7 @@ module sliven_gain_lane (
   // The next block writes this entry at the end of this cycle at the earliest, so the read still sees this block.
   always_ff @(posedge stage18_clk) begin
     scale18 <= scale;
-    x18 <= stored[phase17];
+    x18 <= stored[gain_phase];
   end
 
   // partial products

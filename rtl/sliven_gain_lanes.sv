@@ -23,10 +23,11 @@ module sliven_gain_lanes
 
   localparam int LATENCY = 20;
 
-  // block tag at the input
+  // block tag and phase at the input
   logic head;
   logic tag_clk;
   logic [TAG_BITS-1:0] block_tag;
+  logic [3:0] stage1_phase;
   logic [TAG_BITS-1:0] current_tag;
   logic store_beat;
 
@@ -43,6 +44,7 @@ module sliven_gain_lanes
 
   always_ff @(posedge tag_clk) begin
     block_tag <= current_tag;
+    stage1_phase <= cf_phase;
   end
 
   // stage valids and block heads
@@ -56,6 +58,40 @@ module sliven_gain_lanes
     end else begin
       pipe_valid <= {pipe_valid[LATENCY-2:0], cf_valid};
       pipe_head <= {pipe_head[LATENCY-3:0], head};
+    end
+  end
+
+  // phase of the lanes' second stage
+  logic stage2_phase_clk;
+  logic [3:0] stage2_phase;
+
+  sliven_clock_gate u_stage2_phase_gate (
+    .clk(clk),
+    .enable(pipe_valid[0]),
+    .test_enable(scan_en),
+    .gated_clk(stage2_phase_clk)
+  );
+
+  always_ff @(posedge stage2_phase_clk) begin
+    stage2_phase <= stage1_phase;
+  end
+
+  // Count the phase at the dividers' output, since every block's beats come in phase order.
+  logic gain_phase_clk;
+  logic [3:0] gain_phase;
+
+  sliven_clock_gate u_gain_phase_gate (
+    .clk(clk),
+    .enable(pipe_valid[15]),
+    .test_enable(scan_en),
+    .gated_clk(gain_phase_clk)
+  );
+
+  always_ff @(posedge gain_phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_phase <= 4'd0;
+    end else begin
+      gain_phase <= pipe_head[15] ? 4'd0 : gain_phase + 4'd1;
     end
   end
 
@@ -80,6 +116,9 @@ module sliven_gain_lanes
       .scan_en(scan_en),
       .in_valid(cf_valid),
       .in_phase(cf_phase),
+      .stage1_phase(stage1_phase),
+      .stage2_phase(stage2_phase),
+      .gain_phase(gain_phase),
       .in_first(current_tag[TAG_FIRST]),
       .in_store(store_beat),
       .in_data(cf_data[16*lane +: 16]),
