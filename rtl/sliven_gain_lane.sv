@@ -24,9 +24,9 @@ module sliven_gain_lane (
   logic valid2;
   logic valid3;
   logic valid4;
-  logic valid17;
-  logic valid18;
-  logic valid19;
+  logic valid11;
+  logic valid12;
+  logic valid13;
   logic [15:0] write_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,16 +35,16 @@ module sliven_gain_lane (
       valid2 <= 1'b0;
       valid3 <= 1'b0;
       valid4 <= 1'b0;
-      valid18 <= 1'b0;
-      valid19 <= 1'b0;
+      valid12 <= 1'b0;
+      valid13 <= 1'b0;
       write_select <= '0;
     end else begin
       valid1 <= in_valid;
       valid2 <= valid1;
       valid3 <= valid2;
       valid4 <= valid3;
-      valid18 <= valid17;
-      valid19 <= valid18;
+      valid12 <= valid11;
+      valid13 <= valid12;
       write_select <= in_store ? (16'd1 << in_phase) : 16'd0;
     end
   end
@@ -164,7 +164,7 @@ module sliven_gain_lane (
   end
 
   // gain
-  logic [11:0] gain17;
+  logic [11:0] gain11;
 
   sliven_divider u_divider (
     .clk(clk),
@@ -173,52 +173,52 @@ module sliven_gain_lane (
     .in_valid(valid4),
     .energy(energy4),
     .noise(noise4),
-    .out_valid(valid17),
-    .gain(gain17)
+    .out_valid(valid11),
+    .gain(gain11)
   );
 
   // scale and coefficient
   logic [19:0] scale;
-  logic stage18_clk;
-  logic [19:0] scale18;
-  logic signed [15:0] x18;
+  logic stage12_clk;
+  logic [19:0] scale12;
+  logic signed [15:0] x12;
 
-  assign scale = gain17 * lane_boosts[8*gain_phase +: 8];
+  assign scale = gain11 * lane_boosts[8*gain_phase +: 8];
 
-  sliven_clock_gate u_stage18_gate (
+  sliven_clock_gate u_stage12_gate (
     .clk(clk),
-    .enable(valid17),
+    .enable(valid11),
     .test_enable(scan_en),
-    .gated_clk(stage18_clk)
+    .gated_clk(stage12_clk)
   );
 
   // Read X back from the store instead of carrying it through the divider.
-  // The next block writes this entry at the end of this cycle at the earliest, so the read still sees this block.
-  always_ff @(posedge stage18_clk) begin
-    scale18 <= scale;
-    x18 <= stored[gain_phase];
+  // The next block writes this entry six clocks later at the earliest, so the read still sees this block.
+  always_ff @(posedge stage12_clk) begin
+    scale12 <= scale;
+    x12 <= stored[gain_phase];
   end
 
   // partial products
   logic signed [25:0] low_product;
   logic signed [25:0] high_product;
-  logic stage19_clk;
-  logic signed [25:0] low19;
-  logic signed [25:0] high19;
+  logic stage13_clk;
+  logic signed [25:0] low13;
+  logic signed [25:0] high13;
 
-  assign low_product = x18 * $signed({1'b0, scale18[9:0]});
-  assign high_product = x18 * $signed({1'b0, scale18[19:10]});
+  assign low_product = x12 * $signed({1'b0, scale12[9:0]});
+  assign high_product = x12 * $signed({1'b0, scale12[19:10]});
 
-  sliven_clock_gate u_stage19_gate (
+  sliven_clock_gate u_stage13_gate (
     .clk(clk),
-    .enable(valid18),
+    .enable(valid12),
     .test_enable(scan_en),
-    .gated_clk(stage19_clk)
+    .gated_clk(stage13_clk)
   );
 
-  always_ff @(posedge stage19_clk) begin
-    low19 <= low_product;
-    high19 <= high_product;
+  always_ff @(posedge stage13_clk) begin
+    low13 <= low_product;
+    high13 <= high_product;
   end
 
   // round and saturate
@@ -227,13 +227,13 @@ module sliven_gain_lane (
   logic signed [15:0] saturated;
   logic output_clk;
 
-  assign scaled = (36'(high19) <<< 10) + 36'(low19) + 36'sd32768;
+  assign scaled = (36'(high13) <<< 10) + 36'(low13) + 36'sd32768;
   assign rounded = scaled[35:16];
   assign saturated = rounded > 20'sd32767 ? 16'sh7fff : rounded < -20'sd32768 ? 16'sh8000 : rounded[15:0];
 
   sliven_clock_gate u_output_gate (
     .clk(clk),
-    .enable(valid19),
+    .enable(valid13),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );

@@ -21,7 +21,7 @@ module sliven_gain_lanes
   output logic                busy
 );
 
-  localparam int LATENCY = 20;
+  localparam int LATENCY = 14;
 
   // block tag and phase at the input
   logic head;
@@ -82,7 +82,7 @@ module sliven_gain_lanes
 
   sliven_clock_gate u_gain_phase_gate (
     .clk(clk),
-    .enable(pipe_valid[15]),
+    .enable(pipe_valid[9]),
     .test_enable(scan_en),
     .gated_clk(gain_phase_clk)
   );
@@ -91,7 +91,7 @@ module sliven_gain_lanes
     if (!rst_n) begin
       gain_phase <= 4'd0;
     end else begin
-      gain_phase <= pipe_head[15] ? 4'd0 : gain_phase + 4'd1;
+      gain_phase <= pipe_head[9] ? 4'd0 : gain_phase + 4'd1;
     end
   end
 
@@ -164,31 +164,18 @@ module sliven_gain_lanes
     noise_product <= 32'(noise_low) + {1'b0, noise_high, 8'd0} + {8'd0, noise_b, 8'd0};
   end
 
-  // Hand the tag over in stage 16, before the next block replaces it in stage 1.
-  logic late_tag_clk;
+  // Take the tag in stage 13, before the next block replaces it in stage 16.
   logic output_tag_clk;
-  logic [TAG_BITS-1:0] late_tag;
-
-  sliven_clock_gate u_late_tag_gate (
-    .clk(clk),
-    .enable(pipe_head[15]),
-    .test_enable(scan_en),
-    .gated_clk(late_tag_clk)
-  );
 
   sliven_clock_gate u_output_tag_gate (
     .clk(clk),
-    .enable(pipe_head[18]),
+    .enable(pipe_head[12]),
     .test_enable(scan_en),
     .gated_clk(output_tag_clk)
   );
 
-  always_ff @(posedge late_tag_clk) begin
-    late_tag <= block_tag;
-  end
-
   always_ff @(posedge output_tag_clk) begin
-    gl_tag <= late_tag;
+    gl_tag <= block_tag;
   end
 
   // output phase
@@ -196,7 +183,7 @@ module sliven_gain_lanes
 
   sliven_clock_gate u_phase_gate (
     .clk(clk),
-    .enable(pipe_valid[18]),
+    .enable(pipe_valid[12]),
     .test_enable(scan_en),
     .gated_clk(phase_clk)
   );
@@ -205,7 +192,7 @@ module sliven_gain_lanes
     if (!rst_n) begin
       gl_phase <= 4'd0;
     end else begin
-      gl_phase <= pipe_head[18] ? 4'd0 : gl_phase + 4'd1;
+      gl_phase <= pipe_head[12] ? 4'd0 : gl_phase + 4'd1;
     end
   end
 
