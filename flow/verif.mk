@@ -127,3 +127,42 @@ power-stage:
 	esac; \
 	scripts/power_stage.sh $$netlist $$layout none $(POWER_STAGE_DIR) \
 	  "$(call SIM_FOUR_STATE,%s,sliven_tb)|$(call SIM_ACTIVITY,%s,%s,%s)"
+
+# divider against the exact gain, edge cases and random pairs
+DIVIDER_TEST_DIR := $(VERIF_DIR)/divider
+DIVIDER_TEST_FILES = +define+FUNCTIONAL $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v rtl/sliven_clock_gate.sv $(1) tests/divider/sliven_divider_test.sv
+
+# Run the test on one copy of the divider: $(call DIVIDER_TEST,DIVIDER_FILE,OUT_DIR).
+DIVIDER_TEST = mkdir -p $(2) && printf "%s\n" $(call DIVIDER_TEST_FILES,$(1)) > $(2)/files.f \
+  && echo "divider-test: $(1), log in $(2)/sim.log" \
+  && { timeout 600 $(call SIM_FOUR_STATE,$(2)/files.f,sliven_divider_test) > $(2)/sim.log 2>&1; \
+  status=$$?; grep '^divider_test:' $(2)/sim.log; echo "divider-test: simulator exit $$status"; \
+  [ $$status -eq 0 ] && grep -q '^DIVIDER TEST PASS' $(2)/sim.log; }
+
+.PHONY: divider-test divider-test-selftest
+divider-test:
+	@rm -rf $(DIVIDER_TEST_DIR)
+	@$(call DIVIDER_TEST,rtl/sliven_divider.sv,$(DIVIDER_TEST_DIR)) || { echo "DIVIDER TEST FAIL"; exit 1; }
+	@echo "DIVIDER TEST PASS"
+
+# Two broken copies, each of which the test must fail on its own checks: one that no longer forces the divisor
+# odd where E is not above N, and one whose third trial is off by one. The first must also fire zero_gain.
+DIVIDER_SELFTEST_DIR := $(VERIF_DIR)/divider_selftest
+divider-test-selftest:
+	@rm -rf $(DIVIDER_SELFTEST_DIR)
+	@mkdir -p $(DIVIDER_SELFTEST_DIR)/odd $(DIVIDER_SELFTEST_DIR)/trial
+	@sed 's/energy\[0\] || !positive/energy[0]/' rtl/sliven_divider.sv > $(DIVIDER_SELFTEST_DIR)/odd/sliven_divider.sv
+	@sed 's/{partial_carry\[30:0\], 1.b1}/{partial_carry[30:0], 1'"'"'b0}/' rtl/sliven_divider.sv \
+	  > $(DIVIDER_SELFTEST_DIR)/trial/sliven_divider.sv
+	@for copy in odd trial; do \
+	  if cmp -s rtl/sliven_divider.sv $(DIVIDER_SELFTEST_DIR)/$$copy/sliven_divider.sv; then \
+	    echo "selftest: the $$copy copy is not broken"; exit 1; fi; \
+	  if $(call DIVIDER_TEST,$(DIVIDER_SELFTEST_DIR)/$$copy/sliven_divider.sv,$(DIVIDER_SELFTEST_DIR)/$$copy); then \
+	    echo "selftest: the test passed the $$copy copy"; exit 1; fi; \
+	  grep -q '^divider_test: ERROR E .* gave G' $(DIVIDER_SELFTEST_DIR)/$$copy/sim.log \
+	    || { echo "selftest: the test failed the $$copy copy, but on no wrong gain"; exit 1; }; \
+	done
+	@grep -q 'zero_gain' $(DIVIDER_SELFTEST_DIR)/odd/sim.log \
+	  || { echo "selftest: the divider's zero_gain assertion did not fire on the odd copy"; exit 1; }
+	@echo "selftest: the test failed both broken copies of the divider on wrong gains, and zero_gain fired on the first"
