@@ -39,10 +39,9 @@ for {set step 1} {$step < 11} {incr step} {
   }
   set from [dict get $steps $previous]
   set to [dict get $steps $step]
-  with_output_to_variable text {report_checks -from $from -to $to -path_delay max -format end -digits 3 -group_path_count 1}
-  if {![regexp -line {^\S+\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*\(?\w*\)?$} $text -> required arrival slack]} {
+  with_output_to_variable text [list report_checks -from $from -to $to -path_delay max -format end -digits 3]
+  if {![regexp -line {^\S+\s+\(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $text -> required arrival slack]} {
     puts "divider_paths: FAIL no path into step $step"
-    puts "TEXT<$text>"
     exit 1
   }
   puts [format "STEP %d required %.3f arrival %.3f slack %.3f" $step $required $arrival $slack]
