@@ -189,8 +189,9 @@ N is in the units of E, so a, b and the weights set the noise power of each
 frequency as a function of the block's mean. G never exceeds 2048, which is
 reached where N = 0. With the reset values (a = b = 0, weights 1.0, boosts
 1.0) every coefficient with E > 0 passes unchanged. A coefficient with E = 0
-(X = 1 or -1 after Xp = 0, for example) is cleared, since G is 0 there. The divider is a restoring divider
-that produces the 12 bits of G one a stage, so the quotient is exact.
+(X = 1 or -1 after Xp = 0, for example) is cleared, since G is 0 there. The divider is a restoring divider,
+so the quotient is exact. Release 1.2's divider produces two bits of G a
+stage (section Power), where releases 1.0 and 1.1 produced one.
 
 Inverse transform
 ~~~~~~~~~~~~~~~~~
