@@ -18,7 +18,12 @@ out=$3
 simulate=$4
 activity_options=$5
 loads="workload idle half_rate"
-corners="typ slow"
+corners="typ slow typ_platform"
+
+# The flow platform's older Liberty revision, which sign-off reads, at typical on the typical wires
+spef_corner() {
+  echo ${1%_platform}
+}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # Stop before any run on a missing input
@@ -33,7 +38,7 @@ for limit in IDLE_LIMIT HALF_RATE_LIMIT; do
   fi
 done
 layout=${netlist%.v}.def
-for file in $netlist $layout $(for corner in $corners; do echo $spef_dir/sliven_wts_$corner.spef; done); do
+for file in $netlist $layout $(for corner in $corners; do echo $spef_dir/sliven_wts_$(spef_corner $corner).spef; done); do
   if [ ! -s $file ]; then
     fail "no $file"
   fi
@@ -49,7 +54,7 @@ else
   cp $netlist $out/layout/
 fi
 cp $layout $out/layout/
-for corner in $corners; do
+for corner in typ slow; do
   cp $spef_dir/sliven_wts_$corner.spef $out/layout/
 done
 netlist=$out/layout/$(basename $netlist)
@@ -106,11 +111,11 @@ for load in $loads; do
 done
 echo "power_loads: activity ready in $(( $(date +%s) - begin )) s"
 
-# Report the loads at the typical and the slow corner, each corner in a session of its own
+# Report the loads at the typical and the slow corner, and at typical on the older revision, each in a session of its own
 begin=$(date +%s)
 rm -f $out/power_*.log
 for corner in $corners; do
-  LAYOUT=$layout SPEF=$out/layout/sliven_wts_$corner.spef ACTIVITY_DIR=$out LOADS="$loads" CORNER=$corner \
+  LAYOUT=$layout SPEF=$out/layout/sliven_wts_$(spef_corner $corner).spef ACTIVITY_DIR=$out LOADS="$loads" CORNER=$corner \
     openroad -no_init -no_splash -exit -threads 2 scripts/power_loads.tcl > $out/power_$corner.log 2>&1 &
 done
 wait
@@ -121,7 +126,7 @@ fi
 
 # Take the figures, eight numbers a line
 number='[0-9]+(\.[0-9]+)?'
-pattern="^POWER [a-z_]+ [a-z]+ clock $number registers $number combinational $number leakage $number cells $number srams $number\$"
+pattern="^POWER [a-z_]+ [a-z_]+ clock $number registers $number combinational $number leakage $number cells $number srams $number\$"
 grep -hE "$pattern" $out/power_*.log | sort > $out/power.txt
 for corner in $corners; do
   for load in $loads; do
@@ -136,10 +141,10 @@ figure() {
 }
 
 # Print the breakdown, then compare idle and half rate with the full load
-printf "power_loads: %-4s %-9s %8s %10s %14s %8s %8s %8s\n" corner load "clock" registers combinational leakage cells SRAMs
+printf "power_loads: %-12s %-9s %8s %10s %14s %8s %8s %8s\n" corner load "clock" registers combinational leakage cells SRAMs
 for corner in $corners; do
   for load in $loads; do
-    printf "power_loads: %-4s %-9s %8.3f %10.3f %14.3f %8.3f %8.3f %8.3f\n" $corner $load $(figure $load $corner clock) \
+    printf "power_loads: %-12s %-9s %8.3f %10.3f %14.3f %8.3f %8.3f %8.3f\n" $corner $load $(figure $load $corner clock) \
       $(figure $load $corner registers) $(figure $load $corner combinational) $(figure $load $corner leakage) \
       $(figure $load $corner cells) $(figure $load $corner srams)
   done
@@ -155,7 +160,7 @@ for corner in $corners; do
   fi
   idle_ratio=$(echo "scale=4; $idle / $full" | bc)
   half_ratio=$(echo "scale=4; $half / $full" | bc)
-  printf "power_loads: %-4s standard cells full %.3f mW, idle %.3f mW (%.1f%%, limit %.0f%%), half rate %.3f mW (%.1f%%, limit %.0f%%)\n" \
+  printf "power_loads: %-12s standard cells full %.3f mW, idle %.3f mW (%.1f%%, limit %.0f%%), half rate %.3f mW (%.1f%%, limit %.0f%%)\n" \
     $corner $full $idle $(echo "$idle_ratio * 100" | bc) $(echo "$IDLE_LIMIT * 100" | bc) \
     $half $(echo "$half_ratio * 100" | bc) $(echo "$HALF_RATE_LIMIT * 100" | bc)
   if [ $(echo "$idle_ratio > $IDLE_LIMIT" | bc) -eq 1 ]; then

@@ -5,7 +5,12 @@ set corner $::env(CORNER)
 set libraries [dict get {
   typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ_platform {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
 } $corner]
+set cell_liberty $PDK_DIR/libs.ref/sg13g2_stdcell/lib/[lindex $libraries 0].lib
+if {$corner eq "typ_platform"} {
+  set cell_liberty $PLATFORM_DIR/lib/[lindex $libraries 0].lib
+}
 
 proc fail {message} {
   puts "power: FAIL $message"
@@ -13,7 +18,7 @@ proc fail {message} {
 }
 
 # Load the cells and SRAMs of the corner
-read_liberty $PDK_DIR/libs.ref/sg13g2_stdcell/lib/[lindex $libraries 0].lib
+read_liberty $cell_liberty
 read_liberty $PDK_DIR/libs.ref/sg13g2_sram/lib/${SRAM_MASTER}_[lindex $libraries 1].lib
 
 # Read the routed layout with the corner's extracted wires
