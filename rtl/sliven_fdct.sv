@@ -38,19 +38,19 @@ module sliven_fdct
   // Track the rows through the pass
   beat_t row_multiply;
   beat_t row_even;
-  logic  row_shift;
+  logic  enable_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_multiply <= '0;
       row_even <= '0;
-      row_shift <= 1'b0;
+      enable_load <= 1'b0;
     end else begin
       row_multiply.valid <= bf_valid;
       row_multiply.index <= bf_row;
       row_multiply.tag <= bf_tag;
       row_even <= row_multiply;
-      row_shift <= row_even.valid;
+      enable_load <= row_multiply.valid || row_even.valid;
     end
   end
 
@@ -75,7 +75,7 @@ module sliven_fdct
   end
 
   // Track the blocks in the transpose
-  // A block leaves only while the next one enters, so each entering row pushes out one column
+  // A block leaves only while the next one enters, so each entering row reads out one column
   // of the block before it.
   logic                shift_across;
   logic                held_valid;
@@ -103,49 +103,59 @@ module sliven_fdct
     end
   end
 
-  // Shift the transpose, up or left by turns
-  // Shifting across, rows enter as the right column and columns leave on the left.
-  // Shifting up, rows enter as the bottom row and columns leave on the top.
+  // Decode the write enables a clock ahead
+  // The direction toggles on the edge that loads the enables of a block's first row, so the
+  // decode takes the direction as it will be after that edge.
+  logic across_next;
+  logic enable_clk;
+
+  assign across_next = shift_across ^ (row_even.index == 3'd0);
+
+  // Clock the enables where they load and in the clock after, which clears them.
+  sliven_clock_gate u_enable_gate (
+    .clk(clk),
+    .enable(enable_load),
+    .test_enable(scan_en),
+    .gated_clk(enable_clk)
+  );
+
+  // Write and read the transpose in place
+  // Shifting across, row k of a block is written into column k, and shifting up into row k.
+  // Each beat reads its line before the write replaces it, so the column that leaves belongs
+  // to the block before.
   logic [15:0] transpose [8][8];
   logic [15:0] leaving [8];
 
   for (genvar i = 0; i < 8; i++) begin : g_cell_row
-    logic cell_clk [2];
-
-    for (genvar half = 0; half < 2; half++) begin : g_gate
-      sliven_clock_gate u_cell_gate (
-        .clk(clk),
-        .enable(row_shift),
-        .test_enable(scan_en),
-        .gated_clk(cell_clk[half])
-      );
-    end
-
     for (genvar j = 0; j < 8; j++) begin : g_cell
-      logic [15:0] from_right;
-      logic [15:0] from_below;
-
-      if (j == 7) begin : g_right_edge
-        assign from_right = row_values[i];
-      end else begin : g_right_inner
-        assign from_right = transpose[i][j+1];
-      end
-
-      if (i == 7) begin : g_bottom_edge
-        assign from_below = row_values[j];
-      end else begin : g_bottom_inner
-        assign from_below = transpose[i+1][j];
-      end
-
+      localparam logic [2:0] ROW = 3'(i);
+      localparam logic [2:0] COLUMN = 3'(j);
+      logic        write_enable;
+      logic        cell_clk;
       logic [15:0] value;
 
-      always_ff @(posedge cell_clk[j/4])
-        value <= shift_across ? from_right : from_below;
+      always_ff @(posedge enable_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          write_enable <= 1'b0;
+        end else begin
+          write_enable <= row_even.valid && row_even.index == (across_next ? COLUMN : ROW);
+        end
+      end
+
+      sliven_clock_gate u_cell_gate (
+        .clk(clk),
+        .enable(write_enable),
+        .test_enable(scan_en),
+        .gated_clk(cell_clk)
+      );
+
+      always_ff @(posedge cell_clk)
+        value <= shift_across ? row_values[i] : row_values[j];
 
       assign transpose[i][j] = value;
     end
 
-    assign leaving[i] = shift_across ? transpose[i][0] : transpose[0][i];
+    assign leaving[i] = shift_across ? transpose[i][column_load.index] : transpose[column_load.index][i];
   end
 
   // Run the column pass on the leaving column
@@ -205,7 +215,7 @@ module sliven_fdct
   always_ff @(posedge coefficient_clk)
     cf_data <= column_sums;
 
-  assign busy = row_multiply.valid || row_even.valid || row_shift || column_load.valid || column_multiply.valid
+  assign busy = row_multiply.valid || row_even.valid || enable_load || column_load.valid || column_multiply.valid
     || column_even.valid || coefficient_load || cf_valid || (held_valid && !held_tag[TAG_FLUSH]);
 
 endmodule
