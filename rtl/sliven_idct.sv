@@ -33,6 +33,9 @@ module sliven_idct
   logic column_even2;
   logic column_odd2;
   logic column_tail2;
+  logic [2:0] column_index1;
+  logic [2:0] column_index2;
+  logic enable_load;
   logic vertical;
 
   // row pass control
@@ -57,6 +60,9 @@ module sliven_idct
       column_even2 <= 1'b0;
       column_odd2 <= 1'b0;
       column_tail2 <= 1'b0;
+      column_index1 <= 3'd0;
+      column_index2 <= 3'd0;
+      enable_load <= 1'b0;
       vertical <= 1'b0;
       held_real <= 1'b0;
       row_load <= 1'b0;
@@ -74,6 +80,9 @@ module sliven_idct
       column_even2 <= column_valid1 && !column_odd1;
       column_odd2 <= column_odd1;
       column_tail2 <= column_tail1;
+      column_index1 <= gl_phase[3:1];
+      column_index2 <= column_index1;
+      enable_load <= (gl_valid && gl_phase[0]) || column_odd1;
       vertical <= vertical ^ column_tail2;
       held_real <= held_real_next;
       row_load <= column_valid1 && held_real_next;
@@ -137,10 +146,16 @@ module sliven_idct
   // transpose
   logic [127:0] exit_row;
 
+  // The odd beat of column k writes line k and both beats read it. The direction turns after a
+  // block's last write, ahead of the next block's first decode.
   sliven_idct_transpose u_transpose (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
-    .shift(column_odd2),
+    .enable_load(enable_load),
+    .write_next(column_odd1),
+    .write_line(column_index1),
+    .read_line(column_index2),
     .vertical(vertical),
     .column(column_results),
     .row(exit_row)

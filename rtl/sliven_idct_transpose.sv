@@ -2,67 +2,65 @@
 
 module sliven_idct_transpose (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         shift,
+  input  logic         enable_load,
+  input  logic         write_next,
+  input  logic [2:0]   write_line,
+  input  logic [2:0]   read_line,
   input  logic         vertical,
   input  logic [127:0] column,
   output logic [127:0] row
 );
 
-  logic [15:0] element [8][8];
-  logic [15:0] next_element [8][8];
+  // write enables, decoded a clock ahead and cleared in the clock after
+  logic enable_clk;
 
-  // Shift right and take the column on the west edge, or shift down and take it on the north edge.
-  // Either way the block leaves on the far edge as rows, while the next block enters.
+  sliven_clock_gate u_enable_gate (
+    .clk(clk),
+    .enable(enable_load),
+    .test_enable(scan_en),
+    .gated_clk(enable_clk)
+  );
+
+  // Column k of a block is written into line k, a column of the array or a row when vertical.
+  // Each line is read before its write, so the rows of the block before leave on the same beats.
+  logic [15:0] element [8][8];
+
   for (genvar i = 0; i < 8; i++) begin : g_line
     for (genvar j = 0; j < 8; j++) begin : g_element
-      logic [15:0] west;
-      logic [15:0] north;
+      localparam logic [2:0] ROW = 3'(i);
+      localparam logic [2:0] COLUMN = 3'(j);
+      logic        write_enable;
+      logic        element_clk;
+      logic [15:0] value;
 
-      if (j == 0) begin : g_west
-        assign west = column[16*(7-i) +: 16];
-      end else begin : g_west
-        assign west = element[i][j-1];
+      always_ff @(posedge enable_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          write_enable <= 1'b0;
+        end else begin
+          write_enable <= write_next && write_line == (vertical ? ROW : COLUMN);
+        end
       end
 
-      if (i == 0) begin : g_north
-        assign north = column[16*(7-j) +: 16];
-      end else begin : g_north
-        assign north = element[i-1][j];
+      sliven_clock_gate u_gate (
+        .clk(clk),
+        .enable(write_enable),
+        .test_enable(scan_en),
+        .gated_clk(element_clk)
+      );
+
+      always_ff @(posedge element_clk) begin
+        value <= vertical ? column[16*j +: 16] : column[16*i +: 16];
       end
 
-      assign next_element[i][j] = vertical ? north : west;
+      assign element[i][j] = value;
     end
   end
 
-  // cell banks, four elements each
-  for (genvar group = 0; group < 16; group++) begin : g_group
-    localparam int LINE = group / 2;
-    localparam int FIRST = 4 * (group % 2);
-    logic group_clk;
-    logic [15:0] value [4];
-
-    sliven_clock_gate u_gate (
-      .clk(clk),
-      .enable(shift),
-      .test_enable(scan_en),
-      .gated_clk(group_clk)
-    );
-
-    always_ff @(posedge group_clk) begin
-      for (int k = 0; k < 4; k++) begin
-        value[k] <= next_element[LINE][FIRST+k];
-      end
-    end
-
-    for (genvar k = 0; k < 4; k++) begin : g_export
-      assign element[LINE][FIRST+k] = value[k];
-    end
-  end
-
-  // exit edge, value x in bits 16x+15:16x
+  // read line, value x in bits 16x+15:16x
   for (genvar x = 0; x < 8; x++) begin : g_exit
-    assign row[16*x +: 16] = vertical ? element[7][7-x] : element[7-x][7];
+    assign row[16*x +: 16] = vertical ? element[read_line][x] : element[x][read_line];
   end
 
 endmodule
