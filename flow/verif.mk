@@ -166,3 +166,52 @@ divider-test-selftest:
 	@grep -q 'zero_gain' $(DIVIDER_SELFTEST_DIR)/odd/sim.log \
 	  || { echo "selftest: the divider's zero_gain assertion did not fire on the odd copy"; exit 1; }
 	@echo "selftest: the test failed both broken copies of the divider on wrong gains, and zero_gain fired on the first"
+
+# in-place transposes beside a model of the shifting arrays that they replace
+TRANSPOSE_DIR := $(VERIF_DIR)/transpose
+TRANSPOSE_SEEDS ?= 1 2 3 4
+TRANSPOSE_CLOCKS ?= 40000
+
+.PHONY: transpose-test transpose-test-selftest transpose-test-selftest-forward transpose-test-selftest-inverse
+
+transpose-test:
+	tests/transpose/run_test.sh rtl $(TRANSPOSE_DIR) \
+	  "$(call SIM_FOUR_STATE,$(TRANSPOSE_DIR)/files.f,sliven_transpose_tb)" "$(TRANSPOSE_SEEDS)" $(TRANSPOSE_CLOCKS)
+
+transpose-test-selftest: transpose-test-selftest-forward transpose-test-selftest-inverse
+
+# Decode the forward enables without the toggle of a block's first row in a copy of the RTL.
+# The test must fail that copy on the columns that leave.
+transpose-test-selftest-forward:
+	@rm -rf $(VERIF_DIR)/transpose_selftest_forward
+	@mkdir -p $(VERIF_DIR)/transpose_selftest_forward
+	@cp -r rtl $(VERIF_DIR)/transpose_selftest_forward/rtl
+	@sed -i 's/assign across_next = shift_across ^ (row_even.index == 3.d0);/assign across_next = shift_across;/' \
+	  $(VERIF_DIR)/transpose_selftest_forward/rtl/sliven_fdct.sv
+	@if cmp -s rtl/sliven_fdct.sv $(VERIF_DIR)/transpose_selftest_forward/rtl/sliven_fdct.sv; then \
+	  echo "selftest: no toggle to remove from the forward decode"; exit 1; fi
+	@if tests/transpose/run_test.sh $(VERIF_DIR)/transpose_selftest_forward/rtl $(VERIF_DIR)/transpose_selftest_forward \
+	  "$(call SIM_FOUR_STATE,$(VERIF_DIR)/transpose_selftest_forward/files.f,sliven_transpose_tb)" 1 $(TRANSPOSE_CLOCKS) \
+	  > $(VERIF_DIR)/transpose_selftest_forward/check.log; then \
+	  echo "selftest: the test passed a forward decode without the toggle"; exit 1; fi
+	@grep -m 1 "forward transpose: beat mismatch" $(VERIF_DIR)/transpose_selftest_forward/check.log \
+	  || { echo "selftest: the test failed the forward copy, but on no leaving column"; exit 1; }
+	@echo "selftest: the test failed the copy whose forward decode misses the toggle"
+
+# Read the inverse array with the line of the beat behind in a copy of the RTL. The test must
+# fail that copy on the rows that leave.
+transpose-test-selftest-inverse:
+	@rm -rf $(VERIF_DIR)/transpose_selftest_inverse
+	@mkdir -p $(VERIF_DIR)/transpose_selftest_inverse
+	@cp -r rtl $(VERIF_DIR)/transpose_selftest_inverse/rtl
+	@sed -i 's/\.read_line(column_index2)/.read_line(column_index1)/' \
+	  $(VERIF_DIR)/transpose_selftest_inverse/rtl/sliven_idct.sv
+	@if cmp -s rtl/sliven_idct.sv $(VERIF_DIR)/transpose_selftest_inverse/rtl/sliven_idct.sv; then \
+	  echo "selftest: no read line to move in the inverse transform"; exit 1; fi
+	@if tests/transpose/run_test.sh $(VERIF_DIR)/transpose_selftest_inverse/rtl $(VERIF_DIR)/transpose_selftest_inverse \
+	  "$(call SIM_FOUR_STATE,$(VERIF_DIR)/transpose_selftest_inverse/files.f,sliven_transpose_tb)" 1 $(TRANSPOSE_CLOCKS) \
+	  > $(VERIF_DIR)/transpose_selftest_inverse/check.log; then \
+	  echo "selftest: the test passed an inverse read one beat early"; exit 1; fi
+	@grep -m 1 "inverse transpose: beat mismatch" $(VERIF_DIR)/transpose_selftest_inverse/check.log \
+	  || { echo "selftest: the test failed the inverse copy, but on no leaving row"; exit 1; }
+	@echo "selftest: the test failed the copy whose inverse read takes the line of the next beat"
