@@ -131,6 +131,8 @@ module sliven_fdct
       localparam logic [2:0] ROW = 3'(i);
       localparam logic [2:0] COLUMN = 3'(j);
       logic        write_enable;
+      logic        write_across;
+      logic        write_up;
       logic        cell_clk;
       logic [15:0] value;
 
@@ -149,8 +151,13 @@ module sliven_fdct
         .gated_clk(cell_clk)
       );
 
+      // Hold the data pins at zero outside the write, because the row values change every
+      // clock and a flip-flop draws power on each change at its data pin, clocked or not.
+      assign write_across = write_enable && shift_across;
+      assign write_up = write_enable && !shift_across;
+
       always_ff @(posedge cell_clk)
-        value <= shift_across ? row_values[i] : row_values[j];
+        value <= ({16{write_across}} & row_values[i]) | ({16{write_up}} & row_values[j]);
 
       assign transpose[i][j] = value;
     end

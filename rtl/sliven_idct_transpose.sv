@@ -32,6 +32,8 @@ module sliven_idct_transpose (
       localparam logic [2:0] ROW = 3'(i);
       localparam logic [2:0] COLUMN = 3'(j);
       logic        write_enable;
+      logic        write_vertical;
+      logic        write_across;
       logic        element_clk;
       logic [15:0] value;
 
@@ -50,8 +52,13 @@ module sliven_idct_transpose (
         .gated_clk(element_clk)
       );
 
+      // Hold the data pins at zero outside the write, because the column results change every
+      // clock and a flip-flop draws power on each change at its data pin, clocked or not.
+      assign write_vertical = write_enable && vertical;
+      assign write_across = write_enable && !vertical;
+
       always_ff @(posedge element_clk) begin
-        value <= vertical ? column[16*j +: 16] : column[16*i +: 16];
+        value <= ({16{write_vertical}} & column[16*j +: 16]) | ({16{write_across}} & column[16*i +: 16]);
       end
 
       assign element[i][j] = value;
