@@ -35,6 +35,8 @@ step reset-random make reset-random
 step reset-random-selftest make reset-random-selftest
 step divider-test make divider-test
 step divider-test-selftest make divider-test-selftest
+step transpose-test make transpose-test
+step transpose-test-selftest make transpose-test-selftest
 
 # The testbench and its mutants run beside the layout flow.
 step bench signoff_run --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-bench &
