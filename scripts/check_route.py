@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--drc", required=True, help="router violation report")
     parser.add_argument("--log", required=True, help="log of the check session, for constraint warnings")
     parser.add_argument("--sdc", nargs="+", required=True, help="constraints of the session")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     arguments = parser.parse_args()
 
     figures = {}
@@ -69,6 +70,7 @@ def main():
 
     # keep the names under each check_setup warning that no reason above covers
     setup = []
+    spares = 0
     warning = None
     for line in open(arguments.setup).read().splitlines():
         if line.startswith("Warning"):
@@ -79,6 +81,10 @@ def main():
                 continue
             if "unconstrained endpoints" in warning and name in unloaded:
                 continue
+            # Spare flops keep their clock pins tied low until a metal change wires them in.
+            if "unclocked register" in warning and re.fullmatch(rf"{re.escape(arguments.spare_prefix)}\S+/CLK", name):
+                spares += 1
+                continue
             setup.append(f"{warning} {name}")
 
     check("unrouted nets", figures["unrouted_nets"] == 0, f"{figures['unrouted_nets']:.0f}")
@@ -88,7 +94,8 @@ def main():
     check("supplies", figures["unconnected_supply"] == 0, f"{figures['unconnected_supply']:.0f} supply pins or grids unconnected")
     check("constraints", not setup and not unmatched,
           f"{len(setup)} open check_setup items, {len(unmatched)} names matching nothing, "
-          f"{len(bounded)} inputs bounded by a maximum delay, {len(unloaded)} unloaded inputs")
+          f"{len(bounded)} inputs bounded by a maximum delay, {len(unloaded)} unloaded inputs, "
+          f"{spares} spare flops with their clock tied")
     for line in setup[:10] + unmatched[:10]:
         print(f"      {line}")
 
