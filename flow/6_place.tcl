@@ -15,6 +15,10 @@ set_layout_rules
 puts "place: global placement"
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
+# add the spare-cell clusters, which legalization then takes in
+puts "place: spare cells"
+source [file dirname [info script]]/spare_cells.tcl
+
 # buffer the ports and repair slew, capacitance and fanout
 puts "place: design repair"
 estimate_parasitics -placement

@@ -63,12 +63,18 @@ proc clock_port {net} {
   return $port
 }
 
-# sort the flops by the clock port behind their clock pin
+# Sort the flops by the clock port behind their clock pin. Spare flops stay
+# off the chains with their inputs tied, until a metal change takes them up.
 set domains {clk ring_clk}
 set domain_flops [dict create clk {} ring_clk {}]
 set flop_domain [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match $SPARE_PREFIX* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
@@ -81,6 +87,7 @@ foreach inst [$block getInsts] {
 foreach domain $domains {
   puts "scan: [llength [dict get $domain_flops $domain]] flops on $domain"
 }
+puts "scan: $spare_flops spare flops left off the chains"
 
 # Spread each domain's mark from its flop outputs through the logic to the next
 # flops. A flop whose data input carries the other domain's mark receives a

@@ -85,6 +85,21 @@ set PLACE_DENSITY 0.70
 set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.25 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set TNS_END_PERCENT 100
 
+# spare cells
+# Every cluster holds the same gates and flops, with each input on a tie cell
+# and each output open, so that a later change can be made in metal alone.
+# One cluster stands about every SPARE_PITCH um in each region, which gives
+# about one percent of the cells.
+set SPARE_PREFIX spare_
+set SPARE_CLUSTER {
+  sg13g2_nand2_1 5 sg13g2_nor2_1 5 sg13g2_inv_1 5 sg13g2_buf_2 4
+  sg13g2_and2_1 3 sg13g2_or2_1 3 sg13g2_a21oi_1 3 sg13g2_o21ai_1 3
+  sg13g2_mux2_1 2 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_sdfrbpq_1 2
+}
+set SPARE_TIE_CELL sg13g2_tielo
+set SPARE_PITCH 400
+set SPARE_ROW_WIDTH 30
+
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster is larger.
 set CTS_CLUSTER_SIZE 8
