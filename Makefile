@@ -3,6 +3,10 @@
 .DEFAULT_GOAL := place
 SHELL := /bin/bash
 
+# The layout netlist is proven equal to the synthesized one without its spare
+# cells, which the synthesized netlist does not hold and which reach nothing.
+LAYOUT_NETLIST := build/pnr/final_without_spares.v
+
 include tools/tools.mk
 include flow/verif.mk
 
@@ -19,7 +23,7 @@ export SDC_FUNC := $(FUNC_SDC)
 CTS_FROM := 7_stitch
 export CTS_INPUT := $(PNR_DIR)/$(CTS_FROM).odb
 
-.PHONY: floorplan scan macros pins pdn place stitch cts groute route gds views views-selftest picture-final signoff own-checks early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
+.PHONY: floorplan scan macros pins pdn place stitch cts groute route gds drop-spares-selftest views views-selftest picture-final signoff own-checks early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -80,6 +84,21 @@ $(PNR_DIR)/final.def: $(PNR_DIR)/10_route.odb
 	cp $(PNR_DIR)/10_route.odb $(PNR_DIR)/final.odb
 	cp $(PNR_DIR)/10_route.v $(PNR_DIR)/final.v
 	cp $(PNR_DIR)/10_route.def $@
+
+# Leave the spare cells out of a copy of the final netlist, and stop if one of them reaches the design.
+$(PNR_DIR)/final_without_spares.v: $(PNR_DIR)/final.v scripts/drop_spares.py
+	python3 scripts/drop_spares.py $< $@ spare_
+
+# Drive a design net from a spare gate in a copy of the final netlist. The script must refuse that copy.
+drop-spares-selftest: $(PNR_DIR)/final.v
+	@mkdir -p $(PNR_DIR)/spare_selftest
+	@sed '0,/^ sg13g2_inv_1 spare_[a-z]*_[0-9]*_inv_1_0 (\.A(\([^)]*\)));/s//&\n assign rst_n = \1;/' \
+	  $< > $(PNR_DIR)/spare_selftest/joined.v
+	@if cmp -s $< $(PNR_DIR)/spare_selftest/joined.v; then echo "selftest: no spare inverter to join"; exit 1; fi
+	@if python3 scripts/drop_spares.py $(PNR_DIR)/spare_selftest/joined.v $(PNR_DIR)/spare_selftest/out.v spare_ \
+	  > $(PNR_DIR)/spare_selftest/check.log; then echo "selftest: a spare net that reaches the design passed"; exit 1; fi
+	@grep 'FAIL' $(PNR_DIR)/spare_selftest/check.log
+	@echo "selftest: the spare cells were refused once a tie net reached the design"
 
 # KLayout reads the LEF views from a run-time copy of the platform's technology, with whole paths.
 $(PNR_DIR)/layout.lyt: $(PLATFORM_DIR)/sg13g2.lyt

@@ -45,10 +45,11 @@ clock-skew:
 	done; \
 	exit $$failed
 
+# The floorplan stage is counted with the spare cells of the latest layout.
 utilization:
 	@mkdir -p $(CHECKS_DIR)
 	@echo "utilization: floorplan stage"
-	@DEF=$(FLOORPLAN_DEF) TARGET=62 $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS_DIR)/utilization_floorplan.log 2>&1; \
+	@DEF=$(FLOORPLAN_DEF) SPARES_DEF=$(CHECK_DEF) TARGET=62 $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS_DIR)/utilization_floorplan.log 2>&1; \
 	  status=$$?; grep '^utilization: ' $(CHECKS_DIR)/utilization_floorplan.log; exit $$status
 	@echo "utilization: latest stage"
 	@DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; \

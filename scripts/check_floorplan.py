@@ -18,6 +18,8 @@ WEST_COLUMN_MIN = 340.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 ORIENTATIONS = {"N": "R0", "FS": "MX"}
+# regions that hold spare-cell clusters: the west column, the pipeline in thirds and the reorder channel
+SPARE_REGIONS = ["west", "front", "lanes", "back", "reorder"]
 
 # band layout: SRAM, row, column (0 west, 1 east), orientation
 SRAM_PLAN = [
@@ -154,19 +156,47 @@ def check_settings(settings):
     check("pin layers", pin_layers == ["Metal3", "Metal4"], " ".join(pin_layers))
 
 
-def check_utilization(floorplan, sizes):
+def spare_cells(design, settings):
+    prefix = settings["SPARE_PREFIX"]
+    return {name: component for name, component in design["components"].items()
+            if name.replace("\\", "").startswith(prefix)}
+
+
+def component_area(components, sizes):
+    area = 0.0
+    for master, _ in components.values():
+        width, height = sizes[master]
+        area += width * height
+    return area
+
+
+def check_utilization(floorplan, design, sizes, settings):
+    # The spare cells join the design after global placement, so the placed
+    # design's are added to the floorplan's cells.
     print("utilization at floorplan")
     rows = floorplan["rows"]
     core_width = max(x + width for x, _, width, _ in rows) - min(x for x, _, _, _ in rows)
     row_height = sizes[rows[0][3]][1]
     core_height = max(y for _, y, _, _ in rows) + row_height - min(y for _, y, _, _ in rows)
-    area = 0.0
-    for master, _ in floorplan["components"].values():
-        width, height = sizes[master]
-        area += width * height
-    utilization = 100.0 * area / (core_width * core_height)
+    core_area = core_width * core_height
+    spares = spare_cells(design, settings)
+    area = component_area(floorplan["components"], sizes)
+    spare_area = component_area(spares, sizes)
+    without = 100.0 * area / core_area
+    utilization = 100.0 * (area + spare_area) / core_area
+    clusters = {}
+    for name in spares:
+        match = re.match(rf"{re.escape(settings['SPARE_PREFIX'])}([a-z]+)_(\d+)_", name.replace("\\", ""))
+        if match:
+            clusters.setdefault(match.group(1), set()).add(match.group(2))
+    empty = [region for region in SPARE_REGIONS if region not in clusters]
+    check("spare clusters", bool(spares) and not empty,
+          f"{len(spares)} cells of {spare_area:.0f} um2, clusters "
+          + ", ".join(f"{region} {len(clusters.get(region, ()))}" for region in SPARE_REGIONS)
+          + (f"; none in {' '.join(empty)}" if empty else ""))
     check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"{utilization:.2f} % of a {core_width:.2f} x {core_height:.2f} um core")
+          f"{utilization:.2f} % of a {core_width:.2f} x {core_height:.2f} um core with the spare cells, "
+          f"{without:.2f} % without")
 
 
 def check_outline(design):
@@ -298,7 +328,7 @@ def check_scan(design, settings):
     plain_count = sum(master in plain for master in masters)
     scan_count = sum(master in scan for master in masters)
     check("scan flops", plain_count == 0 and scan_count > 0, f"{scan_count} scan flops, {plain_count} plain flops")
-    check_chains(design, twins)
+    check_chains(design, twins, set(spare_cells(design, settings)))
 
 
 CHAIN_COUNT = 16
@@ -308,11 +338,13 @@ OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK")
 PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 
 
-def check_chains(design, twins):
+def check_chains(design, twins, spares):
     """Trace every chain from scan_in[i] through the flops' scan data pins to scan_out[i]."""
     components = design["components"]
     scan_masters = set(twins[1::2])
-    flops = {name for name, (master, _) in components.items() if master in scan_masters}
+    # Spare flops stay off the chains with their inputs tied until a metal change takes them up.
+    flops = {name for name, (master, _) in components.items() if master in scan_masters and name not in spares}
+    spare_flops = {name for name, (master, _) in components.items() if master in scan_masters and name in spares}
     net_of = {}
     driver = {}
     loads = {}
@@ -401,9 +433,11 @@ def check_chains(design, twins):
     lengths = [len(chains[chain]) for chain in range(CHAIN_COUNT)]
     mean = sum(lengths) / CHAIN_COUNT
     spread = max(abs(length - mean) / mean for length in lengths) if mean else 1.0
-    check("scan chains", not problems and missing == 0 and repeated == 0,
+    spare_on_chains = len(spare_flops & set(on_chains))
+    check("scan chains", not problems and missing == 0 and repeated == 0 and spare_on_chains == 0,
           f"{len(on_chains)} of {len(flops)} scan flops on {CHAIN_COUNT} chains, {missing} left off, "
-          f"{repeated} on two chains" + (f"; {'; '.join(problems[:4])}" if problems else ""))
+          f"{repeated} on two chains, {spare_on_chains} of {len(spare_flops)} spare flops on a chain"
+          + (f"; {'; '.join(problems[:4])}" if problems else ""))
     check("chain balance", spread <= CHAIN_BALANCE,
           f"{min(lengths)} to {max(lengths)} flops, at most {100 * spread:.1f}% from the mean of {mean:.0f}")
     wrong_domain = []
@@ -432,7 +466,7 @@ def main():
     design = read_def(arguments.placed)
 
     check_settings(settings)
-    check_utilization(floorplan, sizes)
+    check_utilization(floorplan, design, sizes, settings)
     check_outline(design)
     core = core_of(floorplan, sizes)
     srams = check_srams(design, sizes, settings, core) or {}
