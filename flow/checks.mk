@@ -17,7 +17,7 @@ ACTIVITY_SCOPE ?=
 # a source every so many um along each supply pin; 0 feeds the pin ends only
 SOURCE_PITCH ?= 0
 
-.PHONY: ir-drop clock-skew utilization
+.PHONY: ir-drop clock-skew utilization spare-list spare-list-selftest
 
 ir-drop:
 	@mkdir -p $(CHECKS_DIR)/ir
@@ -54,6 +54,24 @@ utilization:
 	@echo "utilization: latest stage"
 	@DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; \
 	  status=$$?; grep '^utilization: ' $(CHECKS_DIR)/utilization.log; exit $$status
+
+# spare-cell clusters of the latest layout, with every input on a tie cell
+spare-list:
+	@mkdir -p $(CHECKS_DIR)
+	@DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/spare_list.tcl > $(CHECKS_DIR)/spare_list.log 2>&1; \
+	  status=$$?; grep '^spares: ' $(CHECKS_DIR)/spare_list.log; exit $$status
+
+# Cut a spare inverter's input from its tie cell in a copy of the latest layout. The list must fail that copy.
+SPARE_SELFTEST := $(CHECKS_DIR)/spare_selftest
+spare-list-selftest:
+	@mkdir -p $(SPARE_SELFTEST)
+	@sed 's/ ( spare_west_0_inv_1_0 A )//' $(CHECK_DEF) > $(SPARE_SELFTEST)/cut.def
+	@if cmp -s $(CHECK_DEF) $(SPARE_SELFTEST)/cut.def; then echo "selftest: no spare inverter input to cut"; exit 1; fi
+	@if DEF=$(SPARE_SELFTEST)/cut.def $(CHECK_OPENROAD) scripts/spare_list.tcl > $(SPARE_SELFTEST)/check.log 2>&1; then \
+	  echo "selftest: the list passed a spare input without its tie"; exit 1; fi
+	@grep 'spares: FAIL' $(SPARE_SELFTEST)/check.log
+	@grep -q 'spares: FAIL spare_west_0_inv_1_0/A is not tied' $(SPARE_SELFTEST)/check.log
+	@echo "selftest: the list failed the spare inverter cut from its tie cell"
 
 # RTL freeze
 RTL_FREEZE_LIST := rtl/frozen.sha256
