@@ -130,19 +130,21 @@ VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 VIEW_SPEF := $(foreach corner,typ $(VIEW_CORNERS),$(VIEWS_DIR)/sliven_wts_$(corner).spef)
 
-# run one step of the views script, with its log
-view_step = VIEW_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl > $(VIEWS_WORK)/$(2).log 2>&1 \
+# Run one step of the views script, with its log. The constraints are written and checked in
+# OpenROAD, whose timer sign-off reads them with.
+VIEW_TIMER = openroad -no_init -no_splash -exit -threads $(PNR_THREADS)
+view_step = VIEW_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) $(3) flow/views.tcl > $(VIEWS_WORK)/$(2).log 2>&1 \
   || { tail -n 20 $(VIEWS_WORK)/$(2).log; exit 1; }; grep '^views: ' $(VIEWS_WORK)/$(2).log
 
 # extracted wires, nominal and at each corner
 $(VIEW_SPEF) &: $(PNR_DIR)/final.def flow/views.tcl
 	@mkdir -p $(VIEWS_WORK)
 	@echo "views: extracting $(PNR_DIR)/final.odb, log in $(VIEWS_WORK)/parasitics.log"
-	@$(call view_step,parasitics,parasitics)
+	@$(call view_step,parasitics,parasitics,$(PNR))
 
 # Write each corner's constraints and timing model in a session of that corner alone. The
 # constraints are read once more in a fresh session, which must give the source's port slacks.
-views: $(PNR_DIR)/final.gds $(VIEW_SPEF)
+views: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_SPEF)
 	@start=$$(date +%s); \
 	mkdir -p $(VIEWS_WORK); \
 	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/sliven_wts.gds; \
@@ -151,14 +153,14 @@ views: $(PNR_DIR)/final.gds $(VIEW_SPEF)
 	  for mode in $(VIEW_MODES); do \
 	    export MODE=$$mode; \
 	    echo "views: $$mode constraints at the $$corner corner, logs in $(VIEWS_WORK)"; \
-	    $(call view_step,constraints,constraints_$${mode}_$$corner); \
-	    $(call view_step,check,check_$${mode}_$$corner); \
-	    if grep -E '^\[(WARNING|ERROR)' $(VIEWS_WORK)/check_$${mode}_$$corner.log; then \
+	    $(call view_step,constraints,constraints_$${mode}_$$corner,$(VIEW_TIMER)); \
+	    $(call view_step,check,check_$${mode}_$$corner,$(VIEW_TIMER)); \
+	    if sed -n '/^views: reading /,$$p' $(VIEWS_WORK)/check_$${mode}_$$corner.log | grep -E '^\[(WARNING|ERROR)'; then \
 	      echo "views: FAIL, the written $$mode constraints did not read cleanly"; exit 1; fi; \
 	  done; \
 	  echo "views: $$corner timing model, log in $(VIEWS_WORK)/model_$$corner.log"; \
 	  grep -v set_driving_cell $(VIEWS_DIR)/sliven_wts_func_$$corner.sdc > $(VIEWS_WORK)/model_$$corner.sdc; \
-	  $(call view_step,model,model_$$corner); \
+	  $(call view_step,model,model_$$corner,$(PNR)); \
 	  { echo "/* Sliven-WTS timing model at the $$corner corner, written by make views */"; \
 	    echo "/* The arcs with an sdf_cond give the early clock-to-output times. */"; \
 	    grep -v '^ */\*.*\*/ *$$' $(VIEWS_WORK)/sliven_wts_$$corner.lib; } > $(VIEWS_DIR)/sliven_wts_$$corner.lib; \
@@ -168,23 +170,29 @@ views: $(PNR_DIR)/final.gds $(VIEW_SPEF)
 	echo "views: done in $$(( $$(date +%s) - start )) s"
 	@ls -l $(VIEWS_DIR)
 
-# Move the pixel input budget in a copy of the slow functional constraints by 10 ps, and load
-# sign-off's at_mean_arrival in another copy. The constraint check must fail both copies.
+# Move the pixel input budget in a copy of the slow functional constraints by 10 ps, the pixel
+# output hold budget in another by 1 ps, and load sign-off's at_mean_arrival in a third. The
+# constraint check must fail all three copies.
 views-selftest:
 	@test -s $(VIEWS_DIR)/sliven_wts_func_slow.sdc || { echo "selftest: no constraints, run make views first"; exit 1; }
 	@awk '!done && /^set_input_delay -clock clk -max / {$$5 = sprintf("%.4f", $$5 + 0.010); done = 1} {print}' \
 	  $(VIEWS_DIR)/sliven_wts_func_slow.sdc > $(VIEWS_WORK)/selftest_moved.sdc
+	@awk '!done && /^set_output_delay -clock clk -min / {$$5 = sprintf("%.4f", $$5 + 0.001); done = 1} {print}' \
+	  $(VIEWS_DIR)/sliven_wts_func_slow.sdc > $(VIEWS_WORK)/selftest_nudged.sdc
 	@{ echo "source /opt/signoff/sdc.tcl"; cat $(VIEWS_DIR)/sliven_wts_func_slow.sdc; } > $(VIEWS_WORK)/selftest_sourced.sdc
-	@for copy in moved sourced; do \
+	@for copy in moved nudged sourced; do \
+	  if cmp -s $(VIEWS_DIR)/sliven_wts_func_slow.sdc $(VIEWS_WORK)/selftest_$$copy.sdc; then \
+	    echo "selftest: the $$copy copy is unchanged"; exit 1; fi; \
 	  echo "selftest: checking the $$copy constraints, log in $(VIEWS_WORK)/selftest_$$copy.log"; \
 	  if CORNER=slow MODE=func VIEW_SDC=$(VIEWS_WORK)/selftest_$$copy.sdc VIEW_STEP=check VIEWS_DIR=$(VIEWS_DIR) \
-	    $(PNR) flow/views.tcl > $(VIEWS_WORK)/selftest_$$copy.log 2>&1; then \
+	    $(VIEW_TIMER) flow/views.tcl > $(VIEWS_WORK)/selftest_$$copy.log 2>&1; then \
 	    echo "selftest: the check passed the $$copy constraints"; exit 1; fi; \
 	  grep '^views: .*\(largest\|FAIL\)' $(VIEWS_WORK)/selftest_$$copy.log; \
 	done
 	@grep -q 'moves a port slack' $(VIEWS_WORK)/selftest_moved.log
+	@grep -q 'moves a port slack' $(VIEWS_WORK)/selftest_nudged.log
 	@grep -q "loads sign-off's at_mean_arrival" $(VIEWS_WORK)/selftest_sourced.log
-	@echo "selftest: the check failed the moved budget and the constraints that load at_mean_arrival"
+	@echo "selftest: the check failed the budgets moved by 10 ps and 1 ps and the constraints that load at_mean_arrival"
 
 # picture of the routed design; the README shows it at PICTURE_WIDTH=500
 PICTURE_WIDTH ?= 1000

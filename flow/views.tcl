@@ -12,53 +12,111 @@ proc fail {message} {
 }
 
 # Load one corner alone, so that every view holds that corner's own delays.
+# The constraints are written and checked in OpenROAD, the timer that sign-off
+# reads them with, which takes the layout as DEF.
 proc read_corner {corner} {
-  global SLOW_LIB_FILES FAST_LIB_FILES DESIGN_NAME views layout
+  global SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF SRAM_LEF DESIGN_NAME views layout step
   foreach lib [dict get [list slow $SLOW_LIB_FILES fast $FAST_LIB_FILES] $corner] {
     read_liberty $lib
   }
-  read_db $layout
+  if {$step in {constraints check}} {
+    foreach lef [list $TECH_LEF $SC_LEF $SRAM_LEF] {
+      read_lef $lef
+    }
+    read_def [file rootname $layout].def
+  } else {
+    read_db $layout
+  }
   read_spef $views/${DESIGN_NAME}_$corner.spef
 }
 
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
-
-# Take the early and late clock arrival at every rising-edge register. Leave out
-# macros and the cells that drive a clock (gates), as at_mean_arrival does.
-proc register_arrivals {clock} {
+# Find the register that the port budgets count from. Sign-off's at_mean_arrival
+# takes every rising-edge register but blocks (the SRAMs, by their LEF class)
+# and the cells that drive a clock (gates), averages each one's early and late
+# arrival, and picks the register whose average lies nearest the mean of them
+# all, the first name in sorted order on a tie. Nine decimals keep every arrival
+# that the timer holds apart.
+proc reference_register {clock} {
+  set blocks {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master isBlock]} {
+        lappend blocks [$master getName]
+      }
+    }
+  }
   set name [get_name $clock]
   set head "($name ^) r "
   set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
-  set early {}
-  set late {}
+  set registers {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro]} continue
+    if {[get_property $cell ref_name] in $blocks} continue
     if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
-    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    with_output_to_variable text [list report_arrival -digits 9 $pin]
     set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f first last] == 2} {
-      lappend early [expr {$first - $rise}]
-      lappend late [expr {$last - $rise}]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      lappend registers [get_full_name $pin] [expr {$early - $rise}] [expr {$late - $rise}]
     }
   }
-  if {![llength $early]} {
+  set count [expr {[llength $registers] / 3}]
+  if {!$count} {
     fail "no register of $name has a clock arrival"
   }
-  list [mean $early] [mean $late] [llength $early]
+
+  # means of the early, late and average arrivals
+  set early_sum 0.0
+  set late_sum 0.0
+  set average_sum 0.0
+  foreach {pin early late} $registers {
+    set early_sum [expr {$early_sum + $early}]
+    set late_sum [expr {$late_sum + $late}]
+    set average_sum [expr {$average_sum + ($early + $late) / 2}]
+  }
+  set mean [expr {$average_sum / $count}]
+
+  # nearest register
+  set best {}
+  foreach {pin early late} $registers {
+    set offset [expr {abs(($early + $late) / 2 - $mean)}]
+    if {$best eq "" || $offset < [lindex $best 0] || ($offset == [lindex $best 0] && [string compare $pin [lindex $best 1]] < 0)} {
+      set best [list $offset $pin $early $late]
+    }
+  }
+  lassign $best offset pin early late
+  dict create reference $pin early $early late $late count $count \
+    mean_early [expr {$early_sum / $count}] mean_late [expr {$late_sum / $count}]
 }
 
-# Write the setup and hold slack of every port, with and without the credit
-# for clock paths that a port path shares with its reference register.
-proc write_port_slacks {path} {
-  set ports [lsort -dictionary -index 0 [lmap port [concat [all_inputs] [all_outputs]] {list [get_full_name $port] $port}]]
+# Write the setup and hold slack of every port that has a budget, with and
+# without the credit for clock paths that a port path shares with its reference
+# register. Leave out a port that no path passes (the unread TDATA bits), whose
+# slack the timer gives as the budget alone.
+proc write_port_slacks {path budgets} {
+  set names {}
+  set file [open $budgets]
+  foreach line [split [string trim [read $file]] \n] {
+    if {[lindex $line 0] eq "port" && [lindex $line 1] ni $names} {
+      lappend names [lindex $line 1]
+    }
+  }
+  close $file
+  set ports {}
+  foreach name [lsort -dictionary $names] {
+    set port [get_ports $name]
+    if {[get_property $port direction] eq "input"} {
+      set ends [get_fanout -from $port -endpoints_only]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only]
+    }
+    if {[llength $ends]} {
+      lappend ports $name $port
+    }
+  }
   set file [open $path w]
   foreach credit {1 0} {
     set ::sta_crpr_enabled $credit
-    foreach pair $ports {
-      lassign $pair name port
+    foreach {name port} $ports {
       puts $file "$credit $name [get_property $port slack_max] [get_property $port slack_min]"
     }
   }
@@ -197,55 +255,81 @@ if {$step eq "parasitics"} {
   read_sdc $source
   set_propagated_clock [all_clocks]
 
-  # mean arrival of each clock
+  # reference register of each clock
   set arrivals {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    dict set arrivals $name [register_arrivals $clock]
-    lassign [dict get $arrivals $name] early late count
-    puts [format "views: %s %s %s mean arrival early %.4f ns, late %.4f ns, %d registers" \
-      $mode $corner $name $early $late $count]
+    set found [reference_register $clock]
+    dict set arrivals $name $found
+    dict with found {
+      puts [format "views: %s %s %s mean arrival early %.4f ns, late %.4f ns, %d registers" \
+        $mode $corner $name $mean_early $mean_late $count]
+      puts [format "views: %s %s %s reference %s, early %.4f ns, late %.4f ns" \
+        $mode $corner $name $reference $early $late]
+    }
   }
 
   # Resolve the budgets in the source's own text. A -max input delay adds the
-  # late arrival, a -min one the early arrival. A -max output delay takes off
-  # the early arrival, a -min one the late arrival.
+  # reference register's late arrival and a -min one its early arrival. The
+  # timer reads an output's reference the same way, so a -max output delay
+  # takes off the late arrival and a -min one the early arrival. The router's
+  # own timer reads an output's reference the other way round, which is why
+  # these steps run in OpenROAD.
   set file [open $source]
   set lines [split [string trimright [read $file]] \n]
   close $file
   set clocks {}
   set body [list "[lindex $lines 0], $corner corner" "" \
     "# Written by make views from $source." \
-    "# The port budgets count from the mean clock arrival at the registers, which" \
-    "# is resolved here to numbers on the routed layout, with propagated clocks and" \
-    "# the $corner corner's extracted parasitics. Each -max input delay adds the" \
-    "# mean late arrival and each -min one the mean early arrival. Each -max output" \
-    "# delay takes off the mean early arrival and each -min one the mean late one."]
+    "# The port budgets count from the clock arrival at one register, the one whose" \
+    "# arrival lies nearest the mean of all registers of its clock, as in sign-off." \
+    "# They are resolved here to numbers on the routed layout, with propagated" \
+    "# clocks and the $corner corner's extracted parasitics. Each -max input delay" \
+    "# adds that register's late arrival and each -min one its early arrival. Each" \
+    "# -max output delay takes off the late arrival and each -min one the early one."]
+  set budgets {}
   set propagate 0
   foreach line [lrange $lines 1 end] {
     if {[regexp {^source \S*sdc\.tcl$} $line]} {
+      if {[string match "#*" [lindex $body end]]} {
+        lset body end "# budgets from the reference registers"
+      }
       set propagate 1
       continue
     }
     if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
       dict set clocks $variable $clock
-      lassign [dict get $arrivals $clock] early late count
-      lappend body [format "# %s: early %.4f ns, late %.4f ns, mean of %d registers" $clock $early $late $count]
+      dict with arrivals $clock {
+        lappend body "# $clock counts from $reference" [format \
+          "# at early %.4f ns and late %.4f ns, against means of %.4f ns and %.4f ns over %d registers" \
+          $early $late $mean_early $mean_late $count]
+        lappend budgets [join [list reference $clock $reference $early $late $mean_early $mean_late $count]]
+      }
       continue
     }
     if {$propagate} {
       lappend body "set_propagated_clock \[all_clocks\]"
       set propagate 0
     }
+    if {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) \[get_clocks (\w+)\]$} $line -> side value clock]} {
+      lappend budgets [join [list uncertainty $clock $side $value]]
+    }
     if {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) -(max|min) (\S+) (.+)$} $line -> command variable side budget ports]} {
       set clock [dict get $clocks $variable]
-      lassign [dict get $arrivals $clock] early late
+      set early [dict get $arrivals $clock early]
+      set late [dict get $arrivals $clock late]
+      set arrival [expr {$side eq "max" ? $late : $early}]
       if {$command eq "set_input_delay"} {
-        set value [expr {$budget + ($side eq "max" ? $late : $early)}]
+        set direction input
+        set value [expr {$budget + $arrival}]
       } else {
-        set value [expr {$budget - ($side eq "max" ? $early : $late)}]
+        set direction output
+        set value [expr {$budget - $arrival}]
       }
       set line [format "%s -clock %s -%s %.4f %s" $command $clock $side $value $ports]
+      foreach port [uplevel #0 [list subst $ports]] {
+        lappend budgets [join [list port [get_full_name $port] $clock $direction $side $budget [format %.4f $value]]]
+      }
     }
     if {[regexp {at_mean_arrival|mean_clock_arrival|sdc\.tcl|\{\*\}\$} $line]} {
       fail "$source: cannot resolve the line: $line"
@@ -257,7 +341,16 @@ if {$step eq "parasitics"} {
   close $file
   puts "views: $mode $corner constraints written with plain budgets"
 
-  write_port_slacks $work/slacks_${mode}_${corner}_source.txt
+  # Keep each port's budget and written delay, and each clock's period and
+  # uncertainty.
+  foreach clock [all_clocks] {
+    lappend budgets [join [list period [get_name $clock] [get_property $clock period]]]
+  }
+  set file [open $work/budgets_${mode}_$corner.txt w]
+  puts $file [join $budgets \n]
+  close $file
+
+  write_port_slacks $work/slacks_${mode}_${corner}_source.txt $work/budgets_${mode}_$corner.txt
 
 } elseif {$step eq "check"} {
   set corner $::env(CORNER)
@@ -268,18 +361,22 @@ if {$step eq "parasitics"} {
   }
   set slacks $work/slacks_[file rootname [file tail $sdc]].txt
   read_corner $corner
+  puts "views: reading $sdc"
   read_sdc $sdc
   if {[info commands at_mean_arrival] ne "" || [info commands mean_clock_arrival] ne ""} {
     fail "$sdc loads sign-off's at_mean_arrival"
   }
-  write_port_slacks $slacks
+  write_port_slacks $slacks $work/budgets_${mode}_$corner.txt
 
   # Compare every port's slacks. Without the shared-path credit they must agree
-  # within 2 ps, which leaves room for the source's reference register to sit a
-  # little off the mean. With the credit an output keeps a shared part of the
-  # tree with that register, which a plain number cannot give.
+  # within 0.5 ps, five steps of the written budgets' last digit, so that a
+  # budget a picosecond off fails. With the credit an output keeps a shared part
+  # of the tree with the reference register, which a plain number cannot give.
   set source [read_port_slacks $work/slacks_${mode}_${corner}_source.txt]
   set written [read_port_slacks $slacks]
+  if {![dict exists $source 0] || [dict size [dict get $source 0]] != [dict size [dict get $written 0]]} {
+    fail "the source and the written constraints time different ports"
+  }
   set worst_gap 0.0
   set groups {}
   foreach credit {1 0} {
@@ -321,8 +418,8 @@ if {$step eq "parasitics"} {
     puts $line
   }
   puts [format "views: %s %s largest slack change without the shared-path credit %.4f ns" $mode $corner $worst_gap]
-  if {$worst_gap > 0.002} {
-    fail "$sdc moves a port slack by more than 2 ps"
+  if {$worst_gap > 0.0005} {
+    fail "$sdc moves a port slack by more than 0.5 ps"
   }
   puts "views: $mode $corner written constraints give the source's port slacks"
 
