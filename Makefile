@@ -194,6 +194,41 @@ views-selftest:
 	@grep -q "loads sign-off's at_mean_arrival" $(VIEWS_WORK)/selftest_sourced.log
 	@echo "selftest: the check failed the budgets moved by 10 ps and 1 ps and the constraints that load at_mean_arrival"
 
+# Compare the LEF and the timing models with a released set, by default release 1.1's, which
+# VIEWS_RELEASE_COMMIT and VIEWS_RELEASE_DIR change. The table for a run record and the full
+# list go to $(VIEWS_WORK).
+.PHONY: views-compare views-compare-selftest
+VIEWS_RELEASE_COMMIT ?= c508c21
+VIEWS_RELEASE_DIR ?= views/release_1.1
+views-compare:
+	@python3 scripts/compare_views.py --views $(VIEWS_DIR) --commit $(VIEWS_RELEASE_COMMIT) \
+	  --release $(VIEWS_RELEASE_DIR) --out $(VIEWS_WORK)
+
+# Move pixel input pin 0 one track north in a copy of the LEF, and make the early clock-to-output
+# of pix_out_tvalid 3 ns sooner in a copy of the slow model. The comparison must fail both.
+VIEWS_SELFTEST := $(VIEWS_WORK)/selftest_views
+views-compare-selftest:
+	@test -s $(VIEWS_WORK)/model_budgets_slow.txt || { echo "selftest: no views, run make views first"; exit 1; }
+	@rm -rf $(VIEWS_SELFTEST)
+	@mkdir -p $(VIEWS_SELFTEST)/work
+	@cp $(VIEWS_DIR)/sliven_wts_fast.lib $(VIEWS_SELFTEST)/
+	@cp $(VIEWS_WORK)/model_budgets_slow.txt $(VIEWS_WORK)/model_budgets_fast.txt $(VIEWS_SELFTEST)/work/
+	@awk '/^  PIN pix_in_tdata\[0\]$$/ {pin = 1} pin && !done && $$1 == "RECT" {$$3 += 0.42; $$5 += 0.42; done = 1} {print}' \
+	  $(VIEWS_DIR)/sliven_wts.lef > $(VIEWS_SELFTEST)/sliven_wts.lef
+	@perl -pe 'if (/pin\("pix_out_tvalid"\)/) {$$pin = 1} if ($$pin && /^ values\(/) {s/(-?\d+\.\d+)/$$1 - 3/ge; $$pin = 0}' \
+	  $(VIEWS_DIR)/sliven_wts_slow.lib > $(VIEWS_SELFTEST)/sliven_wts_slow.lib
+	@for view in sliven_wts.lef sliven_wts_slow.lib; do \
+	  if cmp -s $(VIEWS_DIR)/$$view $(VIEWS_SELFTEST)/$$view; then echo "selftest: $$view is unchanged"; exit 1; fi; \
+	done
+	@echo "selftest: comparing the broken copies, log in $(VIEWS_SELFTEST)/compare.log"
+	@if python3 scripts/compare_views.py --views $(VIEWS_SELFTEST) --commit $(VIEWS_RELEASE_COMMIT) \
+	  --release $(VIEWS_RELEASE_DIR) --out $(VIEWS_SELFTEST) > $(VIEWS_SELFTEST)/compare.log 2>&1; then \
+	  echo "selftest: the comparison passed the broken copies"; exit 1; fi
+	@grep 'FAIL' $(VIEWS_SELFTEST)/compare.log
+	@grep -q 'FAIL LEF pin shapes differ' $(VIEWS_SELFTEST)/compare.log
+	@grep -q 'FAIL slow: pix_out_tvalid early .* of its budget' $(VIEWS_SELFTEST)/compare.log
+	@echo "selftest: the comparison failed the moved pin and the early output"
+
 # picture of the routed design; the README shows it at PICTURE_WIDTH=500
 PICTURE_WIDTH ?= 1000
 picture-final: $(PNR_DIR)/final.def

@@ -431,6 +431,39 @@ if {$step eq "parasitics"} {
   write_timing_model -library_name ${DESIGN_NAME}_$corner $work/${DESIGN_NAME}_$corner.lib
   puts "views: $corner timing model written"
 
+  # Resolve the functional budgets once more from the reference registers'
+  # arrivals in this session. The model's arcs count from a clock pin with no
+  # driving cell, so the comparison of views judges them against these.
+  set file [open $work/budgets_func_$corner.txt]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set arrivals {}
+  foreach line $lines {
+    if {[lindex $line 0] eq "reference"} {
+      lassign $line kind clock register
+      with_output_to_variable text [list report_arrival -digits 9 [get_pins [string map {[ \\[ ] \\]} $register]]]
+      if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $text -> early late]} {
+        fail "no arrival of $clock at $register"
+      }
+      dict set arrivals $clock [list $early $late]
+      puts [format "views: %s model reference %s, early %.4f ns, late %.4f ns" $corner $clock $early $late]
+    }
+  }
+  set model_budgets {}
+  foreach line $lines {
+    if {[lindex $line 0] eq "port"} {
+      lassign $line kind port clock direction side budget
+      lassign [dict get $arrivals $clock] early late
+      set arrival [expr {$side eq "max" ? $late : $early}]
+      set value [expr {$direction eq "input" ? $budget + $arrival : $budget - $arrival}]
+      set line [join [list $kind $port $clock $direction $side $budget [format %.4f $value]]]
+    }
+    lappend model_budgets $line
+  }
+  set file [open $work/model_budgets_$corner.txt w]
+  puts $file [join $model_budgets \n]
+  close $file
+
   # abstract and netlist once
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $work/$DESIGN_NAME.lef
