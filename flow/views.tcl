@@ -314,6 +314,9 @@ if {$step eq "parasitics"} {
     if {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) \[get_clocks (\w+)\]$} $line -> side value clock]} {
       lappend budgets [join [list uncertainty $clock $side $value]]
     }
+    if {[regexp {^set_timing_derate -(early|late) (\S+) -cell_delay$} $line -> side value]} {
+      lappend budgets [join [list derate $side $value]]
+    }
     if {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) -(max|min) (\S+) (.+)$} $line -> command variable side budget ports]} {
       set clock [dict get $clocks $variable]
       set early [dict get $arrivals $clock early]
@@ -341,8 +344,8 @@ if {$step eq "parasitics"} {
   close $file
   puts "views: $mode $corner constraints written with plain budgets"
 
-  # Keep each port's budget and written delay, and each clock's period and
-  # uncertainty.
+  # Keep each port's budget and written delay, each clock's period and
+  # uncertainty, and the cell derates.
   foreach clock [all_clocks] {
     lappend budgets [join [list period [get_name $clock] [get_property $clock period]]]
   }

@@ -355,7 +355,7 @@ def pin_arcs(pin):
 
 
 def read_budgets(path):
-    budgets = {"ports": {}, "period": {}, "uncertainty": {}, "reference": {}}
+    budgets = {"ports": {}, "period": {}, "uncertainty": {}, "reference": {}, "derate": {}}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -371,17 +371,22 @@ def read_budgets(path):
             budgets["period"][words[1]] = number(words[2])
         elif words[0] == "uncertainty":
             budgets["uncertainty"][(words[1], words[2])] = number(words[3])
+        elif words[0] == "derate":
+            budgets["derate"][words[1]] = number(words[2])
         elif words[0] == "reference":
             budgets["reference"][words[1]] = words[2]
         else:
             raise Failure(f"{path}: unknown line: {line}")
     if not budgets["ports"]:
         raise Failure(f"{path}: no port budgets")
+    if set(budgets["derate"]) != {"early", "late"}:
+        raise Failure(f"{path}: no early and late cell derate")
     return budgets
 
 
 def margin(arc, value, port, budgets):
     # Give the slack that the arc leaves against the port's budget, or None where none is held.
+    # The model's clock-to-output arcs leave the derate to the chip, so it is applied here.
     sides = budgets["ports"].get(port)
     if not sides:
         return None
@@ -400,9 +405,9 @@ def margin(arc, value, port, budgets):
     if arc == "hold":
         return delay - hold - value
     if arc == "late":
-        return period - setup - delay - value
+        return period - setup - delay - value * budgets["derate"]["late"]
     if arc == "early":
-        return value + delay - hold
+        return value * budgets["derate"]["early"] + delay - hold
     return None
 
 
@@ -527,10 +532,11 @@ def main():
              "clock arrival at sign-off's reference register in the timing model's own session, so an input "
              "delay is the budget plus that arrival (late for -max, early for -min) and an output delay the "
              "budget less it. The margin is the slack that an arc leaves against that delay, the period and "
-             "the clock uncertainty. For a setup time or a late clock-to-output it is the period less the "
-             "setup uncertainty, the -max delay and the arc. For a hold time it is the -min input delay less "
-             "the hold uncertainty and the arc, and for an early clock-to-output the arc plus the -min output "
-             "delay less the hold uncertainty. An arc is inside its budget when its margin is not negative.")
+             "the clock uncertainty, with the constraints' cell derate on a clock-to-output, which the model "
+             "leaves to the chip. For a setup time or a late clock-to-output it is the period less the setup "
+             "uncertainty, the -max delay and the arc. For a hold time it is the -min input delay less the hold "
+             "uncertainty and the arc, and for an early clock-to-output the arc plus the -min output delay less "
+             "the hold uncertainty. An arc is inside its budget when its margin is not negative.")
     table = "\n\n".join([
         intro,
         simple_table(("LEF", "release", "build", "result"), lef_rows),
