@@ -274,7 +274,8 @@ picture: $(PNR_DIR)/6_place.odb
 
 # the project's own checks of the final layout, beside the sign-off command's
 OWN_CHECKS := check-floorplan scan-shift scan-shift-selftest rtl-freeze reset-check reset-random utilization gating-final \
-  clock-skew sram-paths power power-selftest views-selftest ir-drop
+  clock-skew sram-paths power power-selftest views-selftest views-compare views-compare-selftest ir-drop \
+  spare-list spare-list-selftest divider-test transpose-test
 own-checks:
 	$(MAKE) -k route views $(OWN_CHECKS)
 

@@ -433,6 +433,16 @@ calculations (findings 1.2-28 to 1.2-32). The specification holds every fix.
      - The decode takes the direction after the toggle.
      - the transposes' unit test against the shifting array, and the bench
        runs
+   * - 1.2-33
+     - Found by measurement, not by the reading: with the in-place arrays as
+       first written, the transposes' register data power rose (by 0.08 and
+       0.42 mW at the clock-tree stage), because every value's data pins
+       follow the line that enters, which changes every clock, and a gated
+       flip-flop still draws power at a changing data pin.
+     - moderate
+     - Each value's data pins are held at zero outside its write.
+     - ``make power-stage POWER_STAGE=cts`` before and after (run r09), the
+       transposes' unit test and the bench runs
 
 The reader also worked these cases through and found them sound: the
 two-bit stage against restoring division on edge cases and random pairs,

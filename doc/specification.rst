@@ -442,8 +442,8 @@ of horizontal frequency u = floor(t/2) and vertical frequency v = 2l + (t mod
      - ``ot_valid``, ``ot_row[1:0]``, ``ot_column[8:0]`` (tile index b-1),
        ``ot_data[47:0]``, ``ot_tag``
 
-A unit may hold a block until the next one arrives, as the shifting transposes
-do; the flush slots then push it out. Otherwise a unit's latency is fixed.
+A unit may hold a block until the next one arrives, as the transposes do;
+the flush slots then push it out. Otherwise a unit's latency is fixed.
 The bypass tile of block b is its upper rows, 0 to 3, at columns 4b-4 to
 4b-1; the block former sends it in place of the windowed rows, and sends
 nothing for block 0.
@@ -788,3 +788,7 @@ array. In the forward transform the direction toggles on the edge that loads
 the enables of a block's first beat, so that decode takes the direction as it
 will be after the toggle. The read takes one of 16 values for each output (the line index and
 the direction) through a multiplexer that the shifting array did not need.
+Each value's data pins are held at zero outside the beat that writes it,
+because the line that enters changes every clock and a flip-flop draws power
+at a changing data pin even while its clock is gated. That costs an AND-OR
+gate for each bit and saves about 0.9 mW a transpose (run r09).
