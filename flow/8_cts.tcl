@@ -67,9 +67,12 @@ foreach sram [$block getInsts] {
 }
 detailed_placement
 
-# build both trees at the slow corner
+# Build both trees at the slow corner. At the leaves' slower aim the builder
+# takes inverters for many leaves when it may, and the routed tree then spread
+# about 50 ps more, so it keeps to buffers.
 puts "cts: building the trees"
-clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_SKEW -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW \
+  -no_inverters -apply_ndr none
 report_clock_skew -digits 3
 
 # take the port budgets from the built tree

@@ -104,6 +104,11 @@ set SPARE_ROW_WIDTH 30
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster is larger.
 set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SKEW 0.15
+# The leaves aim at a slew of 130 ps at the registers, in place of the
+# libraries' pace of 92.5 ps, which took a sg13g2_buf_8 for most groups of
+# eight flops. Sign-off allows 150 ps at typical, and the routed tree stays
+# under that at the slow corner too.
+set CTS_MAX_SLEW 0.13
 set SRAM_CLOCK_BUFFER sg13g2_buf_8
 set HOLD_SLACK_MARGIN 0.1
 
