@@ -440,13 +440,18 @@ do not need.
 
 Each mode's SDC is written for each corner (``sliven_wts_func_slow.sdc``
 and so on) and needs nothing but the block's ports. The budgets are resolved
-to numbers after the clock tree: in a timing session of the routed block at
-that corner, the mean early and late arrival of each clock at its registers
-is added to each input budget and taken off each output budget, which gives
-plain ``set_input_delay`` and ``set_output_delay`` values against the clock
-pin (for example 3.5 ns becomes 5.71 ns at slow for ``pix_in_*``). ``make views`` then reads
-each written SDC in a fresh session and requires the source constraints'
-port slacks within 2 ps. Use the SDC of the corner that you time.
+to numbers after the clock tree. In a timing session of the routed block at
+that corner, each clock's reference register is found as the sign-off
+constraints find it: the rising-edge register, SRAMs and clock gates left
+out, whose mean of early and late arrival lies nearest the mean of all of
+them. Its late arrival is added to each ``-max`` input budget and its early
+arrival to each ``-min`` one, and the other way round for outputs, which
+gives plain ``set_input_delay`` and ``set_output_delay`` values against the
+clock pin. The SDC names that register in a comment. From release 1.2
+``make views`` then reads each written SDC in a fresh session and requires
+the source constraints' port slacks within 0.5 ps; releases 1.0 and 1.1
+counted from the mean arrival and allowed 2 ps. Use the SDC of the corner
+that you time.
 
 Power and IR drop
 -----------------
@@ -612,10 +617,10 @@ What was not run or rests on an estimate
 
 * Release 1.1's written fast-corner SDCs give the pixel ports' slacks 3.2 ps
   away from the sign-off command's, more than the 2 ps that the views check
-  allows (run r07). The written budgets count from the mean clock arrival,
-  and the sign-off command's from the one register that it takes as nearest
-  the mean, whose early and late arrivals at fast lie 3.2 ps outside the
-  means on the changed layout.
+  then allowed (run r07), because they counted from the mean clock arrival.
+  Release 1.2's count from the register that the sign-off constraints count
+  from. The sign-off command reads an older Liberty revision and its own
+  extraction, so its choice of register can still differ by a few ps.
 
 
 * The kit's DRC deck ran without its extra rules and without the density

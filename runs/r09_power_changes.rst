@@ -150,6 +150,10 @@ standard cells, against 1,774,276 um2), and the twelve bench runs pass with
 check on this RTL caught 93.3% of all mutants and 85% in control logic; two
 of its survivors lie in changed files (see run r10).
 
+The release RTL, with the data pins held, gave 92.68 mW at synthesis
+against release 1.1's 108.45 mW (96.99 against 112.86 mW on the kit's
+Liberty).
+
 What was not run
 ----------------
 
