@@ -333,7 +333,12 @@ def check_scan(design, settings):
 
 CHAIN_COUNT = 16
 RING_CHAIN = 15
+# The core chains are balanced among themselves. The ring domain fills its one
+# chain, so its length is the domain's, and release 1.2's smaller lanes left
+# the core chains shorter than it. No chain may outgrow release 1.1's longest,
+# on which the chip's shift time was planned.
 CHAIN_BALANCE = 0.10
+LONGEST_CHAIN = 1145
 OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK")
 PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 
@@ -430,16 +435,19 @@ def check_chains(design, twins, spares):
     on_chains = [flop for members in chains.values() for flop in members]
     missing = len(flops - set(on_chains))
     repeated = len(on_chains) - len(set(on_chains))
-    lengths = [len(chains[chain]) for chain in range(CHAIN_COUNT)]
-    mean = sum(lengths) / CHAIN_COUNT
+    lengths = [len(chains[chain]) for chain in range(CHAIN_COUNT) if chain != RING_CHAIN]
+    mean = sum(lengths) / len(lengths)
     spread = max(abs(length - mean) / mean for length in lengths) if mean else 1.0
+    longest = max(len(members) for members in chains.values())
     spare_on_chains = len(spare_flops & set(on_chains))
     check("scan chains", not problems and missing == 0 and repeated == 0 and spare_on_chains == 0,
           f"{len(on_chains)} of {len(flops)} scan flops on {CHAIN_COUNT} chains, {missing} left off, "
           f"{repeated} on two chains, {spare_on_chains} of {len(spare_flops)} spare flops on a chain"
           + (f"; {'; '.join(problems[:4])}" if problems else ""))
     check("chain balance", spread <= CHAIN_BALANCE,
-          f"{min(lengths)} to {max(lengths)} flops, at most {100 * spread:.1f}% from the mean of {mean:.0f}")
+          f"core chains {min(lengths)} to {max(lengths)} flops, at most {100 * spread:.1f}% from their mean of {mean:.0f}")
+    check("longest chain", longest <= LONGEST_CHAIN,
+          f"{longest} flops, the ring chain {len(chains[RING_CHAIN])} (at most {LONGEST_CHAIN})")
     wrong_domain = []
     for chain, members in chains.items():
         wanted = "ring_clk" if chain == RING_CHAIN else "clk"
