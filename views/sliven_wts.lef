@@ -14,17 +14,17 @@ MACRO sliven_wts
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 9.300900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 12.154000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.580900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 14.708000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 42.030000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 54.873000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.790000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 66.546000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 17.827130 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 80.508685 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 56.550593 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 255.012407 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
@@ -38,8 +38,8 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 24.242674 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 107.770147 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 25.274726 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 109.125458 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -53,8 +53,8 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 24.242674 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 107.770147 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 25.274726 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 109.125458 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -64,13 +64,13 @@ MACRO sliven_wts
   PIN pix_in_tdata[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.997000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.166500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 23.473444 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 104.308609 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 12.574710 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 58.519646 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2776.1 0.72 2776.3 ;
@@ -115,8 +115,8 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 24.242674 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 107.770147 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 25.274726 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 109.125458 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -126,13 +126,13 @@ MACRO sliven_wts
   PIN pix_in_tdata[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.997000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.166500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 12.574710 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 58.519646 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.505495 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 105.663920 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2730.74 0.72 2730.94 ;
@@ -144,10 +144,10 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.053957 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 69.676259 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 25.274726 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 109.125458 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2735.78 0.72 2735.98 ;
@@ -160,8 +160,8 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 24.242674 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 107.770147 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 25.274726 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 109.125458 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -171,13 +171,13 @@ MACRO sliven_wts
   PIN pix_in_tdata[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.997000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.166500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 12.574710 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 58.519646 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.505495 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 105.663920 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2745.86 0.72 2746.06 ;
@@ -190,8 +190,8 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 27.319598 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 121.616301 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 25.274726 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 109.125458 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -201,12 +201,12 @@ MACRO sliven_wts
   PIN pix_in_tdata[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 38.967949 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 174.033883 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 25.274726 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 109.125458 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -220,8 +220,8 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 23.473444 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 104.308609 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.505495 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 105.663920 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -231,12 +231,12 @@ MACRO sliven_wts
   PIN pix_in_tdata[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 40.726191 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 181.945971 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 24.409341 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 108.026557 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -246,13 +246,13 @@ MACRO sliven_wts
   PIN pix_in_tlast
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.574000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.763000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.439025 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 61.927768 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 28.351649 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 122.971612 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2705.54 0.72 2705.74 ;
@@ -261,13 +261,13 @@ MACRO sliven_wts
   PIN pix_in_tuser
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.398500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.002815 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 59.964822 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 36.497253 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 162.422162 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.661173 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2710.58 0.72 2710.78 ;
@@ -276,12 +276,12 @@ MACRO sliven_wts
   PIN pix_in_tvalid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 17.618199 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 80.734053 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 12.608819 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 58.191839 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -456,8 +456,8 @@ MACRO sliven_wts
   PIN pix_out_tdata[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.573000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.758500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -500,12 +500,12 @@ MACRO sliven_wts
   PIN ring_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.093000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.598500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.669000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.190500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 3.789634 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 16.854839 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 4.583678 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 20.428040 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.099532 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -534,8 +534,8 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 16.942777 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 77.694653 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 13.002815 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 59.964822 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -545,13 +545,13 @@ MACRO sliven_wts
   PIN ring_in_data[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.997000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.166500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 14.860226 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 68.323171 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 12.574710 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 58.519646 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2836.58 0.72 2836.78 ;
@@ -560,13 +560,13 @@ MACRO sliven_wts
   PIN ring_in_data[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.109000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.670500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 13.002815 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 59.964822 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 13.194522 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 61.308800 LAYER Metal3 ;
+    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2841.62 0.72 2841.82 ;
@@ -575,12 +575,12 @@ MACRO sliven_wts
   PIN ring_in_data[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.877000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.126500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.397000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 19.194184 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 87.825985 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 13.002815 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 59.964822 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -609,8 +609,8 @@ MACRO sliven_wts
     ANTENNAPARTIALMETALSIDEAREA 10.966500 LAYER Metal3 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 14.578800 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 67.056755 LAYER Metal3 ;
+    ANTENNAMAXAREACAR 13.002815 LAYER Metal3 ;
+    ANTENNAMAXSIDEAREACAR 59.964822 LAYER Metal3 ;
     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
     PORT
       LAYER Metal3 ;
@@ -727,8 +727,8 @@ MACRO sliven_wts
   PIN ring_out_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.573000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.758500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -750,15 +750,15 @@ MACRO sliven_wts
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 22.738000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 8.374000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 102.501000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 37.863000 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 145.224959 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 656.419480 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
+    ANTENNAGATEAREA 0.213200 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 62.542683 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 283.719513 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.507974 LAYER Via4 ;
     PORT
       LAYER Metal3 ;
         RECT  0 2866.82 0.72 2867.02 ;
@@ -767,13 +767,19 @@ MACRO sliven_wts
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.493000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.398500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 27.034000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 121.833000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
-    ANTENNAMAXAREACAR 15.319591 LAYER Metal3 ;
-    ANTENNAMAXSIDEAREACAR 70.871611 LAYER Metal3 ;
-    ANTENNAMAXCUTCAR 0.399558 LAYER Via3 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 156.237134 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 706.947981 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  0 1498.04 0.72 1498.24 ;
@@ -797,15 +803,15 @@ MACRO sliven_wts
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 43.451900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.345000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 195.709500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 92.092500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 41.183900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 18.387000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 185.503500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 83.101500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 194.924909 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 879.070513 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 879.812272 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -815,15 +821,15 @@ MACRO sliven_wts
   PIN scan_in[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.459900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.263000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.245500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 91.723500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 75.907900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.487000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 341.761500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 92.551500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 193.697803 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 873.548535 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 879.812272 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -833,15 +839,15 @@ MACRO sliven_wts
   PIN scan_in[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.031900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.467000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 4.819500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 92.641500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 79.739900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.487000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 359.005500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 92.551500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
     ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 881.460623 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 879.812272 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -851,15 +857,15 @@ MACRO sliven_wts
   PIN scan_in[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 89.443900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 402.673500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 1.955900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.467000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 8.977500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 92.641500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 158.963370 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 713.946887 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 881.460623 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -869,15 +875,16 @@ MACRO sliven_wts
   PIN scan_in[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 92.299900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 415.525500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.879900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 12.442000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.135500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 56.169000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 114.787546 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 515.155678 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 889.036631 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 3999.276557 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -887,16 +894,15 @@ MACRO sliven_wts
   PIN scan_in[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 7.354000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 33.273000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 86.839900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 390.955500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 895.510990 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 4028.411173 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 85.886447 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 385.100733 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -906,16 +912,15 @@ MACRO sliven_wts
   PIN scan_in[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.879900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 4.570000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.135500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 20.745000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 10.866000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 49.797000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 772.967262 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 3476.955129 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 194.054946 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 878.452381 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -925,10 +930,10 @@ MACRO sliven_wts
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 43.283900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 19.239000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 194.953500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 86.935500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 43.451900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 18.795000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 195.709500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 84.937500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
@@ -943,10 +948,10 @@ MACRO sliven_wts
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 57.899900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 13.371000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 260.725500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 60.529500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 52.607900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 15.279000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 236.911500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 69.115500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
@@ -961,10 +966,10 @@ MACRO sliven_wts
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 58.571900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.487000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 263.749500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 92.551500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 56.419900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 19.227000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 254.065500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 86.881500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
@@ -979,15 +984,15 @@ MACRO sliven_wts
   PIN scan_in[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 18.914000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 88.893000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 57.899900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.487000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 260.725500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 92.551500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 184.897436 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 863.617217 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 879.812272 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -997,15 +1002,15 @@ MACRO sliven_wts
   PIN scan_in[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 141.731900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 13.286000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 637.969500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 61.407000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 1.283900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 19.997000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 5.953500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 91.966500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 149.622711 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 685.100733 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 191.738096 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 877.916667 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1015,15 +1020,15 @@ MACRO sliven_wts
   PIN scan_in[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.879900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 8.804000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.135500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 41.238000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 5.735900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 18.723000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 25.987500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 86.593500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 139.567766 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 639.853480 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 191.738096 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 882.861722 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1033,15 +1038,15 @@ MACRO sliven_wts
   PIN scan_in[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.711900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.650000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.379500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 94.725000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 12.959900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.171000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 58.495500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 92.209500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 197.131869 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 900.540294 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 193.331502 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 880.141942 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1051,9 +1056,9 @@ MACRO sliven_wts
   PIN scan_in[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.367900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.031900 LAYER Metal4 ;
     ANTENNAPARTIALMETALAREA 20.467000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.331500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.819500 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 92.641500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
@@ -1069,15 +1074,15 @@ MACRO sliven_wts
   PIN scan_in[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.627900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.467000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.001500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 92.641500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.711900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 18.727000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.379500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 84.991500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
     ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 881.460623 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 883.108975 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1087,13 +1092,13 @@ MACRO sliven_wts
   PIN scan_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 22.281000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 100.444500 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.314600 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 9.495550 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 43.968532 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.344247 LAYER Via4 ;
+    ANTENNAGATEAREA 0.725400 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 32.530880 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 146.433003 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.149297 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
         RECT  55.58 0 55.78 0.72 ;
@@ -1113,8 +1118,8 @@ MACRO sliven_wts
   PIN scan_out[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 19.373000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 87.358500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1124,8 +1129,8 @@ MACRO sliven_wts
   PIN scan_out[11]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 17.945000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 80.932500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1157,8 +1162,8 @@ MACRO sliven_wts
   PIN scan_out[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.189000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.030500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1168,8 +1173,8 @@ MACRO sliven_wts
   PIN scan_out[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.273000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.408500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.441000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.164500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1179,8 +1184,8 @@ MACRO sliven_wts
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.357000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.786500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1223,8 +1228,8 @@ MACRO sliven_wts
   PIN scan_out[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 27.941000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 125.914500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1256,9 +1261,12 @@ MACRO sliven_wts
   PIN scan_out[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
-    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 23.386000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 105.417000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
       LAYER Metal4 ;
         RECT  176.54 0 176.74 0.72 ;
