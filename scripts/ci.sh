@@ -59,6 +59,9 @@ step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
 step scan-shift make scan-shift
 step scan-shift-selftest make scan-shift-selftest
+step spare-list make spare-list
+step spare-list-selftest make spare-list-selftest
+step drop-spares-selftest make drop-spares-selftest
 step gating-final make gating-final
 step rtl-freeze make rtl-freeze
 step rtl-freeze-selftest make rtl-freeze-selftest
