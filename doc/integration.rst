@@ -612,6 +612,103 @@ which first builds release 1.0's layout, then the change and its views into
 ``build/eco/views/``. Its LEF and Liberty models are committed there under
 ``views/release_1.1/``.
 
+Release 1.2
+-----------
+
+Release 1.2 cuts the block's power at full load by about a sixth and changes
+nothing that you place or wire. The function, the ports, the pins and their
+shapes, the outline, the block slot and the output delay of 32 clocks are
+those of release 1.1. The layout is new: a new netlist, a new clock tree and
+spare cells, so you must read the new views again (run r10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What you must redo
+   * - placement, pins, halos, supply straps, routing over the block
+     - nothing; the LEF keeps the size, pins, pin shapes, layers and
+       obstructions of release 1.1 (``make views-compare``)
+   * - antenna figures
+     - read the new LEF; the pins' antenna areas changed (run r10)
+   * - timing
+     - read the new Liberty models at slow and fast and the new per-corner
+       SDC; every port arc stays inside its budget (run r10)
+   * - clock insertion
+     - ``clk`` reaches its registers 2.10 to 2.43 ns after the pin at slow
+       (mean 2.26) and 0.89 to 1.02 ns at fast (mean 0.95), the port
+       registers within 102 ps and 41 ps; ``ring_clk`` 1.30 to 1.35 ns and
+       0.54 to 0.58 ns (``make clock-skew``)
+   * - scan
+     - the 15 ``clk`` chains hold 923 or 924 flip-flops each, and the ring
+       chain 1,145 as in release 1.1
+   * - power
+     - the block's own figure falls from 108.3 to about 90 mW at full load
+       (below)
+
+Power of the three loads on the final layout's extracted wires, at typical,
+in mW (``make power``, run r10). The kit's Liberty 0.1.4 is the flow's, and
+the platform's older revision 0.1.3 is the one that sign-off reads. The
+figures cover the load window of each load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells, kit Liberty
+     - Standard cells, older revision
+     - SRAMs
+   * - full load
+     - 88.59
+     - 86.50
+     - 9.46
+   * - idle
+     - 12.48 (14.1%)
+     - 12.34 (14.3%)
+     - 0.51
+   * - half rate
+     - 37.70 (42.5%)
+     - 36.94 (42.7%)
+     - 3.99
+
+At the slow corner the standard cells draw 73.09 mW at full load, 10.11 mW
+idle (13.8%) and 30.99 mW at half rate (42.4%).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 places 31 clusters of spare cells, so that a later change can be
+made in metal alone. Each cluster holds three a21oi_1, three and2_1, four
+buf_2, five inv_1, two mux2_1, five nand2_1, five nor2_1, three o21ai_1,
+three or2_1, two sdfrbpq_1, one xnor2_1 and one xor2_1 (37 cells), with
+every input on one of ten tielo cells. That is 1,147 spare cells, about 1%
+of the design's cells, and 15,805 um2 with their ties. A spare flip-flop's
+clock pin is tied low, so it is no sink of the clock tree and on no scan
+chain. The instances are named ``spare_REGION_N_CELL_K``. ``make spare-list``
+prints the clusters of a layout and fails if an input is not tied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Centres (x, y in um)
+   * - west column
+     - ``spare_west_0`` to ``_6``
+     - x 178 to 180, y 223, 645, 1,073, 1,497, 1,923, 2,350, 2,775
+   * - block former and forward transform (front)
+     - ``spare_front_0`` to ``_7``
+     - x 547 to 1,795 at y 2,261 and 2,748
+   * - gain lanes
+     - ``spare_lanes_0`` to ``_3``
+     - x 556 to 1,787 at y 1,773
+   * - inverse transform and overlap-add (back)
+     - ``spare_back_0`` to ``_7``
+     - x 547 to 1,794 at y 1,285 and 770 to 869
+   * - reorder side
+     - ``spare_reorder_0`` to ``_3``
+     - x 546 to 1,795 at y 249
+
 What was not run or rests on an estimate
 ----------------------------------------
 

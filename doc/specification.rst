@@ -618,15 +618,23 @@ ring_clk flip-flops. Each chain runs out from the pins and back in rings, so
 that both ends lie near them. A flip-flop that receives a clock-domain
 crossing or a reset release (a synchronizer's first stage among them) never
 ends a chain, since shift would present its unsettled input at a scan
-output. With the trial netlist the core chains hold 1,042 flip-flops each
+output. With the trial netlist the core chains held 1,042 flip-flops each
 and the ring chain 1,125 (1,145 in release 1.1, whose layout change adds
-20 flip-flops to it). Each ``scan_in`` pin drives its chain through a
+20 flip-flops to it). Release 1.2's smaller lanes leave the core chains at
+923 or 924, while the ring chain keeps 1,145, so the core chains are
+balanced among themselves and no chain is longer than release 1.1's
+longest. The 62 spare flip-flops are on no chain. Each ``scan_in`` pin drives its chain through a
 buffer beside the pin. ``scan_en`` reaches the 16,755 flip-flops and 385
 clock gates through a tree of buffers built by location, at most eight loads
 a buffer.
 
 Both clocks get a tree built at the slow corner, with at most eight sinks a
-buffer (the kit's fanout limit). Before the tree is built, each SRAM's
+buffer (the kit's fanout limit). From release 1.2 the tree aims at a slew of
+130 ps at the registers in place of the library's 92.5 ps and uses buffers
+only. At the library's aim most groups of eight took an sg13g2_buf_8; at
+130 ps about a third take a buf_8 and the rest a buf_4 or buf_2, which cut
+the tree's power at full load from about 27 to about 21 mW on the flow's
+basis with the slack unchanged or better. Before the tree is built, each SRAM's
 ``A_CLK`` and its read bank's clock gate are hung from one buffer placed
 between them, so that the two see the same clock to within a short wire and
 the tight read path from ``A_DOUT`` carries no skew of the tree. Hold repair

@@ -300,8 +300,12 @@ def parse_lib(text, origin):
 def interpolate(points, values, at):
     if len(points) == 1:
         return values[0]
-    if at < points[0] - 1e-12 or at > points[-1] + 1e-12:
-        raise Failure(f"{at} lies outside the table's index {points[0]} to {points[-1]}")
+    # Extend the end segment beyond the index, as the timer does, since a new tree
+    # can start a table's load index above the 20 fF that the budgets assume.
+    if at < points[0] - 1e-12:
+        return values[0] + (values[1] - values[0]) * (at - points[0]) / (points[1] - points[0])
+    if at > points[-1] + 1e-12:
+        return values[-2] + (values[-1] - values[-2]) * (at - points[-2]) / (points[-1] - points[-2])
     for i in range(1, len(points)):
         if at <= points[i] or i == len(points) - 1:
             x0, x1 = points[i - 1], points[i]
