@@ -110,6 +110,26 @@ before the clock tree. Overflow is in global-route tracks.
      - not run
      - r05's layout
      - r08_power_analysis.rst
+   * - r09
+     - 41375a3 to 25a6e3b
+     - synthesis and clock trees, power of each release 1.2 change
+     - +0.243 (after the tree)
+     - 0
+     - +0.108 (slow, after the tree)
+     - not run
+     - not run
+     - 64.1% utilization
+     - r09_power_changes.rst
+   * - r10
+     - 1ad39e6 (views 704bf23)
+     - release 1.2, whole sign-off from a clean checkout, PASS
+     - +0.228
+     - 0
+     - +0.071 (fast)
+     - 2 (global route)
+     - 0
+     - 64.8% utilization
+     - r10_release_1_2.rst
 
 CI (``scripts/ci.sh`` in a clean clone with an empty home) takes the
 full-size design from the RTL to the checked GDS, with the bench, coverage,

@@ -5,20 +5,20 @@ sliven_wts,bench_latency_excess_clk,32
 sliven_wts,bench_load_end_ns,425991
 sliven_wts,bench_load_start_ns,147817
 sliven_wts,bench_pixels_per_kclk,1000
-sliven_wts,cell_area_um2,2.18645e+06
+sliven_wts,cell_area_um2,2.17474e+06
 sliven_wts,core_area_um2,5.902e+06
 sliven_wts,die_area_um2,6.00744e+06
 sliven_wts,excepted_endpoints,4256
 sliven_wts,exceptions,19
-sliven_wts,hold_slack_ns,0.093572
+sliven_wts,hold_slack_ns,0.070762
 sliven_wts,max_delays_ns,47.692
 sliven_wts,period_ns,7.692
 sliven_wts,pixel_rate_margin,0
-sliven_wts,power_mw,108.284
-sliven_wts,setup_slack_ns,0.29154
-sliven_wts,synth_cells,116245
-sliven_wts,timed_endpoints,70797
-sliven_wts,wire_length_um,6.40691e+06
+sliven_wts,power_mw,89.0058
+sliven_wts,setup_slack_ns,0.22798
+sliven_wts,synth_cells,124879
+sliven_wts,timed_endpoints,63988
+sliven_wts,wire_length_um,6.80582e+06
 sliven_wts_eco,bench_half_rate_pixels_per_kclk,500
 sliven_wts_eco,bench_lanes,4
 sliven_wts_eco,bench_latency_excess_clk,32

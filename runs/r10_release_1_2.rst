@@ -1,0 +1,174 @@
+Run r10: release 1.2 signed off at 89.0 mW
+==========================================
+
+Release 1.2's layout was built in a clean checkout at 1ad39e6 with an empty
+``build/`` by ``make own-checks`` (``make signoff`` without the sign-off
+command), with the place and route tool on 8 threads. The LEF and the slow
+and fast Liberty models that it wrote were committed at 704bf23, and
+``signoff run signoff/sliven_wts.toml --record`` ran on that layout in the
+same checkout, brought to 704bf23.
+
+Sign-off
+--------
+
+The record run ended SIGNOFF PASS (30 passed; not applicable: frozen, levels, faults, record) in both modes at the slow, typical and
+fast corners, in 45 minutes. Its figures against release 1.1's
+(run r07):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - ``power_mw`` (goal at most 97.4)
+     - 89.01
+     - 108.30
+   * - setup slack, slow, 5% derate
+     - +0.228 ns
+     - +0.292 ns
+   * - hold slack, fast
+     - +0.071 ns
+     - +0.094 ns
+   * - static IR drop
+     - 0.18%
+     - 0.068%
+   * - synthesized cells
+     - 124,890
+     - 116,256 (release 1.0's netlist and 66 cells)
+   * - flip-flops, clock gates
+     - 15,000 and 437 (62 spare flip-flops besides)
+     - 16,775 and 386
+
+Sign-off's power by class, from its own instance table, in mW (release 1.0's
+from run r08, on the same basis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Release 1.0
+   * - clock tree and clock gates
+     - 15.56
+     - 23.25
+   * - registers
+     - 35.53
+     - 49.28
+   * - logic
+     - 29.21
+     - 27.01
+   * - SRAMs
+     - 8.71
+     - 8.70
+   * - total
+     - 89.01
+     - 108.24
+
+The registers lost 13.8 mW (the divider's 1,632 flip-flops, the phase bits
+and the transposes' idle lines), the tree 7.7 mW (fewer sinks, and leaves of
+drive 2 and 4 where most were of drive 8), and the logic gained 2.2 mW (the
+divider's third trial, the transposes' read multiplexers and held data
+pins).
+
+Own checks
+----------
+
+``make own-checks`` in the clean checkout, with the lines that decide:
+
+.. code-block:: text
+
+   PASS  setup slack at slow: 0.156 ns
+   PASS  hold slack at slow: 0.090 ns
+   route check passed
+   floorplan: utilization 61.99 % against a target of 62 %, west column 412.5 um
+   utilization: cells and macros over the core 62.26% with the spare cells, 61.99% without
+   gating: 14084 of 15062 flip-flops behind 437 clock gates (93.5%)
+   scan_shift: all 16 chains pass
+   reset_random: 24 of 24 seeds passed in 35 s
+   power_loads: typ          standard cells full 88.587 mW, idle 12.476 mW (14.1%, limit 15%), half rate 37.697 mW (42.5%, limit 60%)
+   power_loads: slow         standard cells full 73.094 mW, idle 10.107 mW (13.8%, limit 15%), half rate 30.991 mW (42.4%, limit 60%)
+   power_loads: typ_platform standard cells full 86.496 mW, idle 12.338 mW (14.3%, limit 15%), half rate 36.936 mW (42.7%, limit 60%)
+   views: func slow written constraints give the source's port slacks
+
+Two of them failed in that run, and both were mended in the checks, not in
+the layout. The floorplan check held all 16 chains within 10% of their mean,
+which release 1.2 cannot meet: the lanes lost 1,632 flip-flops, so the 15
+core chains hold 923 or 924, while the ring domain keeps its one chain of
+1,145 (22% over the mean). The check now balances the core chains among
+themselves and holds every chain to release 1.1's longest, 1,145, so the
+shift time does not grow; a bound one lower fails this layout. The views
+comparison stopped because two tables of the new models start their load
+index at 28 fF, above the 20 fF of the budgets; it now extends the end
+segment as the timer does. Both were run again on this layout and pass.
+
+The clock trees, from ``make clock-skew``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Insertion min / mean / max (ns)
+     - Skew
+     - Port registers' spread
+   * - ``clk``, slow
+     - 2.095 / 2.260 / 2.430
+     - 334 ps
+     - 102 ps
+   * - ``clk``, fast
+     - 0.887 / 0.953 / 1.023
+     - 136 ps
+     - 41 ps
+   * - ``ring_clk``, slow
+     - 1.299 / 1.323 / 1.346
+     - 47 ps
+     - 32 ps
+   * - ``ring_clk``, fast
+     - 0.543 / 0.564 / 0.580
+     - 37 ps
+     - 18 ps
+
+Release 1.1's ``clk`` tree spread over 271 ps at slow and 110 ps at fast,
+with the port registers within 70 ps of the mean. The tree now aims at a
+slew of 130 ps and holds 3,576 buffers (1,305 of drive 8, 244 of drive 16,
+855 of drive 4, 977 of drive 2, 195 of drive 1), against 3,914 in release
+1.0's (2,305 of drive 8). The SRAM read paths keep 0.20 to 0.45 ns of slack
+after routing (``make sram-paths``).
+
+Views
+-----
+
+``make views-compare`` against release 1.1's committed views:
+
+.. code-block:: text
+
+   macro and outline          sliven_wts, 2001.6 BY 3001.32  same
+   pins, directions and uses  96 pins                        same
+   pin shapes                 147 statements                 same
+   pin layers                 Metal3 Metal4 TopMetal1        same
+   obstructions               6 layers, 6 statements         same
+   antenna figures            513 lines against 521          226 changed on 50 pins
+
+Every port arc at slow and fast is inside the budget that sign-off holds.
+The tightest are the pixel inputs' hold at fast (margin +0.206 ns), the ring
+inputs' hold at fast (+0.142 ns) and the scan outputs' early arc at fast
+(+0.177 ns). The largest changes against release 1.1 are the ring
+outputs' arcs (up to 1.56 ns earlier at slow) and the ring clock's minimum
+period in the model (10.245 ns against 8.687 ns, against its 40 ns).
+
+Open
+----
+
+* Global route ends with 2 tracks of overflow on 2 gcell edges against the
+  adjusted capacity (none short of raw tracks) in the east half of the
+  reorder channel, where the TopMetal1 straps' via stacks take tracks; the
+  detailed route is clean. Release 1.0 ended with none. The attempts (a
+  lower placement target, a partial blockage, more router rounds, routing
+  without timing, no spares in the channel, moving reserve between layers)
+  are listed in the flow's notes for this release; the fix belongs in the
+  power grid of the closed channel.
+* The route check, ``make clock-skew`` without a SPEF and ``make
+  sram-paths`` still time with the platform's 2-ohm vias, while the flow's
+  stages and the views use the technology LEF's.
+* The sign-off command picks its reference register on its own timing basis,
+  so the written SDC's budgets can differ from its port slacks by a few ps.
