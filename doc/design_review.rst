@@ -332,15 +332,17 @@ calculations (findings 1.2-28 to 1.2-32). The specification holds every fix.
        stage carries the goal, with the transposes and the lanes' phase
        bits, and the divider's stage delay is derived from release 1.0's
        divider paths before its RTL.
-     - the power analysis of run r08, and each change's saving measured at
-       synthesis and placement
+     - the power analysis of run r08, each change's saving measured at
+       synthesis and at the clock-tree stage (run r09), and sign-off's power
+       of 89.0 mW (run r10)
    * - 1.2-21
      - The activity of release 1.0's netlist misprices a changed netlist,
        since renamed or new registers take a default activity.
      - moderate
      - Each changed netlist is simulated on the held workload for its own
        activity.
-     - ``make power-stage`` at synthesis and placement
+     - ``make power-stage`` at synthesis and at the clock-tree stage (run
+       r09)
    * - 1.2-22
      - An equal LEF cannot be rebuilt: a rebuild of release 1.0 from the
        same outline and pin file changed 399 antenna lines and moved the
@@ -350,7 +352,7 @@ calculations (findings 1.2-28 to 1.2-32). The specification holds every fix.
        antenna figures and every port arc are compared with release 1.1's
        in a table, and each arc stays inside the budget that sign-off
        holds.
-     - the views comparison of release 1.2's layout
+     - ``make views-compare`` on release 1.2's layout (run r10)
    * - 1.2-23
      - Moving the flow to sign-off's older Liberty would give away about
        0.13 ns of setup slack.
@@ -368,7 +370,8 @@ calculations (findings 1.2-28 to 1.2-32). The specification holds every fix.
      - serious
      - The check compares like with like, and is seen to fail once on a
        wrong budget.
-     - the views check and its self-test on release 1.2's layout
+     - the views check and its self-test on release 1.2's layout (run
+       r10)
    * - 1.2-25
      - Earlier releases can no longer be signed off at their commits, since
        the lock now holds the power goal and the testbench.
@@ -383,7 +386,8 @@ calculations (findings 1.2-28 to 1.2-32). The specification holds every fix.
      - A survivor in changed RTL gets a test in a bench of its own, which
        counts in CI but not at a release; if the release's mutant check
        then falls short, the survivor stays open and names that test.
-     - the mutant check in CI and at the release run
+     - the mutant check in CI and at the release run; release 1.2's two
+       survivors in changed RTL reach no output (``tests/extra/README.rst``)
    * - 1.2-27
      - Sign-off's figure is an average over the whole workload run, so a
        saving inside the load window counts less there.
@@ -407,7 +411,8 @@ calculations (findings 1.2-28 to 1.2-32). The specification holds every fix.
      - Release 1.0's idle and half-rate figures (11.6% and 40.8% of the
        standard cells' full load) were read before the RTL and leave room;
        the three loads are measured again on release 1.2's layout.
-     - run r08, and ``make power`` on release 1.2's layout
+     - run r08, and ``make power`` on release 1.2's layout (14.1% and
+       42.5%, run r10)
    * - 1.2-30
      - The savings table counted flip-flops only, not the logic that the
        changes add: the divider's third trial and wider select, the
@@ -415,7 +420,8 @@ calculations (findings 1.2-28 to 1.2-32). The specification holds every fix.
      - moderate
      - Each saving is stated net of the added logic, from the per-unit
        analysis, and measured.
-     - ``make power-stage`` at synthesis and placement, by unit and class
+     - ``make power-stage`` at synthesis and at the clock-tree stage, by
+       unit and class (run r09)
    * - 1.2-31
      - The table's counts did not match the RTL: the phase bits were counted
        in the divider and again apart, the shared phase needs 12 flip-flops,
@@ -423,7 +429,7 @@ calculations (findings 1.2-28 to 1.2-32). The specification holds every fix.
        wrong, since every beat opens all 1,024.
      - minor
      - The specification's table gives the counts of the RTL.
-     - flip-flop counts by unit of the synthesized netlists
+     - flip-flop counts by unit of the synthesized netlists (run r09)
    * - 1.2-32
      - In the forward transform the direction toggles on the edge that loads
        the first beat's enables, so enables decoded from the register open

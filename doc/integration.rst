@@ -695,7 +695,7 @@ prints the clusters of a layout and fails if an input is not tied.
      - Centres (x, y in um)
    * - west column
      - ``spare_west_0`` to ``_6``
-     - x 178 to 180, y 223, 645, 1,073, 1,497, 1,923, 2,350, 2,775
+     - x 178 to 180, y 223, 646, 1,073, 1,497, 1,925, 2,351, 2,775 (run r10)
    * - block former and forward transform (front)
      - ``spare_front_0`` to ``_7``
      - x 547 to 1,795 at y 2,261 and 2,748

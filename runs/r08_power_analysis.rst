@@ -1,5 +1,5 @@
 Run r08: where the full-load power goes
-======================================
+=======================================
 
 Release 1.2 must bring sign-off's power on the sustained workload from
 108.3 mW to at most 97.4 mW. This run takes release 1.0's routed layout

@@ -90,9 +90,14 @@ Own checks
    power_loads: slow         standard cells full 73.094 mW, idle 10.107 mW (13.8%, limit 15%), half rate 30.991 mW (42.4%, limit 60%)
    power_loads: typ_platform standard cells full 86.496 mW, idle 12.338 mW (14.3%, limit 15%), half rate 36.936 mW (42.7%, limit 60%)
    views: func slow written constraints give the source's port slacks
+   ir: PASS  VDD worst drop 27.9 mV, 2.32% of 1.20 V (limit 3.0%), at FILLER_418_1002/VDD at (491.3, 1595.2) um
+   ir: PASS  VSS worst drop 25.9 mV, 2.16% of 1.20 V (limit 3.0%), at FILLER_423_1051/VSS at (514.8, 1614.1) um
+   spares: 31 clusters (back 8, front 8, lanes 4, reorder 4, west 7), 1147 spare cells and 310 tie cells, 15805 um2
 
-Two of them failed in that run, and both were mended in the checks, not in
-the layout. The floorplan check held all 16 chains within 10% of their mean,
+The IR drop above is the own check's, fed only at the strap ends on the
+block's edge; sign-off, fed over every supply pin, read 0.18%. Two checks
+failed in that run, and both were mended in the checks, not in the
+layout. The floorplan check held all 16 chains within 10% of their mean,
 which release 1.2 cannot meet: the lanes lost 1,632 flip-flops, so the 15
 core chains hold 923 or 924, while the ring domain keeps its one chain of
 1,145 (22% over the mean). The check now balances the core chains among
