@@ -154,6 +154,69 @@ Views
    obstructions               6 layers, 6 statements         same
    antenna figures            513 lines against 521          226 changed on 50 pins
 
+The tables below are as ``make views-compare`` wrote them
+(``build/views/work/views_compare.rst``). Each arc is read at a slew of 0 ns
+and a load of 20 fF, and each row gives the worst arc of its ports, its
+change against release 1.1 and its margin against the budget that sign-off
+holds, counted from the clock arrival at sign-off's reference register, with
+the constraints' 5% derate on a clock-to-output.
+
+=========================  =============================  =============================  ===================================================================================================================
+LEF                        release                        build                          result
+=========================  =============================  =============================  ===================================================================================================================
+macro and outline          sliven_wts, 2001.6 BY 3001.32  sliven_wts, 2001.6 BY 3001.32  same
+pins, directions and uses  96 pins                        96 pins                        same
+pin shapes                 147 statements                 147 statements                 same
+pin layers                 Metal3 Metal4 TopMetal1        Metal3 Metal4 TopMetal1        same
+obstructions               6 layers, 6 statements         6 layers, 6 statements         same
+antenna figures            513 lines                      521 lines                      226 changed on 50 pins (allowed), largest scan_in[14] OXIDE1 ANTENNAMAXSIDEAREACAR Metal5 4028.411173 to 385.100733
+=========================  =============================  =============================  ===================================================================================================================
+
+======  ==========  ===================  =======  ======  ======  =======  ======
+corner  ports       arc                  release  build   change  margin   budget
+======  ==========  ===================  =======  ======  ======  =======  ======
+slow    pix_in_*    hold                 1.405    1.168   -0.492  +0.755   inside
+slow    pix_in_*    setup                -0.357   -0.148  +0.528  +1.886   inside
+slow    pix_out_*   early                2.833    2.887   -0.179  +0.720   inside
+slow    pix_out_*   late                 3.232    3.089   -0.224  +3.343   inside
+slow    ring_in_*   hold                 0.679    0.649   +0.220  +0.493   inside
+slow    ring_in_*   setup                6.669    7.168   -1.331  +15.247  inside
+slow    ring_out_*  early                2.949    3.171   -1.554  +1.770   inside
+slow    ring_out_*  late                 5.510    4.503   -1.558  +20.397  inside
+slow    scan_out*   early                2.651    2.559   -0.541  +0.526   inside
+slow    scan_out*   late                 4.083    3.438   -0.645  +2.977   inside
+slow    clk         max clock tree path  2.185    2.283   +0.098  none
+slow    clk         min clock tree path  1.756    1.850   +0.094  none
+slow    clk         min pulse width      0.741    0.733   -0.008  none
+slow    clk         minimum period       7.540    7.663   +0.123  none
+slow    ring_clk    max clock tree path  1.279    1.315   +0.036  none
+slow    ring_clk    min clock tree path  1.121    1.180   +0.059  none
+slow    ring_clk    min pulse width      0.456    0.505   +0.050  none
+slow    ring_clk    minimum period       8.687    10.245  +1.559  none
+slow    ring_rst_n  setup                -0.242   -0.414  -0.172  none
+slow    rst_n       setup                -1.410   -1.127  +0.283  none
+fast    pix_in_*    hold                 0.667    0.589   -0.190  +0.206   inside
+fast    pix_in_*    setup                -0.287   -0.176  +0.208  +3.175   inside
+fast    pix_out_*   early                1.153    1.208   +0.087  +0.253   inside
+fast    pix_out_*   late                 1.295    1.292   +0.093  +3.969   inside
+fast    ring_in_*   hold                 0.340    0.315   -0.100  +0.142   inside
+fast    ring_in_*   setup                2.374    2.484   -0.421  +20.701  inside
+fast    ring_out_*  early                1.150    1.247   -0.505  +0.628   inside
+fast    ring_out_*  late                 2.019    1.712   -0.519  +22.556  inside
+fast    scan_out*   early                1.055    1.040   -0.141  +0.177   inside
+fast    scan_out*   late                 1.581    1.405   -0.176  +3.850   inside
+fast    clk         max clock tree path  0.944    0.988   +0.044  none
+fast    clk         min clock tree path  0.772    0.811   +0.039  none
+fast    clk         min pulse width      0.277    0.346   +0.069  none
+fast    clk         minimum period       3.233    3.304   +0.071  none
+fast    ring_clk    max clock tree path  0.560    0.573   +0.012  none
+fast    ring_clk    min clock tree path  0.482    0.502   +0.020  none
+fast    ring_clk    min pulse width      0.190    0.205   +0.015  none
+fast    ring_clk    minimum period       3.298    3.774   +0.476  none
+fast    ring_rst_n  setup                -0.144   -0.178  -0.034  none
+fast    rst_n       setup                -0.626   -0.515  +0.111  none
+======  ==========  ===================  =======  ======  ======  =======  ======
+
 Every port arc at slow and fast is inside the budget that sign-off holds.
 The tightest are the pixel inputs' hold at fast (margin +0.206 ns), the ring
 inputs' hold at fast (+0.142 ns) and the scan outputs' early arc at fast
