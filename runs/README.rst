@@ -141,7 +141,10 @@ release 1.1's steps added (the failing case on release 1.0, the patched
 bench with coverage and mutants, the change to GDS, its synthesis,
 equivalence with self-test, chains and frozen check), it took 19 min 57 s at
 474ded9, beside the own checks and the sign-off run of r07: 30 passed, 0
-failed. At 4214a56 it took 18 min 33 s, again 30 passed.
+failed. At 4214a56 it took 18 min 33 s, again 30 passed. With release 1.1's steps
+taken off and the divider's, transposes' and spare cells' tests added, it
+passed 28 steps at eb9838b in about 23 minutes, beside release 1.2's release
+run (r10).
 
 Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
 the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``
