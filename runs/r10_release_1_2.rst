@@ -11,14 +11,13 @@ same checkout, brought to 704bf23.
 Sign-off
 --------
 
-``signoff run signoff/sliven_wts.toml --release`` at eb9838b, the commit
-that holds the record's figures in ``runs/signoff.csv``, then ended SIGNOFF
-PASS (31 passed, the record among them; not applicable: frozen, levels,
-faults) in 52 minutes on the same layout.
-
-The record run ended SIGNOFF PASS (30 passed; not applicable: frozen, levels, faults, record) in both modes at the slow, typical and
-fast corners, in 45 minutes. Its figures against release 1.1's
-(run r07):
+The record run ended SIGNOFF PASS (30 passed; not applicable: frozen,
+levels, faults, record) in both modes at the slow, typical and fast corners,
+in 45 minutes. ``signoff run signoff/sliven_wts.toml --release`` at
+eb9838b, the commit that holds the record's figures in
+``runs/signoff.csv``, then ended SIGNOFF PASS (31 passed, the record among
+them; not applicable: frozen, levels, faults) in 52 minutes on the same
+layout. The record's figures against release 1.1's (run r07):
 
 .. list-table::
    :header-rows: 1
