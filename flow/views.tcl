@@ -1,6 +1,7 @@
 # Hand-off views
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/load.tcl
 set step $::env(VIEW_STEP)
 set views $::env(VIEWS_DIR)
 set work $views/work
@@ -203,27 +204,13 @@ proc report_times {command port} {
 if {$step eq "parasitics"} {
   read_db $layout
 
-  # Give each cut layer the technology LEF's resistance. The database holds the
-  # flow's wire estimates, a tenth of the LEF's for Via1 to Via4, and sign-off
-  # extracts with the LEF's.
-  set layer ""
-  set cut 0
-  set file [open $TECH_LEF]
-  foreach line [split [read $file] \n] {
-    regsub {#.*} $line {} line
-    if {[regexp {^\s*LAYER\s+(\w+)\s*$} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-      puts "views: $layer $ohms ohm a cut"
-    } elseif {[regexp {^\s*END\s+(\w+)\s*$} $line -> name] && $name eq $layer} {
-      set layer ""
-    }
+  # Give each cut layer the technology LEF's resistance, which sign-off
+  # extracts with. The flow's stages set it too, but a database written by an
+  # older flow holds a tenth of it for Via1 to Via4.
+  dict for {layer ohms} [lef_cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    puts "views: $layer $ohms ohm a cut"
   }
-  close $file
 
   # extract with the nominal rules
   define_process_corner -ext_model_index 0 nominal
