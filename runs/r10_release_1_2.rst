@@ -228,6 +228,18 @@ inputs' hold at fast (+0.142 ns) and the scan outputs' early arc at fast
 outputs' arcs (up to 1.56 ns earlier at slow) and the ring clock's minimum
 period in the model (10.245 ns against 8.687 ns, against its 40 ns).
 
+Tries before this layout
+------------------------
+
+A first layout of the same RTL at bc2a732, with the spare cells and the
+technology LEF's vias but the tree at the library's slew aim, was routed in
+the working checkout and measured with ``make power``: the standard cells
+drew 93.41 mW at full load but 14.37 mW at idle, 15.4% against the limit of
+15%, because the transposes' 128 gates and their enable registers are
+clocked at idle too. The tree's slower leaf aim, which cut its power at
+both loads, came next, and a clean build with it was started at 1ad39e6.
+This layout's idle is 14.1%.
+
 Open
 ----
 
