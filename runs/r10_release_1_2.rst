@@ -17,7 +17,20 @@ in 45 minutes. ``signoff run signoff/sliven_wts.toml --release`` at
 eb9838b, the commit that holds the record's figures in
 ``runs/signoff.csv``, then ended SIGNOFF PASS (31 passed, the record among
 them; not applicable: frozen, levels, faults) in 52 minutes on the same
-layout. The record's figures against release 1.1's (run r07):
+layout. The release run's report ends:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 884 s
+   PASS  power        4 of 4 items passed, 1746 s
+   PASS  ir           2 of 2 items passed, 2118 s
+   PASS  lvs          10 of 10 items passed, 2718 s
+   PASS  drc          3 of 3 items passed, 2731 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS sliven_wts: 31 passed; not applicable: frozen, levels, faults
+
+The record's figures against release 1.1's (run r07):
 
 .. list-table::
    :header-rows: 1
