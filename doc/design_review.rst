@@ -458,3 +458,84 @@ downstream and the band's drain; the phase counter for whole and truncated
 blocks; the in-place arrays against the shifting arrays over whole blocks of
 both directions; and the power-structure rules after the changes (about 92%
 of flip-flops behind gates, at most 41 on a gate).
+
+Release 1.3
+-----------
+
+Release 1.3 makes ``write_lost`` write-one-to-clear as a metal-only change on
+release 1.2's routed layout. Its design was reviewed before its RTL was
+written, against the requirements, release 1.2's ring RTL, its interface
+description, the spare-cell list and the sign-off command's notes on ECOs,
+with the late-write buffer worked through cycle by cycle by hand. The
+findings keep the numbers of that review with the prefix 1.3. The
+specification, section Status clear, holds every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1.3-28
+     - A clear that waits in the late-write buffer erases a later loss. With
+       ``clk`` stopped in a copy, a clear closes in the freeze and takes the
+       first entry, write X takes the second, and write Y finds both full,
+       is dropped and sets ``write_lost``. At the release the clear lands,
+       and status reads 0x00 although Y was lost.
+     - serious
+     - The clear takes effect at the ring clock edge at which its frame
+       closes, decoded from the frame's entry address, the close strobe and
+       byte 3 in the forwarding register. A loss is also decided at a close,
+       one frame at an edge, so the two act in the order in which their
+       frames arrived.
+     - status clear cases of the release 1.3 bench (run r11): this sequence
+       with ``clk`` stopped, and a clear and a loss at every spacing
+   * - 1.3-29
+     - A status write that takes an entry costs a later write its place.
+       With ``clk`` stopped, W1 takes the first entry, a write of 0x00 to
+       0x05 takes the second, and W2 is dropped where release 1.2 keeps it.
+     - moderate
+     - A status frame never keeps an entry after its close. The interface
+       description states the outcome of a status frame that arrives with
+       both entries full, for releases 1.2 and 1.3.
+     - status clear cases of the release 1.3 bench (run r11): this sequence
+       with ``clk`` stopped; the interface description's table of outcomes
+   * - 1.3-30
+     - The router, run on a routed database, moves neighbouring nets and
+       clock trunks whatever their wire type, so a frozen hold on Metal4 and
+       above would fail on nets that the change never touched.
+     - moderate
+     - The changed nets are routed in a session from the DEF in which every
+       other net is special, and their wiring is spliced back. The goal on
+       rerouted nets equals the changed nets.
+     - the frozen check and the ``nets_rerouted`` goal of the release 1.3
+       sign-off (run r12)
+   * - 1.3-31
+     - A branch on Metal1 to Metal3 that taps a net reaching its driver only
+       through Metal4 or Metal5 sees no diffusion at the Metal3 etch, and no
+       layer change below a held Metal4 mends it. A cumulative ratio of 200
+       allows about 180 um of minimum wire on an and2 input, while the west
+       clusters are about 425 um apart.
+     - moderate
+     - Each branch starts at its driver's pin or on a stretch of the net that
+       reaches the driver within Metal1 to Metal3. A net that still fails
+       gets Via3 and Metal4 for itself alone, and the run record names the
+       net and the masks added.
+     - the antenna check of the release 1.3 sign-off, and the mask list of
+       the ECO run record (run r11)
+
+These cases were also worked through and found sound: a clear through the
+buffer would land two ring clocks after byte 3, which no longer matters since
+the clear acts at its close; the noise bank's decode opens for 0x05 but holds
+bytes 0 to 4 only and would rewrite itself unchanged; one 37-cell cluster
+covers the gates; the west clusters lie in the west column, west of every
+SRAM, with Metal2 free for vertical runs; the new paths pass through a
+cluster and are longer than the old ones, so hold at the fast corner is not
+at risk; and only the D cone of ``write_lost``'s flip-flop changes. The last
+holds for the flip-flop count only. In the built change the D cones of
+``write_lost`` and of the entry control (the writable decode, the commit and
+the second entry's close) change, with no new flip-flop, so the ring chain
+keeps 1,145 flip-flops.

@@ -220,7 +220,7 @@ Register map
      - bit 0: bypass; bits 7:1 read zero
    * - 0x05
      - ``status``
-     - read
+     - read, and from release 1.3 write bit 2 to clear
      - 0x00
      - bit 0 ``copy_missed``, bit 1 ``input_error``, bit 2 ``write_lost``
    * - 0x40 to 0x7F
@@ -234,8 +234,9 @@ Register map
      - 0x20
      - boost of coefficient f, U3.5
 
-Writes to other addresses and to ``status`` are ignored, and reads of other
-addresses return 0x00. Reads return the staging values, not the active ones.
+Writes to other addresses are ignored, and so are writes to ``status`` in
+release 1.2 and earlier. Reads of other addresses return 0x00. Reads return
+the staging values, not the active ones.
 
 Status bits
 ~~~~~~~~~~~
@@ -252,8 +253,19 @@ ring through synchronizers, so a read sees a change a few ring clocks late.
   next copy that lands, for the faults seen before that copy's TUSER.
 * ``write_lost`` is set when a write closes without a place in the
   late-write buffer, and the write is dropped. When this can happen depends
-  on the release, as the table below gives. The bit is cleared by a ring
-  reset.
+  on the release, as the table below gives. In release 1.2 only a ring reset
+  clears the bit.
+
+From release 1.3 ``write_lost`` is write-one-to-clear. You clear it with a
+write frame to ``status`` whose data byte has bit 2 set. The bit clears at
+the ring clock edge at which that frame closes, during a copy freeze too, and
+a read in any later frame returns it clear unless a write has been lost
+since. Bits 0 and 1 of the data byte have no effect, and neither has a byte
+with bit 2 clear. No staging register takes the write, and a read of
+``status`` returns the same byte as in release 1.2. A ring reset still clears
+the bit, and the core reset does not touch it. Where a clear meets a loss or
+the late-write buffer, section Which writes meet which frame gives the
+outcome.
 
 Which writes meet which frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,7 +283,7 @@ arrived, so of two writes to one register the later one is kept.
 
 A staging bank decodes the write address in the ring clock in which a write
 lands and again in the next one, so writes land at most one every two ring
-clocks. These rules hold in both releases:
+clocks. These rules hold in every release:
 
 * A write whose byte 2 arrives while no other write waits, and which closes
   outside the freeze, lands two ring clocks after byte 3.
@@ -283,7 +295,8 @@ clocks. These rules hold in both releases:
   along with the staging values.
 
 Release 1.0 has one entry and release 1.1 has two, which changes what
-happens to a write whose byte 2 arrives while another write waits:
+happens to a write whose byte 2 arrives while another write waits. Releases
+1.2 and 1.3 keep release 1.1's two entries.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +325,72 @@ happens to a write whose byte 2 arrives while another write waits:
    * - With ``clk`` stopped in a copy
      - the second write that arrives in the freeze is lost
      - the third write that arrives in the freeze is lost
+
+From release 1.3 a status frame passes through the buffer as well. Its byte
+2 puts it into an entry like a write (the first entry if both are free, else
+the second), its address waits there until the frame closes, and the close
+releases the entry. A status frame never lands and never keeps an entry after
+its close, so it takes no place from a later write, and writes are taken,
+lost and landed as in release 1.2. A status frame whose byte 2 arrives while
+the second entry holds a closed write is lost like a write. It sets
+``write_lost`` at its close and clears nothing, whatever its data. In
+release 1.2 a status frame takes no entry and is never lost.
+
+A loss is also decided at a frame's close, and at most one frame closes at a
+ring clock edge, so a clear and a loss act in the order in which their frames
+arrived. In the table below a clear is a status write with bit 2 set, and
+X, Y and Z are writes to staging registers. A write can only be lost with
+``clk`` stopped in a copy, since both entries are never full with both
+clocks at speed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - Release 1.2
+     - Release 1.3
+   * - A clear whose byte 2 finds an entry free, closing outside the freeze
+       or during it
+     - The frame is ignored, and ``write_lost`` keeps its value.
+     - ``write_lost`` clears at the close, without waiting for the release.
+       Every case with ``clk`` at speed is of this kind.
+   * - Clear, then a write lost in a frame that closes later
+     - ``write_lost`` is set by the loss.
+     - ``write_lost`` is set by the loss, since the clear acted at its own
+       close.
+   * - A write lost, then a clear whose byte 2 finds an entry free (after
+       the release)
+     - ``write_lost`` stays set until a ring reset.
+     - The clear erases the loss at its close.
+   * - A status frame whose byte 2 arrives while the second entry holds a
+       closed write, with any data
+     - The frame is ignored, takes no entry and is not lost.
+       ``write_lost`` keeps its value.
+     - The frame is lost like a write. It sets ``write_lost`` at its close,
+       and a clear in it clears nothing, so you must send the clear again
+       after the release.
+   * - X, a status write of 0x00, then Y, all closing in the freeze with
+       ``clk`` stopped
+     - X takes the first entry and Y the second, both land after the
+       release, and no write is lost.
+     - As in release 1.2. The status frame holds the second entry from its
+       byte 2 to its close only, and ``write_lost`` keeps its value.
+   * - A clear, then X, Y and Z, all closing in the freeze with ``clk``
+       stopped
+     - The clear is ignored. X and Y wait and land after the release, Z is
+       lost, and ``write_lost`` reads set.
+     - The clear acts at its close. X, Y and Z then go as in release 1.2,
+       so ``write_lost`` reads set, because Z was lost after the clear. With
+       X and Y alone no write is lost and the bit reads clear.
+   * - A ring reset between a loss and a clear, or while a status frame or
+       waiting writes are under way
+     - The reset clears ``write_lost`` and empties both entries, and the
+       waiting writes are dropped. A frame that is under way during the reset
+       or when it ends is neither decoded nor passed on, so it takes no
+       entry, clears nothing and loses nothing. Only a loss after the reset
+       sets the bit again.
+     - As in release 1.2.
 
 Resets
 ------
@@ -376,6 +455,11 @@ Where requests meet
 
 * A ring write and the copy meet on the staging registers: the freeze decides,
   as above.
+* From release 1.3 a lost write and a clear meet on ``write_lost``, and a
+  status frame meets the writes in the late-write buffer. A clear and a loss
+  act in the order in which their frames close, and a status frame holds an
+  entry only until its close. The table in section Which writes meet which
+  frame gives the outcomes for releases 1.2 and 1.3.
 * A ring read and a ring write never meet, since a frame is one or the other.
 * A line-buffer write and a read meet on one SRAM: the write goes first and
   the read waits, and the schedule leaves room for it. They never meet on one

@@ -800,3 +800,44 @@ Each value's data pins are held at zero outside the beat that writes it,
 because the line that enters changes every clock and a flip-flop draws power
 at a changing data pin even while its clock is gated. That costs an AND-OR
 gate for each bit and saves about 0.9 mW a transpose (run r09).
+
+Status clear
+------------
+
+Release 1.3 makes ``write_lost`` write-one-to-clear and changes nothing else.
+In release 1.2 only a ring reset clears the bit, and that reset also returns
+all 133 staging registers to their reset values, so software that saw a lost
+write had to reload every register before it could see a second loss. The
+interface description, section Which writes meet which frame, gives the
+outcome of a clear for both releases.
+
+Release 1.3 is a metal-only change on release 1.2's routed layout. Its gates
+are taken from the spare clusters in the west column nearest the ring
+decoder, and it needs no new flip-flop, so the clock tree and the scan chains
+stay as they are and the ring chain keeps its 1,145 flip-flops. No cell is
+added, removed, moved or resized. The changed nets are routed on Metal1 to
+Metal3, and Metal4 and the layers above keep release 1.2's shapes, unless
+the run record names a net that needed Via3 and Metal4 for an antenna.
+
+The logic changes in the ring decoder only:
+
+* 0x05 joins the writable decode, so a status frame is captured into a
+  late-write entry at byte 2 like a write, and its address waits in that
+  entry until the frame closes.
+* At the close, byte 3 is in the forwarding register. The clear is decoded
+  from the entry address, the close strobe and data bit 2, and joins the set
+  term at ``write_lost``'s D input. An entry only ever holds a writable
+  address, so bits 7, 6, 2 and 0 of the address tell 0x05 from the others.
+* The same decode keeps the entry from being marked valid, in the first entry
+  and in the second, so a status frame never lands and frees its entry at the
+  close. The staging banks never take it, although the noise bank's own
+  decode covers 0x05.
+
+A status frame that finds both entries full is captured in neither, so it is
+lost at its close like a write and clears nothing. The clear acts at the
+close rather than when it would land, because a clear that waited in the
+buffer through a freeze would erase a loss that happened while it waited
+(the design review, finding 1.3-28). A loss is also decided at a frame's
+close, and at most one frame closes at a ring clock edge, so the set and the
+clear never meet in one clock and act in the order in which their frames
+arrived.
