@@ -1,6 +1,7 @@
 # Clock insertion and skew
 
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/../flow/load.tcl
 
 # Stop with a message, so that make sees a failure.
 proc fail {message} {
@@ -54,7 +55,7 @@ if {$spef ne ""} {
   set parasitics "extracted"
 } else {
   puts "clock: no SPEF, estimating parasitics from placement"
-  source $PLATFORM_DIR/setRC.tcl
+  set_layout_rules 0
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

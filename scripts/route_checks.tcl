@@ -1,6 +1,7 @@
 # Route checks
 
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/../flow/load.tcl
 set report [open $::env(REPORT) w]
 
 # read the routed design at the slow corner
@@ -11,7 +12,7 @@ read_db $::env(DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-source $PLATFORM_DIR/setRC.tcl
+set_layout_rules 0
 set block [ord::get_db_block]
 
 # count signal nets with pins but no wire

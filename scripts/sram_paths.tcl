@@ -6,6 +6,7 @@ set corner slow_1p08V_125C
 
 # slow corner views, with the flow's LEF views, whose via rules the layout's grid uses
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/../flow/load.tcl
 read_lef $TECH_LEF
 read_lef $SC_LEF
 read_lef $SRAM_LEF
@@ -39,7 +40,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   puts "paths: parasitics from $::env(SPEF)"
 } elseif {[info exists ::env(DEF)]} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_layout_rules 0
   estimate_parasitics -placement
   puts "paths: parasitics estimated from placement"
 }
