@@ -89,16 +89,45 @@ $(PNR_DIR)/final.def: $(PNR_DIR)/10_route.odb
 $(PNR_DIR)/final_without_spares.v: $(PNR_DIR)/final.v scripts/drop_spares.py
 	python3 scripts/drop_spares.py $< $@ spare_
 
-# Drive a design net from a spare gate in a copy of the final netlist. The script must refuse that copy.
+# Make three copies of the final netlist: a spare inverter's tie net assigned to a design net, a
+# spare nand2 between two design nets with its B input left on its tie, and a spare inverter between
+# the same two nets. The script must refuse the first two and keep that inverter alone in the third.
+SPARE_NETLIST_SELFTEST := $(PNR_DIR)/spare_selftest
 drop-spares-selftest: $(PNR_DIR)/final.v
-	@mkdir -p $(PNR_DIR)/spare_selftest
+	@mkdir -p $(SPARE_NETLIST_SELFTEST)
 	@sed '0,/^ sg13g2_inv_1 spare_[a-z]*_[0-9]*_inv_1_0 (\.A(\([^)]*\)));/s//&\n assign rst_n = \1;/' \
-	  $< > $(PNR_DIR)/spare_selftest/joined.v
-	@if cmp -s $< $(PNR_DIR)/spare_selftest/joined.v; then echo "selftest: no spare inverter to join"; exit 1; fi
-	@if python3 scripts/drop_spares.py $(PNR_DIR)/spare_selftest/joined.v $(PNR_DIR)/spare_selftest/out.v spare_ \
-	  > $(PNR_DIR)/spare_selftest/check.log; then echo "selftest: a spare net that reaches the design passed"; exit 1; fi
-	@grep 'FAIL' $(PNR_DIR)/spare_selftest/check.log
-	@echo "selftest: the spare cells were refused once a tie net reached the design"
+	  $< > $(SPARE_NETLIST_SELFTEST)/joined.v
+	@for cell in nand2_1 inv_1; do \
+	  awk -v cell=$$cell 'NR == FNR { \
+	      if ($$1 ~ /^sg13g2_/) current = ($$1 == "sg13g2_inv_1" && $$2 ~ /^_[0-9]+_$$/ && gate == "") ? $$2 : ""; \
+	      if (current != "" && match($$0, /\.A\([^)\\]*\)/)) { gate = current; net = substr($$0, RSTART + 3, RLENGTH - 4) } \
+	      next } \
+	    $$1 ~ /^sg13g2_/ { instance = $$2 } \
+	    instance == gate && sub(/\.A\([^)]*\)/, ".A(spare_selftest_net)") { gate = "" } \
+	    !spare && $$1 == "sg13g2_" cell && $$2 ~ /^spare_/ { \
+	      sub(/\.A\([^)]*\)/, ".A(" net "),\n    .Y(spare_selftest_net)"); spare = $$2 } \
+	    !declared && $$1 == "wire" { print " wire spare_selftest_net;"; declared = 1 } \
+	    { print }' $< $< > $(SPARE_NETLIST_SELFTEST)/$$cell.v; \
+	  test $$(grep -c spare_selftest_net $(SPARE_NETLIST_SELFTEST)/$$cell.v) -eq 3 \
+	    || { echo "selftest: no design inverter or spare $$cell to join in $(SPARE_NETLIST_SELFTEST)/$$cell.v"; exit 1; }; \
+	done
+	@if cmp -s $< $(SPARE_NETLIST_SELFTEST)/joined.v; then echo "selftest: no spare inverter to join"; exit 1; fi
+	@for copy in joined nand2_1; do \
+	  echo "selftest: checking $(SPARE_NETLIST_SELFTEST)/$$copy.v"; \
+	  if python3 scripts/drop_spares.py $(SPARE_NETLIST_SELFTEST)/$$copy.v $(SPARE_NETLIST_SELFTEST)/$${copy}_out.v spare_ \
+	    > $(SPARE_NETLIST_SELFTEST)/$$copy.log; then echo "selftest: the script passed the $$copy copy"; exit 1; fi; \
+	  grep 'FAIL' $(SPARE_NETLIST_SELFTEST)/$$copy.log; \
+	done
+	@grep -q 'FAIL tie net .* reaches the design' $(SPARE_NETLIST_SELFTEST)/joined.log
+	@grep -q 'FAIL used spare spare_[a-z]*_[0-9]*_nand2_1_0 has a pin left on tie net' $(SPARE_NETLIST_SELFTEST)/nand2_1.log
+	@echo "selftest: checking $(SPARE_NETLIST_SELFTEST)/inv_1.v"
+	@python3 scripts/drop_spares.py $(SPARE_NETLIST_SELFTEST)/inv_1.v $(SPARE_NETLIST_SELFTEST)/inv_1_out.v spare_ \
+	  > $(SPARE_NETLIST_SELFTEST)/inv_1.log; status=$$?; cat $(SPARE_NETLIST_SELFTEST)/inv_1.log; \
+	  test $$status -eq 0 || { echo "selftest: the script refused the used spare inverter"; exit 1; }
+	@grep -q '^drop_spares: 1 of [0-9]* spare cells used' $(SPARE_NETLIST_SELFTEST)/inv_1.log
+	@test "$$(grep -cE '^ sg13g2_[a-z0-9_]+ spare_' $(SPARE_NETLIST_SELFTEST)/inv_1_out.v)" = 1
+	@grep -qE '^ sg13g2_inv_1 spare_[a-z]+_[0-9]+_inv_1_0 \(\.A\(' $(SPARE_NETLIST_SELFTEST)/inv_1_out.v
+	@echo "selftest: the script refused the tie net on a design net and the used nand2 left on its tie, and kept the used inverter alone"
 
 # KLayout reads the LEF views from a run-time copy of the platform's technology, with whole paths.
 $(PNR_DIR)/layout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
