@@ -55,23 +55,35 @@ utilization:
 	@DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; \
 	  status=$$?; grep '^utilization: ' $(CHECKS_DIR)/utilization.log; exit $$status
 
-# spare-cell clusters of the latest layout, with every input on a tie cell
+# Spare-cell clusters of the latest layout, with the spares used and those left. Every spare input
+# must sit on a tie net or on a design net, and no tie net may reach the design or a used spare.
 spare-list:
 	@mkdir -p $(CHECKS_DIR)
 	@DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/spare_list.tcl > $(CHECKS_DIR)/spare_list.log 2>&1; \
 	  status=$$?; grep '^spares: ' $(CHECKS_DIR)/spare_list.log; exit $$status
 
-# Cut a spare inverter's input from its tie cell in a copy of the latest layout. The list must fail that copy.
+# Cut a spare inverter's input from its tie cell in one copy of the latest layout, and move the input
+# of the first design inverter onto that inverter's tie net in another. The list must fail both copies.
 SPARE_SELFTEST := $(CHECKS_DIR)/spare_selftest
 spare-list-selftest:
 	@mkdir -p $(SPARE_SELFTEST)
 	@sed 's/ ( spare_west_0_inv_1_0 A )//' $(CHECK_DEF) > $(SPARE_SELFTEST)/cut.def
-	@if cmp -s $(CHECK_DEF) $(SPARE_SELFTEST)/cut.def; then echo "selftest: no spare inverter input to cut"; exit 1; fi
-	@if DEF=$(SPARE_SELFTEST)/cut.def $(CHECK_OPENROAD) scripts/spare_list.tcl > $(SPARE_SELFTEST)/check.log 2>&1; then \
-	  echo "selftest: the list passed a spare input without its tie"; exit 1; fi
-	@grep 'spares: FAIL' $(SPARE_SELFTEST)/check.log
-	@grep -q 'spares: FAIL spare_west_0_inv_1_0/A is not tied' $(SPARE_SELFTEST)/check.log
-	@echo "selftest: the list failed the spare inverter cut from its tie cell"
+	@design=$$(grep -m1 -E '^ +- _[0-9]+_ sg13g2_inv_1 ' $(CHECK_DEF) | awk '{print $$2}'); \
+	  test -n "$$design" || { echo "selftest: no design inverter to join"; exit 1; }; \
+	  sed -e "s/ ( $$design A )//" -e "/^ *- spare_west_0_tie_2 /s/\$$/ ( $$design A )/" $(CHECK_DEF) \
+	    > $(SPARE_SELFTEST)/joined.def; \
+	  grep -q "^ *- spare_west_0_tie_2 .* ( $$design A )\$$" $(SPARE_SELFTEST)/joined.def \
+	    || { echo "selftest: no tie net spare_west_0_tie_2 to join"; exit 1; }
+	@for copy in cut joined; do \
+	  if cmp -s $(CHECK_DEF) $(SPARE_SELFTEST)/$$copy.def; then echo "selftest: the $$copy copy is unchanged"; exit 1; fi; \
+	  echo "selftest: listing $(SPARE_SELFTEST)/$$copy.def"; \
+	  if DEF=$(SPARE_SELFTEST)/$$copy.def $(CHECK_OPENROAD) scripts/spare_list.tcl > $(SPARE_SELFTEST)/$$copy.log 2>&1; then \
+	    echo "selftest: the list passed the $$copy copy"; exit 1; fi; \
+	  grep 'spares: FAIL' $(SPARE_SELFTEST)/$$copy.log; \
+	done
+	@grep -q 'spares: FAIL spare_west_0_inv_1_0/A is neither tied nor on a design net' $(SPARE_SELFTEST)/cut.log
+	@grep -q 'spares: FAIL tie net spare_west_0_tie_2 reaches the design at _[0-9]*_/A$$' $(SPARE_SELFTEST)/joined.log
+	@echo "selftest: the list failed the spare inverter cut from its tie cell and the tie net on a design inverter"
 
 # RTL freeze
 RTL_FREEZE_LIST := rtl/frozen.sha256
