@@ -15,9 +15,6 @@ ECO_SCRIPTS := eco/status_clear.tcl eco/splice_routes.py eco/status_clear_save.t
 
 eco: eco-route
 
-# The release's layout as make route leaves it
-$(ECO_START): $(PNR_DIR)/final.gds
-
 # synthesis of the patched copy, the reference for equivalence
 $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/source.stamp FORCE
 	@mkdir -p $(@D)
@@ -82,7 +79,7 @@ eco-masks: $(ECO_PNR)/final.def
 # Move one Metal4 segment of a copy of the changed layout by a track. The comparison must fail it.
 eco-masks-selftest: $(ECO_PNR)/final.def
 	@mkdir -p $(ECO_PNR)/masks_selftest
-	@awk '!done && /^ *NEW Metal4 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)/ {$$3 += 480; done = 1} {print}' \
+	@awk '!done && /^ *NEW Metal4 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)/ {$$4 += 480; done = 1} {print}' \
 	  $(ECO_PNR)/final.def > $(ECO_PNR)/masks_selftest/moved.def
 	@if cmp -s $(ECO_PNR)/final.def $(ECO_PNR)/masks_selftest/moved.def; then echo "selftest: no Metal4 segment to move"; exit 1; fi
 	@if python3 eco/compare_layers.py $(ECO_START) $(ECO_PNR)/masks_selftest/moved.def > $(ECO_PNR)/masks_selftest/check.log; then \
