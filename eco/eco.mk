@@ -10,7 +10,7 @@ ECO_CHAINS := $(PNR_DIR)/7_stitch.chains
 RELEASE_1_2_VIEWS := 704bf23
 ECO_SCRIPTS := eco/status_clear.tcl eco/splice_routes.py eco/status_clear_save.tcl
 
-.PHONY: eco eco-synth eco-route eco-masks eco-masks-selftest eco-views eco-views-compare eco-equiv \
+.PHONY: eco eco-synth eco-route eco-masks eco-masks-selftest eco-views eco-views-compare eco-views-selftest eco-equiv \
   eco-equiv-selftest eco-scan-shift eco-scan-shift-selftest eco-own-checks signoff-eco
 
 eco: eco-route
@@ -65,6 +65,7 @@ endif
 
 # GDS and the route checks with the release's own rules, on the changed layout
 eco-route: $(ECO_PNR)/final.def
+	@if [ $(ECO_PNR)/final.gds -ot $(ECO_PNR)/final.def ]; then rm -f $(ECO_PNR)/final.gds; fi
 	@$(MAKE) --no-print-directory gds PNR_DIR=$(ECO_PNR) -o $(ECO_PNR)/final.def
 	@echo "eco: checking $(ECO_PNR)/final.odb, log in $(ECO_PNR)/route_checks.log"
 	@DB=$(ECO_PNR)/final.odb REPORT=$(ECO_PNR)/route_checks.rpt SETUP_REPORT=$(ECO_PNR)/route_setup.rpt \
@@ -101,19 +102,23 @@ eco-views-compare: $(ECO_VIEWS)/views.stamp
 	@$(MAKE) --no-print-directory views-compare VIEWS_DIR=$(ECO_VIEWS) VIEWS_RELEASE_COMMIT=$(RELEASE_1_2_VIEWS) \
 	  VIEWS_RELEASE_DIR=views
 
-# The changed layout, with the spares that it uses, against the patched synthesis
+# The changed layout, with the spares that it uses, against the patched synthesis. A sub-make
+# with SYNTH_NETLIST set here would take the patched netlist as the release layout's input, so
+# it gets every netlist that it reads as made already.
+ECO_EQUIV = $(MAKE) --no-print-directory equiv-layout -o $(ECO_SYNTH) -o $(1) SYNTH_NETLIST=$(ECO_SYNTH) \
+  LAYOUT_NETLIST=$(1) LAYOUT_EQUIV_DIR=$(2)
 eco-equiv: $(ECO_SYNTH) $(ECO_PNR)/final_without_spares.v
-	@$(MAKE) --no-print-directory equiv-layout -o $(ECO_SYNTH) SYNTH_NETLIST=$(ECO_SYNTH) \
-	  LAYOUT_NETLIST=$(ECO_PNR)/final_without_spares.v LAYOUT_EQUIV_DIR=$(ECO_DIR)/equiv_layout
+	@$(call ECO_EQUIV,$(ECO_PNR)/final_without_spares.v,$(ECO_DIR)/equiv_layout)
 
+ifneq ($(PNR_DIR),$(ECO_PNR))
 $(ECO_PNR)/final_without_spares.v: $(ECO_PNR)/final.def scripts/drop_spares.py
 	python3 scripts/drop_spares.py $(ECO_PNR)/final.v $@ spare_
+endif
 
 # The check must refuse release 1.2's layout against the patched synthesis, and the changed
 # layout with the write_lost update made an OR.
 eco-equiv-selftest: $(ECO_SYNTH) $(ECO_PNR)/final_without_spares.v $(LAYOUT_NETLIST)
-	@$(MAKE) --no-print-directory equiv-layout -o $(ECO_SYNTH) SYNTH_NETLIST=$(ECO_SYNTH) \
-	  LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_EQUIV_DIR=$(ECO_DIR)/equiv_selftest_release; \
+	@$(call ECO_EQUIV,$(LAYOUT_NETLIST),$(ECO_DIR)/equiv_selftest_release); \
 	  if [ $$? -eq 0 ]; then echo "selftest: the check passed release 1.2's layout against release 1.3"; exit 1; fi
 	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_DIR)/equiv_selftest_release/run.log \
 	  || { echo "selftest: release 1.2's layout failed for another reason"; exit 1; }
@@ -122,8 +127,7 @@ eco-equiv-selftest: $(ECO_SYNTH) $(ECO_PNR)/final_without_spares.v $(LAYOUT_NETL
 	  $(ECO_PNR)/final_without_spares.v > $(ECO_DIR)/equiv_selftest/broken.v
 	@if cmp -s $(ECO_PNR)/final_without_spares.v $(ECO_DIR)/equiv_selftest/broken.v; then \
 	  echo "selftest: no write_lost update to change"; exit 1; fi
-	@$(MAKE) --no-print-directory equiv-layout -o $(ECO_SYNTH) SYNTH_NETLIST=$(ECO_SYNTH) \
-	  LAYOUT_NETLIST=$(ECO_DIR)/equiv_selftest/broken.v LAYOUT_EQUIV_DIR=$(ECO_DIR)/equiv_selftest/run; \
+	@$(call ECO_EQUIV,$(ECO_DIR)/equiv_selftest/broken.v,$(ECO_DIR)/equiv_selftest/run); \
 	  if [ $$? -eq 0 ]; then echo "selftest: the check passed a changed layout with the write_lost update broken"; exit 1; fi
 	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_DIR)/equiv_selftest/run/run.log \
 	  || { echo "selftest: the check gave no clear difference for the broken write_lost update"; exit 1; }
@@ -137,3 +141,13 @@ eco-scan-shift: $(ECO_PNR)/final.def
 eco-scan-shift-selftest: $(ECO_PNR)/final.def
 	@$(MAKE) --no-print-directory scan-shift-selftest SCAN_NETLIST=$(ECO_PNR)/final.v SCAN_CHAINS=$(ECO_CHAINS) \
 	  SCAN_DIR=$(ECO_DIR)/scan
+
+# the release's self-test of the hand-off constraints check, on release 1.3's views
+eco-views-selftest: $(ECO_VIEWS)/views.stamp
+	@$(MAKE) --no-print-directory views-selftest VIEWS_DIR=$(ECO_VIEWS)
+
+# Release 1.3's own checks: its layout, masks, views, equivalence and bench, and the release's
+# checks run on the changed layout (ECO_OWN_CHECKS, in eco/checks.mk).
+eco-own-checks:
+	$(MAKE) -k eco-route eco-masks eco-masks-selftest eco-views eco-views-compare eco-views-selftest eco-equiv \
+	  eco-equiv-selftest eco-bench eco-fault eco-fault-selftest $(ECO_OWN_CHECKS)
