@@ -11,7 +11,7 @@ RELEASE_1_2_VIEWS := 704bf23
 ECO_SCRIPTS := eco/status_clear.tcl eco/splice_routes.py eco/status_clear_save.tcl
 
 .PHONY: eco eco-synth eco-route eco-masks eco-masks-selftest eco-views eco-views-compare eco-views-selftest eco-equiv \
-  eco-equiv-selftest eco-scan-shift eco-scan-shift-selftest eco-own-checks signoff-eco
+  eco-equiv-selftest eco-scan-shift eco-scan-shift-selftest eco-own-checks
 
 eco: eco-route
 
@@ -123,7 +123,7 @@ eco-equiv-selftest: $(ECO_SYNTH) $(ECO_PNR)/final_without_spares.v $(LAYOUT_NETL
 	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_DIR)/equiv_selftest_release/run.log \
 	  || { echo "selftest: release 1.2's layout failed for another reason"; exit 1; }
 	@mkdir -p $(ECO_DIR)/equiv_selftest
-	@sed '/^ sg13g2_and2_1 spare_[a-z]*_[0-9]*_and2_1_[0-9]* .*\.X(eco_lost_next)/s/^ sg13g2_and2_1 / sg13g2_or2_1 /' \
+	@perl -0pe 's/^ sg13g2_and2_1 (spare_\w+ \((?:(?!;).)*?\.X\(eco_lost_next\))/ sg13g2_or2_1 $$1/ms' \
 	  $(ECO_PNR)/final_without_spares.v > $(ECO_DIR)/equiv_selftest/broken.v
 	@if cmp -s $(ECO_PNR)/final_without_spares.v $(ECO_DIR)/equiv_selftest/broken.v; then \
 	  echo "selftest: no write_lost update to change"; exit 1; fi
