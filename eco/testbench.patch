@@ -40,7 +40,7 @@
      ring_reset(RING_RESET_CYCLES);
      ring_cycles(2);
      check_status(8'h00, 8'h07, "after ring reset");
-@@ -1458,6 +1458,330 @@
+@@ -1458,6 +1458,331 @@
      drain();
    endtask
  
@@ -102,9 +102,10 @@
 +    ring_cycles(2);
 +  endtask
 +
-+  // Leave the blanking after the last frame of the test before, whose output may not be expected
-+  task automatic after_last_frame();
-+    if (frame_count > 0) wait_until(line_start(frame_count - 1, 16));
++  // Cut the last frame of the test before with a core reset, since its output may not be expected
++  task automatic cut_last_frame();
++    longint first_edge;
++    core_reset(core_reset_cycles, first_edge);
 +  endtask
 +
 +  // Start a frame and stop clk in its copy
@@ -245,7 +246,7 @@
 +    int index;
 +    longint start;
 +    blank_noise = 0;
-+    after_last_frame();
++    cut_last_frame();
 +
 +    // Status writes without bit 2, then the clear, outside the freeze
 +    case_start("status_clear", "status 03, fb, 00 and f8 outside the freeze");
@@ -360,7 +361,7 @@
 +                  1, -1, reset_at);
 +
 +    blank_noise = 0;
-+    after_last_frame();
++    cut_last_frame();
 +    foreach (stopped_names[i])
 +      stopped_case(stopped_names[i], stopped_presets[i], stopped_kinds[i], stopped_gaps[i], stopped_losts[i],
 +                   stopped_resets[i]);
@@ -371,7 +372,7 @@
    // Assert both resets at once from the power-up state, hold each for its minimum length, and start a frame at the
    // first core edge out of reset. The frame must use the reset values, whether its copy lands or is missed.
    task automatic test_random_start();
-@@ -1528,6 +1852,7 @@
+@@ -1528,6 +1853,7 @@
          test_late_writes();
          drain();
          test_registers();
@@ -379,7 +380,7 @@
        end
        "resets": test_resets();
        "copy_reset": test_copy_reset();
-@@ -1535,12 +1860,15 @@
+@@ -1535,12 +1861,15 @@
          test_ring_stop();
          drain();
          test_late_writes_stopped();
