@@ -10,7 +10,7 @@ ECO_CHAINS := $(PNR_DIR)/7_stitch.chains
 RELEASE_1_2_VIEWS := 704bf23
 ECO_SCRIPTS := eco/status_clear.tcl eco/splice_routes.py eco/status_clear_save.tcl
 
-.PHONY: eco eco-synth eco-route eco-masks eco-masks-selftest eco-views eco-views-compare eco-views-selftest eco-equiv \
+.PHONY: eco eco-picture eco-synth eco-route eco-masks eco-masks-selftest eco-views eco-views-compare eco-views-selftest eco-equiv \
   eco-equiv-selftest eco-scan-shift eco-scan-shift-selftest eco-own-checks
 
 eco: eco-route
@@ -151,3 +151,8 @@ eco-views-selftest: $(ECO_VIEWS)/views.stamp
 eco-own-checks:
 	$(MAKE) -k eco-route eco-masks eco-masks-selftest eco-views eco-views-compare eco-views-selftest eco-equiv \
 	  eco-equiv-selftest eco-bench eco-fault eco-fault-selftest $(ECO_OWN_CHECKS)
+
+# picture of the changed nets, with the spare cluster marked; run r11 shows it at 500 pixels
+eco-picture: $(ECO_PNR)/final.def
+	DEF=$(ECO_PNR)/final.def NETS=$(ECO_PNR)/eco_nets.txt IMAGE=$(ECO_PNR)/change.png WIDTH=500 \
+	  AREA="0 2030 360 2840" QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash eco/change_picture.tcl
