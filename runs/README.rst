@@ -130,6 +130,26 @@ before the clock tree. Overflow is in global-route tracks.
      - 0
      - 64.8% utilization
      - r10_release_1_2.rst
+   * - r11
+     - 279606e to 35f9cb5 on r10's layout
+     - release 1.3's metal change, spliced routes and its checks
+     - +0.146 (route check)
+     - 0
+     - +0.101 (route check, slow)
+     - not run (scratch session)
+     - 0
+     - 0 cells added, 37 nets rerouted
+     - r11_release_1_3_eco.rst
+   * - r12
+     - 4ed2795 (record) on r11's layout
+     - release 1.3, whole sign-off of the change, PASS
+     - +0.228
+     - 0
+     - +0.071 (fast)
+     - not run
+     - 0
+     - 64.8% utilization
+     - r12_release_1_3_signoff.rst
 
 CI (``scripts/ci.sh`` in a clean clone with an empty home) takes the
 full-size design from the RTL to the checked GDS, with the bench, coverage,
@@ -144,7 +164,11 @@ equivalence with self-test, chains and frozen check), it took 19 min 57 s at
 failed. At 4214a56 it took 18 min 33 s, again 30 passed. With release 1.1's steps
 taken off and the divider's, transposes' and spare cells' tests added, it
 passed 28 steps at eb9838b in about 23 minutes, beside release 1.2's release
-run (r10).
+run (r10). With release 1.3's steps added (the change on the routed layout,
+its masks, spare list and equivalence with self-tests, the patched bench and
+its cases on release 1.2's RTL), it passed 37 steps at 4ed2795 in about 44
+minutes beside the record run of r12, most of it in building the patched
+bench three times.
 
 Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
 the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``
