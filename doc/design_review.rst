@@ -491,8 +491,9 @@ specification, section Status clear, holds every fix.
        byte 3 in the forwarding register. A loss is also decided at a close,
        one frame at an edge, so the two act in the order in which their
        frames arrived.
-     - status clear cases of the release 1.3 bench (run r11): this sequence
-       with ``clk`` stopped, and a clear and a loss at every spacing
+     - ``status_stopped`` in the ``ring_stop`` run of the release 1.3
+       bench (run r12): this sequence with ``clk`` stopped at one to four
+       idle bytes, and a clear and a loss in both orders
    * - 1.3-29
      - A status write that takes an entry costs a later write its place.
        With ``clk`` stopped, W1 takes the first entry, a write of 0x00 to
@@ -501,8 +502,9 @@ specification, section Status clear, holds every fix.
      - A status frame never keeps an entry after its close. The interface
        description states the outcome of a status frame that arrives with
        both entries full, for releases 1.2 and 1.3.
-     - status clear cases of the release 1.3 bench (run r11): this sequence
-       with ``clk`` stopped; the interface description's table of outcomes
+     - ``status_stopped`` in the ``ring_stop`` run of the release 1.3
+       bench (run r12): this sequence with ``clk`` stopped at one to four
+       idle bytes; the interface description's table of outcomes
    * - 1.3-30
      - The router, run on a routed database, moves neighbouring nets and
        clock trunks whatever their wire type, so a frozen hold on Metal4 and
@@ -524,8 +526,9 @@ specification, section Status clear, holds every fix.
        reaches the driver within Metal1 to Metal3. A net that still fails
        gets Via3 and Metal4 for itself alone, and the run record names the
        net and the masks added.
-     - the antenna check of the release 1.3 sign-off, and the mask list of
-       the ECO run record (run r11)
+     - the antenna check of the release 1.3 sign-off (run r12), and the
+       mask list of the ECO run record (run r11): every branch starts at its
+       driver's pin, and no net needed Via3 or Metal4
 
 These cases were also worked through and found sound: a clear through the
 buffer would land two ring clocks after byte 3, which no longer matters since

@@ -12,6 +12,7 @@ Figures marked "run r05" were measured on the layout of release 1.0, which
 run r05 built from a clean checkout and signed off. Release 1.1 changes the
 ring interface only, as a change on that layout. The section Release 1.1 says
 what it changes for the chip, and figures marked "run r07" come from it.
+Releases 1.2 (run r10) and 1.3 (runs r11 and r12) have sections of their own.
 
 Outline
 -------
@@ -708,6 +709,52 @@ prints the clusters of a layout and fails if an input is not tied.
    * - reorder side
      - ``spare_reorder_0`` to ``_3``
      - x 546 to 1,795 at y 249
+
+Release 1.3
+-----------
+
+Release 1.3 makes ``write_lost`` write-one-to-clear (interface description,
+section Status bits) and changes nothing else. It is a metal-only change of
+release 1.2's layout: 15 spare gates of the west cluster ``spare_west_5``
+carry the new logic, no cell is added, removed, moved or resized, filler
+included, and only Metal2, Metal3, Via1 and Via2 change. Metal1, Via3 and
+every layer above keep release 1.2's shapes (run r11, ``make eco-masks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What you must redo
+   * - masks
+     - Metal2, Metal3, Via1 and Via2 only; the base layers and the masks from
+       Via3 up are release 1.2's
+   * - placement, pins, halos, supply straps, routing over the block
+     - nothing; the LEF equals release 1.2's line for line, antenna figures
+       included (``make eco-views-compare``, run r11)
+   * - timing
+     - read the release 1.3 Liberty models at slow and fast and the per-corner
+       SDC. Only ring arcs moved, on the bits whose drivers gained a branch:
+       ``ring_out_*`` clock-to-output up to 0.75 ns later at slow and
+       0.23 ns at fast, and ``ring_in_*`` setup up to 0.47 ns longer and
+       hold up to 0.24 ns shorter at slow. Every arc stays inside its
+       budget
+   * - clock insertion and scan
+     - nothing; the trees and chains are release 1.2's, and ``make
+       eco-clock-skew`` reads the same insertion to 1 ps
+   * - power
+     - nothing; the three loads read within 2 uW of release 1.2's
+       (``make eco-power``: 88.59, 12.48 and 37.70 mW at typical)
+
+The views of release 1.3 are written by ``make eco-views`` into
+``build/eco/views``, and the LEF and Liberty models are committed under
+``views/release_1.3/``. ``views/`` keeps release 1.2's.
+
+After the change ``spare_west_5`` keeps one a21oi_1, four buf_2, three
+inv_1, two mux2_1, three nand2_1, three o21ai_1, two or2_1, two sdfrbpq_1,
+one xnor2_1 and one xor2_1, with no and2_1 or nor2_1 left. The other 30
+clusters are untouched (``make eco-spare-list``). One gate of release 1.2,
+the decode of ``ring_in_data`` bits 2 to 0, now drives nothing and stays in
+place.
 
 What was not run or rests on an estimate
 ----------------------------------------
