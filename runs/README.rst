@@ -141,7 +141,7 @@ before the clock tree. Overflow is in global-route tracks.
      - 0 cells added, 37 nets rerouted
      - r11_release_1_3_eco.rst
    * - r12
-     - 4ed2795 (record) on r11's layout
+     - 4ed2795 (record), 8583c41 (release) on r11's layout
      - release 1.3, whole sign-off of the change, PASS
      - +0.228
      - 0
@@ -168,7 +168,7 @@ run (r10). With release 1.3's steps added (the change on the routed layout,
 its masks, spare list and equivalence with self-tests, the patched bench and
 its cases on release 1.2's RTL), it passed 37 steps at 4ed2795 in about 44
 minutes beside the record run of r12, most of it in building the patched
-bench three times.
+bench three times, and again at 8583c41 beside the release run.
 
 Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
 the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``

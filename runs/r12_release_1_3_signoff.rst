@@ -187,6 +187,20 @@ The record's figures against release 1.2's (run r10):
        equivalence)
      - 124,890
 
+``signoff run signoff/sliven_wts_eco.toml --release`` at 8583c41, the commit
+that holds the record's figures, then ended SIGNOFF PASS (32 passed, the
+record among them; not applicable: levels, faults) in 49 minutes on the same
+layout:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 1423 s
+   PASS  lvs          10 of 10 items passed, 2943 s
+   PASS  drc          3 of 3 items passed, 2943 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sliven_wts_eco: 32 passed; not applicable: levels, faults
+
 ``runs/signoff.csv`` now holds release 1.3's figures under
 ``sliven_wts_eco`` in place of release 1.1's.
 
@@ -195,5 +209,6 @@ failed, in about 44 minutes beside the record run. Its ``make route``
 rebuilt release 1.2's ``final.def`` with the MD5 sum
 1d3e929ce41c01711b4b96cfc0611499, the same as run r10's layout, and its
 ``make eco`` the change's ``final.def`` with 1cc1d3e5190d133f019625fd8a9c0d19,
-the same as the signed-off one.
+the same as the signed-off one. At 8583c41 it passed 37 steps again, 0
+failed, in about 45 minutes beside the release run.
 
