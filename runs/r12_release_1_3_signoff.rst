@@ -60,7 +60,12 @@ Sign-off's mutant check on the patched copy (a configuration of its own
 with the same limits, ``-j 1``, 45 minutes) passed: 28 of 30 mutants caught
 in all modules and 17 of 20 in control logic. The draw put one mutant in a
 changed line of the ring (``commit`` stuck at 1, caught by ``copy_reset``),
-so it says little about the changed lines, and no other seed was run.
+so it says little about the changed lines. After the release run the
+mutant check alone ran with seeds 2 and 3 (``--only mutants --seed N``):
+both passed (86.7% and 85%, 93.3% and 100% in control logic), and every
+ring mutant of both draws was caught. Only one of them lay in a changed line
+(the writable decode's range 0x80 to 0xBF stuck at 0, caught by ``edges``),
+so the three draws together put two mutants in the changed lines.
 
 Own checks
 ----------
