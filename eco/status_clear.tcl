@@ -83,7 +83,6 @@ proc source_port {net} {
 # the ring's registers that the change reads
 set captured [register_output u_ring.captured]
 set second_captured [register_output u_ring.second_captured]
-set write_lost [register_output u_ring.write_lost]
 set forward_bit [register_output {u_ring.ring_out_data[2]}]
 foreach bit {7 6 2 0} {
   set head($bit) [register_output "u_ring.buffer_address\[$bit\]"]
@@ -297,6 +296,15 @@ foreach inst $used_spares {
   }
 }
 
+# the via of a wire shape, from the technology or generated
+proc shape_via {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return $via
+}
+
 # the routing layers that a wire uses, by routing level
 proc wire_levels {net} {
   set levels {}
@@ -309,11 +317,7 @@ proc wire_levels {net} {
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lappend levels [[$via getTopLayer] getRoutingLevel]
+      lappend levels [[[shape_via $shape] getTopLayer] getRoutingLevel]
     } else {
       lappend levels [[$shape getTechLayer] getRoutingLevel]
     }
@@ -411,11 +415,7 @@ proc hold_net {net {owner ""} {window ""}} {
       set swire $swires($holder)
       if {[$shape isVia]} {
         lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via $x $y NONE
+        odb::dbSBox_create $swire [shape_via $shape] $x $y NONE
       } else {
         odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
       }
