@@ -140,6 +140,17 @@ before the clock tree. Overflow is in global-route tracks.
      - 0
      - 0 cells added, 37 nets rerouted
      - r11_release_1_3_eco.rst
+   * - r12a
+     - 35f9cb5 (record) on r11's layout
+     - release 1.3, whole sign-off, FAIL: bench, coverage, mutants and gate
+       simulation on the first testbench patch; 27 other checks passed
+     - +0.228
+     - 0
+     - +0.071 (fast)
+     - not run
+     - 0
+     - 64.8% utilization
+     - r12_release_1_3_signoff.rst
    * - r12
      - 4ed2795 (record), 8583c41 (release) on r11's layout
      - release 1.3, whole sign-off of the change, PASS
