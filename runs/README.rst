@@ -179,7 +179,9 @@ run (r10). With release 1.3's steps added (the change on the routed layout,
 its masks, spare list and equivalence with self-tests, the patched bench and
 its cases on release 1.2's RTL), it passed 37 steps at 4ed2795 in about 44
 minutes beside the record run of r12, most of it in building the patched
-bench three times, and again at 8583c41 beside the release run.
+bench three times, and again at 8583c41 beside the release run. At
+5c0343b, alone on the machine, it passed 37 steps in about 34 minutes and
+made the same release 1.3 ``final.def`` as the signed-off one.
 
 Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
 the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``
