@@ -23,7 +23,7 @@ export SDC_FUNC := $(FUNC_SDC)
 CTS_FROM := 7_stitch
 export CTS_INPUT := $(PNR_DIR)/$(CTS_FROM).odb
 
-.PHONY: floorplan scan macros pins pdn place stitch cts groute route gds drop-spares-selftest views views-selftest picture-final signoff signoff-eco own-checks early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
+.PHONY: floorplan scan macros pins pdn place stitch cts groute route gds drop-spares-selftest views views-selftest picture-final signoff own-checks early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -308,27 +308,15 @@ OWN_CHECKS := check-floorplan scan-shift scan-shift-selftest rtl-freeze reset-ch
 own-checks:
 	$(MAKE) -k route views $(OWN_CHECKS)
 
-# Everything from a clean checkout: release 1.2's layout to GDS and its views,
-# its own checks and its whole sign-off run, then release 1.3's change on that
-# layout with its own checks and sign-off run. Each goes on when an own check
-# fails. It runs outside CI (about three hours). SIGNOFF_OPTIONS passes
-# --record or --release to the sign-off command, which takes one of them a run.
+# Everything from a clean checkout: the layout to GDS and its views, the own
+# checks and the whole sign-off run, which goes on when an own check fails. It
+# runs outside CI. SIGNOFF_OPTIONS passes --record or --release to the
+# sign-off command, which takes one of them a run.
 SIGNOFF_OPTIONS ?=
 signoff:
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	signoff run signoff/sliven_wts.toml $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	signoff run signoff/sliven_wts_eco.toml $(SIGNOFF_OPTIONS) || status=1; \
-	exit $$status
-
-# Release 1.3 alone, on release 1.2's layout as make route leaves it: the change, its views and
-# own checks, and the sign-off run of its configuration.
-signoff-eco:
-	@status=0; \
-	$(MAKE) route || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	signoff run signoff/sliven_wts_eco.toml $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status
 
 clean-pnr:
@@ -336,7 +324,4 @@ clean-pnr:
 
 include flow/checks.mk
 include flow/scan.mk
-include eco/bench.mk
-include eco/eco.mk
-include eco/checks.mk
 

@@ -745,9 +745,10 @@ every layer above keep release 1.2's shapes (run r11, ``make eco-masks``).
      - nothing; the three loads read within 2 uW of release 1.2's
        (``make eco-power``: 88.59, 12.48 and 37.70 mW at typical)
 
-The views of release 1.3 are written by ``make eco-views`` into
-``build/eco/views``, and the LEF and Liberty models are committed under
-``views/release_1.3/``. ``views/`` keeps release 1.2's.
+The views of release 1.3 are written by ``make eco-views`` at its last
+commit (16a208a) into ``build/eco/views``, and its LEF and Liberty models
+are committed there under ``views/release_1.3/``. The make targets named in
+this section exist only at release 1.3's commits.
 
 After the change ``spare_west_5`` keeps one a21oi_1, four buf_2, three
 inv_1, two mux2_1, three nand2_1, three o21ai_1, two or2_1, two sdfrbpq_1,

@@ -38,12 +38,9 @@ step divider-test-selftest make divider-test-selftest
 step transpose-test make transpose-test
 step transpose-test-selftest make transpose-test-selftest
 
-# The testbench and its mutants run beside the layout flow, and so do release
-# 1.3's testbench on the patched copy and its new cases on release 1.2's RTL.
+# The testbench and its mutants run beside the layout flow.
 step bench signoff_run --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-bench &
 bench_job=$!
-( step eco-bench make eco-bench; step eco-fault make eco-fault; step eco-fault-selftest make eco-fault-selftest ) &
-eco_bench_job=$!
 
 step synthesis make synth
 step gating make gating-final GATING_NETLIST=build/synth/sliven_wts.v
@@ -76,16 +73,7 @@ step equivalence make equiv
 step equivalence-layout make equiv-layout
 step equivalence-layout-selftest make equiv-layout-selftest
 
-# Release 1.3: the change on the routed layout, its masks, and its netlist
-# against the patched copy's synthesis.
-step eco make eco-route
-step eco-masks make eco-masks
-step eco-masks-selftest make eco-masks-selftest
-step eco-spare-list make eco-spare-list
-step eco-equivalence make eco-equiv
-step eco-equivalence-selftest make eco-equiv-selftest
 wait $bench_job
-wait $eco_bench_job
 
 passed=$(grep -l pass build/ci/*.result | wc -l)
 failed=$(grep -l fail build/ci/*.result | wc -l)

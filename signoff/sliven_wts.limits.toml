@@ -97,10 +97,10 @@ figure = "bench_latency_excess_clk"
 min = 0
 max = 96
 
-# outline frozen with the RTL: 2,001.60 by 3,001.32 um, cells and SRAMs at 62% of the core
+# outline a tenth below the 6,007,442 um2 of releases 1.0 to 1.3, still 1.5 times as tall as wide
 [[goal]]
 figure = "die_area_um2"
-max = 6008000
+max = 5400000
 
 # full-load power on the sustained workload, a tenth below the 108.3 mW of releases 1.0 and 1.1
 [[goal]]

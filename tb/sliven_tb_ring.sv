@@ -36,6 +36,13 @@ module sliven_tb_ring (
   logic [7:0] status_expect = 8'h00;
   logic [7:0] status_mask = 8'h00;
 
+  // Release 1.2 ignores every status frame. Its write_lost is kept beside the real one, so that a case can say
+  // whether its status reads would differ there.
+  bit write_lost_before = 0;
+  int status_reads = 0;
+  int status_reads_differ = 0;
+  bit status_due = 0;
+
   // forwarding reference
   logic [8:0] expected_out = '0;
   logic [8:0] expected_mask = '1;
@@ -89,7 +96,17 @@ module sliven_tb_ring (
       late_count++;
     end else begin
       write_lost = 1;
+      write_lost_before = 1;
     end
+  endfunction
+
+  // A status frame holds an entry only until its close, and with data bit 2 set it clears write_lost there. One
+  // that finds both entries full is lost like a write and clears nothing.
+  function automatic void status_write(input logic [7:0] data);
+    write_count++;
+    commit_times.push_back($realtime);
+    if (freeze && late_count == LATE_ENTRIES) write_lost = 1;
+    else if (data[2]) write_lost = 0;
   endfunction
 
   // Release the model's freeze, as the ring side does once it sees the request low, and land the oldest entry first
@@ -116,9 +133,11 @@ module sliven_tb_ring (
     armed = 0;
     position = 0;
     reply_due = 0;
+    status_due = 0;
     expected_out = '0;
     expected_mask = '1;
     write_lost = 0;
+    write_lost_before = 0;
     late_count = 0;
     if (freeze) clear_at_thaw = 1;
     else clear_staging();
@@ -135,8 +154,12 @@ module sliven_tb_ring (
     logic [8:0] seen;
 
     seen = {ring_out_frame, ring_out_data};
-    if (check_on && ((seen ^ expected_out) & expected_mask) != 0)
+    if (check_on && status_due && ((seen ^ expected_out) & expected_mask) != 0)
+      fail($sformatf("status reads %02h, expected %02h under mask %02h", seen[7:0], expected_out[7:0],
+                     expected_mask[7:0]));
+    else if (check_on && ((seen ^ expected_out) & expected_mask) != 0)
       fail($sformatf("ring_out %b/%02h, expected %b/%02h", seen[8], seen[7:0], expected_out[8], expected_out[7:0]));
+    status_due = 0;
     if (check_on && $isunknown(seen))
       fail("ring_out is unknown");
     if (reply_due) begin
@@ -171,8 +194,14 @@ module sliven_tb_ring (
         if (position == 3 && received[0] == NODE && received[1] == READ) begin
           reply_due = 1;
           if (received[2] == STATUS) begin
-            out = {1'b1, status_expect};
-            expected_mask = {1'b1, status_mask};
+            // Predict write_lost and the zero bits at every read, and the core's two bits where the test knows them
+            if (status_mask[2] && status_expect[2] !== write_lost)
+              fail($sformatf("the test expects write_lost %0d, the reference %0d", status_expect[2], write_lost));
+            out = {1'b1, 5'b00000, write_lost, status_expect[1:0]};
+            expected_mask = {7'h7F, status_mask[1:0]};
+            status_due = 1;
+            status_reads++;
+            if (write_lost != write_lost_before) status_reads_differ++;
           end else begin
             out = {1'b1, writable(received[2]) ? staging[received[2]] : 8'h00};
             expected_mask = 9'h1FF;
@@ -180,8 +209,10 @@ module sliven_tb_ring (
         end
         position++;
       end else begin
-        if (previous_frame && position == 4 && received[0] == NODE && received[1] == WRITE)
-          commit(received[2], received[3]);
+        if (previous_frame && position == 4 && received[0] == NODE && received[1] == WRITE) begin
+          if (received[2] == STATUS) status_write(received[3]);
+          else if (writable(received[2])) commit(received[2], received[3]);
+        end
         out = {1'b0, data_in};
         position = 0;
       end
