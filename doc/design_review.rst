@@ -542,3 +542,118 @@ holds for the flip-flop count only. In the built change the D cones of
 ``write_lost`` and of the entry control (the writable decode, the commit and
 the second entry's close) change, with no new flip-flop, so the ring chain
 keeps 1,145 flip-flops.
+
+Release 1.4
+-----------
+
+Release 1.4 lays the same design out again in an outline a tenth smaller,
+with release 1.3's status clear folded into the sources. Its plan was
+reviewed against the requirements, release 1.2's floorplan, grid and scan
+scripts, its floorplan check, and the run records of releases 1.2 and 1.3,
+with the outline, the regions and the grid's resistances recomputed. The
+findings keep the numbers of that review with the prefix 1.4. Rows 1.4-39
+and 1.4-40 were found while the floorplan was drawn (run r13). The
+specification, sections Floorplan and Scan chains and clock trees, holds
+every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1.4-32
+     - The floorplan check holds utilization within 2 points of 62%, and
+       62% of the netlist needs a core of 5,927,739 um2, more than the
+       5,901,996 um2 of release 1.2. No smaller outline passes it, so CI
+       fails on the first landing.
+     - serious
+     - The 62% sized the outline of releases 1.0 to 1.3; an area recovery
+       raises the final figure by design. The specification, the README and
+       the floorplan check state release 1.4's own figure (69.4% with spare
+       cells, within a point) beside the 62%.
+     - the floorplan check in CI on the release 1.4 layout, and its
+       self-test, which fails this layout against release 1.2's bounds
+   * - 1.4-33
+     - Removing every TopMetal1 via stack in the reorder channel feeds each
+       Metal1 rail only at the channel's ends, about 1,660 um (510 ohm)
+       apart, which drops about 31 mV at mid-channel, 3.2% with the strap's
+       own drop.
+     - serious
+     - Each rail in a closed channel keeps a stack on every second strap of
+       its net, staggered from rail to rail, and no stack is removed
+       outright elsewhere. The choice was made with the own IR check and the
+       global route's overflow side by side on trial grids.
+     - ``make ir-drop`` on the trial layouts (run r13) and on the release
+       layout, and sign-off's ir check (run r14)
+   * - 1.4-34
+     - Chain 15 is the only ``ring_clk`` chain in the stitching, the
+       floorplan check and the shift, functional and repair constraints.
+       With only the length bound changed, ``scan_in[14]`` would be timed
+       from ``clk`` into ``ring_clk`` flip-flops under a maximum delay with
+       no hold check, and sign-off's constrained check fails.
+     - moderate
+     - Chain 14 moves to ``ring_clk`` in the stitching, the floorplan
+       check's domain test and all three constraint files, and the
+       integration guide gives the chip chains 14 and 15's clock and
+       lengths.
+     - ``make scan-shift`` through all 16 chains, the floorplan check's
+       chain domains, and sign-off's constrained and timing checks in shift
+       mode (run r14)
+   * - 1.4-35
+     - The flow's west-column minimum of 350 um and the floorplan check's
+       340 um and fixed outline stand against about 237 um of core width
+       beside the two SRAM columns and their gap, so the flow refuses the
+       outline before placement.
+     - moderate
+     - The outline, the utilization window and the west column's minimum
+       (225 um, set by the scan pins) are derived again and stated in the
+       specification.
+     - the floorplan stage and the floorplan check in CI
+   * - 1.4-36
+     - The LEF changes more than its size and pin positions: the TopMetal1
+       supply straps, which are pins, go from 53 to about 50 and shorten to
+       about 2,824 um, the obstructions shrink, and a new route changes the
+       antenna figures.
+     - moderate
+     - The views comparison expects these differences and lists them, and
+       the integration guide's supply table and the chip's TopMetal2
+       crossings follow.
+     - ``make views-compare`` against release 1.2's views (run r14)
+   * - 1.4-37
+     - The plan's region table gave the south band without the 8 um between
+       the reorder and partial-sum rows, so the pipeline's height was wrong.
+     - minor
+     - The south band is 1,034 um and the pipeline goes from 1,462 to
+       1,307 um.
+     - the floorplan stage's report (``macros: west column 237.1 um, middle
+       1306.8 um tall``, run r13)
+   * - 1.4-38
+     - Releases 1.2 and 1.3 rerun at their commits fail today's lock, whose
+       outline goal is now 5,400,000 um2 against their 6,007,442 um2.
+     - minor
+     - The README says what each release was signed off against.
+     - the README's release table
+   * - 1.4-39
+     - The SRAMs cut the rows beside them to pieces as wide as the column
+       gap. No cell stands there, but their rails bring the grid's via
+       stacks into the gap, each 1.93 um wide on Metal2 and Metal4, and the
+       gap is the only way for those layers across a band. Global route on
+       the first trial floorplan ended with overflow on the gap's edges at
+       the line-buffer band, most of them on a strap's column.
+     - moderate
+     - The floorplan removes every row piece that lies within the gap's
+       width, and a strip 15 um deep under the line-buffer band holds the
+       cells to half density where the gap's wires fan out.
+     - the global route's overflow report of each trial (run r13) and of
+       the release layout (``groute:`` lines of the stage log)
+   * - 1.4-40
+     - Thinning the via stacks by their via shapes alone left the stacks'
+       Metal5 landing pads behind, unconnected, and the own IR check stopped
+       on them (PSM-0069) where signoff's grid check would also fail.
+     - moderate
+     - A removed stack takes its landing pads with it.
+     - ``make ir-drop`` on the trial layouts (run r13)

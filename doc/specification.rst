@@ -551,25 +551,86 @@ asserted whatever the select does.
 Floorplan
 ---------
 
-The outline is 2,001.60 by 3,001.32 um (6,007,442 um2), the area that the
-chip reserves for the block, and the floorplan takes it as fixed settings. It
-was derived once, at the RTL freeze, from the trial netlist (115,382 cells) as
-a rectangle 1.5 times as tall as wide at 62% utilization. With every
-flip-flop counted at its scan twin the cells come to 2,008,267 um2 and the
-eleven SRAMs to 1,651,126 um2. At 62% that needs a core of 5.90 mm2, which at
-a ratio of 1.5 is 1,981.44 by 2,978.64 um once snapped to the rows and tracks
-(ratio 1.4995). Margins of 10.08 um (21 sites) and 11.34 um (3 rows) give the
-die. The floorplan stage now reports the utilization that a netlist reaches
-in this outline, and the floorplan check holds it within 2 points of 62%.
-Two SRAMs (784.48 um each) fit side by side
-against the east edge with a 70 um gap between them, and leave a west column
-of 342 um. The gap is kept free of cells over its whole height, across the
-channels between the SRAM rows too: it is the only way for Metal2 and
-Metal4 wires to cross an SRAM band, and it carries the line-buffer and
-reorder channels' vertical wires (a gap of 8 um left 4,176 tracks of
-global-route overflow at placement, 64 um left 21, and 64 um with cells in
-its channel crossings left a few tracks after the clock tree).
+The outline is the area that the chip reserves for the block, and the
+floorplan takes it as fixed settings. From release 1.4 it is 1,896.96 by
+2,846.34 um (5,399,393 um2, a ratio of 1.5005), a tenth below the 2,001.60
+by 3,001.32 um (6,007,442 um2) of releases 1.0 to 1.3. Margins of 10.08 um
+(21 sites) and 11.34 um (3 rows) leave a core of 3,910 sites by 747 rows,
+1,876.80 by 2,823.66 um (5,299,445 um2).
 
+The requirements' starting utilization of 62% sized the outline of releases
+1.0 to 1.3. It was derived once, at the RTL freeze, from the trial netlist
+(115,382 cells): with every flip-flop counted at its scan twin the cells came
+to 2,008,267 um2 and the eleven SRAMs to 1,651,126 um2, and at 62% that
+needed a core of 5.90 mm2. Release 1.2's routed layout then showed open rows
+east of the lanes and beside the inverse transform, and release 1.4 gives
+that area back to the chip. The smaller outline raises the figure by design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Core (mm2)
+     - Utilization with spare cells
+     - Used by
+   * - 2,001.60 by 3,001.32 um
+     - 5.902
+     - 62% (starting utilization of the requirements)
+     - releases 1.0 to 1.3
+   * - 1,896.96 by 2,846.34 um
+     - 5.299
+     - 69.4% with release 1.2's netlist (2.008 mm2 of cells, 0.016 mm2 of
+       spare cells)
+     - release 1.4
+
+The floorplan check holds the utilization at the floorplan, spare cells
+counted, within a point of 69.4%. A point is 53,000 um2 of cells, ten times
+the 5,200 um2 between release 1.2's netlist and release 1.4's. The placement
+density stays at 0.70.
+
+The height is taken from the pipeline and the width from the west column.
+The SRAM bands, their channels and the gap between the SRAM columns keep
+their sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Release 1.2 (um)
+     - Release 1.4 (um)
+   * - core
+     - 1,981.44 by 2,978.64
+     - 1,876.80 by 2,823.66
+   * - north band with its channel
+     - 483 tall
+     - 483 tall
+   * - south band with its channels and the 8 um between its rows
+     - 1,034 tall
+     - 1,034 tall
+   * - pipeline between the bands
+     - 1,462 tall
+     - 1,307 tall
+   * - two SRAMs side by side with the 70 um gap
+     - 1,639 wide
+     - 1,639 wide
+   * - west column
+     - 342 wide
+     - 237 wide
+
+The west column must be at least 225 um wide. The 34 scan pins start eight
+pitches (40.32 um) inside the core's west edge at a 5.04 um pitch, so the last
+one stands 206.6 um in, and all of them must stay west of the SRAM column and
+its 4 um halo. The rest of the column's contents do not bind its width. The
+ring's 1,145 flip-flops (73,300 um2) and the parameter copy's 1,126
+(70,950 um2) are placed about half in the column and half in the pipeline's
+north-west corner, and the column's cells fill 60% of it after routing, below
+the placement density. The pixel-in packer and the pixel-out unpacker sit in
+the mouths of the line-buffer and reorder channels, east of the column, and
+the 60 west pins take 302 um of an edge of 2,846 um.
+
+Two SRAMs (784.48 um each) fit side by side
+against the east edge with a 70 um gap between them, and leave the west
+column. The gap is kept free of cells over its whole height, across the
 * North band: LB0 to LB3 in two rows against the north and east core edges.
   The lower row faces south onto the block former; the upper row faces down
   into a 100 um channel that opens west.
@@ -582,9 +643,10 @@ its channel crossings left a few tracks after the clock tree).
   at 100 um global route overflowed there by about 30 horizontal tracks.
   The cell-free column gap goes on beside the channel and PS2, so that the
   vertical wires that cross the band keep their way clear.
-* West column, 342 um wide: the ring, the pixel-in packer and the
-  pixel-out unpacker, with the pins on its west edge.
-* Between the bands, about 1,460 um tall, the pipeline runs north to south:
+* West column, 237 um wide: the ring, with the pins on its west edge. The
+  pixel-in packer and the pixel-out unpacker sit beside it in the mouths of
+  the line-buffer and reorder channels.
+* Between the bands, 1,307 um tall, the pipeline runs north to south:
   block former and forward transform under the line buffer, the lanes side
   by side across the middle, the inverse transform and overlap-add above the
   partial-sum tiles.
@@ -607,26 +669,64 @@ because Metal5 straps parallel to the rails would cut rails off from
 TopMetal1. Nothing is drawn on TopMetal2, and signals stay
 on Metal1 to Metal5.
 
+Each join is a stack of vias from Metal1 to TopMetal1, 1.93 um wide on
+Metal2 to Metal5, on every rail that a strap of the same net crosses. Inside
+a closed channel these stacks take the tracks that the channel's buses need:
+in release 1.2, global route ended with 2 tracks of overflow in the reorder
+channel, on gcell edges beside a strap. From release 1.4 each rail inside
+the line-buffer, partial-sum and reorder channels keeps a stack on every
+second strap of its net that crosses it, staggered from rail to rail, so
+that every strap still feeds rails in the channel. A rail is then fed every
+151.2 um in place of 75.6 um, which adds well under 1 mV of drop. No stack is
+removed altogether, because a rail fed only at the channel's ends (about
+1,640 um apart, about 500 ohm) would drop about 31 mV at its middle under the
+own IR check's load and take the block past 3% (the design review, finding
+1.4-33).
+
+The rows that the SRAMs cut to the width of the column gap are removed, so
+that no rail and no via stack stands in the gap, and its Metal2 and Metal4
+tracks are free for the wires that cross the bands. Every wire between the
+line-buffer channel and the block former crosses the band's lower edge in
+the gap or in the 10 um east margin, and fans out there into the densest
+rows of the pipeline, so a strip 15 um deep under the line-buffer band holds
+the cells to half density.
+
 Scan chains and clock trees
 ---------------------------
 
 Synthesis maps plain flip-flops; after the floorplan each is swapped for its
 scan twin of the same drive, and after placement the chains are stitched by
-location. The 15 core chains take the clk flip-flops cut into 15 sectors of
-equal count around the scan pins at the south edge; chain 15 takes the
-ring_clk flip-flops. Each chain runs out from the pins and back in rings, so
-that both ends lie near them. A flip-flop that receives a clock-domain
-crossing or a reset release (a synchronizer's first stage among them) never
-ends a chain, since shift would present its unsettled input at a scan
-output. With the trial netlist the core chains held 1,042 flip-flops each
-and the ring chain 1,125 (1,145 in release 1.1, whose layout change adds
-20 flip-flops to it). Release 1.2's smaller lanes leave the core chains at
-923 or 924, while the ring chain keeps 1,145, so the core chains are
-balanced among themselves and no chain is longer than release 1.1's
-longest. The 62 spare flip-flops are on no chain. Each ``scan_in`` pin drives its chain through a
-buffer beside the pin. ``scan_en`` reaches the 16,755 flip-flops and 385
-clock gates through a tree of buffers built by location, at most eight loads
-a buffer.
+location. There are 16 chains on the 16 scan pins, and no chain crosses
+between the clocks or is longer than 1,000 flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain (release 1.4)
+   * - 0 to 13
+     - ``clk``
+     - 989 or 990
+   * - 14 and 15
+     - ``ring_clk``
+     - 572 or 573
+
+Each domain's flip-flops are cut into sectors of equal count around the
+scan pins at the south edge, one chain a sector. Each chain runs out from
+the pins and back in rings, so that both ends lie near them. A flip-flop
+that receives a clock-domain crossing or a reset release (a synchronizer's
+first stage among them) never ends a chain, since shift would present its
+unsettled input at a scan output. ``scan_in[14]`` and ``scan_out[14]`` are
+timed on ``ring_clk`` like chain 15's pins, in shift mode, in functional
+mode and in the flow's hold repair, with their hold checks.
+
+Releases 1.0 to 1.3 had 15 core chains and one ring chain: 1,042 and 1,125
+flip-flops with the trial netlist, then 923 or 924 and 1,145 from release
+1.2 on, so the ring chain set the shift time. The 62 spare flip-flops are on
+no chain. Each ``scan_in`` pin drives its chain through a buffer beside the
+pin. ``scan_en`` reaches every flip-flop and clock gate through a tree of
+buffers built by location, at most eight loads a buffer.
 
 Both clocks get a tree built at the slow corner, with at most eight sinks a
 buffer (the kit's fanout limit). From release 1.2 the tree aims at a slew of
@@ -805,6 +905,8 @@ Status clear
 ------------
 
 Release 1.3 makes ``write_lost`` write-one-to-clear and changes nothing else.
+From release 1.4 the clear is part of the RTL and is built like the rest of
+the design. This section describes it as release 1.3 made it.
 In release 1.2 only a ring reset clears the bit, and that reset also returns
 all 133 staging registers to their reset values, so software that saw a lost
 write had to reload every register before it could see a second loss. The
