@@ -68,7 +68,7 @@ set west_column [expr {$core_width - 2.0 * [$sram getWidth] / $dbu}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, aspect %.4f" \
   $die_width $die_height $core_width $core_height [expr {$die_height / $die_width}]]
 set utilization [expr {100.0 * $total_area / ($core_width * $core_height)}]
-puts [format "floorplan: utilization %.2f %% against a target of %d %%, west column %.1f um" \
+puts [format "floorplan: utilization %.2f %% against a target of %.1f %%, west column %.1f um" \
   $utilization $UTILIZATION_TARGET $west_column]
 if {$west_column < $WEST_COLUMN_MIN} {
   error [format "west column of %.1f um is below %d um" $west_column $WEST_COLUMN_MIN]

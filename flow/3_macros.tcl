@@ -101,5 +101,35 @@ set ps0_box [[$block findInst [dict get $srams PS0]] getBBox]
 set ps2_box [[$block findInst [dict get $srams PS2]] getBBox]
 odb::dbBlockage_create $block [$ps0_box xMax] [$ps0_box yMax] [$ps2_box xMin] [$ps2_box yMax]
 
+# Drop the row pieces that the SRAMs cut to the width of the gap beside them
+# No cell may stand there, and their rails would only bring the grid's via
+# stacks into the gap, where they take the vertical tracks that cross the band.
+set dropped 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach blockage [$block getBlockages] {
+    set gap_box [$blockage getBBox]
+    if {[$row_box xMin] >= [$gap_box xMin] && [$row_box xMax] <= [$gap_box xMax] &&
+        [$row_box yMax] > [$gap_box yMin] && [$row_box yMin] < [$gap_box yMax]} {
+      odb::dbRow_destroy $row
+      incr dropped
+      break
+    }
+  }
+}
+puts "macros: $dropped row pieces dropped from the column gap"
+
+# Thin the cells below the line-buffer band
+# Every wire from the line-buffer channel to the block former crosses the
+# band's lower edge in the column gap or in the east margin, and fans out
+# there into the densest rows of the pipeline. A strip under the band holds
+# the cells to half density, so that those wires find tracks at the crossing.
+set lb2_box [[$block findInst [dict get $srams LB2]] getBBox]
+set strip_north [$lb2_box yMin]
+set strip_south [expr {$strip_north - round($BAND_MOUTH_DEPTH * $dbu)}]
+set strip [odb::dbBlockage_create $block [$lb2_box xMin] $strip_south [$core xMax] $strip_north]
+$strip setMaxDensity $BAND_MOUTH_DENSITY
+puts [format "macros: cells below the line-buffer band held to %d %% over %.0f um" $BAND_MOUTH_DENSITY $BAND_MOUTH_DEPTH]
+
 write_db $results/3_macros.odb
 write_def $results/3_macros.def

@@ -12,9 +12,16 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set_layout_rules
 
-# route every net on the gcell grid, stopping on overflow
+# route every net on the gcell grid
+# The router writes a congestion report only while overflow is left, so the
+# report of each pass is taken apart to tell the two passes' results.
 puts "groute: global route"
-global_route -congestion_report_file $results/9_groute_congestion.rpt -verbose
+set report $results/9_groute_congestion.rpt
+file delete -force $report $results/9_groute_congestion_first.rpt
+global_route -congestion_report_file $report -verbose
+if {[file exists $report]} {
+  file rename $report $results/9_groute_congestion_first.rpt
+}
 
 # repair setup and hold on the routed estimate
 puts "groute: timing repair"
@@ -23,7 +30,23 @@ global_route -start_incremental
 repair_timing -setup -repair_tns $TNS_END_PERCENT
 repair_hold_with_scan
 detailed_placement
-global_route -end_incremental -congestion_report_file $results/9_groute_congestion.rpt
+global_route -end_incremental -congestion_report_file $report
+
+# tell the overflow that detailed routing starts from
+foreach {pass file} [list first $results/9_groute_congestion_first.rpt repaired $report] {
+  if {![file exists $file]} {
+    puts "groute: $pass pass ends with no overflow"
+    continue
+  }
+  set text [read [set channel [open $file]]]
+  close $channel
+  set edges [regexp -all {congestion:\d+} $text]
+  set tracks 0
+  foreach {match amount} [regexp -all -inline {congestion:(\d+)} $text] {
+    incr tracks $amount
+  }
+  puts "groute: $pass pass ends with $tracks tracks of overflow on $edges gcell edges, see $file"
+}
 
 # protect long nets with diodes
 puts "groute: antenna repair"

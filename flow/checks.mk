@@ -8,8 +8,9 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 CHECK_DEF ?= $(firstword $(wildcard $(PNR_DIR)/final.def) $(lastword $(shell ls -v $(PNR_DIR)/[0-9]*_*.def 2>/dev/null)))
 CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
 
-# the floorplan with its scan flip-flops, which the starting utilization is for
+# the floorplan with its scan flip-flops, which the outline's utilization is for
 FLOORPLAN_DEF := $(PNR_DIR)/2_scan.def
+UTILIZATION_TARGET := $(shell sed -n 's/^set UTILIZATION_TARGET //p' flow/settings.tcl)
 
 # activity file (VCD or SAIF) and its scope; empty for the default toggle rate
 ACTIVITY ?=
@@ -49,7 +50,8 @@ clock-skew:
 utilization:
 	@mkdir -p $(CHECKS_DIR)
 	@echo "utilization: floorplan stage"
-	@DEF=$(FLOORPLAN_DEF) SPARES_DEF=$(CHECK_DEF) TARGET=62 $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS_DIR)/utilization_floorplan.log 2>&1; \
+	@test -n "$(UTILIZATION_TARGET)" || { echo "utilization: FAIL, no UTILIZATION_TARGET in flow/settings.tcl"; exit 1; }
+	@DEF=$(FLOORPLAN_DEF) SPARES_DEF=$(CHECK_DEF) TARGET=$(UTILIZATION_TARGET) $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS_DIR)/utilization_floorplan.log 2>&1; \
 	  status=$$?; grep '^utilization: ' $(CHECKS_DIR)/utilization_floorplan.log; exit $$status
 	@echo "utilization: latest stage"
 	@DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; \

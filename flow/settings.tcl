@@ -21,15 +21,16 @@ set FAST_LIB_FILES [list \
 set PLACE_SITE CoreSite
 
 # floorplan
-# The outline is the area that the chip reserves for the block. It was sized
-# from the trial netlist with its scan flip-flops at 62% of the core and a
-# height of 1.5 widths, and stays fixed from the RTL freeze on.
-set DIE_WIDTH 2001.60
-set DIE_HEIGHT 3001.32
-set UTILIZATION_TARGET 62
+# The outline is the area that the chip reserves for the block, 1.5 widths
+# tall. Release 1.4 takes it a tenth below the 62% outline of releases 1.0 to
+# 1.3, which puts the design with its spare cells at about 69.4% of the core.
+set DIE_WIDTH 1896.96
+set DIE_HEIGHT 2846.34
+set UTILIZATION_TARGET 69.4
 set CORE_MARGIN_X 10.08
 set CORE_MARGIN_Y 11.34
-set WEST_COLUMN_MIN 350
+# The 34 scan pins on the south edge must stay west of the SRAM column.
+set WEST_COLUMN_MIN 225
 set TRACK_LAYERS {Metal1 Metal2 Metal3 Metal4 Metal5}
 set TRACK_PITCH_X 0.48
 set TRACK_PITCH_Y 0.42
@@ -58,8 +59,10 @@ set MACRO_HALO 4
 # cross an SRAM band, so it is kept free of cells as a routing channel, also
 # across the channels between the SRAM rows. At 70 um it carries the vertical
 # wires of the line-buffer and reorder channels and leaves a west column of
-# 342 um.
+# 237 um.
 set MACRO_COLUMN_GAP 70
+set BAND_MOUTH_DEPTH 15
+set BAND_MOUTH_DENSITY 50
 
 # pins
 set IO_PLACER_H Metal3
@@ -73,6 +76,7 @@ set TM1_STRAP_PITCH 75.6
 set TM1_STRAP_OFFSET 13.6
 set M5_SRAM_STRAP_WIDTH 1.8
 set M5_SRAM_STRAP_PITCH 20.16
+set PDN_CHANNEL_STACK_EVERY 2
 
 # placement
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
