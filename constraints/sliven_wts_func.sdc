@@ -58,12 +58,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold the chain inputs still, because every scan mux selects D here and they carry nothing.
 set_case_analysis 0 [get_ports scan_in*]
 
-# chain outputs, chain 15 on the ring clock
+# chain outputs, chains 14 and 15 on the ring clock
 set core_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 14} {incr chain} {
   lappend core_out "scan_out\[$chain\]"
 }
 set_output_delay {*}$core -max 3.1 [get_ports $core_out]
 set_output_delay {*}$core -min 0.0 [get_ports $core_out]
-set_output_delay {*}$ring -max 3.1 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -max 3.1 [get_ports {scan_out[14] scan_out[15]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[14] scan_out[15]}]

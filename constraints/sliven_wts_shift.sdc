@@ -33,10 +33,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# core chains 0 to 14
+# core chains 0 to 13
 set core_in {}
 set core_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 14} {incr chain} {
   lappend core_in "scan_in\[$chain\]"
   lappend core_out "scan_out\[$chain\]"
 }
@@ -45,11 +45,13 @@ set_input_delay {*}$core -min 0.0 [get_ports $core_in]
 set_output_delay {*}$core -max 16.0 [get_ports $core_out]
 set_output_delay {*}$core -min 0.0 [get_ports $core_out]
 
-# ring chain 15
-set_input_delay {*}$ring -max 16.0 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring -max 16.0 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[15]}]
+# ring chains 14 and 15
+set ring_in {scan_in[14] scan_in[15]}
+set ring_out {scan_out[14] scan_out[15]}
+set_input_delay {*}$ring -max 16.0 [get_ports $ring_in]
+set_input_delay {*}$ring -min 0.0 [get_ports $ring_in]
+set_output_delay {*}$ring -max 16.0 [get_ports $ring_out]
+set_output_delay {*}$ring -min 0.0 [get_ports $ring_out]
 
 # pixel streams, budgets as in functional mode
 set_input_delay {*}$core -max 3.5 [get_ports pix_in_*]

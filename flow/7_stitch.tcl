@@ -177,8 +177,10 @@ foreach name [lsort $synchronizers] {
 }
 
 # Find the scan pins' centre, from which the chains fan out.
+# The ring flops take the last two chains, so that no chain is much longer than
+# the core's and none crosses between the clocks.
 set chain_count 16
-set ring_chain 15
+set ring_chains {14 15}
 set pin_x 0.0
 set pin_y 0.0
 set pin_count 0
@@ -241,25 +243,25 @@ proc chain_order {points} {
   return [concat [serpentine $out 1] [serpentine $back 0]]
 }
 
-# Cut the core flops into 15 sectors of equal count, east to north.
-set core_points {}
-foreach inst [dict get $domain_flops clk] {
-  lappend core_points [polar $inst]
+# Cut each domain's flops into sectors of equal count, east to north.
+proc sectors {insts first_chain count} {
+  global chains
+  set points {}
+  foreach inst $insts {
+    lappend points [polar $inst]
+  }
+  set points [lsort -real -index 4 $points]
+  set total [llength $points]
+  for {set sector 0} {$sector < $count} {incr sector} {
+    set first [expr {$sector * $total / $count}]
+    set last [expr {($sector + 1) * $total / $count - 1}]
+    dict set chains [expr {$first_chain + $sector}] [chain_order [lrange $points $first $last]]
+  }
 }
-set core_points [lsort -real -index 4 $core_points]
-set core_chains [expr {$chain_count - 1}]
-set total [llength $core_points]
 set chains [dict create]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $total / $core_chains}]
-  set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  dict set chains $chain [chain_order [lrange $core_points $first $last]]
-}
-set ring_points {}
-foreach inst [dict get $domain_flops ring_clk] {
-  lappend ring_points [polar $inst]
-}
-dict set chains $ring_chain [chain_order $ring_points]
+set core_chains [expr {$chain_count - [llength $ring_chains]}]
+sectors [dict get $domain_flops clk] 0 $core_chains
+sectors [dict get $domain_flops ring_clk] [lindex $ring_chains 0] [llength $ring_chains]
 
 # Move a crossing receiver off the end of its chain to the start.
 dict for {chain points} $chains {
