@@ -223,17 +223,19 @@ views-selftest:
 	@grep -q "loads sign-off's at_mean_arrival" $(VIEWS_WORK)/selftest_sourced.log
 	@echo "selftest: the check failed the budgets moved by 10 ps and 1 ps and the constraints that load at_mean_arrival"
 
-# Compare the LEF and the timing models with a released set, by default release 1.1's, which
-# VIEWS_RELEASE_COMMIT and VIEWS_RELEASE_DIR change. The table for a run record and the full
-# list go to $(VIEWS_WORK).
+# Compare the LEF and the timing models with a released set, by default release 1.2's, which
+# VIEWS_RELEASE_COMMIT and VIEWS_RELEASE_DIR change. Release 1.4's outline is new, so the LEF's
+# size, pin places, supply straps and obstructions may differ and are listed. The table for a
+# run record and the full list go to $(VIEWS_WORK).
 .PHONY: views-compare views-compare-selftest
-VIEWS_RELEASE_COMMIT ?= c508c21
-VIEWS_RELEASE_DIR ?= views/release_1.1
+VIEWS_RELEASE_COMMIT ?= f53cc97
+VIEWS_RELEASE_DIR ?= views
+VIEWS_COMPARE_OPTIONS ?= --new-outline
 views-compare:
 	@python3 scripts/compare_views.py --views $(VIEWS_DIR) --commit $(VIEWS_RELEASE_COMMIT) \
-	  --release $(VIEWS_RELEASE_DIR) --out $(VIEWS_WORK)
+	  --release $(VIEWS_RELEASE_DIR) --out $(VIEWS_WORK) $(VIEWS_COMPARE_OPTIONS)
 
-# Move pixel input pin 0 one track north in a copy of the LEF, and make the early clock-to-output
+# Make pixel input pin 0 one track taller in a copy of the LEF, and make the early clock-to-output
 # of pix_out_tvalid 3 ns sooner in a copy of the slow model. The comparison must fail both.
 VIEWS_SELFTEST := $(VIEWS_WORK)/selftest_views
 views-compare-selftest:
@@ -242,7 +244,7 @@ views-compare-selftest:
 	@mkdir -p $(VIEWS_SELFTEST)/work
 	@cp $(VIEWS_DIR)/sliven_wts_fast.lib $(VIEWS_SELFTEST)/
 	@cp $(VIEWS_WORK)/model_budgets_slow.txt $(VIEWS_WORK)/model_budgets_fast.txt $(VIEWS_SELFTEST)/work/
-	@awk '/^  PIN pix_in_tdata\[0\]$$/ {pin = 1} pin && !done && $$1 == "RECT" {$$3 += 0.42; $$5 += 0.42; done = 1} {print}' \
+	@awk '/^  PIN pix_in_tdata\[0\]$$/ {pin = 1} pin && !done && $$1 == "RECT" {$$5 += 0.42; done = 1} {print}' \
 	  $(VIEWS_DIR)/sliven_wts.lef > $(VIEWS_SELFTEST)/sliven_wts.lef
 	@perl -pe 'if (/pin\("pix_out_tvalid"\)/) {$$pin = 1} if ($$pin && /^ values\(/) {s/(-?\d+\.\d+)/$$1 - 3/ge; $$pin = 0}' \
 	  $(VIEWS_DIR)/sliven_wts_slow.lib > $(VIEWS_SELFTEST)/sliven_wts_slow.lib
@@ -251,12 +253,12 @@ views-compare-selftest:
 	done
 	@echo "selftest: comparing the broken copies, log in $(VIEWS_SELFTEST)/compare.log"
 	@if python3 scripts/compare_views.py --views $(VIEWS_SELFTEST) --commit $(VIEWS_RELEASE_COMMIT) \
-	  --release $(VIEWS_RELEASE_DIR) --out $(VIEWS_SELFTEST) > $(VIEWS_SELFTEST)/compare.log 2>&1; then \
+	  --release $(VIEWS_RELEASE_DIR) --out $(VIEWS_SELFTEST) $(VIEWS_COMPARE_OPTIONS) > $(VIEWS_SELFTEST)/compare.log 2>&1; then \
 	  echo "selftest: the comparison passed the broken copies"; exit 1; fi
 	@grep 'FAIL' $(VIEWS_SELFTEST)/compare.log
-	@grep -q 'FAIL LEF pin shapes differ' $(VIEWS_SELFTEST)/compare.log
+	@grep -q 'FAIL LEF $(if $(VIEWS_COMPARE_OPTIONS),signal )pin shapes differ' $(VIEWS_SELFTEST)/compare.log
 	@grep -q 'FAIL slow: pix_out_tvalid early .* of its budget' $(VIEWS_SELFTEST)/compare.log
-	@echo "selftest: the comparison failed the moved pin and the early output"
+	@echo "selftest: the comparison failed the taller pin and the early output"
 
 # picture of the routed design; the README shows it at PICTURE_WIDTH=500
 PICTURE_WIDTH ?= 1000
@@ -273,8 +275,10 @@ check-floorplan: $(PNR_DIR)/7_stitch.odb
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(PNR_DIR)/2_scan.def $(PNR_DIR)/7_stitch.def
 
 # Rotate LB0, move clk to the east edge and cut chain 7 off its output in a
-# copy of the stitched design. The floorplan check must fail that copy on all three.
+# copy of the stitched design. The floorplan check must fail that copy on all
+# three, and the stitched design itself against release 1.2's bounds.
 SELFTEST_FAILS := LB0 orientation|west core clock|scan chains
+SELFTEST_BOUNDS_FAILS := utilization:|die:|west column:|chain balance, core:|chain domains:
 check-floorplan-selftest: $(PNR_DIR)/7_stitch.odb
 	@sed -e '/u_lb0.u_macro RM_/s/) N ;/) FS ;/' \
 	  -e '/^ *- clk + NET/,/;/s/+ \(FIXED\|PLACED\) ( [0-9-]* /+ \1 ( 1000000000 /' \
@@ -287,6 +291,12 @@ check-floorplan-selftest: $(PNR_DIR)/7_stitch.odb
 	@test $$(grep -cE '^FAIL  ($(SELFTEST_FAILS))' $(PNR_DIR)/selftest.log) -eq 3
 	@grep -q '^FAIL  scan chains: .*chain 7 ends at no output' $(PNR_DIR)/selftest.log
 	@echo "selftest: the check failed the rotated SRAM, the moved pin and the cut chain"
+	@if python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(PNR_DIR)/2_scan.def --bounds 1.2 \
+	  $(PNR_DIR)/7_stitch.def > $(PNR_DIR)/selftest_bounds.log; then \
+	  echo "selftest: the check passed this layout against release 1.2's bounds"; exit 1; fi
+	@grep -E '^FAIL  ($(SELFTEST_BOUNDS_FAILS))' $(PNR_DIR)/selftest_bounds.log
+	@test $$(grep -cE '^FAIL  ($(SELFTEST_BOUNDS_FAILS))' $(PNR_DIR)/selftest_bounds.log) -eq 5
+	@echo "selftest: the check failed this layout's outline, utilization, west column, core chain balance and chain domains against release 1.2's bounds"
 
 # SRAM read flops within reach of their pins
 sram-read-flops: $(PNR_DIR)/6_place.odb

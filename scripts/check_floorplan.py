@@ -6,15 +6,20 @@ import re
 import subprocess
 import sys
 
-UTILIZATION = 62.0
-UTILIZATION_TOLERANCE = 2.0
-OUTLINE = (2001.60, 3001.32)
+# Bounds of each floorplan, release 1.4's by default. Release 1.2's outline
+# was sized at the starting utilization of 62%, and release 1.4 takes the
+# outline a tenth smaller, which raises it to about 69.4% with spare cells.
+BOUNDS = {
+    "1.4": {"utilization": 69.4, "tolerance": 1.0, "outline": (1896.96, 2846.34), "west_column": 225.0,
+            "ring_chains": (14, 15), "longest_chain": 1000},
+    "1.2": {"utilization": 62.0, "tolerance": 2.0, "outline": (2001.60, 3001.32), "west_column": 340.0,
+            "ring_chains": (15,), "longest_chain": 1145},
+}
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
 CHANNEL = 100.0
 PS_CHANNEL = 160.0
 CHANNEL_TOLERANCE = 1.0
-WEST_COLUMN_MIN = 340.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 ORIENTATIONS = {"N": "R0", "FS": "MX"}
@@ -141,12 +146,14 @@ def pin_matches(name, patterns):
     return False
 
 
-def check_settings(settings):
+def check_settings(settings, bounds):
     print("settings")
-    check("utilization setting", abs(float(settings["UTILIZATION_TARGET"]) - UTILIZATION) < 1e-6,
+    check("utilization setting", abs(float(settings["UTILIZATION_TARGET"]) - bounds["utilization"]) < 1e-6,
           f"{settings['UTILIZATION_TARGET']} %")
+    check("west column setting", float(settings["WEST_COLUMN_MIN"]) >= bounds["west_column"],
+          f"{settings['WEST_COLUMN_MIN']} um")
     outline = (float(settings["DIE_WIDTH"]), float(settings["DIE_HEIGHT"]))
-    check("outline setting", all(abs(a - b) < 1e-6 for a, b in zip(outline, OUTLINE)),
+    check("outline setting", all(abs(a - b) < 1e-6 for a, b in zip(outline, bounds["outline"])),
           f"{outline[0]:.2f} x {outline[1]:.2f} um")
     check("channel setting", abs(float(settings["MACRO_CHANNEL"]) - CHANNEL) < 1e-6, f"{settings['MACRO_CHANNEL']} um")
     check("PS channel setting", abs(float(settings["PS_CHANNEL"]) - PS_CHANNEL) < 1e-6, f"{settings['PS_CHANNEL']} um")
@@ -170,7 +177,7 @@ def component_area(components, sizes):
     return area
 
 
-def check_utilization(floorplan, design, sizes, settings):
+def check_utilization(floorplan, design, sizes, settings, bounds):
     # The spare cells join the design after global placement, so the placed
     # design's are added to the floorplan's cells.
     print("utilization at floorplan")
@@ -194,17 +201,18 @@ def check_utilization(floorplan, design, sizes, settings):
           f"{len(spares)} cells of {spare_area:.0f} um2, clusters "
           + ", ".join(f"{region} {len(clusters.get(region, ()))}" for region in SPARE_REGIONS)
           + (f"; none in {' '.join(empty)}" if empty else ""))
-    check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    check("utilization", abs(utilization - bounds["utilization"]) <= bounds["tolerance"],
           f"{utilization:.2f} % of a {core_width:.2f} x {core_height:.2f} um core with the spare cells, "
           f"{without:.2f} % without")
 
 
-def check_outline(design):
+def check_outline(design, bounds):
     print("outline")
+    width, height = bounds["outline"]
     x0, y0, x1, y1 = design["die"]
     aspect = (y1 - y0) / (x1 - x0)
-    check("die", abs(x1 - x0 - OUTLINE[0]) < 1e-3 and abs(y1 - y0 - OUTLINE[1]) < 1e-3,
-          f"{x1 - x0:.2f} x {y1 - y0:.2f} um against the reserved {OUTLINE[0]:.2f} x {OUTLINE[1]:.2f} um")
+    check("die", abs(x1 - x0 - width) < 1e-3 and abs(y1 - y0 - height) < 1e-3,
+          f"{x1 - x0:.2f} x {y1 - y0:.2f} um against the reserved {width:.2f} x {height:.2f} um")
     check("aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
           f"{x1 - x0:.2f} x {y1 - y0:.2f} um, height over width {aspect:.4f}")
 
@@ -217,7 +225,7 @@ def core_of(design, sizes):
     return x0, y0, x1, y1
 
 
-def check_srams(design, sizes, settings, core):
+def check_srams(design, sizes, settings, core, bounds):
     print("SRAMs")
     master = settings["SRAM_MASTER"]
     halo = float(settings["MACRO_HALO"])
@@ -245,7 +253,8 @@ def check_srams(design, sizes, settings, core):
     check("side by side", all(2 * halo - 0.01 <= gap <= column_gap + 0.5 for gap in gaps),
           f"gaps {min(gaps):.2f} to {max(gaps):.2f} um between the columns")
     west_column = min(b[0] for b in west) - core_x0
-    check("west column", west_column >= WEST_COLUMN_MIN, f"{west_column:.1f} um free of SRAMs")
+    check("west column", west_column >= bounds["west_column"],
+          f"{west_column:.1f} um free of SRAMs, at least {bounds['west_column']:.0f} um")
     check("north band flush", core_y1 - srams["LB0"][3] < 0.5 and core_y1 - srams["LB1"][3] < 0.5,
           f"LB0 top {core_y1 - srams['LB0'][3]:.2f} um below the core edge")
     check("south band flush", srams["RB0"][1] - core_y0 < 0.5 and srams["RB1"][1] - core_y0 < 0.5,
@@ -319,7 +328,7 @@ def check_layers(design):
     check("signal routing layers", routed <= set(SIGNAL_LAYERS), " ".join(sorted(routed)) or "not routed yet")
 
 
-def check_scan(design, settings):
+def check_scan(design, settings, bounds):
     print("scan")
     twins = settings["SCAN_TWINS"].split()
     plain = set(twins[0::2])
@@ -328,22 +337,18 @@ def check_scan(design, settings):
     plain_count = sum(master in plain for master in masters)
     scan_count = sum(master in scan for master in masters)
     check("scan flops", plain_count == 0 and scan_count > 0, f"{scan_count} scan flops, {plain_count} plain flops")
-    check_chains(design, twins, set(spare_cells(design, settings)))
+    check_chains(design, twins, set(spare_cells(design, settings)), bounds)
 
 
 CHAIN_COUNT = 16
-RING_CHAIN = 15
-# The core chains are balanced among themselves. The ring domain fills its one
-# chain, so its length is the domain's, and release 1.2's smaller lanes left
-# the core chains shorter than it. No chain may outgrow release 1.1's longest,
-# on which the chip's shift time was planned.
+# Each domain's chains are balanced among themselves, and no chain may be
+# longer than the bound on which the chip's shift time is planned.
 CHAIN_BALANCE = 0.10
-LONGEST_CHAIN = 1145
 OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK")
 PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 
 
-def check_chains(design, twins, spares):
+def check_chains(design, twins, spares, bounds):
     """Trace every chain from scan_in[i] through the flops' scan data pins to scan_out[i]."""
     components = design["components"]
     scan_masters = set(twins[1::2])
@@ -435,26 +440,30 @@ def check_chains(design, twins, spares):
     on_chains = [flop for members in chains.values() for flop in members]
     missing = len(flops - set(on_chains))
     repeated = len(on_chains) - len(set(on_chains))
-    lengths = [len(chains[chain]) for chain in range(CHAIN_COUNT) if chain != RING_CHAIN]
-    mean = sum(lengths) / len(lengths)
-    spread = max(abs(length - mean) / mean for length in lengths) if mean else 1.0
+    ring_chains = bounds["ring_chains"]
+    spreads = []
+    for domain, numbers in (("core", [c for c in range(CHAIN_COUNT) if c not in ring_chains]), ("ring", ring_chains)):
+        lengths = [len(chains[chain]) for chain in numbers]
+        mean = sum(lengths) / len(lengths)
+        spread = max(abs(length - mean) / mean for length in lengths) if mean else 1.0
+        spreads.append(f"{domain} chains {min(lengths)} to {max(lengths)} flops, at most {100 * spread:.1f}% from their mean of {mean:.0f}")
+        check(f"chain balance, {domain}", spread <= CHAIN_BALANCE, spreads[-1])
     longest = max(len(members) for members in chains.values())
     spare_on_chains = len(spare_flops & set(on_chains))
     check("scan chains", not problems and missing == 0 and repeated == 0 and spare_on_chains == 0,
           f"{len(on_chains)} of {len(flops)} scan flops on {CHAIN_COUNT} chains, {missing} left off, "
           f"{repeated} on two chains, {spare_on_chains} of {len(spare_flops)} spare flops on a chain"
           + (f"; {'; '.join(problems[:4])}" if problems else ""))
-    check("chain balance", spread <= CHAIN_BALANCE,
-          f"core chains {min(lengths)} to {max(lengths)} flops, at most {100 * spread:.1f}% from their mean of {mean:.0f}")
-    check("longest chain", longest <= LONGEST_CHAIN,
-          f"{longest} flops, the ring chain {len(chains[RING_CHAIN])} (at most {LONGEST_CHAIN})")
+    check("longest chain", longest <= bounds["longest_chain"],
+          f"{longest} flops, at most {bounds['longest_chain']}")
     wrong_domain = []
     for chain, members in chains.items():
-        wanted = "ring_clk" if chain == RING_CHAIN else "clk"
+        wanted = "ring_clk" if chain in ring_chains else "clk"
         wrong_domain += [f"{chain}:{flop}" for flop in members if clock_port(flop) != wanted]
+    ring_names = " and ".join(str(chain) for chain in ring_chains)
     check("chain domains", not wrong_domain,
-          f"chain {RING_CHAIN} on ring_clk and the rest on clk" if not wrong_domain
-          else f"{len(wrong_domain)} flops on another clock, first {wrong_domain[0]}")
+          f"chains {ring_names} on ring_clk and the rest on clk" if not wrong_domain
+          else f"{len(wrong_domain)} flops on another clock than their chain's, first {wrong_domain[0]}")
     ends = [f"{chain}:{members[-1]}" for chain, members in chains.items() if members and "first_stage" in members[-1]]
     check("chain ends", not ends, "no chain ends on a synchronizer's first stage" if not ends else " ".join(ends))
 
@@ -463,6 +472,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap")
+    parser.add_argument("--bounds", default="1.4", choices=sorted(BOUNDS), help="release whose bounds apply")
     parser.add_argument("placed", help="placed DEF")
     arguments = parser.parse_args()
 
@@ -473,15 +483,17 @@ def main():
     print(f"reading {arguments.placed}")
     design = read_def(arguments.placed)
 
-    check_settings(settings)
-    check_utilization(floorplan, design, sizes, settings)
-    check_outline(design)
+    bounds = BOUNDS[arguments.bounds]
+    print(f"bounds of release {arguments.bounds}")
+    check_settings(settings, bounds)
+    check_utilization(floorplan, design, sizes, settings, bounds)
+    check_outline(design, bounds)
     core = core_of(floorplan, sizes)
-    srams = check_srams(design, sizes, settings, core) or {}
+    srams = check_srams(design, sizes, settings, core, bounds) or {}
     check_keepouts(design, sizes, settings, srams)
     check_pins(design, settings, srams)
     check_layers(design)
-    check_scan(design, settings)
+    check_scan(design, settings, bounds)
 
     if failures:
         print(f"floorplan check FAILED: {len(failures)} checks")

@@ -134,7 +134,32 @@ def antenna_figures(lines):
     return figures
 
 
-def compare_lef(old, new, full):
+def shape_size(shape):
+    """Layer, kind and size of a RECT statement, which a move keeps."""
+    words = shape.split()
+    if words[1] != "RECT":
+        return shape
+    x0, y0, x1, y1 = (float(w) for w in words[-4:])
+    return f"{words[0]} RECT {x1 - x0:.4f} {y1 - y0:.4f}"
+
+
+def supply_pin(pin):
+    return any(p in ("USE POWER", "USE GROUND") for p in pin["properties"])
+
+
+def straps(pin):
+    """Count and sizes of a supply pin's shapes, for the list of expected changes."""
+    sizes = {}
+    for shape in pin["shapes"]:
+        words = shape.split()
+        if words[1] == "RECT":
+            x0, y0, x1, y1 = (float(w) for w in words[-4:])
+            key = f"{words[0]} {min(x1 - x0, y1 - y0):g} by {max(x1 - x0, y1 - y0):g} um"
+            sizes[key] = sizes.get(key, 0) + 1
+    return ", ".join(f"{count} of {key}" for key, count in sorted(sizes.items())) or "none"
+
+
+def compare_lef(old, new, full, new_outline=False):
     rows = []
     faults = []
 
@@ -143,9 +168,13 @@ def compare_lef(old, new, full):
         if not same:
             faults.append(item)
 
+    # A new outline changes the size, the pins' places, the supply straps and
+    # the obstructions; each is listed, and anything else that differs fails.
     size = lambda lef: next((s[5:] for s in lef["macro"] if s.startswith("SIZE ")), "none")
-    row("macro and outline", f"{old['name']}, {size(old)}", f"{new['name']}, {size(new)}",
-        old["name"] == new["name"] and old["macro"] == new["macro"] and old["header"] == new["header"])
+    others = lambda lef: [s for s in lef["macro"] if not (new_outline and s.startswith("SIZE "))]
+    same_macro = old["name"] == new["name"] and others(old) == others(new) and old["header"] == new["header"]
+    row("macro and outline", f"{old['name']}, {size(old)}", f"{new['name']}, {size(new)}", same_macro,
+        "new size as expected, the rest same" if new_outline and same_macro and size(old) != size(new) else "")
     for line in sorted(set(old["macro"] + old["header"]) ^ set(new["macro"] + new["header"])):
         full.append(f"lef macro: only in {'release' if line in old['macro'] + old['header'] else 'build'}: {line}")
 
@@ -158,9 +187,23 @@ def compare_lef(old, new, full):
     for name in changed:
         full.append(f"lef pin {name}: {old['pins'][name]['properties']} became {new['pins'][name]['properties']}")
 
-    moved = [n for n in names if n not in missing and old["pins"][n]["shapes"] != new["pins"][n]["shapes"]]
+    common = [n for n in names if n not in missing]
+    moved = [n for n in common if old["pins"][n]["shapes"] != new["pins"][n]["shapes"]]
     count = lambda lef: sum(len(p["shapes"]) for p in lef["pins"].values())
-    row("pin shapes", f"{count(old)} statements", f"{count(new)} statements", not moved and not missing)
+    if not new_outline:
+        row("pin shapes", f"{count(old)} statements", f"{count(new)} statements", not moved and not missing)
+    else:
+        signal = [n for n in common if not supply_pin(new["pins"][n])]
+        reshaped = [n for n in signal if sorted(map(shape_size, old["pins"][n]["shapes"]))
+                    != sorted(map(shape_size, new["pins"][n]["shapes"]))]
+        placed = [n for n in signal if n in moved and n not in reshaped]
+        row("signal pin shapes", f"{len(signal)} pins", f"{len(placed)} moved",
+            not reshaped and not missing, "same layers and sizes, new places" if not reshaped else "")
+        for name in reshaped:
+            full.append(f"lef pin {name}: shapes differ in layer or size")
+        for name in [n for n in common if supply_pin(new["pins"][n])]:
+            rows.append((f"supply pin {name}", straps(old["pins"][name]), straps(new["pins"][name]),
+                         "new straps as expected"))
     for name in moved:
         for shape in sorted(set(old["pins"][name]["shapes"]) ^ set(new["pins"][name]["shapes"])):
             side = "release" if shape in old["pins"][name]["shapes"] else "build"
@@ -168,10 +211,13 @@ def compare_lef(old, new, full):
 
     layers = lambda lef: sorted({s.split()[0] for p in lef["pins"].values() for s in p["shapes"]})
     row("pin layers", " ".join(layers(old)), " ".join(layers(new)), layers(old) == layers(new))
-    obstruction_layers = lambda lef: len({s.split()[0] for s in lef["obstructions"]})
-    row("obstructions", f"{obstruction_layers(old)} layers, {len(old['obstructions'])} statements",
-        f"{obstruction_layers(new)} layers, {len(new['obstructions'])} statements",
-        old["obstructions"] == new["obstructions"])
+    obstruction_layers = lambda lef: sorted({s.split()[0] for s in lef["obstructions"]})
+    same_layers = obstruction_layers(old) == obstruction_layers(new)
+    row("obstructions", f"{len(obstruction_layers(old))} layers, {len(old['obstructions'])} statements",
+        f"{len(obstruction_layers(new))} layers, {len(new['obstructions'])} statements",
+        old["obstructions"] == new["obstructions"] or (new_outline and same_layers),
+        "same layers, new shapes as expected" if new_outline and same_layers
+        and old["obstructions"] != new["obstructions"] else "")
     for shape in sorted(set(old["obstructions"]) ^ set(new["obstructions"])):
         full.append(f"lef obstruction only in {'release' if shape in old['obstructions'] else 'build'}: {shape}")
 
@@ -504,6 +550,8 @@ def main():
     parser.add_argument("--commit", default="c508c21", help="commit of the released views")
     parser.add_argument("--release", default="views/release_1.1", help="folder of the released views at that commit")
     parser.add_argument("--out", required=True, help="folder for the table and the full list")
+    parser.add_argument("--new-outline", action="store_true",
+                        help="let the size, the pins' places, the supply straps and the obstructions differ, and list them")
     args = parser.parse_args()
 
     full = []
@@ -513,7 +561,7 @@ def main():
         old_lef = parse_lef(release_file(args.commit, f"{args.release}/sliven_wts.lef"), "release LEF")
         new_path = args.lef or os.path.join(args.views, "sliven_wts.lef")
         new_lef = parse_lef(open(new_path).read(), new_path)
-        lef_rows, lef_faults = compare_lef(old_lef, new_lef, full)
+        lef_rows, lef_faults = compare_lef(old_lef, new_lef, full, args.new_outline)
         faults += [f"LEF {item} differ" for item in lef_faults]
 
         lib_rows = []
@@ -557,7 +605,11 @@ def main():
         print(f"views-compare: FAIL {fault}")
     if faults:
         return 1
-    print("views-compare: LEF as released but for antenna figures, every port arc inside its budget")
+    if args.new_outline:
+        print("views-compare: LEF as released but for the outline's expected changes and antenna figures, "
+              "every port arc inside its budget")
+    else:
+        print("views-compare: LEF as released but for antenna figures, every port arc inside its budget")
     return 0
 
 
