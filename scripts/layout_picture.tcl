@@ -8,7 +8,12 @@ read_lef $SRAM_LEF
 read_def $::env(DEF)
 
 # draw cells, macros and pins over the grid, without TopMetal1
-save_image -width $::env(WIDTH) \
+# AREA, if set, is a window {x0 y0 x1 y1} in um.
+set window {}
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+  set window [list -area $::env(AREA)]
+}
+save_image -width $::env(WIDTH) {*}$window \
   -display_option {Layers/TopMetal1 false} \
   -display_option {Misc/Instances/Names false} \
   $::env(IMAGE)
