@@ -225,12 +225,12 @@ views-selftest:
 
 # Compare the LEF and the timing models with a released set, by default release 1.2's, which
 # VIEWS_RELEASE_COMMIT and VIEWS_RELEASE_DIR change. Release 1.4's outline is new, so the LEF's
-# size, pin places, supply straps and obstructions may differ and are listed. The table for a
-# run record and the full list go to $(VIEWS_WORK).
+# size, pin places, supply straps and obstructions may differ and are listed, and chain 14's
+# output is timed on ring_clk. The table for a run record and the full list go to $(VIEWS_WORK).
 .PHONY: views-compare views-compare-selftest
 VIEWS_RELEASE_COMMIT ?= f53cc97
 VIEWS_RELEASE_DIR ?= views
-VIEWS_COMPARE_OPTIONS ?= --new-outline
+VIEWS_COMPARE_OPTIONS ?= --new-outline --clock-change 'scan_out[14]=clk:ring_clk'
 views-compare:
 	@python3 scripts/compare_views.py --views $(VIEWS_DIR) --commit $(VIEWS_RELEASE_COMMIT) \
 	  --release $(VIEWS_RELEASE_DIR) --out $(VIEWS_WORK) $(VIEWS_COMPARE_OPTIONS)

@@ -529,6 +529,22 @@ def compare_lib(corner, old, new, budgets, full):
     return rows, faults
 
 
+def move_clock(lib, change, corner, full):
+    """Take a pin's release arcs from its old clock to its new one, so that they are compared as a pair."""
+    match = re.fullmatch(r"(\S+)=(\S+):(\S+)", change)
+    if not match:
+        raise Failure(f"--clock-change wants PIN=OLD:NEW, not {change}")
+    pin, before, after = match.groups()
+    arcs = lib.get(pin, {}).get("arcs", [])
+    moved = [arc for arc in arcs if arc["key"][0] == before]
+    if not moved:
+        raise Failure(f"{corner}: the release has no arc of {pin} on {before}")
+    for arc in moved:
+        arc["key"] = (after,) + tuple(arc["key"][1:])
+    full.append(f"liberty {corner}: {len(moved)} arcs of {pin} move from {before} in the release to {after} here, as expected")
+    print(f"views-compare: {corner}: {len(moved)} arcs of {pin} compared on {after} here against {before} in the release")
+
+
 def simple_table(header, rows):
     widths = [max(len(str(r[i])) for r in [header] + rows) for i in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
@@ -550,6 +566,8 @@ def main():
     parser.add_argument("--commit", default="c508c21", help="commit of the released views")
     parser.add_argument("--release", default="views/release_1.1", help="folder of the released views at that commit")
     parser.add_argument("--out", required=True, help="folder for the table and the full list")
+    parser.add_argument("--clock-change", action="append", default=[], metavar="PIN=OLD:NEW",
+                        help="a pin whose arcs move from clock OLD in the release to NEW here")
     parser.add_argument("--new-outline", action="store_true",
                         help="let the size, the pins' places, the supply straps and the obstructions differ, and list them")
     args = parser.parse_args()
@@ -568,6 +586,8 @@ def main():
         for corner in ("slow", "fast"):
             print(f"views-compare: {corner} timing model against the functional budgets at {corner}")
             old_lib = parse_lib(release_file(args.commit, f"{args.release}/sliven_wts_{corner}.lib"), f"release {corner} model")
+            for change in args.clock_change:
+                move_clock(old_lib, change, corner, full)
             new_path = os.path.join(args.views, f"sliven_wts_{corner}.lib")
             new_lib = parse_lib(open(new_path).read(), new_path)
             budgets = read_budgets(os.path.join(args.views, "work", f"model_budgets_{corner}.txt"))
