@@ -38,9 +38,10 @@ built = "build/views/sliven_wts_slow.lib"
 committed = "views/sliven_wts_fast.lib"
 built = "build/views/sliven_wts_fast.lib"
 
-# The kit's extra rules run on one core for over an hour on a die this size, and a release leaves them out too.
+# The kit's extra rules run on one core for about an hour on a die this size.
+# The record run takes them, and a release run leaves them out.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # scan chains are stitched after placement
 [[inserted]]
