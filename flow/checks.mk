@@ -18,7 +18,7 @@ ACTIVITY_SCOPE ?=
 # a source every so many um along each supply pin; 0 feeds the pin ends only
 SOURCE_PITCH ?= 0
 
-.PHONY: ir-drop clock-skew utilization spare-list spare-list-selftest
+.PHONY: ir-drop clock-skew utilization spare-list spare-list-selftest unit-slack
 
 ir-drop:
 	@mkdir -p $(CHECKS_DIR)/ir
@@ -132,3 +132,10 @@ sram-paths:
 	  echo "sram-paths: $$stage, log in $(CHECKS_DIR)/sram_paths_$$stage.log"; \
 	  sed -n '/^path  *slack (ns)/,$$p' $(CHECKS_DIR)/sram_paths_$$stage.log; \
 	done
+
+# Setup slack of the tightest units on a placed or globally routed database
+UNIT_SLACK_STAGE ?= groute
+UNIT_SLACK_DB ?= $(PNR_DIR)/$(if $(filter place,$(UNIT_SLACK_STAGE)),6_place,9_groute).odb
+unit-slack:
+	@DB=$(UNIT_SLACK_DB) STAGE=$(UNIT_SLACK_STAGE) $(PNR) scripts/unit_slack.tcl > $(PNR_DIR)/unit_slack_$(UNIT_SLACK_STAGE).log 2>&1; \
+	  status=$$?; grep '^unit_slack: ' $(PNR_DIR)/unit_slack_$(UNIT_SLACK_STAGE).log; exit $$status
