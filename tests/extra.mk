@@ -2,9 +2,9 @@
 
 EXTRA_DIR := build/extra
 
-.PHONY: status-faults
+.PHONY: status-faults status-faults-selftest
 
-# Apply each wrong version of the status clear to a copy of the RTL. The locked testbench must pass the
+# Apply each wrong version of the status clear to a copy of the RTL. The sign-off testbench must pass the
 # unchanged RTL and fail every copy in at least one of the runs named.
 FAULT_PATCHES := $(sort $(wildcard tests/faults/*.patch))
 FAULT_RUNS ?= registers ring_stop
@@ -12,3 +12,25 @@ FAULT_RUNS ?= registers ring_stop
 status-faults:
 	tests/faults/check_faults.sh "$(FAULT_PATCHES)" $(EXTRA_DIR)/faults "$(FAULT_RUNS)" \
 	  "$(call SIM_FOUR_STATE,%s,sliven_tb)"
+
+# Give the check a wrong version whose context no longer matches, one that only changes a comment and one that
+# does not build. It must fail on each of them.
+FAULT_SELFTEST := $(EXTRA_DIR)/faults_selftest
+
+status-faults-selftest:
+	@rm -rf $(FAULT_SELFTEST)
+	@mkdir -p $(FAULT_SELFTEST)
+	@sed 's/^ \(  assign commit_now = commit && !freeze;\)$$/ \1  \/\/ moved/' tests/faults/status_kept_entry.patch \
+	  > $(FAULT_SELFTEST)/stale_context.patch
+	@if cmp -s tests/faults/status_kept_entry.patch $(FAULT_SELFTEST)/stale_context.patch; then \
+	  echo "selftest: no context line to change"; exit 1; fi
+	@echo "selftest: three wrong versions that the check must refuse, log in $(FAULT_SELFTEST)/check.log"
+	@if tests/faults/check_faults.sh \
+	  "$(FAULT_SELFTEST)/stale_context.patch tests/faults/selftest/comment_only.patch tests/faults/selftest/broken_build.patch" \
+	  $(FAULT_SELFTEST)/run ring_stop "$(call SIM_FOUR_STATE,%s,sliven_tb)" > $(FAULT_SELFTEST)/check.log 2>&1; then \
+	  echo "selftest: the check passed"; exit 1; fi
+	@grep -E '^faults: FAIL' $(FAULT_SELFTEST)/check.log
+	@grep -q 'stale_context.patch does not apply exactly' $(FAULT_SELFTEST)/check.log
+	@grep -q 'the bench passes comment_only in every run' $(FAULT_SELFTEST)/check.log
+	@grep -q 'broken_build gives no verdict in ring_stop' $(FAULT_SELFTEST)/check.log
+	@echo "selftest: the check refused the stale patch, the comment-only change and the copy that does not build"
