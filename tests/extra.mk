@@ -13,6 +13,27 @@ status-faults:
 	tests/faults/check_faults.sh "$(FAULT_PATCHES)" $(EXTRA_DIR)/faults "$(FAULT_RUNS)" \
 	  "$(call SIM_FOUR_STATE,%s,sliven_tb)"
 
+# Survivor probes over every run of both testbenches. Each probe counts the condition under which its
+# survivor would reach a port, and the check fails if one is ever seen or never exercised.
+MAIN_RUNS := $(shell grep -o '"+test=[a-z_]*"' design.json | sed 's/"+test=\(.*\)"/\1/')
+EXTRA_RUNS := peak reset_missed
+PROBE_RUNS ?= $(addprefix main:,$(MAIN_RUNS)) $(addprefix extra:,$(EXTRA_RUNS))
+
+.PHONY: extra-probe extra-mutants
+
+extra-probe: SIM_THREADS = 1
+extra-probe:
+	tests/extra/run_probe.sh rtl $(EXTRA_DIR)/probe "$(PROBE_RUNS)" "$(call SIM_FOUR_STATE,%s,%t)"
+
+# Apply each survivor by hand to a copy of the RTL without its assertions, as the mutant check reads it, and run
+# both testbenches and the probes on it in Verilator from zeros. The four-state simulator cannot judge the write
+# queue's survivor, which then writes rows that are unknown from the start.
+MUTANT_PATCHES := $(sort $(wildcard tests/extra/mutants/*.patch))
+
+extra-mutants:
+	tests/extra/run_mutants.sh "$(MUTANT_PATCHES)" $(EXTRA_DIR)/mutants "$(PROBE_RUNS)" \
+	  "tests/extra/verilator_run.sh %s %t"
+
 # Give the check a wrong version whose context no longer matches, one that only changes a comment and one that
 # does not build. It must fail on each of them.
 FAULT_SELFTEST := $(EXTRA_DIR)/faults_selftest
