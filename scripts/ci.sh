@@ -38,9 +38,13 @@ step divider-test-selftest make divider-test-selftest
 step transpose-test make transpose-test
 step transpose-test-selftest make transpose-test-selftest
 
-# The testbench and its mutants run beside the layout flow.
+# The testbench and its mutants run beside the layout flow, and so do the
+# wrong versions of the status clear and the survivor probes.
 step bench signoff_run --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-bench &
 bench_job=$!
+( step status-faults make status-faults; step status-faults-selftest make status-faults-selftest
+  step extra-probe make extra-probe ) &
+extra_job=$!
 
 step synthesis make synth
 step gating make gating-final GATING_NETLIST=build/synth/sliven_wts.v
@@ -74,6 +78,7 @@ step equivalence-layout make equiv-layout
 step equivalence-layout-selftest make equiv-layout-selftest
 
 wait $bench_job
+wait $extra_job
 
 passed=$(grep -l pass build/ci/*.result | wc -l)
 failed=$(grep -l fail build/ci/*.result | wc -l)
