@@ -374,10 +374,11 @@ Views
 
 ``make views`` builds the hand-off views from the routed layout into
 ``build/views/``, and runs the flow first where the layout is out of date. It
-builds all views in one go. For each corner it loads that corner's Liberty
-alone, extracts the routed wires and writes the SPEF and the timing model. At
-the slow corner it also writes the LEF and the netlist. The GDS and the SDCs
-are copied from the layout and the constraints.
+builds all views in one go. It extracts the routed wires once and writes
+the SPEF of each corner from that extraction. For the slow and the fast
+corner it then loads that corner's Liberty alone and writes each mode's SDC
+and the timing model. At the slow corner it also writes the LEF and the
+netlist. The GDS is copied from the layout.
 
 .. list-table::
    :header-rows: 1
@@ -416,28 +417,29 @@ are copied from the layout and the constraints.
      - routed netlist with the scan chains and the fill cells, without supply
        ports
    * - SPEF
-     - ``sliven_wts_slow.spef``, ``sliven_wts_fast.spef``
-     - slow, fast
+     - ``sliven_wts_typ.spef``, ``sliven_wts_slow.spef``,
+       ``sliven_wts_fast.spef``
+     - typical, slow, fast
      - all
-     - routed wires, extracted with the platform's nominal rules
+     - routed wires, extracted with the platform's nominal rules, with the
+       capacitance scaled by 1.12 at slow and 0.88 at fast
    * - SDC
-     - ``sliven_wts_func.sdc``
-     - all
+     - ``sliven_wts_func_slow.sdc``, ``sliven_wts_func_fast.sdc``
+     - slow, fast
      - functional
      - clocks, budgets, resets and clock-domain crossings
    * - SDC
-     - ``sliven_wts_shift.sdc``
-     - all
+     - ``sliven_wts_shift_slow.sdc``, ``sliven_wts_shift_fast.sdc``
+     - slow, fast
      - shift
      - both clocks at 25 MHz, scan held on, resets held off
 
 Use the Liberty models to time the block at the chip level in functional mode.
 For shift, and for any corner or check that the models do not cover, time the
-netlist with its SPEF and the SDC of the mode. There is no view at the typical
-corner. The netlist has no supply ports, so it is not a netlist for LVS. The
-folder also holds ``sliven_wts_scan_repair.sdc`` and ``timing_model.sdc``,
-which the flow uses for hold repair and for the timing models, and which you
-do not need.
+netlist with its SPEF and the SDC of the mode. At the typical corner there is
+only the SPEF, which serves the power figures. The netlist has no supply
+ports, so it is not a netlist for LVS. The folder ``build/views/work/`` holds
+the logs and the intermediate files of the views, which you do not need.
 
 Each mode's SDC is written for each corner (``sliven_wts_func_slow.sdc``
 and so on) and needs nothing but the block's ports. The budgets are resolved
@@ -629,7 +631,8 @@ spare cells, so you must read the new views again (run r10).
      - What you must redo
    * - placement, pins, halos, supply straps, routing over the block
      - nothing; the LEF keeps the size, pins, pin shapes, layers and
-       obstructions of release 1.1 (``make views-compare``)
+       obstructions of release 1.1 (``make views-compare`` at release 1.2's
+       commit, which compared with release 1.1's views)
    * - antenna figures
      - read the new LEF; the pins' antenna areas changed (run r10)
    * - timing
