@@ -2,29 +2,32 @@ Sliven-WTS integration
 ======================
 
 Sliven-WTS is a flat hard macro in IHP SG13G2 that denoises and sharpens the
-12-bit luma stream of the image pipeline at 130 MHz. It holds about 115,000
+12-bit luma stream of the image pipeline at 130 MHz. It holds about 125,000
 synthesized cells and eleven 512x64 SRAMs, takes its parameters from the SoC's
 register ring at 25 MHz, and has all of its streams on the west edge. The
 function, the stream rules and the registers are in the specification and the
 interface description.
 
-Figures marked "run r05" were measured on the layout of release 1.0, which
-run r05 built from a clean checkout and signed off. Release 1.1 changes the
-ring interface only, as a change on that layout. The section Release 1.1 says
-what it changes for the chip, and figures marked "run r07" come from it.
-Releases 1.2 (run r10) and 1.3 (runs r11 and r12) have sections of their own.
+This guide describes release 1.4, a new layout of the design in an outline a
+tenth smaller than that of releases 1.0 to 1.3, with release 1.3's status
+clear in its sources. Figures marked "run r14" were measured on the layout of
+release 1.4. The sections Release 1.1 to Release 1.4 say what each release
+changed for the chip, and their figures name the runs that made them: r05
+for release 1.0, r07 for release 1.1, r10 for release 1.2, and r11 and r12
+for release 1.3.
 
 Outline
 -------
 
-The block is a rectangle of 2,001.60 by 3,001.32 um (6,007,442 um2), the area
-that the chip reserves for it. The origin is the south-west corner, and the
-views are drawn in orientation R0 with north up. The core holds the cells and
-SRAMs and runs from (10.08, 11.34) to (1,991.52, 2,989.98) um, which makes it
-1,981.44 by 2,978.64 um. The line-buffer SRAMs sit against the north edge, the
-partial-sum and reorder SRAMs against the south edge, and a column of logic
-348 um wide behind the west edge holds the stream interfaces (the
-specification, section Floorplan).
+The block is a rectangle of 1,896.96 by 2,846.34 um (5,399,393 um2), the area
+that the chip reserves for it. Releases 1.0 to 1.3 took 2,001.60 by
+3,001.32 um. The origin is the south-west corner, and the views are drawn in
+orientation R0 with north up. The core holds the cells and SRAMs and runs from
+(10.08, 11.34) to (1,886.88, 2,835.00) um, which makes it 1,876.80 by
+2,823.66 um. The line-buffer SRAMs sit against the north edge, the partial-sum
+and reorder SRAMs against the south edge, and a column of logic 237 um wide
+behind the west edge holds the ring interface (the specification, section
+Floorplan).
 
 The pin order and the supply straps below are given for R0. If you place the
 block mirrored or rotated, the edges, the order of the pins and the direction
@@ -37,89 +40,121 @@ The signal pins lie on the outline. The streams use the west edge on
 Metal3, and the scan pins use the south edge on Metal4. Pins of a group are
 5.04 um apart, snapped to the Metal4 tracks on the south edge. Each bus runs
 from its most significant bit, so north to south on the west edge and west to
-east on the south edge. The LEF gives the
-coordinates and the antenna data of each pin.
+east on the south edge. The spans below give the centres of the first and
+last pin of each group, and the LEF gives the coordinates and the antenna
+data of each pin.
 
-.. list-table:: West edge, north to south
+.. list-table:: West edge, north to south (run r14)
    :header-rows: 1
 
    * - Group
      - Pins
      - Count
      - Clock
+     - y (um)
      - Placed
    * - ring inputs
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``,
        ``ring_in_frame``
      - 11
      - ``ring_clk``
+     - 2,716.98 to 2,666.58
      - just north of the pixel inputs
    * - pixel inputs
      - ``pix_in_tdata[15:0]``, ``pix_in_tvalid``, ``pix_in_tuser``,
        ``pix_in_tlast``
      - 19
      - ``clk``
+     - 2,641.38 to 2,550.66
      - centred on the channel between the two rows of line-buffer SRAMs
    * - core clock and reset
      - ``clk``, ``rst_n``
      - 2
      - ``clk``
+     - 1,425.90 and 1,420.86
      - at half the height
    * - pixel outputs
      - ``pix_out_tdata[15:0]``, ``pix_out_tvalid``, ``pix_out_tuser``,
        ``pix_out_tlast``
      - 19
      - ``clk``
+     - 300.72 to 210.00
      - centred on the channel between the two rows of reorder SRAMs
    * - ring outputs
      - ``ring_out_data[7:0]``, ``ring_out_frame``
      - 9
      - ``ring_clk``
+     - 184.80 to 144.48
      - just south of the pixel outputs
 
-.. list-table:: South edge, west to east
+.. list-table:: South edge, west to east (run r14)
    :header-rows: 1
 
    * - Group
      - Pins
      - Count
      - Clock
+     - x (um)
      - Placed
    * - scan
      - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 34
      - see Scan
-     - under the west column, from about 50 um east of the corner
+     - 50.40 to 216.96
+     - under the west column, from eight pitches inside the core's west
+       edge
 
 The block has 94 signal pins, 60 on the west edge and 34 on the south edge,
 and none on the north and east edges. The ports themselves are described in
 the interface description, section Ports.
+
+The pins keep the edges and the order of releases 1.0 to 1.3, but they are
+placed from the new edge lengths. Against release 1.2, the 32 pins from
+``ring_clk`` to ``rst_n`` moved south with the north edge, the ring and pixel
+inputs by 154.98 um and ``clk`` and ``rst_n`` by 77.28 um. The pixel outputs,
+the ring outputs and the scan pins keep their coordinates from the origin.
+Because the outline is new, you must place the block again and route to the
+pin coordinates of the release 1.4 LEF.
 
 Supply
 ------
 
 ``VDD`` feeds the cells and both supplies of each SRAM (``VDD!`` and
 ``VDDARRAY!``), and ``VSS`` is the only ground. The block's supply pins are its
-TopMetal1 straps, which run north to south over the whole core.
+TopMetal1 straps, which run north to south over the whole core. The table
+gives the straps of the release 1.4 LEF beside those of release 1.2's.
 
 .. list-table::
    :header-rows: 1
 
    * - Property
-     - Value
+     - Release 1.4 (run r14)
+     - Release 1.2 (run r10)
    * - layer and direction
      - TopMetal1, north to south
+     - the same
    * - width
      - 2.2 um
+     - the same
    * - pitch of one net
      - 75.6 um, with ``VDD`` and ``VSS`` alternating every 37.8 um
+     - the same
    * - first strap
      - ``VSS``, centred 13.6 um east of the core's west edge (x = 23.68 um)
-   * - straps (LEF of run r05)
+     - the same
+   * - last strap
+     - ``VDD`` at x = 1,875.88 um
+     - ``VSS`` at x = 1,989.28 um
+   * - straps
+     - 25 of ``VDD`` and 25 of ``VSS``
      - 26 of ``VDD`` and 27 of ``VSS``
-   * - length (LEF of run r05)
-     - from y = 11.12 to 2,990.20 um, 11.12 um short of the north and south
-       edges
+   * - length
+     - 2,824.10 um, from y = 11.12 to 2,835.22 um
+     - 2,979.08 um, from y = 11.12 to 2,990.20 um
+
+The straps stop 11.12 um short of the north and south edges. A few straps
+near the west edge reach 0.41 um further at one end in release 1.4 (three of
+each net) and at both ends in release 1.2 (six of ``VSS``).
 
 Inside the block the Metal1 rails join the TopMetal1 straps directly, and
 Metal5 straps over the SRAMs join their Metal4 supply pins to TopMetal1.
@@ -133,6 +168,15 @@ Over the block, as elsewhere, keep 5 um between TopMetal2 lines where one of
 them is wider than 5 um and they run side by side for more than 50 um (the
 kit's rule TM2.bR).
 
+The straps keep their x positions from the origin. Release 1.4 drops the
+easternmost ones (``VDD`` at x = 1,951.48 um and ``VSS`` at 1,913.68 and
+1,989.28 um), so each of your TopMetal2 straps crosses 25 straps of its net
+over the block, where it crossed 26 of ``VDD`` or 27 of ``VSS``. The straps
+now end 155 um further south, so at the same pitch fewer of your TopMetal2
+straps cross the block. Remove the TopVia2 that sat on the dropped straps or
+north of the new strap ends, and check that your grid still feeds the block
+at the pitch for which you take its IR drop (see Power and IR drop).
+
 Routing over the block and halos
 --------------------------------
 
@@ -144,7 +188,7 @@ over it add coupling that its timing did not include.
 Cells and SRAMs stay inside the core, 10.08 um from the east and west edges
 and 11.34 um from the north and south edges. Signal wires on Metal2 to Metal5
 run in that margin. They reach the outline at the pins and come within 0.5 um
-of the east edge (run r05). The obstructions keep your router at the kit's
+of the east edge (run r14). The obstructions keep your router at the kit's
 spacing from them, and a placement halo around the block is needed only for
 the chip's rules, such as well spacing to your cells.
 
@@ -164,43 +208,40 @@ Insertion delay runs from the clock pin to the clock pins of the registers.
 ``make clock-skew`` measures it on the extracted wires of the hand-off SPEF,
 and it is the same in both modes.
 
-.. list-table:: Insertion delay (min to max, mean) and skew
+.. list-table:: Insertion delay (min to max, mean) and skew, run r14
    :header-rows: 1
 
    * - Clock
-     - Layout
      - Slow insertion (ns)
      - Slow skew (ps)
      - Fast insertion (ns)
      - Fast skew (ps)
    * - ``clk``
-     - run r05
-     - 1.98 to 2.25, mean 2.09
-     - 271
-     - 0.85 to 0.96, mean 0.89
-     - 110
+     - 2.35 to 2.78, mean 2.57
+     - 422
+     - 0.99 to 1.16, mean 1.07
+     - 166
    * - ``ring_clk``
-     - run r05
-     - 1.24 to 1.27, mean 1.25
-     - 31
-     - 0.54 to 0.56, mean 0.55
-     - 17
+     - 1.37 to 1.46, mean 1.40
+     - 93
+     - 0.57 to 0.62, mean 0.59
+     - 44
 
 The SPEF of each corner scales the extracted capacitance by 1.12 (slow) and
-0.88 (fast). With the nominal extraction the skew of ``clk`` is 253 ps at
-slow and 98 ps at fast. The specification derives why the design needs no
+0.88 (fast). In release 1.2 the skew of ``clk`` was 334 ps at slow and
+136 ps at fast (run r10). The specification derives why the design needs no
 tighter tree (section Scan chains and clock trees).
 
 Port budgets are not referenced to the clock pin. Each input and output delay
 in the block's constraints is taken from the clock's arrival at one register,
 the one that stays nearest the mean arrival of all registers of that clock at
 every corner. A budget therefore starts when the clock edge reaches the
-block's registers, which at slow is about 2.1 ns after it enters the ``clk``
-pin (run r05). The registers next to the ports lie within 70 ps of that mean
-at slow and 22 ps at fast (run r05). If your registers on the other side of a port see the
-clock at the same arrival, the budgets below apply to your paths as written.
-Any difference between the two arrivals comes out of your share or adds to
-it.
+block's registers, which at slow is about 2.6 ns after it enters the ``clk``
+pin. The registers next to the ports lie within 203 ps of that mean at slow
+and 43 ps at fast for ``clk``, and within 61 ps and 21 ps for ``ring_clk``
+(run r14). If your registers on the other side of a port see the clock at
+the same arrival, the budgets below apply to your paths as written. Any
+difference between the two arrivals comes out of your share or adds to it.
 
 Port budgets
 ------------
@@ -240,12 +281,12 @@ until that edge. Outputs come straight from flip-flops.
      - functional and shift
      - output 16.0
      - 0.0
-   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``clk``
      - shift
      - 16.0 each way
      - 0.0
-   * - ``scan_in[15]``, ``scan_out[15]``
+   * - ``scan_in[15:14]``, ``scan_out[15:14]``
      - ``ring_clk``
      - shift
      - 16.0 each way
@@ -313,24 +354,31 @@ Scan
 Scan is full. Each flip-flop is a scan flip-flop on one of 16 chains, which
 were stitched by location after placement so that both ends of each chain lie
 near the scan pins. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and
-each ``scan_in`` pin drives its chain through a buffer beside the pin.
+each ``scan_in`` pin drives its chain through a buffer beside the pin. No
+chain is longer than 1,000 flip-flops.
 
-.. list-table::
+.. list-table:: Chains of release 1.4 (run r14)
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flip-flops a chain, run r05
-   * - 0 to 14
+     - Flip-flops a chain
+   * - 0 to 13
      - ``clk``
-     - 1,042
-   * - 15
+     - 989 or 990
+   * - 14 and 15
      - ``ring_clk``
-     - 1,125
+     - 572 (chain 14) and 573 (chain 15)
 
-In release 1.1 chain 15 holds 1,145 flip-flops, and its order is in
-``build/eco/pnr/eco.chains``. No chain crosses between the clocks, so the
-tester may run ``clk`` and ``ring_clk`` unrelated, each at 25 MHz. ``scan_mode`` takes both reset
+Chain 14 changed clock in release 1.4. It was a ``clk`` chain in releases
+1.0 to 1.3, which had 15 chains on ``clk`` and chain 15 alone on
+``ring_clk`` (923 or 924 and 1,145 flip-flops from release 1.2 on). Your
+tester must now shift chain 14 with ``ring_clk``, together with chain 15.
+The order of every chain is in ``build/pnr/7_stitch.chains`` after ``make
+stitch``. The 62 spare flip-flops are on no chain.
+
+No chain crosses between the clocks, so the tester may run ``clk`` and
+``ring_clk`` unrelated, each at 25 MHz. ``scan_mode`` takes both reset
 synchronizers out of the path, so that the reset pins reach the flip-flops
 directly. ``scan_en`` selects the scan input of the flip-flops and opens
 the clock gates through its test enable.
