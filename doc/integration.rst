@@ -122,7 +122,7 @@ Supply
 ``VDD`` feeds the cells and both supplies of each SRAM (``VDD!`` and
 ``VDDARRAY!``), and ``VSS`` is the only ground. The block's supply pins are its
 TopMetal1 straps, which run north to south over the whole core. The table
-gives the straps of the release 1.4 LEF beside those of release 1.2's.
+gives the straps of the release 1.4 LEF beside release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -152,9 +152,9 @@ gives the straps of the release 1.4 LEF beside those of release 1.2's.
      - 2,824.10 um, from y = 11.12 to 2,835.22 um
      - 2,979.08 um, from y = 11.12 to 2,990.20 um
 
-The straps stop 11.12 um short of the north and south edges. A few straps
-near the west edge reach 0.41 um further at one end in release 1.4 (three of
-each net) and at both ends in release 1.2 (six of ``VSS``).
+The straps stop 11.12 um short of the north and south edges. A few reach
+0.41 um further, at one end in release 1.4 (the three westernmost of each
+net) and at both ends in release 1.2 (six of ``VSS``).
 
 Inside the block the Metal1 rails join the TopMetal1 straps directly, and
 Metal5 straps over the SRAMs join their Metal4 supply pins to TopMetal1.
@@ -515,7 +515,7 @@ load on the routed netlist and reports it on the extracted wires of the
 hand-off SPEF at the typical and slow corners, with the SRAMs apart, since
 the limits count standard cells only.
 
-.. list-table:: Power in mW, run r05
+.. list-table:: Power in mW, run r14
    :header-rows: 1
 
    * - Corner
@@ -529,64 +529,74 @@ the limits count standard cells only.
      - SRAMs
    * - typical
      - full
-     - 25.44
-     - 53.32
-     - 30.92
+     - 16.47
+     - 38.37
+     - 34.31
      - 0.03
-     - 109.70
+     - 89.18
      - 100%
      - 9.46
    * - typical
      - idle
-     - 7.38
-     - 5.13
-     - 0.16
+     - 7.95
+     - 4.95
+     - 0.32
      - 0.03
-     - 12.70
-     - 11.6% (at most 15%)
+     - 13.24
+     - 14.8% (at most 15%)
      - 0.51
    * - typical
      - half rate
-     - 13.42
-     - 21.45
-     - 9.86
+     - 10.83
+     - 16.30
+     - 11.25
      - 0.03
-     - 44.76
-     - 40.8% (at most 60%)
+     - 38.41
+     - 43.1% (at most 60%)
      - 3.99
    * - slow
      - full
-     - 20.34
-     - 45.22
-     - 24.89
-     - 0.13
-     - 90.57
+     - 13.27
+     - 32.57
+     - 27.73
+     - 0.12
+     - 73.69
      - 100%
      - 7.79
    * - slow
      - idle
-     - 5.90
-     - 4.11
-     - 0.13
-     - 0.12
-     - 10.26
-     - 11.3%
+     - 6.39
+     - 3.95
+     - 0.26
+     - 0.11
+     - 10.71
+     - 14.5%
      - 0.75
    * - slow
      - half rate
-     - 10.73
-     - 17.99
-     - 7.94
-     - 0.13
-     - 36.79
-     - 40.6%
+     - 8.72
+     - 13.66
+     - 9.10
+     - 0.12
+     - 31.60
+     - 42.9%
      - 3.50
 
 The clock tree column holds the clock buffers and gates, and the registers
 column the flip-flops with their clock pins. ``make power`` takes each load
 over its window of steady activity (for the full load 148 to 426 us of the
-workload run), while the sign-off run averages the whole workload run, so its
-figure (108.3 mW with the SRAMs, run r05) is not the same measure.
+workload run), while the sign-off run averages the whole workload run, so
+its figure is not the same measure. Release 1.2's standard cells drew
+88.59 mW at full load and 12.48 mW idle (14.1%) at typical (run r10).
+
+On the older Liberty revision that the sign-off command reads, ``make
+power`` gives the standard cells 87.09 mW at full load, 13.09 mW idle and
+37.64 mW at half rate at typical. Idle then comes to 15.03% of full load,
+above the limit of 15% that ``make power`` applies at each of its corners
+(run r14). The idle load is mostly the clock tree and the registers' clock pins, which run
+with no pixels.
+
+TBD(r14): sign-off's power on the whole workload run, with the SRAMs.
 
 The static IR drop is measured at the typical corner (1.2 V) from the block's
 TopMetal1 pins to its cells, and the limit is 3% of a rail. Where your grid
