@@ -818,20 +818,96 @@ clusters are untouched (``make eco-spare-list``). One gate of release 1.2,
 the decode of ``ring_in_data`` bits 2 to 0, now drives nothing and stays in
 place.
 
+Release 1.4
+-----------
+
+Release 1.4 lays the same design out again in an outline a tenth smaller,
+so that the chip gets area back. Its function is release 1.3's, now built
+from the sources with no patch. The ports, the pin edges and their order,
+the port budgets, the clocks, the resets and the output delay of 32 clocks
+stay as they were. The layout, its grid, its clock trees and its chains are
+new, so you must place the block again and read every view of release 1.4
+(run r14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What you must redo
+   * - placement and halos
+     - Place the block again in its outline of 1,896.96 by 2,846.34 um. The
+       core margins, the obstructions and the need for a halo are those of
+       release 1.2.
+   * - pins
+     - Route to the pins of the new LEF. The ring inputs, the pixel inputs,
+       ``clk`` and ``rst_n`` moved south, and the other pins keep their
+       coordinates from the origin (section Pins).
+   * - supply straps and TopMetal2 crossings
+     - 25 straps of each net, 2,824.10 um long, in place of 26 of ``VDD``
+       and 27 of ``VSS`` 2,979.08 um long. Place your TopVia2 on the
+       crossings that remain (section Supply).
+   * - timing models
+     - Read the new Liberty models at slow and fast and the per-corner
+       SDCs. Every port arc of both models stays inside its budget. The
+       arcs of ``scan_out[14]`` now start from ``ring_clk`` in place of
+       ``clk``.
+   * - antenna figures
+     - Read the new LEF. 288 antenna lines changed on 66 pins.
+   * - clock insertion
+     - ``clk`` reaches its registers 2.35 to 2.78 ns after the pin at slow
+       and 0.99 to 1.16 ns at fast, about 0.3 ns and 0.1 ns later than in
+       release 1.2, and ``ring_clk`` 1.37 to 1.46 ns and 0.57 to 0.62 ns
+       (section Clocks).
+   * - scan chains 14 and 15
+     - Chain 14 now shifts on ``ring_clk``, so ``scan_in[14]`` and
+       ``scan_out[14]`` are timed on ``ring_clk`` like chain 15's pins.
+       Chains 14 and 15 hold 572 and 573 flip-flops, and chains 0 to 13
+       hold 989 or 990. Load the new chain order into your tester.
+   * - power
+     - Take the new figures of section Power and IR drop. At typical the
+       standard cells draw 89.18 mW at full load (88.59 mW in release 1.2)
+       and 14.8% of that idle. On the Liberty revision that sign-off reads,
+       idle comes to 15.03%, above the limit of 15%.
+
+``make views-compare`` compared the views with release 1.2's (run r14). It
+found the new size, the 32 moved pins, the new straps and the new
+obstruction shapes that it expects, the same pin layers, directions and
+shape sizes, and every port arc at slow and fast inside its budget. The
+smallest margin is 0.102 ns, on the hold time of the pixel inputs at fast.
+The check still failed, on the 16 arcs of ``scan_out[14]`` that moved from
+``clk`` to ``ring_clk``, a change that it does not yet expect.
+
+Spare cells of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 places the 31 clusters of release 1.2 again, with the same mix
+of 37 cells each and the same rule of placement, one group in each region
+of the pipeline and in the west column. Release 1.3's change used 15 spare
+gates of ``spare_west_5``, but that logic is now ordinary logic of the
+sources, so every spare is unused again.
+
+TBD(r14): the spare list of release 1.4 (make spare-list): clusters, spares used (0 of 1,147 expected) and the cluster centres.
+
 What was not run or rests on an estimate
 ----------------------------------------
 
-* Release 1.1's written fast-corner SDCs give the pixel ports' slacks 3.2 ps
-  away from the sign-off command's, more than the 2 ps that the views check
-  then allowed (run r07), because they counted from the mean clock arrival.
-  Release 1.2's count from the register that the sign-off constraints count
-  from. The sign-off command reads an older Liberty revision and its own
-  extraction, so its choice of register can still differ by a few ps.
+The release 1.4 figures in this guide come from the project's own checks on
+its layout (run r14), not from the sign-off command.
 
+TBD(r14): release 1.4's sign-off runs (record and release) with their verdicts, and any sign-off figure that replaces an own check's above.
 
-* The kit's DRC deck ran without its extra rules and without the density
-  rules, and the GDS carries no metal fill. Your fill and density checks must
-  cover the block's area.
+* The written SDCs count from the register that the sign-off constraints
+  count from, as they have since release 1.2. Release 1.1's counted from the mean
+  clock arrival and gave the pixel ports' slacks at fast 3.2 ps away from
+  the sign-off command's (run r07). The sign-off command reads an older
+  Liberty revision and its own extraction, so its choice of register can
+  still differ by a few ps.
+* Releases 1.0 to 1.3 ran the kit's DRC deck without its extra rules and
+  without the density rules. The GDS carries no metal fill, so your fill
+  and density checks must cover the block's area.
+
+TBD(r14): whether release 1.4's record run took the kit's extra DRC rules, and its DRC result.
+
 * Extraction used the platform's nominal rules only. Sign-off took the slow
   and fast corners as 1.12 and 0.88 times the nominal capacitance. The
   hand-off SPEF files apply the same factors, and the clock figures above
@@ -849,9 +925,9 @@ What was not run or rests on an estimate
   power of the full load.
 * Only the functional and shift modes were timed. Capture, with
   ``scan_mode`` high and ``scan_en`` low, was not timed as a separate mode.
-  The shift was simulated through all 16 chains of the routed netlist, but no
-  test patterns were generated, so the fault coverage of the chains is not
-  known.
+  The shift was simulated through all 16 chains of release 1.4's routed
+  netlist (``make scan-shift``, run r14), but no test patterns were
+  generated, so the fault coverage of the chains is not known.
 * The Liberty models cover the functional mode only. When they were written,
   the tool warned that it leaves out path exceptions with ``-through`` or
   ``-to``, so a model may be tighter than the block.
