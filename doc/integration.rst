@@ -600,7 +600,7 @@ TBD(r14): sign-off's power on the whole workload run, with the SRAMs.
 
 The static IR drop is measured at the typical corner (1.2 V) from the block's
 TopMetal1 pins to its cells, and the limit is 3% of a rail. Where your grid
-feeds the straps sets the drop, so it was measured for the best and the worst
+feeds the straps sets the drop, so it is measured for the best and the worst
 feed.
 
 .. list-table:: Static IR drop
@@ -611,16 +611,21 @@ feed.
      - Layout
      - ``VDD``
      - ``VSS``
-   * - each TopMetal1 pin fed along its whole length (sign-off)
-     - 108.3 mW, full load
-     - run r05
-     - 0.068%
-     - 0.063%
    * - each strap fed at its two ends only (``make ir-drop``)
-     - 256 mW, 0.2 toggles a clock on each net
-     - run r05
-     - 2.60%
-     - 2.41%
+     - 0.2 toggles a clock on each net
+     - release 1.4, run r14
+     - 2.19% (26.2 mV)
+     - 2.03% (24.4 mV)
+   * - each strap fed at its two ends only (``make ir-drop``)
+     - 0.2 toggles a clock on each net
+     - release 1.2, run r10
+     - 2.32%
+     - 2.16%
+
+Sign-off feeds each TopMetal1 pin along its whole length, and on release
+1.2 it read 0.18% at 89.0 mW of full load (run r10).
+
+TBD(r14): sign-off's static IR drop of release 1.4, each pin fed along its length.
 
 Your TopMetal2 straps feed the block where they cross it, which lies between
 these two cases. ``make ir-drop SOURCE_PITCH=75`` adds a feed every 75 um
@@ -886,7 +891,31 @@ of the pipeline and in the west column. Release 1.3's change used 15 spare
 gates of ``spare_west_5``, but that logic is now ordinary logic of the
 sources, so every spare is unused again.
 
-TBD(r14): the spare list of release 1.4 (make spare-list): clusters, spares used (0 of 1,147 expected) and the cluster centres.
+``make spare-list`` finds the 31 clusters on release 1.4's layout, 0 of
+1,147 spare cells used, with 310 tie cells and 15,805 um2 as in release 1.2
+(run r14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Centres (x, y in um)
+   * - west column
+     - ``spare_west_0`` to ``_6``
+     - x 126 to 127, y 211, 616, 1,017, 1,421, 1,826, 2,227, 2,631
+   * - block former and forward transform (front)
+     - ``spare_front_0`` to ``_7``
+     - x 443 to 1,690 at y 2,132 and 2,593
+   * - gain lanes
+     - ``spare_lanes_0`` to ``_3``
+     - x 451 to 1,681 at y 1,696
+   * - inverse transform and overlap-add (back)
+     - ``spare_back_0`` to ``_7``
+     - x 443 to 1,690 at y 1,261 to 1,263 and 771 to 869
+   * - reorder side
+     - ``spare_reorder_0`` to ``_3``
+     - x 441 to 1,690 at y 249 to 250
 
 What was not run or rests on an estimate
 ----------------------------------------
