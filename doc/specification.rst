@@ -757,10 +757,22 @@ with the extraction rules left it at 218 ps or more at slow, and cost hold
 slack or routing. A target of 300 ps lets the builder spend skew on purpose,
 up to 420 ps.
 
+In release 1.4's denser layout the same settings give a deeper tree (14
+levels against 12) with 212 ps of skew at the tree, and the routed tree of clk
+spreads over 422 ps at slow (insertion 2.35 to 2.78 ns) and 166 ps at fast
+(0.99 to 1.16 ns). The port registers of clk lie up to 203 ps from the mean
+arrival at slow and 43 ps at fast, the farthest being the pixel input's
+``tlast`` register. The always-clocked part of the tree grew from about 270
+to about 390 buffers, which pads the ungated branches to the deeper gated
+ones, so idle power rose with it (section Power). A skew limit of 310 ps
+lowered the insertion by about 0.5 ns but kept the buffers and drew more idle
+power, and balancing without the gates' insertion delay spread the tree over
+1.6 ns and missed hold (run r13).
+
 The design needs no tighter tree. Each SRAM and its read registers share the
 last buffer, so the read paths carry no skew of the tree. The port budgets
-count from the mean register arrival, and the port registers lie within
-70 ps of it. The remaining spread lies mostly between units that exchange
+count from the mean register arrival, and in releases 1.0 to 1.3 the port
+registers lie within 70 ps of it. The remaining spread lies mostly between units that exchange
 no data (the lanes against the south band), and where it meets a path the
 setup and hold slack after routing and at sign-off stay positive, with hold
 repair covering the fast corner. The insertion and skew of the final layout
@@ -808,6 +820,15 @@ savings in the run records are net of it. At idle and half rate the changes
 save little, so those loads' ratios to the full load rise. The idle and
 half-rate figures of release 1.0 (11.6% and 40.8% of the standard cells'
 full load, run r08) leave room for that.
+
+Release 1.4 keeps release 1.2's logic, and its layout draws 89.18 mW at full
+load, 13.24 mW idle (14.8%) and 38.41 mW at half rate (43.1%) at typical on
+the kit's Liberty (run r14). On the revision that sign-off reads, idle is
+13.09 of 87.09 mW, 15.03%, so the idle limit is missed there by 0.03 points.
+The always-clocked part of the clock tree is about 120 buffers larger than
+in release 1.2 (section Scan chains and clock trees), and the clock class's
+idle power rose by 0.71 mW (7.23 to 7.95 mW at typical), while the registers'
+stayed at 4.95 mW. This stands as an open item.
 
 Divider
 ~~~~~~~
