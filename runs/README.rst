@@ -161,6 +161,27 @@ before the clock tree. Overflow is in global-route tracks.
      - 0
      - 64.8% utilization
      - r12_release_1_3_signoff.rst
+   * - r13
+     - f1b4959 to 91a5319 (working tree)
+     - release 1.4's trial floorplans t1 to t6 and trees t7 to t9, to
+       global route; t5 and t7 to detailed route
+     - +0.344 (t5, global route)
+     - 0
+     - +0.205 (t5, route check, slow)
+     - 0 in both passes (t5); 4 to 22 in t1 to t4
+     - 0 (t5)
+     - 69.25% at the floorplan, 72.0% routed
+     - r13_release_1_4_floorplan.rst
+   * - r14
+     - 53612f5 (record)
+     - release 1.4, own checks and whole sign-off, PASS
+     - +0.445
+     - 0
+     - +0.058 (fast)
+     - 0 (global route)
+     - 0, with the extra rules
+     - 72.0% utilization
+     - r14_release_1_4_signoff.rst
 
 CI (``scripts/ci.sh`` in a clean clone with an empty home) takes the
 full-size design from the RTL to the checked GDS, with the bench, coverage,
@@ -183,7 +204,14 @@ bench three times, and again at 8583c41 beside the release run. At
 5c0343b, alone on the machine, it passed 37 steps in about 34 minutes and
 made the same release 1.3 ``final.def`` as the signed-off one.
 
+Release 1.4 takes release 1.3's steps out, since the change is now in the
+sources, and adds the wrong versions of the status clear and the survivor
+probes. CI passed 28 steps at 34b0722 in about 16 minutes beside the own
+checks of r14, and 31 steps at 7c8d131 in about 25 minutes beside the
+record run of r14. Both clean clones built the same release 1.4
+``final.def`` as the one signed off (MD5 efb128d0...).
+
 Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
 the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``
-holds the figures of the r05 sign-off run, written by ``signoff run
+holds the figures of the last record run (r14), written by ``signoff run
 --record``.
