@@ -596,7 +596,8 @@ above the limit of 15% that ``make power`` applies at each of its corners
 (run r14). The idle load is mostly the clock tree and the registers' clock pins, which run
 with no pixels.
 
-TBD(r14): sign-off's power on the whole workload run, with the SRAMs.
+Sign-off's power on the whole workload run, standard cells and SRAMs at
+typical on extracted wires, is 89.65 mW, under the goal of 97.4 mW (run r14).
 
 The static IR drop is measured at the typical corner (1.2 V) from the block's
 TopMetal1 pins to its cells, and the limit is 3% of a rail. Where your grid
@@ -625,7 +626,7 @@ feed.
 Sign-off feeds each TopMetal1 pin along its whole length, and on release
 1.2 it read 0.18% at 89.0 mW of full load (run r10).
 
-TBD(r14): sign-off's static IR drop of release 1.4, each pin fed along its length.
+On release 1.4 it reads 0.16% (1.91 mV on ``VDD``, run r14).
 
 Your TopMetal2 straps feed the block where they cross it, which lies between
 these two cases. ``make ir-drop SOURCE_PITCH=75`` adds a feed every 75 um
@@ -921,9 +922,10 @@ What was not run or rests on an estimate
 ----------------------------------------
 
 The release 1.4 figures in this guide come from the project's own checks on
-its layout (run r14), not from the sign-off command.
-
-TBD(r14): release 1.4's sign-off runs (record and release) with their verdicts, and any sign-off figure that replaces an own check's above.
+its layout (run r14), except the power on the whole workload run and the
+static IR drop fed along every pin, which are the sign-off command's. Its
+record run ended SIGNOFF PASS at 53612f5, with setup +0.445 ns at slow and
+hold +0.058 ns at fast (run r14).
 
 * The written SDCs count from the register that the sign-off constraints
   count from, as they have since release 1.2. Release 1.1's counted from the mean
@@ -935,7 +937,8 @@ TBD(r14): release 1.4's sign-off runs (record and release) with their verdicts, 
   without the density rules. The GDS carries no metal fill, so your fill
   and density checks must cover the block's area.
 
-TBD(r14): whether release 1.4's record run took the kit's extra DRC rules, and its DRC result.
+* Release 1.4's record run took the kit's extra DRC rules as well and found
+  no marker (run r14). The density rules were not run.
 
 * Extraction used the platform's nominal rules only. Sign-off took the slow
   and fast corners as 1.12 and 0.88 times the nominal capacitance. The
