@@ -880,8 +880,8 @@ found the new size, the 32 moved pins, the new straps and the new
 obstruction shapes that it expects, the same pin layers, directions and
 shape sizes, and every port arc at slow and fast inside its budget. The
 smallest margin is 0.102 ns, on the hold time of the pixel inputs at fast.
-The check still failed, on the 16 arcs of ``scan_out[14]`` that moved from
-``clk`` to ``ring_clk``, a change that it does not yet expect.
+The 16 arcs of ``scan_out[14]`` moved from ``clk`` to ``ring_clk``, which
+the check expects, and it passes.
 
 Spare cells of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

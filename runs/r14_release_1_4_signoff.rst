@@ -15,7 +15,7 @@ Sign-off
 extra DRC rules, ended SIGNOFF PASS on the layout of run r13's t5 (30
 passed; not applicable: frozen, levels, faults, record) in 89 minutes, most
 of it in the extra rules (DRC 5,296 s). Its first start at 3354e01 was
-killed by the machine's memory limit 46 minutes in, while a second DRC of
+killed by the machine's memory limit about 35 minutes in, while the own checks and a second DRC of
 the same layout ran beside it, and gave no verdict. The report ends:
 
 .. code-block:: text
