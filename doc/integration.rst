@@ -925,7 +925,8 @@ The release 1.4 figures in this guide come from the project's own checks on
 its layout (run r14), except the power on the whole workload run and the
 static IR drop fed along every pin, which are the sign-off command's. Its
 record run ended SIGNOFF PASS at 53612f5, with setup +0.445 ns at slow and
-hold +0.058 ns at fast (run r14).
+hold +0.058 ns at fast, and its release run SIGNOFF PASS at db61102 (run
+r14).
 
 * The written SDCs count from the register that the sign-off constraints
   count from, as they have since release 1.2. Release 1.1's counted from the mean

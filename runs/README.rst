@@ -173,7 +173,7 @@ before the clock tree. Overflow is in global-route tracks.
      - 69.25% at the floorplan, 72.0% routed
      - r13_release_1_4_floorplan.rst
    * - r14
-     - 53612f5 (record)
+     - 53612f5 (record), db61102 (release)
      - release 1.4, own checks and whole sign-off, PASS
      - +0.445
      - 0

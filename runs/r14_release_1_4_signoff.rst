@@ -44,8 +44,21 @@ The mutant check passed at 93.3% of all and its control draw. Its draw left
 a new survivor in unchanged RTL, ``sliven_block_former.sv`` line 101
 (``product_row`` never reset), which has no test of its own.
 
-The release run follows at the commit that holds the record in
-``runs/signoff.csv``.
+``signoff run signoff/sliven_wts.toml --release`` at db61102, the commit that
+holds the record in ``runs/signoff.csv``, then ended SIGNOFF PASS on the same
+layout in 33 minutes, leaving out the extra rules as a release of this size
+does:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 512 s
+   PASS  power        4 of 4 items passed, 1152 s
+   PASS  ir           2 of 2 items passed, 1416 s
+   PASS  lvs          10 of 10 items passed, 1834 s
+   PASS  drc          3 of 3 items passed, 1877 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sliven_wts: 31 passed; not applicable: frozen, levels, faults
 
 Against release 1.2
 -------------------
