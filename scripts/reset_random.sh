@@ -14,7 +14,6 @@ out=$2
 core_cycles=$3
 seeds=$4
 simulate=$5
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 if [ -z "$seeds" ]; then
   echo "reset_random: no seeds"
   exit 1
@@ -23,11 +22,7 @@ mkdir -p $out
 rm -f $out/seed_*.log $out/seeds.txt
 
 # List the design, the kit's models and the bench
-printf "%s\n" +define+FUNCTIONAL $rtl/sliven_pkg.sv $(ls $rtl/*.sv | grep -v sliven_pkg.sv) \
-  $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  tb/sliven_tb_ring.sv tb/sliven_tb.sv > $out/files.f
+scripts/bench_files.sh $rtl tb/sliven_tb_ring.sv tb/sliven_tb.sv > $out/files.f
 
 # Run the seeds one at a time, since each run keeps a helper thread beside its own
 echo "reset_random: $rtl with rst_n held $core_cycles clk periods, seeds $(echo $seeds), logs in $out"

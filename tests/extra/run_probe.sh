@@ -13,7 +13,6 @@ rtl=$1
 out=$2
 runs=$3
 simulate=$4
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 if [ -z "$runs" ]; then
   echo "probe: no run named"
   exit 1
@@ -24,11 +23,7 @@ mkdir -p $out
 # List the design, the kit's models, one testbench and the probes
 for bench in main extra; do
   if [ $bench = main ]; then bench_files="tb/sliven_tb_ring.sv tb/sliven_tb.sv"; else bench_files=tests/extra/sliven_extra_tb.sv; fi
-  printf "%s\n" +define+FUNCTIONAL $rtl/sliven_pkg.sv $(ls $rtl/*.sv | grep -v sliven_pkg.sv) \
-    $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
-    $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-    $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $bench_files tests/extra/sliven_extra_probe.sv > $out/$bench.f
+  scripts/bench_files.sh $rtl $bench_files tests/extra/sliven_extra_probe.sv > $out/$bench.f
 done
 
 # Run each test and keep the probe lines, two at a time

@@ -13,7 +13,6 @@ patches=$1
 out=$2
 runs=$3
 simulate=$4
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 if [ -z "$patches" ] || [ -z "$runs" ]; then
   echo "faults: no patch or no run named"
   exit 1
@@ -23,12 +22,7 @@ mkdir -p $out
 
 # List a copy of the design, the kit's models and the locked testbench
 file_list() {
-  local rtl=$1
-  printf "%s\n" +define+FUNCTIONAL $rtl/sliven_pkg.sv $(ls $rtl/*.sv | grep -v sliven_pkg.sv) \
-    $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
-    $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-    $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    tb/sliven_tb_ring.sv tb/sliven_tb.sv
+  scripts/bench_files.sh $1 tb/sliven_tb_ring.sv tb/sliven_tb.sv
 }
 
 # Run one test of the bench on one copy and print its verdict: pass, fail (by the bench) or broken
