@@ -98,7 +98,7 @@ module sliven_extra_tb;
   logic [15:0] file_words [FRAME_WORDS + 1];
 
   // Load a hex file and check that it held exactly the expected number of words
-  task automatic load_frame(input string path);
+  task automatic load_words(input string path);
     foreach (file_words[i]) file_words[i] = 16'hFFFF;
     $readmemh(path, file_words);
     for (int i = 0; i < FRAME_WORDS; i++) begin
@@ -106,24 +106,19 @@ module sliven_extra_tb;
         fail($sformatf("%s holds %0d words, expected %0d", path, i, FRAME_WORDS));
         return;
       end
-      frame_pixels[i] = file_words[i][11:0];
     end
     if (file_words[FRAME_WORDS] !== 16'hFFFF) fail($sformatf("%s holds more than %0d words", path, FRAME_WORDS));
     $display("loaded %s, %0d pixels", path, FRAME_WORDS);
   endtask
 
+  task automatic load_frame(input string path);
+    load_words(path);
+    foreach (frame_pixels[i]) frame_pixels[i] = file_words[i][11:0];
+  endtask
+
   task automatic load_expected(input string path);
-    foreach (file_words[i]) file_words[i] = 16'hFFFF;
-    $readmemh(path, file_words);
-    for (int i = 0; i < FRAME_WORDS; i++) begin
-      if (file_words[i] === 16'hFFFF || $isunknown(file_words[i])) begin
-        fail($sformatf("%s holds %0d words, expected %0d", path, i, FRAME_WORDS));
-        return;
-      end
-      expected_pixels[i] = file_words[i][11:0];
-    end
-    if (file_words[FRAME_WORDS] !== 16'hFFFF) fail($sformatf("%s holds more than %0d words", path, FRAME_WORDS));
-    $display("loaded %s, %0d pixels", path, FRAME_WORDS);
+    load_words(path);
+    foreach (expected_pixels[i]) expected_pixels[i] = file_words[i][11:0];
   endtask
 
   task automatic load_params(input string path);
