@@ -10,7 +10,6 @@ CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
 
 # the floorplan with its scan flip-flops, which the outline's utilization is for
 FLOORPLAN_DEF := $(PNR_DIR)/2_scan.def
-UTILIZATION_TARGET := $(shell sed -n 's/^set UTILIZATION_TARGET //p' flow/settings.tcl)
 
 # activity file (VCD or SAIF) and its scope; empty for the default toggle rate
 ACTIVITY ?=
@@ -50,8 +49,7 @@ clock-skew:
 utilization:
 	@mkdir -p $(CHECKS_DIR)
 	@echo "utilization: floorplan stage"
-	@test -n "$(UTILIZATION_TARGET)" || { echo "utilization: FAIL, no UTILIZATION_TARGET in flow/settings.tcl"; exit 1; }
-	@DEF=$(FLOORPLAN_DEF) SPARES_DEF=$(CHECK_DEF) TARGET=$(UTILIZATION_TARGET) $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS_DIR)/utilization_floorplan.log 2>&1; \
+	@DEF=$(FLOORPLAN_DEF) SPARES_DEF=$(CHECK_DEF) HOLD_TARGET=1 $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS_DIR)/utilization_floorplan.log 2>&1; \
 	  status=$$?; grep '^utilization: ' $(CHECKS_DIR)/utilization_floorplan.log; exit $$status
 	@echo "utilization: latest stage"
 	@DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; \

@@ -109,13 +109,13 @@ puts [format "utilization: cells and macros over the core %.2f%% with the spare 
   $total_pct $without_pct]
 puts [format "utilization: cells over the core outside the macros %.2f%%" $free_pct]
 
-# Hold the floorplan to the outline's own utilization, spare cells counted.
-# Releases 1.0 to 1.3 were sized at the starting utilization of 62%, and
-# release 1.4's smaller outline sets UTILIZATION_TARGET, within a point.
-if {[info exists ::env(TARGET)] && $::env(TARGET) ne ""} {
-  set target $::env(TARGET)
-  set verdict [expr {abs($total_pct - $target) <= 1.0 ? "PASS" : "FAIL"}]
-  puts [format "utilization: %s %.2f%% against the outline's target of %s%%" $verdict $total_pct $target]
+# Hold the floorplan to the outline's own utilization, spare cells counted,
+# within half a point. Releases 1.0 to 1.3 were sized at the starting
+# utilization of 62%, and release 1.4's smaller outline sets
+# UTILIZATION_TARGET.
+if {[info exists ::env(HOLD_TARGET)] && $::env(HOLD_TARGET) eq "1"} {
+  set verdict [expr {abs($total_pct - $UTILIZATION_TARGET) < 0.5 ? "PASS" : "FAIL"}]
+  puts [format "utilization: %s %.2f%% against the outline's target of %s%%" $verdict $total_pct $UTILIZATION_TARGET]
   if {$verdict eq "FAIL"} {
     exit 1
   }
