@@ -172,6 +172,18 @@ before the clock tree. Overflow is in global-route tracks.
      - 0 (t5)
      - 69.25% at the floorplan, 72.0% routed
      - r13_release_1_4_floorplan.rst
+   * - r14a
+     - 3354e01 (record)
+     - release 1.4, whole sign-off with the extra DRC rules, stopped by the
+       machine's memory limit about 35 minutes in, no verdict; 23 checks
+       had passed, slack among them
+     - passed, not kept
+     - 0
+     - passed, not kept
+     - 0 (global route)
+     - not reached
+     - 72.0% utilization
+     - r14_release_1_4_signoff.rst
    * - r14
      - 53612f5 (record), db61102 (release)
      - release 1.4, own checks and whole sign-off, PASS

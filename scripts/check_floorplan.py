@@ -441,13 +441,12 @@ def check_chains(design, twins, spares, bounds):
     missing = len(flops - set(on_chains))
     repeated = len(on_chains) - len(set(on_chains))
     ring_chains = bounds["ring_chains"]
-    spreads = []
     for domain, numbers in (("core", [c for c in range(CHAIN_COUNT) if c not in ring_chains]), ("ring", ring_chains)):
         lengths = [len(chains[chain]) for chain in numbers]
         mean = sum(lengths) / len(lengths)
         spread = max(abs(length - mean) / mean for length in lengths) if mean else 1.0
-        spreads.append(f"{domain} chains {min(lengths)} to {max(lengths)} flops, at most {100 * spread:.1f}% from their mean of {mean:.0f}")
-        check(f"chain balance, {domain}", spread <= CHAIN_BALANCE, spreads[-1])
+        check(f"chain balance, {domain}", spread <= CHAIN_BALANCE,
+              f"{domain} chains {min(lengths)} to {max(lengths)} flops, at most {100 * spread:.1f}% from their mean of {mean:.0f}")
     longest = max(len(members) for members in chains.values())
     spare_on_chains = len(spare_flops & set(on_chains))
     check("scan chains", not problems and missing == 0 and repeated == 0 and spare_on_chains == 0,
