@@ -8,6 +8,7 @@ RTL_FILES := rtl/sliven_pkg.sv $(filter-out rtl/sliven_pkg.sv,$(sort $(wildcard 
 # place and route, one stage script a call
 PNR_THREADS := 8
 PNR = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+export TREE_OPTIONS := tools/tree_options.tcl
 
 # simulation
 SIM = poppy sim
