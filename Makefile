@@ -44,7 +44,7 @@ $(PNR_DIR)/4_pins.sha256: $(PNR_DIR)/3_macros.sha256
 $(PNR_DIR)/5_pdn.sha256: $(PNR_DIR)/4_pins.sha256
 $(PNR_DIR)/6_place.sha256: $(PNR_DIR)/5_pdn.sha256 $(FUNC_SDC) flow/spare_cells.tcl
 $(PNR_DIR)/7_stitch.sha256: $(PNR_DIR)/6_place.sha256 $(FUNC_SDC)
-$(PNR_DIR)/8_cts.sha256: $(PNR_DIR)/$(CTS_FROM).sha256 $(FUNC_SDC) $(SCAN_REPAIR_SDC) flow/reports.tcl
+$(PNR_DIR)/8_cts.sha256: $(PNR_DIR)/$(CTS_FROM).sha256 $(FUNC_SDC) $(SCAN_REPAIR_SDC) flow/reports.tcl $(TREE_OPTIONS)
 $(PNR_DIR)/9_groute.sha256: $(PNR_DIR)/8_cts.sha256 $(SCAN_REPAIR_SDC) flow/reports.tcl
 $(PNR_DIR)/10_route.sha256: $(PNR_DIR)/9_groute.sha256 flow/reports.tcl
 

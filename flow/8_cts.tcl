@@ -67,12 +67,17 @@ foreach sram [$block getInsts] {
 }
 detailed_placement
 
-# Build both trees at the slow corner. At the leaves' slower aim the builder
-# takes inverters for many leaves when it may, and the routed tree then spread
-# about 50 ps more, so it keeps to buffers.
+# Build both trees at the slow corner. Leaf clusters may span up to
+# CTS_CLUSTER_SPAN, which keeps the always-clocked part of the tree ahead of
+# the clock gates small, and that part sets the idle power. The tool's own
+# options come from the file that TREE_OPTIONS names.
 puts "cts: building the trees"
-clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW \
-  -no_inverters -apply_ndr none
+set tree_options {}
+if {[info exists ::env(TREE_OPTIONS)]} {
+  source $::env(TREE_OPTIONS)
+}
+clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_SPAN \
+  -apply_ndr none {*}$tree_options
 report_clock_skew -digits 3
 
 # take the port budgets from the built tree

@@ -108,6 +108,10 @@ set SPARE_ROW_WIDTH 30
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster is larger.
 set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SKEW 0.15
+# Leaf clusters may span up to 300 um. With the data paths left out of the
+# build, this gave the fewest always-clocked buffers of the trees tried in
+# release 1.4's layout (run r15); 600 um gave more.
+set CTS_CLUSTER_SPAN 300
 # The leaves aim at a slew of 130 ps at the registers, in place of the
 # libraries' pace of 92.5 ps, which took a sg13g2_buf_8 for most groups of
 # eight flops. Sign-off allows 150 ps at typical, and the routed tree stays
