@@ -17,7 +17,15 @@ ACTIVITY_SCOPE ?=
 # a source every so many um along each supply pin; 0 feeds the pin ends only
 SOURCE_PITCH ?= 0
 
-.PHONY: ir-drop clock-skew utilization spare-list spare-list-selftest unit-slack
+.PHONY: ir-drop clock-skew utilization spare-list spare-list-selftest unit-slack idle-tree
+
+# buffers and power of the clk tree ahead of the clock gates, which clock at
+# idle too, on the tree stage's placement estimate
+idle-tree: $(PNR_DIR)/8_cts.def
+	@mkdir -p $(CHECKS_DIR)
+	@echo "idle-tree: $<, log in $(CHECKS_DIR)/idle_tree.log"
+	@LAYOUT=$< $(CHECK_OPENROAD) scripts/idle_tree.tcl > $(CHECKS_DIR)/idle_tree.log 2>&1; \
+	  status=$$?; grep '^idle_tree: ' $(CHECKS_DIR)/idle_tree.log; exit $$status
 
 ir-drop:
 	@mkdir -p $(CHECKS_DIR)/ir
