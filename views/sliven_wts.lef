@@ -14,17 +14,17 @@ MACRO sliven_wts
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 1.488900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 15.994000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 1.068900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 12.538000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 6.876000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 72.153000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 4.986000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 56.601000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 76.338297 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 343.808934 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 18.356493 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 82.890819 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
@@ -291,8 +291,8 @@ MACRO sliven_wts
   PIN pix_out_tdata[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.573000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.758500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -313,8 +313,8 @@ MACRO sliven_wts
   PIN pix_out_tdata[11]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.778000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.681000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -368,8 +368,8 @@ MACRO sliven_wts
   PIN pix_out_tdata[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.301000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 10.534500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -379,8 +379,8 @@ MACRO sliven_wts
   PIN pix_out_tdata[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.573000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.758500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -390,8 +390,8 @@ MACRO sliven_wts
   PIN pix_out_tdata[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.069000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.990500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -412,8 +412,8 @@ MACRO sliven_wts
   PIN pix_out_tdata[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.778000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.681000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -423,8 +423,8 @@ MACRO sliven_wts
   PIN pix_out_tdata[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.069000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.990500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -434,8 +434,8 @@ MACRO sliven_wts
   PIN pix_out_tdata[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.573000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.758500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -445,8 +445,8 @@ MACRO sliven_wts
   PIN pix_out_tdata[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.573000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.758500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -456,8 +456,8 @@ MACRO sliven_wts
   PIN pix_out_tdata[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.069000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.990500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -467,8 +467,8 @@ MACRO sliven_wts
   PIN pix_out_tlast
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.573000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.758500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -489,8 +489,8 @@ MACRO sliven_wts
   PIN pix_out_tvalid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.573000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 11.758500 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.189000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.030500 LAYER Metal3 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -501,17 +501,17 @@ MACRO sliven_wts
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.228900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 9.754000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 3.840900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 7.546000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 1.206000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 44.073000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 17.460000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 34.137000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 14.518611 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 65.620348 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 15.180315 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 68.598015 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
@@ -770,18 +770,18 @@ MACRO sliven_wts
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.079900 LAYER Metal3 ;
-    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 29.326000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.535500 LAYER Metal3 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 132.147000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.732900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 29.338000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 3.474000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 132.201000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.725400 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 43.120761 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 194.330025 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 42.095120 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 189.714641 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.199063 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
@@ -807,14 +807,14 @@ MACRO sliven_wts
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 41.771900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 13.330000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 18.459000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 188.149500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 60.345000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 84.505500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 145.520147 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 655.100733 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 192.269231 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 875.361722 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -824,15 +824,15 @@ MACRO sliven_wts
   PIN scan_in[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.879900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 19.036000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 13.135500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 86.022000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 18.940000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 85.590000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 184.540294 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 830.691392 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 189.375458 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 854.097986 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -842,15 +842,16 @@ MACRO sliven_wts
   PIN scan_in[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 46.267900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 208.381500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 4.307900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 17.300000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 19.561500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 78.210000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 139.402931 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 625.924909 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 456.161173 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 2052.985348 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -860,15 +861,15 @@ MACRO sliven_wts
   PIN scan_in[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 46.771900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 46.532900 LAYER Metal4 ;
     ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 210.649500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 209.574000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 121.023810 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 543.218865 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 124.091576 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 557.023810 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -878,15 +879,15 @@ MACRO sliven_wts
   PIN scan_in[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 40.891900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 40.988900 LAYER Metal4 ;
     ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 184.189500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 184.626000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 39.402931 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 175.924909 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 39.283883 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 175.389195 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -896,15 +897,16 @@ MACRO sliven_wts
   PIN scan_in[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 87.873900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 1.660000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 395.788500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.830000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 161.659900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.841000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 728.005500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 8.644500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 30.373627 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 136.941392 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 98.432235 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 443.205129 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -914,16 +916,16 @@ MACRO sliven_wts
   PIN scan_in[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.795900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 8.546000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.757500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 39.357000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.879900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 6.452000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.135500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 29.394000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 272.260074 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 1230.375458 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 195.483517 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 881.584250 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -933,15 +935,15 @@ MACRO sliven_wts
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.039900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.371000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.355500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 92.569500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.459900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.283000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 11.245500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 92.173500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 194.393773 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 879.977107 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 193.587913 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 876.350733 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -951,15 +953,15 @@ MACRO sliven_wts
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 40.931900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 17.957000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 184.369500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 81.346500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 41.351900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 18.447000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 186.259500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 83.371500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 194.924909 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 879.070513 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 879.812272 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -969,15 +971,15 @@ MACRO sliven_wts
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.871900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 6.643000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 8.599500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 30.433500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.291900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 6.297000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.489500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 29.056500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 881.460623 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 194.924909 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 880.718865 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -987,15 +989,15 @@ MACRO sliven_wts
   PIN scan_in[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 23.039900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 13.364000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 103.855500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 60.498000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 43.643900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.371000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 196.573500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 92.389500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 142.663004 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 643.891942 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 194.393773 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 878.328755 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1005,15 +1007,15 @@ MACRO sliven_wts
   PIN scan_in[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 57.599900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 19.925000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 259.375500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 90.202500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 50.603900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 19.864000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 227.893500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 90.108000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 194.924909 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 879.070513 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 194.393773 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 879.977107 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1023,15 +1025,15 @@ MACRO sliven_wts
   PIN scan_in[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 39.251900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.239000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 176.809500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 91.795500 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.039900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 7.531000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 9.355500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 34.429500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 193.954213 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 876.350733 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 881.460623 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1041,15 +1043,15 @@ MACRO sliven_wts
   PIN scan_in[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 34.547900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 5.788000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 155.641500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 26.406000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 56.747900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 14.542000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 255.541500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 65.619000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 64.238096 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 290.979854 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 162.122711 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 729.812272 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1059,15 +1061,15 @@ MACRO sliven_wts
   PIN scan_in[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 20.312000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 91.944000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 3.215900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 20.267000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 14.647500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 91.741500 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 195.456044 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 881.460623 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 195.153847 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 880.100733 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1077,16 +1079,16 @@ MACRO sliven_wts
   PIN scan_in[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 4.307900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.879900 LAYER Metal4 ;
     ANTENNAPARTIALMETALAREA 18.932000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 19.561500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.135500 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 85.554000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 406.600733 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 1829.963370 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 405.831502 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 1826.501832 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 1.322345 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1124,7 +1126,7 @@ MACRO sliven_wts
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
-    ANTENNADIFFAREA 0.632400 LAYER Metal4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  166.46 0 166.66 0.72 ;
@@ -1278,7 +1280,7 @@ MACRO sliven_wts
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 0.053000 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.418500 LAYER Metal4 ;
-    ANTENNADIFFAREA 0.632400 LAYER Metal4 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  171.26 0 171.46 0.72 ;
