@@ -52,7 +52,7 @@ for run in $runs; do
   verdict=$(grep -E '^BENCH (PASS|FAIL)' $log | tail -1)
   probes=$(grep -c '^probe: .*u_probe' $log)
   printf "probe: %-22s %-10s %s, %s probe lines\n" "$run" "${verdict:-no verdict}" "$(grep '^probe: simulator exit' $log | cut -d' ' -f3-)" $probes
-  if [ "$verdict" != "BENCH PASS" ] || [ $probes -ne 7 ] || ! grep -q '^probe: simulator exit 0 ' $log; then
+  if [ "$verdict" != "BENCH PASS" ] || [ $probes -ne 8 ] || ! grep -q '^probe: simulator exit 0 ' $log; then
     failed=$((failed + 1))
   fi
 done
@@ -63,13 +63,15 @@ awk '
   /g_lane\[3\].*dividends/ { lane3_loads += $3; if ($6 + 0 > lane3_max) lane3_max = $6 + 0; lane3_set += $11 }
   /u_param_copy/ { copy_resets += $3; busy += $6; noise += $15; weight += $21 }
   /u_overlap_add/ { add_resets += $3; rows += $6; early += $8 }
+  /u_block_former/ { former_resets += $3; stale += $6; former_rows += $14; former_early += $16 }
   /u_reorder/ { queued += $3; issued += $6; lost += $9; held += $13; pixels += $16; if (lowest == "" || $21 < lowest) lowest = $21 }
   END {
     printf "probe: lane 3: %d dividends, largest %d, bit 25 set in %d\n", lane3_loads, lane3_max, lane3_set
     printf "probe: parameter copy: %d core resets, %d busy clocks on reset weights, noise nonzero in %d, weight 5 changed in %d\n", copy_resets, busy, noise, weight
     printf "probe: overlap-add: %d core resets, %d rows, %d rows other than 0 ahead of a first row\n", add_resets, rows, early
     printf "probe: reorder: %d rows queued, %d writes issued, %d rows never written, %d reads held, %d pixels, prefetch at least %d\n", queued, issued, lost, held, pixels, lowest
-    bad = (lane3_set > 0) + (noise > 0) + (weight > 0) + (early > 0) + (lost > 0) + (lowest < 1) + (lane3_loads == 0) + (busy == 0) + (add_resets == 0)
+    printf "probe: block former: %d core resets, %d with a row index other than 0, %d rows, %d rows in the first two clocks\n", former_resets, stale, former_rows, former_early
+    bad = (former_early > 0) + (stale == 0) + (former_rows == 0) + (lane3_set > 0) + (noise > 0) + (weight > 0) + (early > 0) + (lost > 0) + (lowest < 1) + (lane3_loads == 0) + (busy == 0) + (add_resets == 0)
     exit bad > 0
   }' $out/probes.txt
 if [ $? -ne 0 ]; then

@@ -154,6 +154,46 @@ module sliven_reorder_probe (
 
 endmodule
 
+// Valid rows from the block former in the clock after a core reset, while the row index may still
+// hold its value from before the reset
+module sliven_block_former_probe (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       bf_valid,
+  input logic [2:0] product_row
+);
+
+  logic [2:0] last_row = '0;
+  int clocks = 0;
+  longint resets = 0;
+  longint stale = 0;
+  longint early = 0;
+  longint rows = 0;
+
+  always @(negedge rst_n) begin
+    resets++;
+    if (last_row != 3'd0) stale++;
+  end
+
+  // Count the clocks since the reset ended, and a valid row in the first two of them
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clocks <= 0;
+    end else begin
+      last_row <= product_row;
+      if (clocks < 3) clocks <= clocks + 1;
+      if (bf_valid) begin
+        rows++;
+        if (clocks < 2) early++;
+      end
+    end
+  end
+
+  final $display("probe: %m: %0d core resets, %0d with a row index other than 0, %0d rows, %0d rows in the first two clocks",
+                 resets, stale, rows, early);
+
+endmodule
+
 bind sliven_divider sliven_divider_probe u_probe (
   .clk(clk),
   .in_valid(in_valid),
@@ -188,4 +228,11 @@ bind sliven_reorder sliven_reorder_probe u_probe (
   .read_blocked(read_blocked),
   .emit(emit),
   .prefetch_count(prefetch_count)
+);
+
+bind sliven_block_former sliven_block_former_probe u_probe (
+  .clk(clk),
+  .rst_n(rst_n),
+  .bf_valid(bf_valid),
+  .product_row(product_row)
 );
