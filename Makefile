@@ -47,6 +47,7 @@ $(PNR_DIR)/7_stitch.sha256: $(PNR_DIR)/6_place.sha256 $(FUNC_SDC)
 $(PNR_DIR)/8_cts.sha256: $(PNR_DIR)/$(CTS_FROM).sha256 $(FUNC_SDC) $(SCAN_REPAIR_SDC) flow/reports.tcl $(TREE_OPTIONS)
 $(PNR_DIR)/9_groute.sha256: $(PNR_DIR)/8_cts.sha256 $(SCAN_REPAIR_SDC) flow/reports.tcl
 $(PNR_DIR)/10_route.sha256: $(PNR_DIR)/9_groute.sha256 flow/reports.tcl
+$(PNR_DIR)/11_eco.sha256: $(PNR_DIR)/10_route.sha256 flow/reports.tcl
 
 # each stage reads the database of the one before
 $(PNR_DIR)/2_scan.odb: | $(PNR_DIR)/1_floorplan.odb
@@ -58,6 +59,7 @@ $(PNR_DIR)/7_stitch.odb: | $(PNR_DIR)/6_place.odb
 $(PNR_DIR)/8_cts.odb: | $(PNR_DIR)/$(CTS_FROM).odb
 $(PNR_DIR)/9_groute.odb: | $(PNR_DIR)/8_cts.odb
 $(PNR_DIR)/10_route.odb: | $(PNR_DIR)/9_groute.odb
+$(PNR_DIR)/11_eco.odb: | $(PNR_DIR)/10_route.odb
 
 # Rewrite a stage's stamp only when the content of its inputs changes. The
 # stamp of the stage before is one of them, so a change runs on downstream.
@@ -72,7 +74,7 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sha256
 	@start=$$(date +%s); \
 	$(PNR) flow/$*.tcl > $(PNR_DIR)/$*.log 2>&1 || { rm -f $@; tail -n 30 $(PNR_DIR)/$*.log; exit 1; }; \
 	echo "$*: done in $$(( $$(date +%s) - start )) s" | tee $(PNR_DIR)/$*.time
-	@grep -E '^(floorplan|scan|macros|pins|place|cts|groute|route): ' $(PNR_DIR)/$*.log || true
+	@grep -E '^(floorplan|scan|macros|pins|place|cts|groute|route|eco): ' $(PNR_DIR)/$*.log || true
 
 # final layout and its merged GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -81,10 +83,10 @@ LAYOUT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(PNR_DIR)/final.def: $(PNR_DIR)/10_route.odb
-	cp $(PNR_DIR)/10_route.odb $(PNR_DIR)/final.odb
-	cp $(PNR_DIR)/10_route.v $(PNR_DIR)/final.v
-	cp $(PNR_DIR)/10_route.def $@
+$(PNR_DIR)/final.def: $(PNR_DIR)/11_eco.odb
+	cp $(PNR_DIR)/11_eco.odb $(PNR_DIR)/final.odb
+	cp $(PNR_DIR)/11_eco.v $(PNR_DIR)/final.v
+	cp $(PNR_DIR)/11_eco.def $@
 
 # Leave the spare cells out of a copy of the final netlist, and stop if one of them reaches the design.
 $(PNR_DIR)/final_without_spares.v: $(PNR_DIR)/final.v scripts/drop_spares.py
@@ -151,7 +153,7 @@ route: $(PNR_DIR)/final.gds
 	@DB=$(PNR_DIR)/final.odb REPORT=$(PNR_DIR)/route_checks.rpt SETUP_REPORT=$(PNR_DIR)/route_setup.rpt \
 	  $(PNR) scripts/route_checks.tcl > $(PNR_DIR)/route_checks.log 2>&1 || { tail -n 20 $(PNR_DIR)/route_checks.log; exit 1; }
 	python3 scripts/check_route.py --checks $(PNR_DIR)/route_checks.rpt --setup $(PNR_DIR)/route_setup.rpt \
-	  --drc $(PNR_DIR)/10_route_drc.rpt --log $(PNR_DIR)/route_checks.log --sdc $(FUNC_SDC)
+	  --drc $(PNR_DIR)/11_eco_drc.rpt --log $(PNR_DIR)/route_checks.log --sdc $(FUNC_SDC)
 
 # hand-off views
 VIEWS_DIR := build/views

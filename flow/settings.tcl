@@ -122,6 +122,10 @@ set HOLD_SLACK_MARGIN 0.1
 
 # routing
 set EXTRACTION_RULES $PLATFORM_DIR/rcx_patterns.rules
+# The ECO stage takes the nominal extraction at 1.18 times its capacitance
+# when it looks for pins over their limit: sign-off's slow corner scales it
+# by 1.12, and 5% is kept in hand.
+set ECO_CAP_SCALE 1.18
 set DIODE_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 10
 

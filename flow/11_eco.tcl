@@ -1,0 +1,144 @@
+# Capacitance ECO on the routed layout
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/reports.tcl
+set results $::env(RESULTS_DIR)
+
+read_both_corners
+read_db $results/10_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_layout_rules 0
+set block [ord::get_db_block]
+
+# List the output pins over their capacitance limit on extracted wires
+# Sign-off takes the slow corner's wires at ECO_CAP_SCALE times the nominal
+# extraction, and the estimates of the earlier stages miss the detours of
+# nets into the closed channels, so only the routed wires tell these pins.
+proc capacitance_violators {spef} {
+  global EXTRACTION_RULES ECO_CAP_SCALE
+  set_extraction_rules_file $EXTRACTION_RULES
+  extract_parasitics -for_timing
+  write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {[regexp -all -line {^\*C_UNIT 1 PF$} $text] != 1} {
+    error "$spef has no unit line *C_UNIT 1 PF"
+  }
+  set file [open $spef w]
+  puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $ECO_CAP_SCALE PF"]
+  close $file
+  read_spef $spef
+  with_output_to_variable report {report_check_types -max_capacitance -violators -digits 4}
+  set pins {}
+  foreach line [split $report \n] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+      puts "eco: over its limit at [format %.2f $ECO_CAP_SCALE] times the nominal wires: $line"
+    }
+  }
+  return $pins
+}
+
+# find the next stronger cell of the same function that the flow may use
+proc stronger_cell {master} {
+  global DONT_USE_CELLS
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+    error "no drive size in $master"
+  }
+  set best ""
+  foreach cell [get_lib_cells ${family}_*] {
+    set name [get_name $cell]
+    if {![regexp {_([0-9]+)$} $name -> other] || [lsearch -exact $DONT_USE_CELLS $name] >= 0} {
+      continue
+    }
+    if {$other > $size && ($best eq "" || $other < [lindex $best 1])} {
+      set best [list $name $other]
+    }
+  }
+  if {$best eq ""} {
+    error "no stronger cell than $master"
+  }
+  return [lindex $best 0]
+}
+
+set pins [capacitance_violators $results/11_eco_before.spef]
+puts "eco: [llength $pins] output pins over their capacitance limit"
+
+if {[llength $pins]} {
+  # Give each driver the next drive strength, then legalize. The wires of
+  # every net on a resized or moved cell are taken up and routed again.
+  remove_fillers
+  global_route -start_incremental
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  set resized {}
+  foreach pin $pins {
+    set name [file dirname [string map {\\ {}} $pin]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no instance $name"
+    }
+    set master [[$inst getMaster] getName]
+    set cell [stronger_cell $master]
+    replace_cell $name $cell
+    lappend resized $inst
+    puts "eco: $name from $master to $cell"
+  }
+  detailed_placement
+  check_placement
+  set touched $resized
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] ne [$inst getLocation]} {
+      lappend touched $inst
+    }
+  }
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $resized] cells resized, [expr {[llength $touched] - [llength $resized]}] moved, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $results/11_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+  filler_placement $FILL_CELLS
+  global_connect
+  check_placement
+  check_wiring
+
+  # stop if a pin is still over its limit
+  set left [capacitance_violators $results/11_eco_after.spef]
+  if {[llength $left]} {
+    error "[llength $left] output pins still over their capacitance limit"
+  }
+} else {
+  file copy -force $results/10_route_drc.rpt $results/11_eco_drc.rpt
+}
+
+# save the layout
+write_db $results/11_eco.odb
+write_def $results/11_eco.def
+write_verilog $results/11_eco.v
+
+# time on extracted wires
+set_extraction_rules_file $EXTRACTION_RULES
+extract_parasitics -for_timing
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3
+stage_figures eco
