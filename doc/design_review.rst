@@ -552,7 +552,8 @@ reviewed against the requirements, release 1.2's floorplan, grid and scan
 scripts, its floorplan check, and the run records of releases 1.2 and 1.3,
 with the outline, the regions and the grid's resistances recomputed. The
 findings keep the numbers of that review with the prefix 1.4. Rows 1.4-39
-and 1.4-40 were found while the floorplan was drawn (run r13). The
+and 1.4-40 were found while the floorplan was drawn (run r13), and rows
+1.4-41 and 1.4-42 on the layout after it (runs r14 and r15). The
 specification, sections Floorplan and Scan chains and clock trees, holds
 every fix.
 
@@ -657,3 +658,26 @@ every fix.
      - moderate
      - A removed stack takes its landing pads with it.
      - ``make ir-drop`` on the trial layouts (run r13)
+   * - 1.4-41
+     - In the denser layout the tree of ``clk`` grew from 12 to 14 levels,
+       and its part ahead of the clock gates, which clocks at idle too,
+       from 334 to 446 buffers, most of the growth in delay stages. Idle
+       power came to 15.03% of full load on sign-off's Liberty revision,
+       over the 15% limit.
+     - serious
+     - The tree is built without regard to the data paths and with leaf
+       clusters up to 300 um across, which gives 409 buffers ahead of the
+       gates and 0.64 mW less on the tree's estimate.
+     - ``make idle-tree`` on each tree tried and ``make power`` on the
+       release layout (run r15)
+   * - 1.4-42
+     - With the new tree, an inverter north of the reorder channel drove
+       two flip-flops inside it through the channel's west mouth, about
+       1,700 um of wire, 321 fF at sign-off's slow corner against the
+       cell's limit of 300 fF. The flow's estimates before detailed routing
+       gave 217 fF, and sign-off's electrical check failed.
+     - moderate
+     - An ECO stage on the routed layout gives each pin over its limit at
+       1.18 times the nominal extraction the next drive strength and routes
+       its nets again.
+     - the ECO stage's report and sign-off's electrical check (run r15)

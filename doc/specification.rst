@@ -757,17 +757,20 @@ with the extraction rules left it at 218 ps or more at slow, and cost hold
 slack or routing. A target of 300 ps lets the builder spend skew on purpose,
 up to 420 ps.
 
-In release 1.4's denser layout the same settings give a deeper tree (14
-levels against 12) with 212 ps of skew at the tree, and the routed tree of clk
-spreads over 422 ps at slow (insertion 2.35 to 2.78 ns) and 166 ps at fast
-(0.99 to 1.16 ns). The port registers of clk lie up to 203 ps from the mean
-arrival at slow and 43 ps at fast, the farthest being the pixel input's
-``tlast`` register. The always-clocked part of the tree grew from about 270
-to about 390 buffers, which pads the ungated branches to the deeper gated
-ones, so idle power rose with it (section Power). A skew limit of 310 ps
-lowered the insertion by about 0.5 ns but kept the buffers and drew more idle
-power, and balancing without the gates' insertion delay spread the tree over
-1.6 ns and missed hold (run r13).
+In release 1.4's denser layout release 1.2's settings gave a deeper tree
+(14 levels against 12). Its always-clocked part, the buffers ahead of the
+clock gates, grew from 334 to 446 buffers, most of the growth in delay
+stages that pad the ungated flip-flops and shallow gates to the deepest
+gated branches, and idle power went over its limit (run r14). Release 1.4
+therefore builds the tree without regard to the data paths and lets a leaf
+cluster span up to 300 um. The always-clocked part then has 409 buffers and
+draws 6.58 mW at typical on the tree's estimate, against 7.22 mW (run r15,
+``make idle-tree``). The routed tree of clk spreads over 444 ps at slow
+(insertion 1.91 to 2.35 ns) and 190 ps at fast (0.80 to 0.99 ns), and the
+port registers of clk lie within 69 ps of the mean arrival at slow. A skew
+limit of 310 ps lowered the insertion but drew more buffers, and balancing
+without the gates' insertion delay spread the tree over 1.6 ns and missed
+hold (runs r13 and r15).
 
 The design needs no tighter tree. Each SRAM and its read registers share the
 last buffer, so the read paths carry no skew of the tree. The port budgets
@@ -821,14 +824,12 @@ save little, so those loads' ratios to the full load rise. The idle and
 half-rate figures of release 1.0 (11.6% and 40.8% of the standard cells'
 full load, run r08) leave room for that.
 
-Release 1.4 keeps release 1.2's logic, and its layout draws 89.18 mW at full
-load, 13.24 mW idle (14.8%) and 38.41 mW at half rate (43.1%) at typical on
-the kit's Liberty (run r14). On the revision that sign-off reads, idle is
-13.09 of 87.09 mW, 15.03%, so the idle limit is missed there by 0.03 points.
-The always-clocked part of the clock tree is about 120 buffers larger than
-in release 1.2 (section Scan chains and clock trees), and the clock class's
-idle power rose by 0.71 mW (7.23 to 7.95 mW at typical), while the registers'
-stayed at 4.95 mW. This stands as an open item.
+Release 1.4 keeps release 1.2's logic, and its layout draws 89.38 mW at full
+load, 12.50 mW idle (14.0%) and 37.96 mW at half rate (42.5%) at typical on
+the kit's Liberty (run r15). On the revision that sign-off reads, idle is
+12.37 of 87.28 mW (14.2%) and half rate 42.6%. Release 1.4's first tree drew
+13.09 mW idle there (15.03%), because its always-clocked part had grown
+(section Scan chains and clock trees), and the tree was built again for it.
 
 Divider
 ~~~~~~~
