@@ -691,6 +691,15 @@ the gap or in the 10 um east margin, and fans out there into the densest
 rows of the pipeline, so a strip 15 um deep under the line-buffer band holds
 the cells to half density.
 
+A net that enters a closed channel from the logic above it runs through the
+channel's mouth, so its routed wire can be several times the distance
+between its pins, and the estimates before detailed routing miss that. From
+release 1.4 an ECO stage after detailed routing extracts the wires and gives
+every driver over its capacitance limit at 1.18 times the nominal extraction
+(sign-off's slow corner takes 1.12) the next drive strength, then routes the
+nets of the changed and moved cells again (the design review, finding
+1.4-42).
+
 Scan chains and clock trees
 ---------------------------
 
