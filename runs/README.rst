@@ -194,6 +194,28 @@ before the clock tree. Overflow is in global-route tracks.
      - 0, with the extra rules
      - 72.0% utilization
      - r14_release_1_4_signoff.rst
+   * - r15a
+     - e91be18 (record)
+     - release 1.4 with the new clock tree, whole sign-off, stopped after
+       the electrical check failed (one pin at 320.5 fF against 300 fF)
+     - not kept
+     - 0
+     - not kept
+     - 0 (global route)
+     - not reached
+     - 72.25% utilization
+     - r15_release_1_4_idle_power.rst
+   * - r15
+     - f5c2939 (tree), 1b3875b (ECO stage), 19e0565 (record)
+     - release 1.4's trees a to g at the tree stage, tree e with the
+       capacitance ECO through own checks and whole sign-off, PASS
+     - +0.180
+     - 0
+     - +0.090 (fast)
+     - 0 (global route)
+     - 0, with the extra rules
+     - 72.25% utilization
+     - r15_release_1_4_idle_power.rst
 
 CI (``scripts/ci.sh`` in a clean clone with an empty home) takes the
 full-size design from the RTL to the checked GDS, with the bench, coverage,
@@ -225,5 +247,5 @@ record run of r14. Both clean clones built the same release 1.4
 
 Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
 the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``
-holds the figures of the last record run (r14), written by ``signoff run
+holds the figures of the last record run (r15), written by ``signoff run
 --record``.
