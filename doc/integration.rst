@@ -10,8 +10,10 @@ interface description.
 
 This guide describes release 1.4, a new layout of the design in an outline a
 tenth smaller than that of releases 1.0 to 1.3, with release 1.3's status
-clear in its sources. Figures marked "run r14" were measured on the layout of
-release 1.4. The sections Release 1.1 to Release 1.4 say what each release
+clear in its sources. Figures marked "run r14" or "run r15" were measured on
+the layout of release 1.4. Run r15 built its clock tree again for idle
+power, which left the outline, pins, grid, placement and scan chains of run
+r14 as they were. The sections Release 1.1 to Release 1.4 say what each release
 changed for the chip, and their figures name the runs that made them: r05
 for release 1.0, r07 for release 1.1, r10 for release 1.2, and r11 and r12
 for release 1.3.
@@ -208,7 +210,7 @@ Insertion delay runs from the clock pin to the clock pins of the registers.
 ``make clock-skew`` measures it on the extracted wires of the hand-off SPEF,
 and it is the same in both modes.
 
-.. list-table:: Insertion delay (min to max, mean) and skew, run r14
+.. list-table:: Insertion delay (min to max, mean) and skew, run r15
    :header-rows: 1
 
    * - Clock
@@ -217,15 +219,15 @@ and it is the same in both modes.
      - Fast insertion (ns)
      - Fast skew (ps)
    * - ``clk``
-     - 2.35 to 2.78, mean 2.57
-     - 422
-     - 0.99 to 1.16, mean 1.07
-     - 166
+     - 1.91 to 2.35, mean 2.11
+     - 444
+     - 0.80 to 0.99, mean 0.88
+     - 190
    * - ``ring_clk``
-     - 1.37 to 1.46, mean 1.40
-     - 93
-     - 0.57 to 0.62, mean 0.59
-     - 44
+     - 1.26 to 1.34, mean 1.28
+     - 85
+     - 0.53 to 0.57, mean 0.54
+     - 34
 
 The SPEF of each corner scales the extracted capacitance by 1.12 (slow) and
 0.88 (fast). In release 1.2 the skew of ``clk`` was 334 ps at slow and
@@ -236,10 +238,10 @@ Port budgets are not referenced to the clock pin. Each input and output delay
 in the block's constraints is taken from the clock's arrival at one register,
 the one that stays nearest the mean arrival of all registers of that clock at
 every corner. A budget therefore starts when the clock edge reaches the
-block's registers, which at slow is about 2.6 ns after it enters the ``clk``
-pin. The registers next to the ports lie within 203 ps of that mean at slow
-and 43 ps at fast for ``clk``, and within 61 ps and 21 ps for ``ring_clk``
-(run r14). If your registers on the other side of a port see the clock at
+block's registers, which at slow is about 2.1 ns after it enters the ``clk``
+pin. The registers next to the ports lie within 69 ps of that mean at slow
+and 33 ps at fast for ``clk``, and within 59 ps and 13 ps for ``ring_clk``
+(run r15). If your registers on the other side of a port see the clock at
 the same arrival, the budgets below apply to your paths as written. Any
 difference between the two arrivals comes out of your share or adds to it.
 
@@ -515,7 +517,7 @@ load on the routed netlist and reports it on the extracted wires of the
 hand-off SPEF at the typical and slow corners, with the SRAMs apart, since
 the limits count standard cells only.
 
-.. list-table:: Power in mW, run r14
+.. list-table:: Power in mW, run r15
    :header-rows: 1
 
    * - Corner
@@ -529,57 +531,57 @@ the limits count standard cells only.
      - SRAMs
    * - typical
      - full
-     - 16.47
-     - 38.37
-     - 34.31
+     - 16.43
+     - 38.35
+     - 34.58
      - 0.03
-     - 89.18
+     - 89.38
      - 100%
      - 9.46
    * - typical
      - idle
-     - 7.95
-     - 4.95
-     - 0.32
+     - 7.24
+     - 4.94
+     - 0.30
      - 0.03
-     - 13.24
-     - 14.8% (at most 15%)
+     - 12.50
+     - 14.0% (at most 15%)
      - 0.51
    * - typical
      - half rate
-     - 10.83
-     - 16.30
-     - 11.25
+     - 10.35
+     - 16.29
+     - 11.29
      - 0.03
-     - 38.41
-     - 43.1% (at most 60%)
+     - 37.96
+     - 42.5% (at most 60%)
      - 3.99
    * - slow
      - full
-     - 13.27
-     - 32.57
-     - 27.73
+     - 13.26
+     - 32.56
+     - 27.94
      - 0.12
-     - 73.69
+     - 73.88
      - 100%
      - 7.79
    * - slow
      - idle
-     - 6.39
-     - 3.95
-     - 0.26
+     - 5.85
+     - 3.94
+     - 0.25
      - 0.11
-     - 10.71
-     - 14.5%
+     - 10.14
+     - 13.7%
      - 0.75
    * - slow
      - half rate
-     - 8.72
-     - 13.66
-     - 9.10
+     - 8.36
+     - 13.64
+     - 9.14
      - 0.12
-     - 31.60
-     - 42.9%
+     - 31.26
+     - 42.3%
      - 3.50
 
 The clock tree column holds the clock buffers and gates, and the registers
@@ -590,14 +592,13 @@ its figure is not the same measure. Release 1.2's standard cells drew
 88.59 mW at full load and 12.48 mW idle (14.1%) at typical (run r10).
 
 On the older Liberty revision that the sign-off command reads, ``make
-power`` gives the standard cells 87.09 mW at full load, 13.09 mW idle and
-37.64 mW at half rate at typical. Idle then comes to 15.03% of full load,
-above the limit of 15% that ``make power`` applies at each of its corners
-(run r14). The idle load is mostly the clock tree and the registers' clock pins, which run
+power`` gives the standard cells 87.28 mW at full load, 12.37 mW idle and
+37.20 mW at half rate at typical, so idle comes to 14.2% and half rate to
+42.6% of full load (run r15). The idle load is mostly the clock tree and the registers' clock pins, which run
 with no pixels.
 
 Sign-off's power on the whole workload run, standard cells and SRAMs at
-typical on extracted wires, is 89.65 mW, under the goal of 97.4 mW (run r14).
+typical on extracted wires, is 89.74 mW, under the goal of 97.4 mW (run r15).
 
 The static IR drop is measured at the typical corner (1.2 V) from the block's
 TopMetal1 pins to its cells, and the limit is 3% of a rail. Where your grid
@@ -614,9 +615,9 @@ feed.
      - ``VSS``
    * - each strap fed at its two ends only (``make ir-drop``)
      - 0.2 toggles a clock on each net
-     - release 1.4, run r14
-     - 2.19% (26.2 mV)
-     - 2.03% (24.4 mV)
+     - release 1.4, run r15
+     - 2.21% (26.5 mV)
+     - 2.08% (25.0 mV)
    * - each strap fed at its two ends only (``make ir-drop``)
      - 0.2 toggles a clock on each net
      - release 1.2, run r10
@@ -626,7 +627,7 @@ feed.
 Sign-off feeds each TopMetal1 pin along its whole length, and on release
 1.2 it read 0.18% at 89.0 mW of full load (run r10).
 
-On release 1.4 it reads 0.16% (1.91 mV on ``VDD``, run r14).
+On release 1.4 it reads 0.17% (2.03 mV on ``VDD``, run r15).
 
 Your TopMetal2 straps feed the block where they cross it, which lies between
 these two cases. ``make ir-drop SOURCE_PITCH=75`` adds a feed every 75 um
@@ -833,7 +834,7 @@ from the sources with no patch. The ports, the pin edges and their order,
 the port budgets, the clocks, the resets and the output delay of 32 clocks
 stay as they were. The layout, its grid, its clock trees and its chains are
 new, so you must place the block again and read every view of release 1.4
-(run r14).
+(runs r14 and r15).
 
 .. list-table::
    :header-rows: 1
@@ -858,11 +859,11 @@ new, so you must place the block again and read every view of release 1.4
        arcs of ``scan_out[14]`` now start from ``ring_clk`` in place of
        ``clk``.
    * - antenna figures
-     - Read the new LEF. 288 antenna lines changed on 66 pins.
+     - Read the new LEF. 269 antenna lines changed on 53 pins.
    * - clock insertion
-     - ``clk`` reaches its registers 2.35 to 2.78 ns after the pin at slow
-       and 0.99 to 1.16 ns at fast, about 0.3 ns and 0.1 ns later than in
-       release 1.2, and ``ring_clk`` 1.37 to 1.46 ns and 0.57 to 0.62 ns
+     - ``clk`` reaches its registers 1.91 to 2.35 ns after the pin at slow
+       and 0.80 to 0.99 ns at fast, against 2.10 to 2.43 ns at slow in
+       release 1.2, and ``ring_clk`` 1.26 to 1.34 ns and 0.53 to 0.57 ns
        (section Clocks).
    * - scan chains 14 and 15
      - Chain 14 now shifts on ``ring_clk``, so ``scan_in[14]`` and
@@ -871,15 +872,15 @@ new, so you must place the block again and read every view of release 1.4
        hold 989 or 990. Load the new chain order into your tester.
    * - power
      - Take the new figures of section Power and IR drop. At typical the
-       standard cells draw 89.18 mW at full load (88.59 mW in release 1.2)
-       and 14.8% of that idle. On the Liberty revision that sign-off reads,
-       idle comes to 15.03%, above the limit of 15%.
+       standard cells draw 89.38 mW at full load (88.59 mW in release 1.2)
+       and 14.0% of that idle, and 14.2% on the Liberty revision that
+       sign-off reads.
 
-``make views-compare`` compared the views with release 1.2's (run r14). It
+``make views-compare`` compared the views with release 1.2's (run r15). It
 found the new size, the 32 moved pins, the new straps and the new
 obstruction shapes that it expects, the same pin layers, directions and
 shape sizes, and every port arc at slow and fast inside its budget. The
-smallest margin is 0.102 ns, on the hold time of the pixel inputs at fast.
+smallest margin is 0.116 ns, on the hold time of ``pix_in_tvalid`` at fast.
 The 16 arcs of ``scan_out[14]`` moved from ``clk`` to ``ring_clk``, which
 the check expects, and it passes.
 
@@ -922,11 +923,12 @@ What was not run or rests on an estimate
 ----------------------------------------
 
 The release 1.4 figures in this guide come from the project's own checks on
-its layout (run r14), except the power on the whole workload run and the
-static IR drop fed along every pin, which are the sign-off command's. Its
-record run ended SIGNOFF PASS at 53612f5, with setup +0.445 ns at slow and
-hold +0.058 ns at fast, and its release run SIGNOFF PASS at db61102 (run
-r14).
+its layout (runs r14 and r15), except the power on the whole workload run
+and the static IR drop fed along every pin, which are the sign-off
+command's. Its record run ended SIGNOFF PASS at 19e0565, with setup
++0.180 ns at slow and hold +0.090 ns at fast, and its release run SIGNOFF
+PASS at 6906432 (run r15). The first layout of release 1.4, signed off in
+run r14, missed the idle power limit and is replaced.
 
 * The written SDCs count from the register that the sign-off constraints
   count from, as they have since release 1.2. Release 1.1's counted from the mean
@@ -938,8 +940,8 @@ r14).
   without the density rules. The GDS carries no metal fill, so your fill
   and density checks must cover the block's area.
 
-* Release 1.4's record run took the kit's extra DRC rules as well and found
-  no marker (run r14). The density rules were not run.
+* Release 1.4's record runs took the kit's extra DRC rules as well and
+  found no marker (runs r14 and r15). The density rules were not run.
 
 * Extraction used the platform's nominal rules only. Sign-off took the slow
   and fast corners as 1.12 and 0.88 times the nominal capacitance. The

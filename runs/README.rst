@@ -243,7 +243,10 @@ sources, and adds the wrong versions of the status clear and the survivor
 probes. CI passed 28 steps at 34b0722 in about 16 minutes beside the own
 checks of r14, and 31 steps at 7c8d131 in about 25 minutes beside the
 record run of r14. Both clean clones built the same release 1.4
-``final.def`` as the one signed off (MD5 efb128d0...).
+``final.def`` as the one signed off (MD5 efb128d0...). With the new clock
+tree and the ECO stage (run r15), CI passed 31 steps at 6906432 in about 21
+minutes beside the release run, and built the same ``final.def`` as the one
+signed off (MD5 8934953d...).
 
 Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
 the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``

@@ -263,9 +263,33 @@ to +0.090 ns. The mutant check passed with the same draw as run r14; its
 survivor in ``sliven_block_former.sv`` line 101 now has the probe and the
 argument of ``tests/extra/README.rst``.
 
+``signoff run signoff/sliven_wts.toml --release`` at 6906432, the commit
+that holds the record in ``runs/signoff.csv``, then ended SIGNOFF PASS on the
+same layout in 37 minutes, leaving out the extra rules as a release of this
+size does:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1463 s
+   PASS  ir           2 of 2 items passed, 1786 s
+   PASS  lvs          10 of 10 items passed, 2189 s
+   PASS  drc          3 of 3 items passed, 2193 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sliven_wts: 31 passed; not applicable: frozen, levels, faults
+
+CI in a clean clone of 6906432 with an empty home passed 31 steps, 0
+failed, in 20 min 51 s beside the release run, and its ``make route`` wrote
+the same ``final.def`` as the signed-off one (MD5 8934953d...), the ECO
+stage's resize included.
+
 Not run
 -------
 
 Trees d, f and g were not taken past the tree stage, and none but e was
-routed. The idle ratio of a tree was judged from the always-clocked part's
+routed. The ECO stage was run on this layout only. Its search found the
+one pin that sign-off's electrical check had failed on r15a, but its stop on
+a pin still over the limit after resizing was never reached. ``make own-checks``
+was run as two ``make -k`` calls on the final layout, after ``make route``
+and ``make views``. The idle ratio of a tree was judged from the always-clocked part's
 power at the tree, not from the power check, which ran on e alone.
