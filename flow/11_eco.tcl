@@ -21,16 +21,8 @@ proc capacitance_violators {spef} {
   global EXTRACTION_RULES ECO_CAP_SCALE
   set_extraction_rules_file $EXTRACTION_RULES
   extract_parasitics -for_timing
-  write_spef $spef
-  set file [open $spef]
-  set text [read $file]
-  close $file
-  if {[regexp -all -line {^\*C_UNIT 1 PF$} $text] != 1} {
-    error "$spef has no unit line *C_UNIT 1 PF"
-  }
-  set file [open $spef w]
-  puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $ECO_CAP_SCALE PF"]
-  close $file
+  write_spef $spef.nominal
+  write_scaled_spef $spef.nominal $spef $ECO_CAP_SCALE
   read_spef $spef
   with_output_to_variable report {report_check_types -max_capacitance -violators -digits 4}
   set pins {}
@@ -92,12 +84,14 @@ if {[llength $pins]} {
   }
   detailed_placement
   check_placement
-  set touched $resized
+  set moved {}
   foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] ne [$inst getLocation]} {
-      lappend touched $inst
+    if {[lsearch -exact $resized $inst] < 0 && [dict exists $places [$inst getName]]
+        && [dict get $places [$inst getName]] ne [$inst getLocation]} {
+      lappend moved $inst
     }
   }
+  set touched [concat $resized $moved]
   set nets {}
   foreach inst $touched {
     foreach iterm [$inst getITerms] {
@@ -113,7 +107,7 @@ if {[llength $pins]} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [llength $resized] cells resized, [expr {[llength $touched] - [llength $resized]}] moved, [dict size $nets] nets routed again"
+  puts "eco: [llength $resized] cells resized, [llength $moved] others moved, [dict size $nets] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $results/11_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
     -top_routing_layer $MAX_ROUTING_LAYER -verbose 1

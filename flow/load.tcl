@@ -83,3 +83,16 @@ proc repair_hold_with_scan {} {
   repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
   set_case_analysis 0 [get_ports $SCAN_SHIFT_PORTS]
 }
+
+# Write a copy of a SPEF file with every capacitance scaled through its unit line
+proc write_scaled_spef {source target scale} {
+  set file [open $source]
+  set text [read $file]
+  close $file
+  if {[regexp -all -line {^\*C_UNIT 1 PF$} $text] != 1} {
+    error "$source has no unit line *C_UNIT 1 PF"
+  }
+  set file [open $target w]
+  puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+  close $file
+}

@@ -220,16 +220,10 @@ if {$step eq "parasitics"} {
   # The kit's extraction rules are nominal only. Scale every capacitance through
   # the SPEF's unit, by 1.12 at the slow corner and 0.88 at the fast one, as
   # sign-off does.
-  set file [open $views/${DESIGN_NAME}_typ.spef]
-  set text [read $file]
-  close $file
-  if {[regexp -all -line {^\*C_UNIT 1 PF$} $text] != 1} {
-    fail "the nominal SPEF has no unit line *C_UNIT 1 PF"
-  }
   foreach {corner scale} {slow 1.12 fast 0.88} {
-    set file [open $views/${DESIGN_NAME}_$corner.spef w]
-    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    close $file
+    if {[catch {write_scaled_spef $views/${DESIGN_NAME}_typ.spef $views/${DESIGN_NAME}_$corner.spef $scale} message]} {
+      fail $message
+    }
     puts "views: $corner parasitics with capacitance times $scale"
   }
 
