@@ -130,13 +130,16 @@ margin (a trial) buffered 735 nets and left one track of overflow, so the fix
 went on the routed layout instead: the new stage ``flow/11_eco.tcl`` finds
 the pins over their limit at 1.18 times the nominal extraction (the slow
 corner's 1.12 and 5% in hand), gives each the next drive strength, and
-routes the nets of the resized and moved cells again.
+routes the nets of the resized and moved cells again (one neighbour moved
+in legalization). The log line below is as the stage prints it since the
+final review, which named the moved cells apart from the resized one; the
+layout is the same byte for byte.
 
 .. code-block:: text
 
    eco: over its limit at 1.18 times the nominal wires: _148547_/Y   0.3000    0.3387   -0.0387 (VIOLATED)
    eco: _148547_ from sg13g2_inv_1 to sg13g2_inv_2
-   eco: 1 cells resized, 1 moved, 4 nets routed again
+   eco: 1 cells resized, 1 others moved, 4 nets routed again
    eco: slow setup WNS 0.265 TNS 0.000 (0), hold WHS 0.253 TNS 0.000 (0)
    eco: fast setup WNS 3.194 TNS 0.000 (0), hold WHS 0.068 TNS 0.000 (0)
 
