@@ -131,8 +131,8 @@ went on the routed layout instead: the new stage ``flow/11_eco.tcl`` finds
 the pins over their limit at 1.18 times the nominal extraction (the slow
 corner's 1.12 and 5% in hand), gives each the next drive strength, and
 routes the nets of the resized and moved cells again (one neighbour moved
-in legalization). The log line below is as the stage prints it since the
-final review, which named the moved cells apart from the resized one; the
+in legalization). The log line below is as the stage prints it from
+ca2298c, which counts the moved cells apart from the resized one; the
 layout is the same byte for byte.
 
 .. code-block:: text
