@@ -337,4 +337,5 @@ clean-pnr:
 
 include flow/checks.mk
 include flow/scan.mk
+include flow/study.mk
 
