@@ -1,0 +1,89 @@
+# Setup slack by unit
+
+source [file dirname [info script]]/study_load.tcl
+
+set table [study_setting STUDY_TABLE]
+set label [study_setting STUDY_LABEL]
+
+# Find the worst path of every endpoint in each path group
+puts "unit_slack: searching every endpoint"
+set ends [find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1]
+if {[llength $ends] == 0} {
+  study_fail "the timer found no constrained path"
+}
+
+# Keep each endpoint's worst slack over its groups. Recovery checks at the
+# reset pins are kept apart, since they are no data endpoints.
+set worst [dict create]
+set recovery_count 0
+set recovery_worst ""
+foreach end $ends {
+  set slack [get_property $end slack]
+  if {[$end path_group_name] eq "asynchronous"} {
+    incr recovery_count
+    if {$recovery_worst eq "" || $slack < $recovery_worst} {
+      set recovery_worst $slack
+    }
+    continue
+  }
+  set pin [string map {\\ {}} [get_full_name [get_property $end endpoint]]]
+  if {[dict exists $worst $pin] && [lindex [dict get $worst $pin] 0] <= $slack} {
+    continue
+  }
+  set start [string map {\\ {}} [get_full_name [get_property $end startpoint]]]
+  dict set worst $pin [list $slack [$end path_group_name] $start]
+}
+if {[dict size $worst] == 0} {
+  study_fail "no data endpoint among [llength $ends] paths"
+}
+
+# Sum the endpoints by unit, ports by their own name
+set units [dict create]
+set file [open $table w]
+puts $file [join {endpoint unit group slack_ns startpoint} \t]
+dict for {pin entry} $worst {
+  lassign $entry slack group start
+  if {[string first / $pin] < 0} {
+    set unit "output ports"
+  } else {
+    set unit [study_unit [file dirname $pin]]
+  }
+  puts $file [join [list $pin $unit $group [format %.4f $slack] $start] \t]
+  foreach key [list $unit design] {
+    if {![dict exists $units $key]} {
+      dict set units $key [dict create count 0 failing 0 tns 0.0 wns $slack end $pin]
+    }
+    dict set units $key count [expr {[dict get $units $key count] + 1}]
+    if {$slack < 0} {
+      dict update units $key record {
+        dict incr record failing
+        dict set record tns [expr {[dict get $record tns] + $slack}]
+      }
+    }
+    if {$slack < [dict get $units $key wns]} {
+      dict set units $key wns $slack
+      dict set units $key end $pin
+    }
+  }
+}
+close $file
+
+# Report the units in the list's order, then the rest
+set order {}
+foreach {unit pattern} $study_units {
+  lappend order $unit
+}
+lappend order "output ports" other design
+puts [format "unit_slack: %s, %d endpoints, table %s" $label [dict size $worst] $table]
+puts [format "unit_slack: %-26s %9s %10s %8s %9s  %s" unit "WNS (ns)" "TNS (ns)" failing endpoints "worst endpoint"]
+foreach unit $order {
+  if {![dict exists $units $unit]} {
+    continue
+  }
+  set record [dict get $units $unit]
+  puts [format "unit_slack: %-26s %9.3f %10.3f %8d %9d  %s" $unit [dict get $record wns] [dict get $record tns] \
+    [dict get $record failing] [dict get $record count] [dict get $record end]]
+}
+if {$recovery_count > 0} {
+  puts [format "unit_slack: %-26s %9.3f %10s %8s %9d" "recovery (reset pins)" $recovery_worst "" "" $recovery_count]
+}
