@@ -19,21 +19,23 @@ study-sdc:
 	  || { echo "study-sdc: FAIL the copy does not hold $(STUDY_PERIOD) four times"; exit 1; }
 	@echo "study-sdc: $(STUDY_SDC), core period $(STUDY_PERIOD) ns"
 
-# Setup slack by unit at the slow corner on a placed, globally routed or
-# routed layout. The 7.692 ns run reads the committed constraints, any other
+# Setup slack by unit at the slow corner, or hold at the fast one, on a
+# placed, globally routed or routed layout. The 7.692 ns run reads the committed constraints, any other
 # period the copy that study-sdc writes, and the shift mode its own 40 ns.
 STUDY_STAGE ?= routed
 STUDY_MODE ?= func
+STUDY_CORNER ?= slow
+STUDY_CHECK ?= setup
 STUDY_THREADS ?= 4
 STUDY_DB ?=
 STUDY_DEF ?=
 STUDY_SPEF ?=
 STUDY_TIMER = $(PNR)
-STUDY_NAME = $(STUDY_STAGE)_$(STUDY_MODE)_$(STUDY_PERIOD)
+STUDY_NAME = $(STUDY_STAGE)_$(STUDY_MODE)_$(STUDY_PERIOD)_$(STUDY_CORNER)_$(STUDY_CHECK)
 
 ifeq ($(STUDY_MODE),shift)
 STUDY_MODE_SDC := constraints/sliven_wts_shift.sdc
-STUDY_NAME = $(STUDY_STAGE)_shift
+STUDY_NAME = $(STUDY_STAGE)_shift_$(STUDY_CORNER)_$(STUDY_CHECK)
 else ifeq ($(STUDY_PERIOD),7.692)
 STUDY_MODE_SDC := $(FUNC_SDC)
 else
@@ -41,7 +43,7 @@ STUDY_MODE_SDC := $(STUDY_SDC)
 endif
 
 STUDY_ENV = STUDY_STAGE=$(STUDY_STAGE) STUDY_DB=$(STUDY_DB) STUDY_DEF=$(STUDY_DEF) STUDY_SPEF=$(STUDY_SPEF) \
-  STUDY_SDC=$(STUDY_MODE_SDC)
+  STUDY_SDC=$(STUDY_MODE_SDC) STUDY_CORNER=$(STUDY_CORNER) STUDY_CHECK=$(STUDY_CHECK)
 
 .PHONY: study-unit-slack
 
@@ -50,7 +52,7 @@ study-unit-slack: $(if $(filter $(STUDY_SDC),$(STUDY_MODE_SDC)),study-sdc)
 	@mkdir -p $(STUDY_DIR)
 	@echo "study-unit-slack: $(STUDY_NAME), log in $(STUDY_DIR)/unit_slack_$(STUDY_NAME).log"
 	@$(STUDY_ENV) STUDY_TABLE=$(STUDY_DIR)/unit_slack_$(STUDY_NAME).tsv \
-	  STUDY_LABEL="$(STUDY_STAGE), $(STUDY_MODE) mode, $(STUDY_MODE_SDC)" \
+	  STUDY_LABEL="$(STUDY_STAGE), $(STUDY_MODE) mode, $(STUDY_CORNER) corner, $(STUDY_MODE_SDC)" \
 	  $(STUDY_TIMER) scripts/study_unit_slack.tcl > $(STUDY_DIR)/unit_slack_$(STUDY_NAME).log 2>&1; \
 	  status=$$?; grep '^unit_slack: ' $(STUDY_DIR)/unit_slack_$(STUDY_NAME).log; \
 	  if [ $$status -ne 0 ]; then tail -n 20 $(STUDY_DIR)/unit_slack_$(STUDY_NAME).log; exit $$status; fi

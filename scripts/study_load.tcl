@@ -37,10 +37,25 @@ set study_sdc [study_file STUDY_SDC]
 # library (revision 0.1.3), while the flow repairs against the kit's (0.1.4).
 # The routed stage reads the platform's copy so that its figures match
 # sign-off's, and the earlier stages read the flow's own.
+set study_corner slow
+if {[info exists ::env(STUDY_CORNER)] && $::env(STUDY_CORNER) ne ""} {
+  set study_corner $::env(STUDY_CORNER)
+}
+switch $study_corner {
+  slow {
+    set study_libraries $SLOW_LIB_FILES
+    set platform_library $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  }
+  fast {
+    set study_libraries $FAST_LIB_FILES
+    set platform_library $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  }
+  default {
+    study_fail "STUDY_CORNER must be slow or fast, not $study_corner"
+  }
+}
 if {$study_stage eq "routed"} {
-  set study_libraries [list $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib [lindex $SLOW_LIB_FILES 1]]
-} else {
-  set study_libraries $SLOW_LIB_FILES
+  lset study_libraries 0 $platform_library
 }
 foreach library $study_libraries {
   if {![file isfile $library]} {

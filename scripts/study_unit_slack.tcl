@@ -4,25 +4,33 @@ source [file dirname [info script]]/study_load.tcl
 
 set table [study_setting STUDY_TABLE]
 set label [study_setting STUDY_LABEL]
+set check setup
+if {[info exists ::env(STUDY_CHECK)] && $::env(STUDY_CHECK) ne ""} {
+  set check $::env(STUDY_CHECK)
+}
+set delays {setup max hold min}
+if {![dict exists $delays $check]} {
+  study_fail "STUDY_CHECK must be setup or hold, not $check"
+}
 
 # Find the worst path of every endpoint in each path group
-puts "unit_slack: searching every endpoint"
-set ends [find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1]
+puts "unit_slack: searching every endpoint for $check"
+set ends [find_timing_paths -path_delay [dict get $delays $check] -group_path_count 100000000 -endpoint_path_count 1]
 if {[llength $ends] == 0} {
   study_fail "the timer found no constrained path"
 }
 
-# Keep each endpoint's worst slack over its groups. Recovery checks at the
-# reset pins are kept apart, since they are no data endpoints.
+# Keep each endpoint's worst slack over its groups. Recovery and removal
+# checks at the reset pins are kept apart, since they are no data endpoints.
 set worst [dict create]
-set recovery_count 0
-set recovery_worst ""
+set reset_count 0
+set reset_worst ""
 foreach end $ends {
   set slack [get_property $end slack]
   if {[$end path_group_name] eq "asynchronous"} {
-    incr recovery_count
-    if {$recovery_worst eq "" || $slack < $recovery_worst} {
-      set recovery_worst $slack
+    incr reset_count
+    if {$reset_worst eq "" || $slack < $reset_worst} {
+      set reset_worst $slack
     }
     continue
   }
@@ -74,7 +82,7 @@ foreach {unit pattern} $study_units {
   lappend order $unit
 }
 lappend order "output ports" other design
-puts [format "unit_slack: %s, %d endpoints, table %s" $label [dict size $worst] $table]
+puts [format "unit_slack: %s, %s, %d endpoints, table %s" $label $check [dict size $worst] $table]
 puts [format "unit_slack: %-26s %9s %10s %8s %9s  %s" unit "WNS (ns)" "TNS (ns)" failing endpoints "worst endpoint"]
 foreach unit $order {
   if {![dict exists $units $unit]} {
@@ -84,6 +92,6 @@ foreach unit $order {
   puts [format "unit_slack: %-26s %9.3f %10.3f %8d %9d  %s" $unit [dict get $record wns] [dict get $record tns] \
     [dict get $record failing] [dict get $record count] [dict get $record end]]
 }
-if {$recovery_count > 0} {
-  puts [format "unit_slack: %-26s %9.3f %10s %8s %9d" "recovery (reset pins)" $recovery_worst "" "" $recovery_count]
+if {$reset_count > 0} {
+  puts [format "unit_slack: %-26s %9.3f %10s %8s %9d" "reset pins" $reset_worst "" "" $reset_count]
 }
