@@ -58,3 +58,18 @@ study-unit-slack: $(if $(filter $(STUDY_SDC),$(STUDY_MODE_SDC)),study-sdc)
 	  if [ $$status -ne 0 ]; then tail -n 20 $(STUDY_DIR)/unit_slack_$(STUDY_NAME).log; exit $$status; fi
 	@test $$(grep -c '^unit_slack: design ' $(STUDY_DIR)/unit_slack_$(STUDY_NAME).log) -eq 1 \
 	  || { echo "study-unit-slack: FAIL no design total in the report"; exit 1; }
+
+# Worst setup path of each unit with its cell and wire delay, depth and clock
+# skew, each SRAM's read and input paths, the clock-gate enables and the
+# pixel ports against their budgets, on the routed layout.
+.PHONY: study-timing
+
+study-timing: PNR_THREADS = $(STUDY_THREADS)
+study-timing: $(if $(filter $(STUDY_SDC),$(STUDY_MODE_SDC)),study-sdc)
+	@mkdir -p $(STUDY_DIR)
+	@echo "study-timing: $(STUDY_NAME), log in $(STUDY_DIR)/timing_$(STUDY_NAME).log"
+	@$(STUDY_ENV) $(STUDY_TIMER) scripts/study_timing.tcl > $(STUDY_DIR)/timing_$(STUDY_NAME).log 2>&1; \
+	  status=$$?; grep '^study: ' $(STUDY_DIR)/timing_$(STUDY_NAME).log | grep -v '^study: full report'; \
+	  if [ $$status -ne 0 ]; then tail -n 20 $(STUDY_DIR)/timing_$(STUDY_NAME).log; exit $$status; fi
+	@grep -q '^study: output budget' $(STUDY_DIR)/timing_$(STUDY_NAME).log \
+	  || { echo "study-timing: FAIL the report stops before the port paths"; exit 1; }

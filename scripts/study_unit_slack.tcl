@@ -27,7 +27,8 @@ set reset_count 0
 set reset_worst ""
 foreach end $ends {
   set slack [get_property $end slack]
-  if {[$end path_group_name] eq "asynchronous"} {
+  set role [$end check_role]
+  if {$role in {recovery removal}} {
     incr reset_count
     if {$reset_worst eq "" || $slack < $reset_worst} {
       set reset_worst $slack
@@ -39,7 +40,7 @@ foreach end $ends {
     continue
   }
   set start [string map {\\ {}} [get_full_name [get_property $end startpoint]]]
-  dict set worst $pin [list $slack [$end path_group_name] $start]
+  dict set worst $pin [list $slack $role $start]
 }
 if {[dict size $worst] == 0} {
   study_fail "no data endpoint among [llength $ends] paths"
@@ -48,15 +49,15 @@ if {[dict size $worst] == 0} {
 # Sum the endpoints by unit, ports by their own name
 set units [dict create]
 set file [open $table w]
-puts $file [join {endpoint unit group slack_ns startpoint} \t]
+puts $file [join {endpoint unit check slack_ns startpoint} \t]
 dict for {pin entry} $worst {
-  lassign $entry slack group start
+  lassign $entry slack role start
   if {[string first / $pin] < 0} {
     set unit "output ports"
   } else {
     set unit [study_unit [file dirname $pin]]
   }
-  puts $file [join [list $pin $unit $group [format %.4f $slack] $start] \t]
+  puts $file [join [list $pin $unit $role [format %.4f $slack] $start] \t]
   foreach key [list $unit design] {
     if {![dict exists $units $key]} {
       dict set units $key [dict create count 0 failing 0 tns 0.0 wns $slack end $pin]
