@@ -18,6 +18,8 @@ proc report_end {end} {
 
 # Split a setup path into cell and wire delay, depth and clock latencies.
 # A crossing's bound ignores both latencies, so they count as zero there.
+# The latencies carry the 5% derate on the tree's common part, which the
+# reconvergence credit (crpr) gives back.
 proc path_summary {end} {
   set points [get_property $end points]
   set launch 0.0
@@ -61,19 +63,19 @@ proc path_summary {end} {
   return [dict create slack [get_property $end slack] start [plain $start] \
     end [plain [get_property $end endpoint]] depth $depth buffers $buffers cell $cell wire $wire \
     launch $launch capture $capture skew [expr {$capture - $launch}] \
-    setup [expr {[$end margin] * 1e9}]]
+    crpr [expr {[$end check_crpr] * 1e9}] setup [expr {[$end margin] * 1e9}]]
 }
 
 # Print one summary line of a path
 proc print_path {label end} {
   set path [path_summary $end]
-  puts [format "study: %-28s %7.3f %5d %4d %6.3f %6.3f %6.3f %6.3f %6.3f  %s -> %s" $label \
+  puts [format "study: %-28s %7.3f %5d %4d %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f  %s -> %s" $label \
     [dict get $path slack] [dict get $path depth] [dict get $path buffers] [dict get $path cell] \
     [dict get $path wire] [dict get $path launch] [dict get $path capture] [dict get $path skew] \
-    [dict get $path start] [dict get $path end]]
+    [dict get $path crpr] [dict get $path start] [dict get $path end]]
 }
-set path_header [format "study: %-28s %7s %5s %4s %6s %6s %6s %6s %6s  %s" path slack depth bufs cell wire launch capture skew \
-  "start -> end"]
+set path_header [format "study: %-28s %7s %5s %4s %6s %6s %6s %6s %6s %6s  %s" path slack depth bufs cell wire launch capture \
+  skew crpr "start -> end"]
 
 # Find the worst setup path into each unit
 puts "study: searching every endpoint"
