@@ -20,8 +20,9 @@ study-sdc:
 	@echo "study-sdc: $(STUDY_SDC), core period $(STUDY_PERIOD) ns"
 
 # Setup slack by unit at the slow corner, or hold at the fast one, on a
-# placed, globally routed or routed layout. The 7.692 ns run reads the committed constraints, any other
-# period the copy that study-sdc writes, and the shift mode its own 40 ns.
+# placed, globally routed or routed layout. The 7.692 ns run reads the
+# committed constraints, any other period the copy that study-sdc writes,
+# and the shift mode its own 40 ns.
 STUDY_STAGE ?= routed
 STUDY_MODE ?= func
 STUDY_CORNER ?= slow
