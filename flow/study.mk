@@ -74,3 +74,46 @@ study-timing: $(if $(filter $(STUDY_SDC),$(STUDY_MODE_SDC)),study-sdc)
 	  if [ $$status -ne 0 ]; then tail -n 20 $(STUDY_DIR)/timing_$(STUDY_NAME).log; exit $$status; fi
 	@grep -q '^study: output budget' $(STUDY_DIR)/timing_$(STUDY_NAME).log \
 	  || { echo "study-timing: FAIL the report stops before the port paths"; exit 1; }
+
+# Trial synthesis and layout at the study period
+
+# The unchanged RTL, synthesis script and flow run at the study period in
+# folders of their own, as far as global route, in release 1.4's floorplan.
+STUDY_SYNTH_DIR := $(STUDY_DIR)/synth
+STUDY_PNR_DIR := $(STUDY_DIR)/pnr
+STUDY_LAYOUT = SYNTH_DIR=$(STUDY_SYNTH_DIR) SYNTH_SDC=$(STUDY_SDC) PNR_DIR=$(STUDY_PNR_DIR) FUNC_SDC=$(STUDY_SDC)
+
+.PHONY: study-trial
+
+study-trial: study-sdc
+	@echo "study-trial: synthesis in $(STUDY_SYNTH_DIR), layout in $(STUDY_PNR_DIR)"
+	@$(MAKE) --no-print-directory groute $(STUDY_LAYOUT)
+
+# Report the trial: synthesis, utilization after the repairs of placement and
+# of the clock tree, each global-route pass's overflow, slack by unit at
+# placement and global route, and the worst paths at global route, under
+# names of their own.
+STUDY_TRIAL_STAGES := 6_place 8_cts
+
+.PHONY: study-trial-report
+
+study-trial-report:
+	@echo "study-trial: synthesis at $(STUDY_PERIOD) ns, log in $(STUDY_SYNTH_DIR)/synth.log"
+	@grep -E '^(worst slack|total negative slack) ' $(STUDY_SYNTH_DIR)/synth.log
+	@cat $(STUDY_SYNTH_DIR)/summary.txt
+	@for stage in $(STUDY_TRIAL_STAGES); do \
+	  echo "study-trial: utilization after $$stage, log in $(STUDY_PNR_DIR)/utilization_$$stage.log"; \
+	  DEF=$(STUDY_PNR_DIR)/$$stage.def $(CHECK_OPENROAD) scripts/utilization.tcl > $(STUDY_PNR_DIR)/utilization_$$stage.log 2>&1 \
+	    || { tail -n 5 $(STUDY_PNR_DIR)/utilization_$$stage.log; exit 1; }; \
+	  grep '^utilization: ' $(STUDY_PNR_DIR)/utilization_$$stage.log; \
+	done
+	@echo "study-trial: global route, log in $(STUDY_PNR_DIR)/9_groute.log"
+	@grep -E '^groute: (cells|slow|fast|first pass|repaired pass) ' $(STUDY_PNR_DIR)/9_groute.log
+	@test $$(grep -cE '^groute: (first|repaired) pass ends ' $(STUDY_PNR_DIR)/9_groute.log) -eq 2 \
+	  || { echo "study-trial: FAIL the global-route log holds no overflow line for each pass"; exit 1; }
+	@$(MAKE) --no-print-directory study-unit-slack STUDY_STAGE=place STUDY_DB=$(STUDY_PNR_DIR)/6_place.odb \
+	  STUDY_NAME=trial_place_func_$(STUDY_PERIOD)_slow_setup
+	@$(MAKE) --no-print-directory study-unit-slack STUDY_STAGE=groute STUDY_DB=$(STUDY_PNR_DIR)/9_groute.odb \
+	  STUDY_NAME=trial_groute_func_$(STUDY_PERIOD)_slow_setup
+	@$(MAKE) --no-print-directory study-timing STUDY_STAGE=groute STUDY_DB=$(STUDY_PNR_DIR)/9_groute.odb \
+	  STUDY_NAME=trial_groute_func_$(STUDY_PERIOD)_slow_setup
