@@ -86,8 +86,13 @@ POWER_HALF_RATE_LIMIT ?= 0.60
 # 1 reports again from the activity of the last run on the same netlist
 POWER_REUSE_ACTIVITY ?= 0
 
+# the bench's core period and the constraints that report with it
+POWER_PERIOD_NS ?= 7.692
+POWER_SDC ?= constraints/sliven_wts_func.sdc
+POWER_TIMING = PERIOD_NS=$(POWER_PERIOD_NS) SDC=$(POWER_SDC)
+
 power: $(POWER_SPEF)
-	IDLE_LIMIT=$(POWER_IDLE_LIMIT) HALF_RATE_LIMIT=$(POWER_HALF_RATE_LIMIT) REUSE_ACTIVITY=$(POWER_REUSE_ACTIVITY) \
+	IDLE_LIMIT=$(POWER_IDLE_LIMIT) HALF_RATE_LIMIT=$(POWER_HALF_RATE_LIMIT) REUSE_ACTIVITY=$(POWER_REUSE_ACTIVITY) $(POWER_TIMING) \
 	  scripts/power_loads.sh $(POWER_NETLIST) $(POWER_SPEF_DIR) $(POWER_DIR) \
 	  "$(call SIM_FOUR_STATE,%s,sliven_tb)" "$(call SIM_ACTIVITY,%s,%s,%s)"
 
@@ -97,17 +102,17 @@ POWER_SELFTEST := $(VERIF_DIR)/power_selftest
 power-selftest:
 	@rm -rf $(POWER_SELFTEST)
 	@mkdir -p $(POWER_SELFTEST)/run/layout $(POWER_SELFTEST)/spef
-	@cp $(POWER_DIR)/*_pins.saif $(POWER_DIR)/*.progress $(POWER_SELFTEST)/run/
+	@cp $(POWER_DIR)/*_pins.saif $(POWER_DIR)/*.progress $(POWER_DIR)/period_ns $(POWER_SELFTEST)/run/
 	@cp $(POWER_DIR)/layout/$(notdir $(POWER_NETLIST)) $(POWER_SELFTEST)/run/layout/
 	@cp $(POWER_SPEF_DIR)/sliven_wts_typ.spef $(POWER_SELFTEST)/spef/
 	@echo "selftest: idle limit 0.05, log in $(POWER_SELFTEST)/limit.log"
-	@if IDLE_LIMIT=0.05 HALF_RATE_LIMIT=$(POWER_HALF_RATE_LIMIT) REUSE_ACTIVITY=1 \
+	@if IDLE_LIMIT=0.05 HALF_RATE_LIMIT=$(POWER_HALF_RATE_LIMIT) REUSE_ACTIVITY=1 $(POWER_TIMING) \
 	  scripts/power_loads.sh $(POWER_NETLIST) $(POWER_SPEF_DIR) $(POWER_SELFTEST)/run \
 	  "$(call SIM_FOUR_STATE,%s,sliven_tb)" "$(call SIM_ACTIVITY,%s,%s,%s)" > $(POWER_SELFTEST)/limit.log; then \
 	  echo "selftest: the check passed idle power over its limit"; exit 1; fi
 	@grep -E 'idle power is over|POWER LOADS FAIL' $(POWER_SELFTEST)/limit.log
 	@echo "selftest: no slow parasitics, log in $(POWER_SELFTEST)/spef.log"
-	@if IDLE_LIMIT=$(POWER_IDLE_LIMIT) HALF_RATE_LIMIT=$(POWER_HALF_RATE_LIMIT) REUSE_ACTIVITY=1 \
+	@if IDLE_LIMIT=$(POWER_IDLE_LIMIT) HALF_RATE_LIMIT=$(POWER_HALF_RATE_LIMIT) REUSE_ACTIVITY=1 $(POWER_TIMING) \
 	  scripts/power_loads.sh $(POWER_NETLIST) $(POWER_SELFTEST)/spef $(POWER_SELFTEST)/run \
 	  "$(call SIM_FOUR_STATE,%s,sliven_tb)" "$(call SIM_ACTIVITY,%s,%s,%s)" > $(POWER_SELFTEST)/spef.log; then \
 	  echo "selftest: the check passed without slow parasitics"; exit 1; fi

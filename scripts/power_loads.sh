@@ -9,7 +9,8 @@ if [ $# -ne 5 ]; then
   echo "  SIMULATE runs a file list given as %s, ACTIVITY_OPTIONS takes the SAIF, start and end in ps as %s;" >&2
   echo "  the layout is the DEF beside NETLIST, with SPEF_DIR/sliven_wts_typ.spef and sliven_wts_slow.spef" >&2
   echo "  IDLE_LIMIT and HALF_RATE_LIMIT give the largest ratios to full load; REUSE_ACTIVITY=1 reports again" >&2
-  echo "  from the activity of the last run on the same netlist" >&2
+  echo "  from the activity of the last run on the same netlist; PERIOD_NS (7.692) is the bench's core period" >&2
+  echo "  and SDC (constraints/sliven_wts_func.sdc) the constraints that report with it" >&2
   exit 2
 fi
 netlist=$1
@@ -18,6 +19,8 @@ out=$3
 simulate=$4
 activity_options=$5
 loads="workload idle half_rate"
+period=${PERIOD_NS:-7.692}
+sdc=${SDC:-constraints/sliven_wts_func.sdc}
 corners="typ slow typ_platform"
 
 # The flow platform's older Liberty revision, which sign-off reads, at typical on the typical wires
@@ -38,7 +41,7 @@ for limit in IDLE_LIMIT HALF_RATE_LIMIT; do
   fi
 done
 layout=${netlist%.v}.def
-for file in $netlist $layout $(for corner in $corners; do echo $spef_dir/sliven_wts_$(spef_corner $corner).spef; done); do
+for file in $sdc $netlist $layout $(for corner in $corners; do echo $spef_dir/sliven_wts_$(spef_corner $corner).spef; done); do
   if [ ! -s $file ]; then
     fail "no $file"
   fi
@@ -50,8 +53,12 @@ if [ "${REUSE_ACTIVITY:-0}" = 1 ]; then
   if ! cmp -s $netlist $out/layout/$(basename $netlist); then
     fail "the activity in $out is not from $netlist: simulate again"
   fi
+  if [ "$(cat $out/period_ns 2>/dev/null)" != "$period" ]; then
+    fail "the activity in $out is not at $period ns: simulate again"
+  fi
 else
   cp $netlist $out/layout/
+  echo $period > $out/period_ns
 fi
 cp $layout $out/layout/
 for corner in typ slow; do
@@ -72,7 +79,7 @@ simulate_load() {
   local load=$1
   local start
   local end
-  $(printf -- "$simulate" $out/rtl.f) +test=$load +period_ns=7.692 > $out/rtl_$load.log 2>&1
+  $(printf -- "$simulate" $out/rtl.f) +test=$load +period_ns=$period > $out/rtl_$load.log 2>&1
   if ! grep -q "^BENCH PASS" $out/rtl_$load.log; then
     echo "power_loads: $load fails on the RTL, see $out/rtl_$load.log"
     return 1
@@ -81,7 +88,7 @@ simulate_load() {
   end=$(awk '/^FIGURE load_end_ns/ {print $3}' $out/rtl_$load.log)
   echo "power_loads: $load window $start to $end ns, simulating the netlist"
   $(printf -- "$simulate" $out/gate.f) $(printf -- "$activity_options" $out/$load.saif ${start}000 ${end}000) \
-    +test=$load +period_ns=7.692 > $out/gate_$load.log 2>&1
+    +test=$load +period_ns=$period > $out/gate_$load.log 2>&1
 
   # The run stops at the window's end, so judge it by its errors and its own start figure
   if grep -q "ERROR" $out/gate_$load.log || ! grep -q "^FIGURE load_start_ns $start\$" $out/gate_$load.log \
@@ -96,7 +103,7 @@ begin=$(date +%s)
 if [ "${REUSE_ACTIVITY:-0}" = 1 ]; then
   echo "power_loads: taking the activity of $loads from $out"
 else
-  echo "power_loads: simulating $loads on $netlist, logs in $out"
+  echo "power_loads: simulating $loads on $netlist at $period ns, logs in $out"
   rm -f $out/*_pins.saif
   for load in $loads; do
     simulate_load $load > $out/$load.progress 2>&1 &
@@ -116,6 +123,7 @@ begin=$(date +%s)
 rm -f $out/power_*.log
 for corner in $corners; do
   LAYOUT=$layout SPEF=$out/layout/sliven_wts_$(spef_corner $corner).spef ACTIVITY_DIR=$out LOADS="$loads" CORNER=$corner \
+    SDC=$sdc PERIOD_NS=$period \
     openroad -no_init -no_splash -exit -threads 2 scripts/power_loads.tcl > $out/power_$corner.log 2>&1 &
 done
 wait

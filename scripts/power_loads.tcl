@@ -56,8 +56,15 @@ puts "power: $count drivers without parasitics, none of them loaded"
 
 # Time with the functional constraints and the built clock tree
 set ::clock_tree_built 1
-read_sdc constraints/sliven_wts_func.sdc
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Stop where the constraints' core clock is not the bench's period, since the activity is timed by the bench
+set period [get_property [get_clocks clk] period]
+if {abs($period - $::env(PERIOD_NS)) > 1e-4} {
+  fail "$::env(SDC) gives the core clock $period ns, the bench ran at $::env(PERIOD_NS) ns"
+}
+puts "power: constraints from $::env(SDC), core clock $period ns"
 
 # Report each load in turn. Every activity file must annotate all pins that have
 # activity, so that none keeps the activity of the load before.
