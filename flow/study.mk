@@ -117,3 +117,20 @@ study-trial-report:
 	  STUDY_NAME=trial_groute_func_$(STUDY_PERIOD)_slow_setup
 	@$(MAKE) --no-print-directory study-timing STUDY_STAGE=groute STUDY_DB=$(STUDY_PNR_DIR)/9_groute.odb \
 	  STUDY_NAME=trial_groute_func_$(STUDY_PERIOD)_slow_setup
+
+# SRAM accesses and power at the study period
+
+# Power of a final layout at the study period and at the release's own, from the same loads per
+# clock. STUDY_RELEASE names the build folder that holds it (release 1.4's, say), which is read
+# in place, since the power run copies the netlist, DEF and parasitics into its own folder.
+STUDY_RELEASE ?= build
+STUDY_POWER = $(MAKE) --no-print-directory power POWER_NETLIST=$(STUDY_RELEASE)/pnr/final.v \
+  POWER_SPEF_DIR=$(STUDY_RELEASE)/views POWER_PERIOD_NS=$(1) POWER_SDC=$(2) POWER_DIR=$(3)
+
+.PHONY: study-power study-power-release-period
+
+study-power: study-sdc
+	$(call STUDY_POWER,$(STUDY_PERIOD),$(STUDY_SDC),$(STUDY_DIR)/power)
+
+study-power-release-period:
+	$(call STUDY_POWER,7.692,$(FUNC_SDC),$(STUDY_DIR)/power_7.692)
