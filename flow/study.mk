@@ -134,3 +134,16 @@ study-power: study-sdc
 
 study-power-release-period:
 	$(call STUDY_POWER,7.692,$(FUNC_SDC),$(STUDY_DIR)/power_7.692)
+
+# Count each SRAM's reads and writes in the workload's load window, and what follows each read
+# in the next clock, at the release's period and the study's
+STUDY_ACCESS_DIR := $(STUDY_DIR)/sram_access
+STUDY_ACCESS_PERIODS ?= 7.692 $(STUDY_PERIOD)
+
+.PHONY: study-sram-access study-sram-access-selftest
+
+study-sram-access:
+	scripts/study_sram_access.sh $(STUDY_ACCESS_DIR) "$(call SIM_FOUR_STATE,%s,sliven_tb)" $(STUDY_ACCESS_PERIODS)
+
+study-sram-access-selftest:
+	scripts/study_sram_access.sh --selftest $(STUDY_ACCESS_DIR) $(lastword $(STUDY_ACCESS_PERIODS))
