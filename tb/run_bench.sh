@@ -4,7 +4,12 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+period=${PERIOD_NS:-7.692}
+if ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+  echo "run_bench: PERIOD_NS must be a clk period in ns, not '$period'"
+  exit 1
+fi
+build=build/tb/period_$period
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 tests=$(grep -o '"+test=[a-z_]*"' design.json | sed 's/"+test=\(.*\)"/\1/')
 if [ $# -gt 0 ]; then
@@ -17,7 +22,7 @@ fi
 mkdir -p $build/logs
 
 # Build the bench like the sign-off check does
-echo "run_bench: building"
+echo "run_bench: building in $build, clk period $period ns"
 start=$(date +%s)
 verilator --binary --timing -Wno-fatal --top-module sliven_tb -j 3 -Mdir $build/obj \
   +define+FUNCTIONAL \
@@ -38,7 +43,7 @@ failed=0
 total=0
 for test in $tests; do
   start=$(date +%s.%N)
-  timeout 300 $build/obj/Vsliven_tb +test=$test +period_ns=7.692 > $build/logs/$test.log 2>&1
+  timeout 300 $build/obj/Vsliven_tb +test=$test +period_ns=$period > $build/logs/$test.log 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -E "^BENCH (PASS|FAIL)" $build/logs/$test.log | tail -1)
@@ -50,5 +55,5 @@ for test in $tests; do
   fi
   grep "^FIGURE" $build/logs/$test.log | sed "s/^/run_bench:   /"
 done
-printf "run_bench: %d failed, %.1f s in all\n" $failed $total
+printf "run_bench: %d failed at %s ns, %.1f s in all\n" $failed $period $total
 [ $failed -eq 0 ]

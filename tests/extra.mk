@@ -2,7 +2,7 @@
 
 EXTRA_DIR := build/extra
 
-.PHONY: status-faults status-faults-selftest
+.PHONY: status-faults status-faults-selftest bench-period
 
 # Apply each wrong version of the status clear to a copy of the RTL. The sign-off testbench must pass the
 # unchanged RTL and fail every copy in at least one of the runs named.
@@ -12,6 +12,13 @@ FAULT_RUNS ?= registers ring_stop
 status-faults:
 	tests/faults/check_faults.sh "$(FAULT_PATCHES)" $(EXTRA_DIR)/faults "$(FAULT_RUNS)" \
 	  "$(call SIM_FOUR_STATE,%s,sliven_tb)"
+
+# Run the twelve sign-off runs of the testbench at another clk period, in a build folder of its own. Sign-off keeps
+# its own period.
+BENCH_PERIOD_NS ?= 6.667
+
+bench-period:
+	PERIOD_NS=$(BENCH_PERIOD_NS) tb/run_bench.sh
 
 # Survivor probes over every run of both testbenches. Each probe counts the condition under which its
 # survivor would reach a port, and the check fails if one is ever seen or never exercised.
