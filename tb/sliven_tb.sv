@@ -17,13 +17,15 @@ module sliven_tb;
   localparam int MISS_SLACK = 64;
   localparam logic [12:0] EMPTY = 13'h1000;
   localparam int RING_RESET_CYCLES = 4;
-  localparam int HANDSHAKE_CYCLES = 42;
 
   string test_name = "workload";
   real clk_period_ns = 7.692;
+  real clk_high_ns = 3.846;
+  real clk_low_ns = 3.846;
   real ring_period_ns = 40.0;
   real ring_phase = 0.37;
   int core_reset_cycles = 21;
+  int handshake_cycles = 42;
   int errors = 0;
   int reported = 0;
 
@@ -35,9 +37,24 @@ module sliven_tb;
   bit ring_run = 1;
   longint cycle = 0;
 
-  always begin
-    #(clk_period_ns / 2.0);
-    if (clk_run || clk) clk = ~clk;
+  // Take the clk period in whole picoseconds and split it into two phases of whole picoseconds. The simulator
+  // rounds every delay to its precision, so two halves of 6.667 ns would each round up to a period of 6.668 ns,
+  // and a prediction 20,000 clocks ahead would miss its edge by 20 ns.
+  function automatic void set_period();
+    longint period_ps;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    period_ps = longint'(clk_period_ns * 1000.0);
+    clk_period_ns = real'(period_ps) / 1000.0;
+    clk_high_ns = real'(period_ps / 2) / 1000.0;
+    clk_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+  endfunction
+
+  initial begin
+    set_period();
+    forever begin
+      #(clk ? clk_high_ns : clk_low_ns);
+      if (clk_run || clk) clk = ~clk;
+    end
   end
 
   initial begin
@@ -478,6 +495,11 @@ module sliven_tb;
 
   // Timing helpers
 
+  // Count the clk edges that cover a time given in ring clocks
+  function automatic int clk_edges(input real ns);
+    return int'($ceil(ns / clk_period_ns - 0.001));
+  endfunction
+
   task automatic wait_until(input longint edge_number);
     while (cycle < edge_number) @(posedge clk);
   endtask
@@ -610,17 +632,33 @@ module sliven_tb;
     return first + ring_period_ns * (edge_number - 1);
   endfunction
 
-  // Find the first start from earliest on whose TUSER comes 1 to 8.7 ns after a ring edge. The copy request then
-  // rises well clear of the next ring edge, so that every frame freezes the staging at the same ring edge.
+  // Time at which copy_request rises, two clk edges after the TUSER edge (the port register and frame_start)
+  function automatic real request_ns(input longint start);
+    return tuser_ns(start) + 2.0 * clk_period_ns;
+  endfunction
+
+  // Find the first start from earliest on whose copy request rises within half a clk period of the middle of a ring
+  // period. The request is then sampled half a ring period clear of either ring edge at every clk period, so that
+  // every frame freezes the staging at the same ring edge.
   function automatic longint phased_start(input longint earliest);
     real phase;
     for (longint start = earliest; start < earliest + 16; start++) begin
-      phase = tuser_ns(start) - ring_edge_ns;
+      phase = request_ns(start) - ring_edge_ns;
       phase = phase - ring_period_ns * $floor(phase / ring_period_ns);
-      if (phase >= 1.0 && phase < 1.0 + clk_period_ns) return start;
+      if (phase >= (ring_period_ns - clk_period_ns) / 2.0 && phase < (ring_period_ns + clk_period_ns) / 2.0)
+        return start;
     end
-    fail($sformatf("no start from cycle %0d has its TUSER at the wanted ring phase", earliest));
+    fail($sformatf("no start from cycle %0d has its copy request at the wanted ring phase", earliest));
     return earliest;
+  endfunction
+
+  // Number the ring edge after the TUSER of start at which a write close first finds the freeze. The ring side
+  // samples the request at the first ring edge after it rises, passes it through the second synchronizer stage and
+  // sets the freeze register at the edges after that, and the next edge sees the freeze.
+  function automatic int freeze_edge(input longint start);
+    int sampled;
+    sampled = 1 + int'($ceil((request_ns(start) - ring_edge_after(start, 1)) / ring_period_ns));
+    return sampled + 3;
   endfunction
 
   // Send writes one idle byte apart, the first closing at ring edge first_close after the TUSER of start
@@ -691,9 +729,16 @@ module sliven_tb;
   // Bring both domains out of reset
 
   task automatic start_up();
+    realtime first_ns;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    repeat (8) @(posedge clk);
+    @(posedge clk);
+    first_ns = $realtime;
+    repeat (7) @(posedge clk);
+
+    // Check that clk runs at exactly the period that the bench predicts from
+    if ($realtime - first_ns > 7 * clk_period_ns + 0.0005 || $realtime - first_ns < 7 * clk_period_ns - 0.0005)
+      fail($sformatf("7 clk periods took %.3f ns, not %.3f ns", $realtime - first_ns, 7 * clk_period_ns));
     ring_cycles(6);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
@@ -992,16 +1037,16 @@ module sliven_tb;
     fork
       u_ring.traffic(100000);
       begin
-        for (int offset = 0; offset < HANDSHAKE_CYCLES; offset++) begin
+        for (int offset = 0; offset < handshake_cycles; offset++) begin
           wait_until(frame_start[index] + offset - 1);
           core_reset(core_reset_cycles, first_edge);
-          if (offset < HANDSHAKE_CYCLES - 1) index = schedule("f8b", 8, first_edge, P_FULL, 1);
+          if (offset < handshake_cycles - 1) index = schedule("f8b", 8, first_edge, P_FULL, 1);
         end
         u_ring.abort = 1;
       end
     join
     u_ring.abort = 0;
-    $display("core reset swept over %0d clocks of the copy handshake", HANDSHAKE_CYCLES);
+    $display("core reset swept over %0d clocks of the copy handshake", handshake_cycles);
 
     // Keep sending the last cut frame, whose pixels the core must ignore without a start of frame
     frame_stop[index] = line_start(index, 3);
@@ -1069,8 +1114,9 @@ module sliven_tb;
     ring_cycles(8);
     check_status(8'h01, 8'h01, "after a ring reset across a start of frame");
 
-    // Start a minimum ring reset before the request is seen, and inside the freeze
-    offsets = '{-6, 16};
+    // Start a minimum ring reset a ring clock before the TUSER, before the request is seen, and three ring clocks
+    // after it, inside the freeze
+    offsets = '{-clk_edges(ring_period_ns), clk_edges(3 * ring_period_ns)};
     for (int step = 0; step < 2; step++) begin
       frozen[step + 1] = (step % 2 == 0) ? "even" : "odd";
       write_params(frozen[step + 1]);
@@ -1137,12 +1183,12 @@ module sliven_tb;
     before_frame(start);
     slot = expect_output(third, "reset", "reset_boost", "odd");
 
-    // Assert the ring reset 1 to 24 clocks before the start of frame, with traffic for other nodes on the ring,
-    // and release it after the start of frame while pixels arrive
+    // Assert the ring reset up to four and a half ring clocks before the start of frame, with traffic for other
+    // nodes on the ring, and release it after the start of frame while pixels arrive
     fork
       u_ring.traffic(100000);
       begin
-        wait_until(start - 8 - $urandom % 16);
+        wait_until(start - clk_edges(1.5 * ring_period_ns) - $urandom % clk_edges(3 * ring_period_ns));
         ring_reset(RING_RESET_CYCLES);
       end
     join
@@ -1307,18 +1353,17 @@ module sliven_tb;
           fail($sformatf("no case holds the tables predicted for frame %0d", index));
 
         // The first write of the last step closes in the clock that raises the freeze, so either frame may take it
-        first_close = step - 1;
+        position = step - 5;
+        first_close = freeze_edge(start) + position;
         if (step == 4)
           slot[5 * sweep + step] = expect_output(index, intended[5 * sweep + step], case_of(u_ring.staging, names));
         else
           slot[5 * sweep + step] = expect_output(index, intended[5 * sweep + step]);
 
         wait_until(start - 60);
+        // Place the burst from the ring edge that first sees the freeze. The ports cannot show that edge, and the
+        // losses on release 1.0 fall where this places them.
         late_burst(start, first_close, 3, addresses[sweep], values);
-        // The request crosses two synchronizer stages and the freeze register, so at this phase the freeze
-        // rises at the fourth ring edge after the TUSER. The ports cannot show it, and the losses on
-        // release 1.0 fall where this places them.
-        position = first_close - 4;
 
         // Read every write back once the freeze is over, and the status
         ring_cycles(8);
@@ -1362,7 +1407,7 @@ module sliven_tb;
     after_first[8'h80] = 8'h30;
     void'(expect_output(index, case_of(after_first, names)));
     wait_until(start - 60);
-    long_burst(start, -1);
+    long_burst(start, freeze_edge(start) - 5);
     ring_cycles(8);
     u_ring.read(8'h80, data);
     if (data !== 8'h30) fail($sformatf("write to 80 before the five-byte frame reads %02h", data));
@@ -1427,7 +1472,7 @@ module sliven_tb;
     addresses = '{8'h80, 8'h80, 8'h00};
     values = '{8'h55, 8'h20, 8'h00};
     wait_until(frame_start[first] - 60);
-    late_burst(frame_start[first], 5, 2, addresses, values);
+    late_burst(frame_start[first], freeze_edge(frame_start[first]) + 1, 2, addresses, values);
     ring_cycles(8);
     u_ring.read(8'h80, data);
     check_status(8'h00, 8'h07, "after two writes to one register across the freeze");
@@ -1641,8 +1686,8 @@ module sliven_tb;
     index = schedule("f8a", 8, start, P_FULL, 1);
     wait_until(start - 60);
 
-    // The freeze rises at the fourth ring edge after the TUSER, as in late_writes
-    late_burst(start, position - 1, 3, addresses, values);
+    // Close the status frame, second in the burst, at the given ring clock from the freeze
+    late_burst(start, freeze_edge(start) + position - 5, 3, addresses, values);
     ring_cycles(8);
     status_is(value[2] ? 0 : 1, "after the burst");
     read_case_registers();
@@ -1717,7 +1762,7 @@ module sliven_tb;
     void'(expect_output(index, "odd"));
     wait_until(start - 60);
     values = '{8'hFF, 8'h00, 8'hFB, 8'h04, 8'hFF, 8'h00, 8'hFB, 8'h04, 8'hFF, 8'h00, 8'hFB, 8'h04};
-    #(ring_edge_after(start, -6) + 1.0 - $realtime);
+    #(ring_edge_after(start, freeze_edge(start) - 10) + 1.0 - $realtime);
     foreach (values[i]) u_ring.write(8'h05, values[i]);
     ring_cycles(8);
     status_is(0, "after status frames across the copy");
@@ -1837,10 +1882,16 @@ module sliven_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
-    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    set_period();
     $display("test %s, clk period %.3f ns, ring period %.1f ns, %0d lanes", test_name, clk_period_ns, ring_period_ns,
              LANES);
+
+    // Hold rst_n for the specification's four ring clocks unless told otherwise. The core sees the acknowledge of a
+    // copy low at most seven ring clocks and four clk edges after the TUSER edge, and the sweep goes one edge past.
+    core_reset_cycles = clk_edges(RING_RESET_CYCLES * ring_period_ns);
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    handshake_cycles = clk_edges(7 * ring_period_ns) + 5;
+    $display("rst_n held %0d clk periods, handshake sweep over %0d clk edges", core_reset_cycles, handshake_cycles);
     if (test_name != "random_start") start_up();
     case (test_name)
       "workload": test_workload();
