@@ -1,17 +1,19 @@
-# Extra testbench and wrong versions of the status clear
+# Extra testbench, known ring faults and the bench at another period
 
 EXTRA_DIR := build/extra
 
 .PHONY: status-faults status-faults-selftest bench-period
 
-# Apply each wrong version of the status clear to a copy of the RTL. The sign-off testbench must pass the
-# unchanged RTL and fail every copy in at least one of the runs named.
+# Apply each known fault of the ring side to a copy of the RTL: release 1.0's late-write buffer of one entry and
+# two wrong versions of the status clear. The sign-off testbench must pass the unchanged RTL and fail every copy in
+# at least one of the runs named, at the clk period given.
 FAULT_PATCHES := $(sort $(wildcard tests/faults/*.patch))
 FAULT_RUNS ?= registers ring_stop
+FAULT_PERIOD_NS ?= 7.692
 
 status-faults:
-	tests/faults/check_faults.sh "$(FAULT_PATCHES)" $(EXTRA_DIR)/faults "$(FAULT_RUNS)" \
-	  "$(call SIM_FOUR_STATE,%s,sliven_tb)"
+	FAULT_PERIOD_NS=$(FAULT_PERIOD_NS) tests/faults/check_faults.sh "$(FAULT_PATCHES)" \
+	  $(EXTRA_DIR)/faults_$(FAULT_PERIOD_NS) "$(FAULT_RUNS)" "$(call SIM_FOUR_STATE,%s,sliven_tb)"
 
 # Run the twelve sign-off runs of the testbench at another clk period, in a build folder of its own. Sign-off keeps
 # its own period.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Wrong versions of the status clear
+# Known faults of the ring side
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -7,18 +7,25 @@ cd "$(dirname "$0")/../.."
 if [ $# -ne 4 ]; then
   echo "usage: tests/faults/check_faults.sh PATCHES OUT_DIR RUNS SIMULATE" >&2
   echo "  SIMULATE runs the locked testbench on the file list given as %s" >&2
+  echo "  FAULT_PERIOD_NS sets the clk period of every run (7.692 by default)" >&2
   exit 2
 fi
 patches=$1
 out=$2
 runs=$3
 simulate=$4
+period=${FAULT_PERIOD_NS:-7.692}
+if ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+  echo "faults: FAULT_PERIOD_NS must be a clk period in ns, not '$period'"
+  exit 1
+fi
 if [ -z "$patches" ] || [ -z "$runs" ]; then
   echo "faults: no patch or no run named"
   exit 1
 fi
 rm -rf $out
 mkdir -p $out
+echo "faults: clk period $period ns, runs $(echo $runs), results in $out"
 
 # List a copy of the design, the kit's models and the locked testbench
 file_list() {
@@ -31,11 +38,11 @@ run_test() {
   local test=$2
   local log=$out/$copy/$test.log
   local start=$(date +%s)
-  timeout 900 ${simulate//%s/$out/$copy/files.f} +test=$test +period_ns=7.692 > $log 2>&1
+  timeout 900 ${simulate//%s/$out/$copy/files.f} +test=$test +period_ns=$period > $log 2>&1
   local status=$?
   local seconds=$(( $(date +%s) - start ))
   local verdict
-  if ! grep -q "^test $test, clk period" $log || ! grep -qE "^test $test: .* errors at cycle" $log; then
+  if ! grep -q "^test $test, clk period $(printf %.3f $period) ns" $log || ! grep -qE "^test $test: .* errors at cycle" $log; then
     verdict=broken
   elif [ $status -eq 0 ] && [ "$(grep -E '^BENCH (PASS|FAIL)' $log | tail -1)" = "BENCH PASS" ] \
     && ! grep -q "BENCH FAIL" $log; then
@@ -120,4 +127,4 @@ if [ $failed -ne 0 ]; then
   echo "FAULTS FAIL, $failed problems"
   exit 1
 fi
-echo "FAULTS PASS, the unchanged RTL passes $(echo $runs) and the bench fails each of $(echo $patches | wc -w) wrong versions"
+echo "FAULTS PASS at $period ns, the unchanged RTL passes $(echo $runs) and the bench fails each of $(echo $patches | wc -w) wrong versions"
