@@ -281,6 +281,19 @@ is missed, the frame keeps the previous frame's values, and every write so
 far meets the next copy that lands. Writes land in the order in which they
 arrived, so of two writes to one register the later one is kept.
 
+Which ring edge starts the freeze depends on both clock periods. The core
+raises ``copy_request`` at the second ``clk`` edge after the edge that samples
+the TUSER, the ring side samples it at the next rising edge of ``ring_clk``,
+and the freeze starts two ring clocks later. With a core period T and the
+TUSER sampled t ns before a rising edge of ``ring_clk``, the freeze therefore
+starts at the third ring edge after the TUSER if t is more than 2T, and at the
+fourth if t is less. 2T is 15.4 ns at 7.692 ns and 13.3 ns at 6.667 ns. The
+release comes four ring clocks after the freeze starts at every core period
+below 13.3 ns, because the core drops its request within three of its clocks
+of the acknowledge. If the request rises within the setup and hold window of
+a ring edge, either edge can sample it, and a write that closes at the edge
+between the two possible starts can meet either frame.
+
 A staging bank decodes the write address in the ring clock in which a write
 lands and again in the next one, so writes land at most one every two ring
 clocks. These rules hold in every release:
