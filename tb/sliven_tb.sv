@@ -1116,7 +1116,8 @@ module sliven_tb;
 
     // Start a minimum ring reset a ring clock before the TUSER, before the request is seen, and three ring clocks
     // after it, inside the freeze
-    offsets = '{-clk_edges(ring_period_ns), clk_edges(3 * ring_period_ns)};
+    offsets[0] = -clk_edges(ring_period_ns);
+    offsets[1] = clk_edges(3 * ring_period_ns);
     for (int step = 0; step < 2; step++) begin
       frozen[step + 1] = (step % 2 == 0) ? "even" : "odd";
       write_params(frozen[step + 1]);
