@@ -39,12 +39,14 @@ step transpose-test make transpose-test
 step transpose-test-selftest make transpose-test-selftest
 
 # The testbench and its mutants run beside the layout flow, and so do the
-# wrong versions of the status clear and the survivor probes.
+# known ring faults, the survivor probes and the twelve runs at 6.667 ns.
 step bench signoff_run --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-bench &
 bench_job=$!
 ( step status-faults make status-faults; step status-faults-selftest make status-faults-selftest
   step extra-probe make extra-probe ) &
 extra_job=$!
+step bench-6.667 make bench-period BENCH_PERIOD_NS=6.667 &
+period_job=$!
 
 step synthesis make synth
 step gating make gating-final GATING_NETLIST=build/synth/sliven_wts.v
@@ -79,6 +81,7 @@ step equivalence-layout-selftest make equiv-layout-selftest
 
 wait $bench_job
 wait $extra_job
+wait $period_job
 
 passed=$(grep -l pass build/ci/*.result | wc -l)
 failed=$(grep -l fail build/ci/*.result | wc -l)
