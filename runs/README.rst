@@ -216,6 +216,18 @@ before the clock tree. Overflow is in global-route tracks.
      - 0, with the extra rules
      - 72.25% utilization
      - r15_release_1_4_idle_power.rst
+   * - r16
+     - 68aa3a4 (study), 2d725e5 (testbench), 9b96a5a (bench check)
+     - release 1.4's routed layout timed at 6.667 ns; the unchanged RTL
+       synthesized at 6.667 ns and taken to global route in release 1.4's
+       floorplan (trial); testbench at 6.25 to 7.692 ns
+     - -0.846 routed; trial -0.670 placed, -6.814 at global route
+     - -530.3 routed; trial -782.9
+     - +0.090 (fast, unchanged)
+     - trial 2,876 (global route)
+     - not run
+     - trial 1,841,903 um2 of cells, 72.8% utilization
+     - r16_speed_grade_study.rst
 
 CI (``scripts/ci.sh`` in a clean clone with an empty home) takes the
 full-size design from the RTL to the checked GDS, with the bench, coverage,
