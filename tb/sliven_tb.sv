@@ -495,7 +495,7 @@ module sliven_tb;
 
   // Timing helpers
 
-  // Count the clk edges that cover a time given in ring clocks
+  // Count the clk edges that cover a time in ns
   function automatic int clk_edges(input real ns);
     return int'($ceil(ns / clk_period_ns - 0.001));
   endfunction
