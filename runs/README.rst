@@ -258,7 +258,9 @@ record run of r14. Both clean clones built the same release 1.4
 ``final.def`` as the one signed off (MD5 efb128d0...). With the new clock
 tree and the ECO stage (run r15), CI passed 31 steps at 6906432 in about 21
 minutes beside the release run, and built the same ``final.def`` as the one
-signed off (MD5 8934953d...).
+signed off (MD5 8934953d...). With the testbench's twelve runs at 6.667 ns
+added beside sign-off's bench (run r16), CI passed 32 steps at 658a641 in
+about 19 minutes, alone on the machine, and built the same ``final.def``.
 
 Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
 the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``

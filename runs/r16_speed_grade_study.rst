@@ -767,8 +767,11 @@ Power at 6.667 ns
 ``make study-power STUDY_RELEASE=build`` runs ``make power`` on release
 1.4's final layout with ``POWER_PERIOD_NS=6.667`` and the study's
 constraints, and ``make study-power-release-period`` the same at 7.692 ns
-into its own folder. The bench's loads are the same clock for clock, so the
-activity per clock is the same. Standard cells, mW:
+into its own folder, both at 10aa57e with the new testbench and one after
+the other, since both rebuild the same stamps. The bench's loads are the
+same clock for clock, so the activity per clock is the same, and at
+7.692 ns the figures equal those of run r15 byte for byte. Standard cells,
+mW:
 
 .. list-table::
    :header-rows: 1
@@ -785,9 +788,9 @@ activity per clock is the same. Standard cells, mW:
      - 37.96 (42.5%)
    * - typical, kit's
      - 6.667
-     - 103.08
+     - 103.09
      - 14.40 (14.0%)
-     - 43.80 (42.5%)
+     - 43.77 (42.5%)
    * - slow, kit's
      - 7.692
      - 73.88
@@ -795,9 +798,9 @@ activity per clock is the same. Standard cells, mW:
      - 31.26 (42.3%)
    * - slow, kit's
      - 6.667
-     - 85.18
+     - 85.19
      - 11.67 (13.7%)
-     - 36.05 (42.3%)
+     - 36.03 (42.3%)
    * - typical, sign-off's
      - 7.692
      - 87.28
@@ -805,16 +808,15 @@ activity per clock is the same. Standard cells, mW:
      - 37.20 (42.6%)
    * - typical, sign-off's
      - 6.667
-     - 100.65
+     - 100.67
      - 14.24 (14.1%)
-     - 42.92 (42.6%)
+     - 42.89 (42.6%)
 
 Switching power rises 1.153 times, the ratio of the periods; leakage does
 not move, and idle rises slightly less because the ring domain keeps its
 25 MHz. Both ratios stay inside the specification's limits (idle at most
 15%, half rate at most 60%). The SRAMs add 10.91 mW at full load at
-typical (9.46 mW at 7.692 ns). At 6.667 ns the simulator rounds each half
-period to 1 ps, so these runs clock at 6.668 ns.
+typical (9.46 mW at 7.692 ns).
 
 What only RTL changes can fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
