@@ -568,7 +568,8 @@ four-state simulator at 7.692 and 6.667 ns, and counts every access inside
 the load window (36,164 clocks). Slots follow the line buffer's own slot
 counter; between bands, where it stops, the 16-clock grid runs on, so 1,614
 of the 2,260 whole slots are the design's. The counts are the same at both
-periods, clock for clock.
+periods, clock for clock, and the same again with the new testbench at
+10aa57e.
 
 .. list-table::
    :header-rows: 1
