@@ -659,6 +659,104 @@ study-trial-report`` gives its figures.
      - +0.100 ns
      - -0.136 ns on 10 scan data pins of the line buffer
 
+Setup WNS, TNS (ns) and failing endpoints by unit at 6.667 ns, all paths, on
+release 1.4's own placement and global route (synthesized for 7.692 ns) and
+on the trial's, from the same runs as the next table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.4 placement
+     - Release 1.4 global route
+     - Trial placement
+     - Trial global route
+   * - forward row pass
+     - -0.618 / -25.4 / 86
+     - -0.531 / -15.1 / 65
+     - -0.151 / -1.4 / 22
+     - -2.641 / -141.6 / 122
+   * - forward transpose
+     - +0.351
+     - -0.115 / -0.4 / 6
+     - +0.342
+     - +0.383
+   * - forward column pass
+     - -0.640 / -32.0 / 114
+     - -0.706 / -32.3 / 112
+     - -0.189 / -1.0 / 20
+     - -0.422 / -5.3 / 45
+   * - forward transform control
+     - +0.589
+     - +0.283
+     - +0.557
+     - +0.562
+   * - dividers
+     - -0.360 / -48.6 / 435
+     - -0.715 / -168.8 / 655
+     - +0.034
+     - -0.356 / -0.5 / 2
+   * - gain lanes
+     - -0.595 / -33.5 / 128
+     - -0.655 / -40.8 / 159
+     - -0.294 / -2.1 / 19
+     - -0.575 / -6.7 / 33
+   * - inverse row pass
+     - -0.643 / -33.8 / 103
+     - -0.552 / -26.1 / 95
+     - -0.066 / -0.3 / 9
+     - -0.430 / -6.5 / 43
+   * - inverse transpose
+     - -0.241 / -7.8 / 101
+     - -0.494 / -67.4 / 419
+     - +0.153
+     - -0.196 / -0.9 / 18
+   * - inverse column pass
+     - -0.615 / -79.4 / 230
+     - -0.608 / -85.8 / 233
+     - -0.372 / -3.9 / 44
+     - -0.501 / -41.0 / 192
+   * - inverse transform control
+     - -0.249 / -13.7 / 113
+     - -0.511 / -44.0 / 120
+     - +0.201
+     - -0.089 / -0.7 / 17
+   * - overlap-add
+     - -0.653 / -133.9 / 302
+     - -0.778 / -198.1 / 474
+     - -0.651 / -124.3 / 192
+     - -0.597 / -108.0 / 200
+   * - block former
+     - -0.130 / -0.8 / 10
+     - -0.377 / -3.8 / 24
+     - -0.085 / -0.4 / 6
+     - -6.814 / -159.3 / 77
+   * - line buffer
+     - -0.671 / -156.9 / 240
+     - -0.801 / -158.6 / 240
+     - -0.670 / -156.3 / 240
+     - -0.665 / -146.9 / 243
+   * - reorder buffer
+     - -0.651 / -155.0 / 240
+     - -0.670 / -153.1 / 240
+     - -0.651 / -155.1 / 240
+     - -0.703 / -148.2 / 240
+   * - frame control
+     - +0.996
+     - +0.988
+     - +0.492
+     - -2.028 / -17.2 / 17
+   * - ring
+     - +5.984
+     - +5.908
+     - +5.988
+     - +5.956
+   * - design
+     - -0.671 / -720.8 / 2,102
+     - -0.801 / -994.4 / 2,842
+     - -0.670 / -444.8 / 792
+     - -6.814 / -782.9 / 1,249
+
 Setup slack by unit at 6.667 ns, without the paths that start at an SRAM's
 ``A_DOUT`` (they fail by 0.6 to 0.7 ns in every column), from the endpoint
 tables of ``make study-unit-slack STUDY_STAGE=place
