@@ -176,7 +176,10 @@ Its five survivors are those already described (``sliven_fdct.sv:159``,
 ``sliven_line_tracker.sv:269`` and ``sliven_gain_lanes.sv:191``). The runs
 took 56 s by sign-off's measure, with the fault runs and the bench at
 6.667 ns beside them, against 42 s in run r15; at 7.692 ns they run the same
-clocks as before.
+clocks as before. The same command at a494129 (``--out
+build/signoff-final-tb``), alone on the machine and after the last change to
+the testbench (a comment), passed the same five groups with the same
+coverage, score and survivors, its runs taking 46 s.
 
 Timing study at 150 MHz
 -----------------------
