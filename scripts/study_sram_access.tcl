@@ -63,8 +63,8 @@ foreach sram $srams {
 }
 
 # Turn the window back into the bench's clock count, which the probes count alike. The bench prints
-# the count times the nominal period, and the simulator rounds each half period to a picosecond
-# (6.667 ns runs at 6.668), so the probes' own times would drift from the window by clocks.
+# the window in whole ns, the count times the period cut to an integer, so it is rounded back to clocks
+# rather than compared with the probes' times.
 set first [expr {round($window(start) / $period) + 1}]
 set last [expr {round($window(end) / $period)}]
 foreach edge {start end} clock [list [expr {$first - 1}] $last] {
