@@ -13,11 +13,11 @@ ir_drop_pct = 3
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# core clock at the slow corner
+# core clock at the slow corner, 150 MHz
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 7.692
+period_ns = 6.667
 uncertainty_ns = [0.05, 0.23]
 
 # register ring, asynchronous to clk
@@ -102,7 +102,7 @@ max = 96
 figure = "die_area_um2"
 max = 5400000
 
-# full-load power on the sustained workload, a tenth below the 108.3 mW of releases 1.0 and 1.1
+# full-load power on the sustained workload: the 97.4 mW of releases 1.2 to 1.4 at 130 MHz, scaled to 150 MHz
 [[goal]]
 figure = "power_mw"
-max = 97.4
+max = 112.4
