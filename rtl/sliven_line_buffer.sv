@@ -319,6 +319,7 @@ module sliven_line_buffer
     .address(sram_address[0]),
     .write_data(write_data),
     .write_mask({64{1'b1}}),
+    .capture(read_capture[0]),
     .read_data(sram_data[0])
   );
 
@@ -329,6 +330,7 @@ module sliven_line_buffer
     .address(sram_address[1]),
     .write_data(write_data),
     .write_mask({64{1'b1}}),
+    .capture(read_capture[1]),
     .read_data(sram_data[1])
   );
 
@@ -339,6 +341,7 @@ module sliven_line_buffer
     .address(sram_address[2]),
     .write_data(write_data),
     .write_mask({64{1'b1}}),
+    .capture(read_capture[2]),
     .read_data(sram_data[2])
   );
 
@@ -349,6 +352,7 @@ module sliven_line_buffer
     .address(sram_address[3]),
     .write_data(write_data),
     .write_mask({64{1'b1}}),
+    .capture(read_capture[3]),
     .read_data(sram_data[3])
   );
 

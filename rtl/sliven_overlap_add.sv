@@ -465,6 +465,7 @@ module sliven_overlap_add
     .address(ps_address),
     .write_data(ps_write_data),
     .write_mask({64{1'b1}}),
+    .capture(read_capture[0]),
     .read_data(ps_read_data[0])
   );
 
@@ -475,6 +476,7 @@ module sliven_overlap_add
     .address(ps_address),
     .write_data(ps_write_data),
     .write_mask({64{1'b1}}),
+    .capture(read_capture[1]),
     .read_data(ps_read_data[1])
   );
 
@@ -485,6 +487,7 @@ module sliven_overlap_add
     .address(ps_address),
     .write_data(ps_write_data),
     .write_mask({64{1'b1}}),
+    .capture(read_capture[2]),
     .read_data(ps_read_data[2])
   );
 

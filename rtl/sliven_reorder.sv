@@ -320,6 +320,7 @@ module sliven_reorder
     .address(rb_address[0]),
     .write_data(rb_write_data),
     .write_mask(rb_write_mask),
+    .capture(read_capture[0]),
     .read_data(rb_read_data[0])
   );
 
@@ -330,6 +331,7 @@ module sliven_reorder
     .address(rb_address[1]),
     .write_data(rb_write_data),
     .write_mask(rb_write_mask),
+    .capture(read_capture[1]),
     .read_data(rb_read_data[1])
   );
 
@@ -340,6 +342,7 @@ module sliven_reorder
     .address(rb_address[2]),
     .write_data(rb_write_data),
     .write_mask(rb_write_mask),
+    .capture(read_capture[2]),
     .read_data(rb_read_data[2])
   );
 
@@ -350,6 +353,7 @@ module sliven_reorder
     .address(rb_address[3]),
     .write_data(rb_write_data),
     .write_mask(rb_write_mask),
+    .capture(read_capture[3]),
     .read_data(rb_read_data[3])
   );
 

@@ -7,6 +7,7 @@ module sliven_sram (
   input  logic [8:0]  address,
   input  logic [63:0] write_data,
   input  logic [63:0] write_mask,
+  input  logic        capture,
   output logic [63:0] read_data
 );
 
@@ -30,5 +31,15 @@ module sliven_sram (
     .A_BIST_DIN(64'd0),
     .A_BIST_BM(64'd0)
   );
+
+  // Two-clock read
+  // The read path is timed over two clocks, so A_DOUT must stay put through the clock after a read,
+  // and the read register (capture is its clock gate's enable) takes it at the second edge only.
+  logic read;
+
+  assign read = enable && !write;
+
+  idle_after_read: assert property (@(posedge clk) read |=> !enable);
+  capture_at_second_edge: assert property (@(posedge clk) capture |-> $past(read, 2));
 
 endmodule

@@ -14,6 +14,5 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 # Print the design with its package first, the kit's models, then the bench
 printf "%s\n" +define+FUNCTIONAL $rtl/sliven_pkg.sv $(ls $rtl/*.sv | grep -v sliven_pkg.sv) \
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  sim/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   "$@"

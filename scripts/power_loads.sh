@@ -69,7 +69,7 @@ layout=$out/layout/$(basename $layout)
 
 # List the RTL and the netlist, each with the kit's models and the bench
 models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+sim/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
 printf "%s\n" +define+FUNCTIONAL rtl/sliven_pkg.sv $(ls rtl/*.sv | grep -v sliven_pkg.sv) $models \
   tb/sliven_tb_ring.sv tb/sliven_tb.sv > $out/rtl.f
 printf "%s\n" +define+FUNCTIONAL rtl/sliven_pkg.sv $netlist $models tb/sliven_tb_ring.sv tb/sliven_tb.sv > $out/gate.f

@@ -21,8 +21,7 @@ mkdir -p $out
   ls $rtl/*.sv | grep -v sliven_pkg.sv
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "sim/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   echo "scripts/reset_check.sv"
 } > $out/files.f
 

@@ -40,7 +40,7 @@ awk -v count=$chain_count '
 
 # the netlist with the kit's cell and SRAM models
 printf "%s\n" +define+FUNCTIONAL $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  sim/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $netlist scripts/scan_shift.sv > $out/files.f
 
 echo "scan_shift: $netlist, $(paste -sd' ' $out/lengths.txt) flops a chain, log in $out/shift.log"

@@ -24,6 +24,8 @@ sdc = ["constraints/sliven_wts_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+# read data is unusable until the edge after the read, as at 150 MHz
+model = "sim/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
 
 # committed hand-off views, which make views writes again from the final layout
 [[rebuilt]]

@@ -28,8 +28,7 @@ verilator --binary --timing -Wno-fatal --top-module sliven_tb -j 3 -Mdir $build/
   +define+FUNCTIONAL \
   rtl/sliven_pkg.sv $(ls rtl/*.sv | grep -v sliven_pkg.sv) tb/sliven_tb_ring.sv tb/sliven_tb.sv \
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  sim/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   > $build/logs/build.log 2>&1
 if [ $? -ne 0 ]; then
   grep -m 20 "%Error" $build/logs/build.log
