@@ -24,7 +24,7 @@ export SDC_FUNC := $(FUNC_SDC)
 CTS_FROM := 7_stitch
 export CTS_INPUT := $(PNR_DIR)/$(CTS_FROM).odb
 
-.PHONY: floorplan scan macros pins pdn place stitch cts groute route gds drop-spares-selftest views views-selftest picture-final signoff own-checks early check-floorplan check-floorplan-selftest sram-read-flops congestion picture clean-pnr FORCE
+.PHONY: floorplan scan macros pins pdn place stitch cts groute route gds drop-spares-selftest views views-selftest picture-final signoff own-checks early check-floorplan check-floorplan-selftest congestion picture clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -300,10 +300,6 @@ check-floorplan-selftest: $(PNR_DIR)/7_stitch.odb
 	@grep -E '^FAIL  ($(SELFTEST_BOUNDS_FAILS))' $(PNR_DIR)/selftest_bounds.log
 	@test $$(grep -cE '^FAIL  ($(SELFTEST_BOUNDS_FAILS))' $(PNR_DIR)/selftest_bounds.log) -eq 5
 	@echo "selftest: the check failed this layout's outline, utilization, west column, core chain balance and chain domains against release 1.2's bounds"
-
-# SRAM read flops within reach of their pins
-sram-read-flops: $(PNR_DIR)/6_place.odb
-	DB=$(PNR_DIR)/6_place.odb $(PNR) scripts/sram_read_flops.tcl
 
 # global-route overflow of the placed design by tile
 congestion: $(PNR_DIR)/6_place.odb

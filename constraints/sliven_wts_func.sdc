@@ -1,7 +1,7 @@
 # Sliven-WTS functional mode
 
 # core clock
-create_clock -name clk -period 7.692 [get_ports clk]
+create_clock -name clk -period 6.667 [get_ports clk]
 set_clock_uncertainty -setup 0.23 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -43,16 +43,30 @@ set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
 
 # Both resets are asserted asynchronously and reach only their own synchronizer, whose output is timed in
 # its domain. Bound the wire to it by one period of its clock and leave the release to the synchronizer.
-set_max_delay 7.692 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 6.667 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
+# two-clock SRAM reads
+foreach memory {u_line_buffer.u_lb0 u_line_buffer.u_lb1 u_line_buffer.u_lb2 u_line_buffer.u_lb3
+                u_overlap_add.u_ps0 u_overlap_add.u_ps1 u_overlap_add.u_ps2
+                u_reorder.u_rb0 u_reorder.u_rb1 u_reorder.u_rb2 u_reorder.u_rb3} {
+  set read_clock [get_pins $memory.u_macro/A_CLK]
+  set read_data [get_pins $memory.u_macro/A_DOUT*]
+  # The macro's clock to output is longer than a period at the slow corner. Its read register takes A_DOUT
+  # at the second edge after the read, and the SRAM sees no access in the clock between, so that A_DOUT holds
+  # (both rules are asserted by the SRAM wrapper in simulation). Setup therefore has two periods.
+  set_multicycle_path 2 -setup -from $read_clock -through $read_data
+  # Hold stays at the launch edge, as for a one-period path.
+  set_multicycle_path 1 -hold -from $read_clock -through $read_data
+}
+
 # The two clocks are asynchronous. Every crossing ends in a synchronizer or in a staging field held
 # still by the copy handshake, so it is bounded by one core period instead of timed, and has no hold check.
-set_max_delay 7.692 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 7.692 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Hold the chain inputs still, because every scan mux selects D here and they carry nothing.

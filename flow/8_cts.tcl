@@ -10,62 +10,6 @@ read_both_corners
 read_db $::env(CTS_INPUT)
 read_sdc $::env(SDC_FUNC)
 set_layout_rules
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# find the clock pin of an instance on the timer's side
-proc clock_pin {inst pin} {
-  set name [string map {\\ {}} "[$inst getName]/$pin"]
-  foreach candidate [get_pins -of_objects [get_nets [[[$inst findITerm $pin] getNet] getName]]] {
-    if {[string map {\\ {}} [get_full_name $candidate]] eq $name} {
-      return $candidate
-    }
-  }
-  error "pin $name not found"
-}
-
-# hang each SRAM clock and its read bank's gate on one buffer
-# The read flops are those whose D pins load the SRAM's A_DOUT, and the gate
-# is the driver of their clock net. Sharing the last buffer keeps the skew
-# between the SRAM and its read flops out of the tight read path.
-set sram_buffers {}
-foreach sram [$block getInsts] {
-  if {[[$sram getMaster] getName] ne $SRAM_MASTER} {
-    continue
-  }
-  set gates {}
-  foreach iterm [$sram getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set flop_clock [[$load getInst] findITerm CLK]
-      if {$load eq $iterm || $flop_clock eq "NULL"} {
-        continue
-      }
-      foreach driver [[$flop_clock getNet] getITerms] {
-        if {[$driver isOutputSignal]} {
-          dict set gates [[$driver getInst] getName] [$driver getInst]
-        }
-      }
-    }
-  }
-  if {[dict size $gates] != 1} {
-    error "[$sram getName] has [dict size $gates] read gates"
-  }
-  set gate [lindex [dict values $gates] 0]
-  set sram_pin [$sram findITerm A_CLK]
-  set gate_pin [$gate findITerm CLK]
-  set x [expr {([lindex [$sram_pin getAvgXY] 1] + [lindex [$gate_pin getAvgXY] 1]) / 2.0 / $dbu}]
-  set y [expr {([lindex [$sram_pin getAvgXY] 2] + [lindex [$gate_pin getAvgXY] 2]) / 2.0 / $dbu}]
-  regexp {u_(lb|ps|rb)([0-9])} [$sram getName] -> group index
-  set name ${group}${index}_clock
-  insert_buffer -buffer_cell $SRAM_CLOCK_BUFFER -location [list $x $y] -buffer_name $name -net_name $name \
-    -load_pins [list [clock_pin $sram A_CLK] [clock_pin $gate CLK]]
-  lappend sram_buffers $name
-  puts [format "cts: %s drives %s and %s from (%.1f %.1f)" $name [$sram getName] [$gate getName] $x $y]
-}
-detailed_placement
 
 # Build both trees at the slow corner. Leaf clusters may span up to
 # CTS_CLUSTER_SPAN, which keeps the always-clocked part of the tree ahead of

@@ -117,7 +117,6 @@ set CTS_CLUSTER_SPAN 300
 # eight flops. Sign-off allows 150 ps at typical, and the routed tree stays
 # under that at the slow corner too.
 set CTS_MAX_SLEW 0.13
-set SRAM_CLOCK_BUFFER sg13g2_buf_8
 set HOLD_SLACK_MARGIN 0.1
 
 # routing
