@@ -50,7 +50,7 @@ Ports
    * - ``clk``
      - in
      -
-     - core clock, 130 MHz
+     - core clock, 150 MHz (130 MHz for release 1.4)
    * - ``rst_n``
      - in
      - async
@@ -415,8 +415,9 @@ Resets
      - Minimum length
      - What it does
    * - ``rst_n`` alone
-     - 4 ``ring_clk`` cycles (160 ns, 21 ``clk`` cycles), with ``ring_clk``
-       running
+     - 4 ``ring_clk`` cycles with margin for the ring clock's tolerance:
+       25 ``clk`` cycles (166.7 ns) at 150 MHz, 21 (161.5 ns) at 130 MHz,
+       with ``ring_clk`` running
      - clears the whole core domain: the frame in progress, the pipeline,
        the output and the active parameters, which return to the reset
        values. ``pix_out_*`` go low. The ring keeps running and keeps its
@@ -442,7 +443,9 @@ first frame after it gets its copy. After a shorter core reset the
 acknowledge can still stand, the core then raises no request, and the first
 frame keeps the reset values with ``copy_missed`` set (from a random start
 state, 9 of 24 seeds did so with a reset of 4 ``clk`` cycles, and none with
-21).
+21 at 130 MHz). At 150 MHz 24 ``clk`` cycles are 160.008 ns, only 8 ps over
+four ring periods, so a ring clock 100 ppm slow would end its fourth cycle
+after the reset. The minimum is therefore 25 ``clk`` cycles there.
 
 Both resets are asserted at once and released through two-stage
 synchronizers, so the logic leaves reset two edges of its clock after the pin

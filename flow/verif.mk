@@ -47,13 +47,15 @@ reset-check-selftest-overlap-add:
 	  || { echo "selftest: the check failed the overlap-add copy, but not on its assertions"; exit 1; }
 	@echo "selftest: the check failed the copy without the overlap-add's reset"
 
-# both resets at their minimum length from random start states, and a frame at the first core edge out of reset
+# both resets at their minimum length from random start states, and a frame at the first core edge out of reset,
+# with rst_n held the 25 clk periods that cover four ring clocks at 150 MHz with margin
 RANDOM_SEEDS ?= $(shell seq 1 24)
 RANDOM_SELFTEST_SEEDS ?= 1 2 3
-RANDOM_CORE_RESET_CYCLES ?= 21
+RANDOM_CORE_RESET_CYCLES ?= 25
+RANDOM_PERIOD_NS ?= 6.667
 
 reset-random:
-	scripts/reset_random.sh rtl $(VERIF_DIR)/reset_random $(RANDOM_CORE_RESET_CYCLES) "$(RANDOM_SEEDS)" \
+	RANDOM_PERIOD_NS=$(RANDOM_PERIOD_NS) scripts/reset_random.sh rtl $(VERIF_DIR)/reset_random $(RANDOM_CORE_RESET_CYCLES) "$(RANDOM_SEEDS)" \
 	  "$(call SIM_RANDOM_START,$(VERIF_DIR)/reset_random/files.f,sliven_tb,%s,sliven_wts,$(VERIF_DIR)/reset_random/cache)"
 
 # Let the ring reset leave the staging registers at their power-up values in a copy of the RTL. The first frame
@@ -65,7 +67,7 @@ reset-random-selftest:
 	@sed -i "s/pending_clear <= 1'b1;/pending_clear <= 1'b0;/" $(VERIF_DIR)/reset_random_selftest/rtl/sliven_ring.sv
 	@if cmp -s rtl/sliven_ring.sv $(VERIF_DIR)/reset_random_selftest/rtl/sliven_ring.sv; then \
 	  echo "selftest: no staging clear to remove"; exit 1; fi
-	@if scripts/reset_random.sh $(VERIF_DIR)/reset_random_selftest/rtl $(VERIF_DIR)/reset_random_selftest \
+	@if RANDOM_PERIOD_NS=$(RANDOM_PERIOD_NS) scripts/reset_random.sh $(VERIF_DIR)/reset_random_selftest/rtl $(VERIF_DIR)/reset_random_selftest \
 	  $(RANDOM_CORE_RESET_CYCLES) "$(RANDOM_SELFTEST_SEEDS)" \
 	  "$(call SIM_RANDOM_START,$(VERIF_DIR)/reset_random_selftest/files.f,sliven_tb,%s,sliven_wts,$(VERIF_DIR)/reset_random_selftest/cache)"; then \
 	  echo "selftest: the check passed a ring reset that leaves the staging registers"; exit 1; fi

@@ -4,9 +4,9 @@
 
 module sliven_reset_check;
 
-  localparam real CLK_PERIOD = 7.692;
+  localparam real CLK_PERIOD = 6.667;
   localparam real RING_PERIOD = 40.0;
-  localparam int CORE_RESET_CYCLES = 21;
+  localparam int CORE_RESET_CYCLES = 25;
   localparam int RING_RESET_CYCLES = 4;
   localparam int LINE = 1280;
   localparam int PERIOD = 1292;

@@ -14,6 +14,7 @@ out=$2
 core_cycles=$3
 seeds=$4
 simulate=$5
+period=${RANDOM_PERIOD_NS:-6.667}
 if [ -z "$seeds" ]; then
   echo "reset_random: no seeds"
   exit 1
@@ -25,7 +26,7 @@ rm -f $out/seed_*.log $out/seeds.txt
 scripts/bench_files.sh $rtl tb/sliven_tb_ring.sv tb/sliven_tb.sv > $out/files.f
 
 # Run the seeds one at a time, since each run keeps a helper thread beside its own
-echo "reset_random: $rtl with rst_n held $core_cycles clk periods, seeds $(echo $seeds), logs in $out"
+echo "reset_random: $rtl with rst_n held $core_cycles clk periods of $period ns, seeds $(echo $seeds), logs in $out"
 failed=0
 count=0
 total_start=$(date +%s)
@@ -36,7 +37,7 @@ for seed in $seeds; do
   # Spread the phase of ring_clk over the seeds. It stays under half a period, so that ring_clk rises four times
   # within the 160 ns of the ring reset from time zero.
   ring_phase=$(awk -v seed=$seed 'BEGIN { x = seed * 0.618034; printf "%.4f", (x - int(x)) * 0.5 }')
-  timeout 600 ${simulate//%s/$seed} +test=random_start +period_ns=7.692 +core_reset_cycles=$core_cycles \
+  timeout 600 ${simulate//%s/$seed} +test=random_start +period_ns=$period +core_reset_cycles=$core_cycles \
     +ring_phase=$ring_phase > $log 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
