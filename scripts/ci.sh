@@ -39,13 +39,13 @@ step transpose-test make transpose-test
 step transpose-test-selftest make transpose-test-selftest
 
 # The testbench and its mutants run beside the layout flow, and so do the
-# known ring faults, the survivor probes and the twelve runs at 6.667 ns.
+# known ring faults, the survivor probes and the twelve runs at 7.692 ns, release 1.4's clock.
 step bench signoff_run --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-bench &
 bench_job=$!
 ( step status-faults make status-faults; step status-faults-selftest make status-faults-selftest
   step extra-probe make extra-probe ) &
 extra_job=$!
-step bench-6.667 make bench-period BENCH_PERIOD_NS=6.667 &
+step bench-7.692 make bench-period BENCH_PERIOD_NS=7.692 &
 period_job=$!
 
 step synthesis make synth

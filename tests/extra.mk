@@ -9,7 +9,7 @@ EXTRA_DIR := build/extra
 # at least one of the runs named, at the clk period given.
 FAULT_PATCHES := $(sort $(wildcard tests/faults/*.patch))
 FAULT_RUNS ?= registers ring_stop
-FAULT_PERIOD_NS ?= 7.692
+FAULT_PERIOD_NS ?= 6.667
 
 status-faults:
 	FAULT_PERIOD_NS=$(FAULT_PERIOD_NS) tests/faults/check_faults.sh "$(FAULT_PATCHES)" \
@@ -17,7 +17,7 @@ status-faults:
 
 # Run the twelve sign-off runs of the testbench at another clk period, in a build folder of its own. Sign-off keeps
 # its own period.
-BENCH_PERIOD_NS ?= 6.667
+BENCH_PERIOD_NS ?= 7.692
 
 bench-period:
 	PERIOD_NS=$(BENCH_PERIOD_NS) tb/run_bench.sh
