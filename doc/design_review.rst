@@ -681,3 +681,86 @@ every fix.
        1.18 times the nominal extraction the next drive strength and routes
        its nets again.
      - the ECO stage's report and sign-off's electrical check (run r15)
+
+Release 2.0
+-----------
+
+Release 2.0 is a 150 MHz speed grade of release 1.4 in the same footprint,
+with the ports behaving clock for clock as before. Its plan was reviewed
+against the requirements, this specification, run record r16, the
+functional constraints, the proposed limits and the RTL of the line buffer,
+the reorder buffer and the transform passes. The reviewer ran nothing. The
+findings keep the numbers of that review with the prefix 2.0. The reviewer
+also found sound the power goal of 112.4 mW (97.4 mW scaled by 150/130),
+the multicycle of two for setup and one for hold, an ordinary band's four
+reads and four writes in 12 clocks of a slot, the partial sums' column 0
+read in clocks 4 to 7, the line buffer's release margin, a band depth of
+about 160 clocks against the 256-clock lead, the copy window and the port
+budgets at both periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 2.0-43
+     - With two-clock reads an SRAM must be idle in the clock after each
+       read. In the reorder buffer band k+2 writes the bank from which quad
+       k-1 is still read (at P = 1,292 from about 90 clocks before
+       S(4k+12) until line 3 has left at about S(4k+12) + 20), and a raster
+       read waits only for a write in its own clock, so a masked write
+       follows a read in the next clock in every band from band 3 on. In
+       the line buffer, rotations 1 to 4 select the SRAM by a bit of the
+       word index, so in the last band of a 12-line frame all eight reads
+       of a slot fall in one SRAM: 16 of 16 clocks, each read due before the
+       word index advances. Every frame of the locked testbench has 8 or 10
+       lines, so neither case is ever simulated.
+     - serious
+     - A reorder write is held one clock after a read of its SRAM. The line
+       buffer reads each word of a padded band once for both of its rows,
+       interleaves the rows of the two regions, and its writer holds a word
+       one clock after a read of the same SRAM. The specification gives the
+       worst slot of every SRAM at every rotation (section Two-clock SRAM
+       reads).
+     - the tall-frame testbench (``make tall-bench``: 12 and 40 lines at
+       P = 1,292 and at half rate), first run on release 1.4's RTL; the
+       SRAM wrapper's assertions in every simulation and the fault copies
+       that break each rule (``make sram-faults``)
+   * - 2.0-44
+     - The forward column pass's worst path at 6.667 ns runs from the
+       transpose's read index through the read multiplexer and the
+       butterfly (29 cells, -0.393 ns routed), ahead of any operand or
+       product register, and the inverse passes' paths start at operand
+       registers, so a stage on the operands would cut neither. The plan
+       also overstated the trial: four units still missed at its placement,
+       not two.
+     - serious
+     - Each pass's stage is placed from its own worst paths: the forward
+       transpose's leaving column is registered, and the inverse passes
+       register their products. The specification gives each pass's stage,
+       depth and flip-flop count (section Pipelining for 150 MHz).
+     - slack by unit of the 2.0 netlist at placement, global route and
+       sign-off, and the testbench's latency figure
+   * - 2.0-45
+     - The new stages take the core scan chains to about 1,080 flip-flops,
+       over the 1,000 that the floorplan check and the integration guide
+       hold, and no split of 16 pins without a chain across the clocks
+       meets 1,000.
+     - moderate
+     - The specification derives the bound from the 2.0 count, the
+       floorplan check holds it, and the integration guide gives the chip
+       the new lengths and shift time.
+     - the floorplan check in CI and the scan shift simulation
+   * - 2.0-46
+     - Four ring clocks are 160.0 ns and 24 core clocks at 6.667 ns are
+       160.008 ns, so with a ring clock 100 ppm slow the core reset ends
+       before the fourth ring clock.
+     - minor
+     - The core reset's minimum length is 25 core clocks (166.7 ns) at
+       150 MHz.
+     - an own reset test at that length, beside the locked testbench's
+       reset runs
