@@ -101,6 +101,42 @@ set ps0_box [[$block findInst [dict get $srams PS0]] getBBox]
 set ps2_box [[$block findInst [dict get $srams PS2]] getBBox]
 odb::dbBlockage_create $block [$ps0_box xMax] [$ps0_box yMax] [$ps2_box xMin] [$ps2_box yMax]
 
+# Fence the line-buffer channel for the upper SRAMs' interface
+# The channel between the line-buffer rows is open to the west, and the placer
+# fills it with whatever logic lies near, such as divider stages and staging
+# tables, whose wires then cross the lower SRAM row in the column gap. Only the
+# cells wired to LB0 and LB1 may stand in it. The clock and the shared tie
+# nets are left out, since they reach most of the design.
+set channel_cells {}
+foreach group {LB0 LB1} {
+  set sram [$block findInst [dict get $srams $group]]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "A_CLK" || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $sram} {
+        dict set channel_cells [$cell getName] $cell
+      }
+    }
+  }
+}
+set lb0_box [[$block findInst [dict get $srams LB0]] getBBox]
+set lb1_box [[$block findInst [dict get $srams LB1]] getBBox]
+set lb2_box [[$block findInst [dict get $srams LB2]] getBBox]
+set halo [expr {round($MACRO_HALO * $dbu)}]
+set channel_region [odb::dbRegion_create $block lb_channel]
+odb::dbBox_create $channel_region [$lb0_box xMin] [expr {[$lb2_box yMax] + $halo}] \
+  [$lb1_box xMax] [expr {[$lb0_box yMin] - $halo}]
+$channel_region setRegionType EXCLUSIVE
+set channel_group [odb::dbGroup_create $channel_region lb_channel]
+foreach cell [dict values $channel_cells] {
+  $channel_group addInst $cell
+}
+puts "macros: [dict size $channel_cells] cells wired to LB0 and LB1 fenced in the line-buffer channel"
+
 # Drop the row pieces that the SRAMs cut to the width of the gap beside them
 # No cell may stand there, and their rails would only bring the grid's via
 # stacks into the gap, where they take the vertical tracks that cross the band.
