@@ -10,6 +10,7 @@ LAYOUT_NETLIST := build/pnr/final_without_spares.v
 include tools/tools.mk
 include flow/verif.mk
 include tests/extra.mk
+include tests/tall.mk
 
 PNR_DIR := build/pnr
 FUNC_SDC := constraints/sliven_wts_func.sdc
