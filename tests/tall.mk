@@ -13,3 +13,10 @@ tall-cases:
 # Run every tall-frame run at the clk period given, in a build folder of its own
 tall-bench: tall-cases
 	PERIOD_NS=$(TALL_PERIOD_NS) TALL_CASES=$(TALL_CASES) tests/tall/run_tall.sh $(TALL_RUNS)
+
+# Give the bench a wrong expected pixel, an output delay off by one clock and an RTL copy whose line-buffer assertion
+# fires. It must fail each of them with the error that names it.
+.PHONY: tall-bench-selftest
+
+tall-bench-selftest: tall-cases
+	PERIOD_NS=$(TALL_PERIOD_NS) TALL_CASES=$(TALL_CASES) tests/tall/selftest.sh

@@ -13,8 +13,9 @@ rtl=${TALL_RTL:-rtl}
 build=${TALL_BUILD:-build/tall/period_$period}
 cases=${TALL_CASES:-build/tall/cases}
 plusargs=${TALL_PLUSARGS:-}
+logs=${TALL_LOGS:-$build/logs}
 tests=${*:-tall12 tall12_half tall40 tall40_half}
-mkdir -p $build/logs
+mkdir -p $build/logs $logs
 
 # Check the cases
 for folder in frames params expected; do
@@ -51,7 +52,7 @@ failed=0
 count=0
 for test in $tests; do
   count=$((count + 1))
-  log=$build/logs/$test.log
+  log=$logs/$test.log
   echo "tall_bench: $test at $period ns, log in $log"
   start=$(date +%s.%N)
   timeout 300 $binary +verilator+quiet +test=$test +period_ns=$period +cases=$cases $plusargs 2>&1 | tee $log \
