@@ -68,6 +68,11 @@ expect $work/latency/tall12.log "ERROR .*frame 0 pixel \(0, 0\) left at cycle ([
 expect $work/latency/tall12.log "^FIGURE timing_errors 46080$"
 expect $work/latency/tall12.log "^FIGURE pixels_differ 0$"
 
+# Set the watchdog to a cycle in the middle of the second frame
+run_bad watchdog PERIOD_NS=$period TALL_CASES=$cases TALL_PLUSARGS=+watchdog=40000
+expect $work/watchdog/tall12.log "ERROR .*watchdog: the run passed cycle 40000$"
+expect $work/watchdog/tall12.log "^FIGURE clocks 40001$"
+
 # Build a copy of the RTL whose line buffer never releases a word it read, so that the design's assertion fires at
 # the first word that is written a second time
 mkdir -p $work/rtl
@@ -86,4 +91,5 @@ if [ $failed -ne 0 ]; then
   echo "selftest: FAIL"
   exit 1
 fi
-echo "selftest: the bench failed one wrong expected pixel, an output delay off by one clock and a failed assertion"
+echo "selftest: the bench failed one wrong expected pixel, an output delay off by one clock, an early watchdog and a"
+echo "selftest: failed assertion"

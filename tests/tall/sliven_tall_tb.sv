@@ -328,8 +328,8 @@ module sliven_tall_tb;
                head_line / 4 - 1, quad_mismatches);
     if (head_line % 4 == 0) quad_mismatches = 0;
     if (head_line < frame_lines[head]) return;
-    $display("frame %0d output: %0d pixels checked, %0d differ from the model", head, frame_checked[head],
-             frame_mismatches[head]);
+    $display("frame %0d output: %0d pixels checked, %0d differ from the model of %s with %s", head,
+             frame_checked[head], frame_mismatches[head], frame_name[head], frame_params[head]);
     head_line = 0;
     head++;
   endfunction
@@ -445,6 +445,7 @@ module sliven_tall_tb;
     longint length;
     length = longint'(lines + BLANK_LINES) * period;
     deadline = cycle + 2 * 40000 + names.size() * length + longint'(LATENCY_LINES) * period + 10000;
+    void'($value$plusargs("watchdog=%d", deadline));
     $display("watchdog at cycle %0d", deadline);
     if (sets[0] != "reset") write_params(sets[0]);
     start = cycle + 300;
