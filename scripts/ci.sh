@@ -39,7 +39,8 @@ step transpose-test make transpose-test
 step transpose-test-selftest make transpose-test-selftest
 
 # The testbench and its mutants run beside the layout flow, and so do the
-# known ring faults, the survivor probes and the twelve runs at 7.692 ns, release 1.4's clock.
+# known ring faults, the survivor probes, the twelve runs at 7.692 ns (release
+# 1.4's clock) and the tall frames with their self-test.
 step bench signoff_run --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-bench &
 bench_job=$!
 ( step status-faults make status-faults; step status-faults-selftest make status-faults-selftest
@@ -47,6 +48,8 @@ bench_job=$!
 extra_job=$!
 step bench-7.692 make bench-period BENCH_PERIOD_NS=7.692 &
 period_job=$!
+( step tall-bench make tall-bench TALL_PERIOD_NS=6.667; step tall-bench-selftest make tall-bench-selftest TALL_PERIOD_NS=6.667 ) &
+tall_job=$!
 
 step synthesis make synth
 step gating make gating-final GATING_NETLIST=build/synth/sliven_wts.v
@@ -82,6 +85,7 @@ step equivalence-layout-selftest make equiv-layout-selftest
 wait $bench_job
 wait $extra_job
 wait $period_job
+wait $tall_job
 
 passed=$(grep -l pass build/ci/*.result | wc -l)
 failed=$(grep -l fail build/ci/*.result | wc -l)
