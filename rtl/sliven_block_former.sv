@@ -6,8 +6,9 @@ module sliven_block_former
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
-  input  logic [7:0]          column_load,
+  input  logic                column_valid,
   input  logic [47:0]         column_data,
+  input  logic [7:0]          column_load,
   input  logic                column_mirror,
   input  logic                block_start,
   input  logic [TAG_BITS-1:0] block_tag,
@@ -29,6 +30,21 @@ module sliven_block_former
   function automatic logic [47:0] reversed(input logic [47:0] columns);
     reversed = {columns[11:0], columns[23:12], columns[35:24], columns[47:36]};
   endfunction
+
+  // Register the new columns beside the rows
+  // This register, not the line buffer's read registers, drives the 16 row banks below.
+  logic        column_clk;
+  logic [47:0] columns;
+
+  sliven_clock_gate u_column_gate (
+    .clk(clk),
+    .enable(column_valid),
+    .test_enable(scan_en),
+    .gated_clk(column_clk)
+  );
+
+  always_ff @(posedge column_clk)
+    columns <= column_data;
 
   // Store the right half of each row and the left half it came after
   logic [47:0] right_columns [8];
@@ -56,11 +72,11 @@ module sliven_block_former
     logic [47:0] left;
 
     always_ff @(posedge right_clk)
-      right <= column_data;
+      right <= columns;
 
     // Mirror block 0's left half from its own right half
     always_ff @(posedge left_clk)
-      left <= column_mirror ? reversed(column_data) : right;
+      left <= column_mirror ? reversed(columns) : right;
 
     assign right_columns[y] = right;
     assign left_columns[y] = left;

@@ -27,13 +27,15 @@ module sliven_line_buffer
   output logic                busy
 );
 
-  // The former starts a block this many clocks into its slot. Row y's word lands by clock y + 6
-  // even when two writes delay the reads, and the next slot overwrites it no earlier than y + 19.
-  localparam int FORMER_START = 8;
+  // The former starts a block this many clocks into its slot, so row y must land in slot clocks 2y - 6
+  // to 2y + 8. A row lands 5 clocks after its event, so upper rows land by 2y + 7 with two writes in the
+  // way, and the closest lower row, row 6 of a padded band, lands no earlier than clock 7.
+  localparam int FORMER_START = 9;
 
   typedef struct packed {
     logic       valid;
     logic [2:0] row;
+    logic       fetch;
     logic       read;
     logic [1:0] sram;
     logic [2:0] mode;
@@ -68,6 +70,26 @@ module sliven_line_buffer
       3'd4: next_columns = leftover;
       default: next_columns = {leftover[11:0], leftover[23:12], leftover[35:24], leftover[47:36]};
     endcase
+  endfunction
+
+  // Order the row events of a slot, {fetch, row} at each position
+  // An ordinary band alternates upper and lower rows, which lie in different regions, so two reads of one
+  // SRAM are never adjacent. A padded band reads each word once for rows y and 7 - y, except that row 7
+  // reads its word again, because it may land only at step 15 of the block before, when row 0 must have.
+  function automatic logic [3:0] event_order(input logic [2:0] position, input logic padded);
+    if (!padded)
+      event_order = {1'b1, position[0], position[2], position[1]};
+    else
+      case (position)
+        3'd0: event_order = {1'b1, 3'd0};
+        3'd1: event_order = {1'b1, 3'd1};
+        3'd2: event_order = {1'b0, 3'd6};
+        3'd3: event_order = {1'b1, 3'd2};
+        3'd4: event_order = {1'b0, 3'd5};
+        3'd5: event_order = {1'b1, 3'd3};
+        3'd6: event_order = {1'b0, 3'd4};
+        default: event_order = {1'b1, 3'd7};
+      endcase
   endfunction
 
   // Register the input pixel
@@ -132,7 +154,6 @@ module sliven_line_buffer
   // Hold pixels 0 to 3 of the word
   // Pixel 4 goes to the SRAM straight from the input stage, in the clock after it arrives.
   logic [11:0] pixel_slot [4];
-  logic [63:0] write_data;
 
   for (genvar j = 0; j < 4; j++) begin : g_slot
     logic slot_clk;
@@ -151,8 +172,6 @@ module sliven_line_buffer
 
     assign pixel_slot[j] = value;
   end
-
-  assign write_data = {4'd0, pixel_data, pixel_slot[3], pixel_slot[2], pixel_slot[1], pixel_slot[0]};
 
   // Track the band
   logic       band_active;
@@ -178,19 +197,20 @@ module sliven_line_buffer
   assign lower_quad = band_bottom_pad ? previous_quad : band_index;
   assign slot_reads = slot_phase != 3'd4 && !read_word[8];
 
-  // Issue eight row events a slot
-  logic       event_pending;
-  logic       event_pending_next;
+  // Locate the event's word and the pixel writer's word
+  logic [2:0] event_position;
   logic [2:0] event_row;
+  logic       event_fetch;
+  logic       event_read;
   logic       event_upper;
   logic [1:0] event_line;
-  logic       event_go;
   logic [9:0] read_location;
   logic [1:0] read_sram;
   logic [9:0] write_location;
   logic [1:0] write_sram;
-  row_event_t event_now;
 
+  assign {event_fetch, event_row} = event_order(event_position, top_pad || bottom_pad);
+  assign event_read = event_fetch && slot_reads;
   assign event_upper = !event_row[2];
   assign event_line = event_row[1:0] ^ {2{event_upper ? top_pad : bottom_pad}};
   assign read_location = word_location({event_line, read_word[7:0]}, event_upper ? upper_rotation : lower_rotation);
@@ -198,12 +218,37 @@ module sliven_line_buffer
   assign write_location = word_location({pixel_line, line_word}, pixel_rotation);
   assign write_sram = {pixel_region, write_location[9]};
 
-  // Hold a read for a clock where a write takes its SRAM
-  assign event_go = event_pending && !(slot_reads && word_complete && read_sram == write_sram);
+  // Hold a write one clock where its SRAM reads in this clock
+  logic [3:0] sram_enable;
+  logic [3:0] sram_write;
+  logic [3:0] sram_read;
+  logic       write_go;
+  logic       write_hold;
+  logic       write_held;
+  logic [1:0] held_sram;
+  logic [3:0] write_next;
+
+  assign sram_read = sram_enable & ~sram_write;
+  assign write_hold = word_complete && sram_read[write_sram];
+  assign write_go = word_complete && !sram_read[write_sram];
+
+  always_comb begin
+    for (int x = 0; x < 4; x++)
+      write_next[x] = (write_go && write_sram == 2'(x)) || (write_held && held_sram == 2'(x));
+  end
+
+  // Issue eight row events a slot
+  // A read waits while its SRAM is written in the next clock or read in this one.
+  logic       event_pending;
+  logic       event_pending_next;
+  logic       event_go;
+  row_event_t event_now;
+
+  assign event_go = event_pending && !(event_read && (write_next[read_sram] || sram_read[read_sram]));
 
   always_comb begin
     event_pending_next = event_pending;
-    if (event_go && event_row == 3'd7)
+    if (event_go && event_position == 3'd7)
       event_pending_next = 1'b0;
     if (band_start || (band_active && slot_clock == 4'd15 && slot_index < 9'd320))
       event_pending_next = 1'b1;
@@ -212,7 +257,8 @@ module sliven_line_buffer
   always_comb begin
     event_now.valid = event_go;
     event_now.row = event_row;
-    event_now.read = slot_reads;
+    event_now.fetch = event_fetch;
+    event_now.read = event_read;
     event_now.sram = read_sram;
     event_now.mode = slot_phase;
     if (!slot_reads && slot_phase != 3'd4)
@@ -237,11 +283,11 @@ module sliven_line_buffer
       upper_rotation <= 3'd0;
       lower_rotation <= 3'd0;
       event_pending <= 1'b0;
-      event_row <= 3'd0;
+      event_position <= 3'd0;
     end else begin
       event_pending <= event_pending_next;
       if (event_go)
-        event_row <= event_row + 3'd1;
+        event_position <= event_position + 3'd1;
       if (band_start) begin
         band_active <= 1'b1;
         slot_index <= 9'd0;
@@ -256,7 +302,7 @@ module sliven_line_buffer
         lower_region <= lower_quad[0];
         upper_rotation <= quad_rotation(upper_quad);
         lower_rotation <= quad_rotation(lower_quad);
-        event_row <= 3'd0;
+        event_position <= 3'd0;
       end else if (band_active) begin
         slot_clock <= slot_clock + 4'd1;
         if (slot_clock == 4'd15) begin
@@ -270,9 +316,11 @@ module sliven_line_buffer
   end
 
   // Request the SRAMs, writes first
-  logic [3:0] sram_enable;
-  logic [3:0] sram_write;
+  // A read register takes its word at the second edge after the read, so settle and capture follow
+  // sram_read by one and two clocks.
+  logic [3:0] read_settle;
   logic [3:0] read_capture;
+  logic       write_from_hold;
   logic       address_load;
   logic       address_clk;
   logic [8:0] sram_address [4];
@@ -281,14 +329,23 @@ module sliven_line_buffer
     if (!rst_n) begin
       sram_enable <= 4'd0;
       sram_write <= 4'd0;
+      read_settle <= 4'd0;
       read_capture <= 4'd0;
+      write_held <= 1'b0;
+      held_sram <= 2'd0;
+      write_from_hold <= 1'b0;
       address_load <= 1'b0;
     end else begin
       for (int x = 0; x < 4; x++) begin
-        sram_write[x] <= word_complete && write_sram == 2'(x);
-        sram_enable[x] <= (word_complete && write_sram == 2'(x)) || (event_go && slot_reads && read_sram == 2'(x));
+        sram_write[x] <= write_next[x];
+        sram_enable[x] <= write_next[x] || (event_go && event_read && read_sram == 2'(x));
       end
-      read_capture <= sram_enable & ~sram_write;
+      read_settle <= sram_read;
+      read_capture <= read_settle;
+      write_held <= write_hold;
+      if (write_hold)
+        held_sram <= write_sram;
+      write_from_hold <= write_held;
       address_load <= position_next == 3'd4 || event_pending_next;
     end
   end
@@ -300,14 +357,33 @@ module sliven_line_buffer
     .gated_clk(address_clk)
   );
 
+  // Keep a held write's address until its write
   always_ff @(posedge address_clk) begin
     for (int x = 0; x < 4; x++) begin
       if (word_complete && write_sram == 2'(x))
         sram_address[x] <= write_location[8:0];
-      else
+      else if (event_go && event_read && read_sram == 2'(x))
         sram_address[x] <= read_location[8:0];
     end
   end
+
+  // Keep pixel 4 of a held word
+  // The next word's pixel 0 replaces it in the input stage in the clock before the held write.
+  logic        held_clk;
+  logic [11:0] held_pixel;
+  logic [63:0] write_data;
+
+  sliven_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(write_held),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk)
+    held_pixel <= pixel_data;
+
+  assign write_data = {4'd0, write_from_hold ? held_pixel : pixel_data, pixel_slot[3], pixel_slot[2], pixel_slot[1], pixel_slot[0]};
 
   // Connect the line-buffer SRAMs
   logic [63:0] sram_data [4];
@@ -378,27 +454,37 @@ module sliven_line_buffer
   end
 
   // Pipeline the row events
+  // An event's read data is in its read register in column_event, four clocks after the event.
   row_event_t access_event;
-  row_event_t data_event;
+  row_event_t settle_event;
+  row_event_t capture_event;
   row_event_t column_event;
-  logic [7:0] column_load;
   logic [7:0] leftover_load;
+  logic       column_valid;
+  logic [7:0] column_load;
+  logic       column_mirror;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_event <= '0;
-      data_event <= '0;
+      settle_event <= '0;
+      capture_event <= '0;
       column_event <= '0;
-      column_load <= 8'd0;
       leftover_load <= 8'd0;
+      column_valid <= 1'b0;
+      column_load <= 8'd0;
+      column_mirror <= 1'b0;
     end else begin
       access_event <= event_now;
-      data_event <= access_event;
-      column_event <= data_event;
+      settle_event <= access_event;
+      capture_event <= settle_event;
+      column_event <= capture_event;
       for (int y = 0; y < 8; y++) begin
-        column_load[y] <= data_event.valid && data_event.row == 3'(y);
-        leftover_load[y] <= data_event.valid && data_event.read && data_event.row == 3'(y);
+        leftover_load[y] <= capture_event.valid && capture_event.read && capture_event.row == 3'(y);
+        column_load[y] <= column_event.valid && column_event.row == 3'(y);
       end
+      column_valid <= capture_event.valid && capture_event.fetch;
+      column_mirror <= column_event.mirror;
     end
   end
 
@@ -458,9 +544,10 @@ module sliven_line_buffer
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .column_load(column_load),
+    .column_valid(column_valid),
     .column_data(column_data),
-    .column_mirror(column_event.mirror),
+    .column_load(column_load),
+    .column_mirror(column_mirror),
     .block_start(block_start),
     .block_tag(block_tag),
     .block_column(slot_index - 9'd1),
@@ -478,7 +565,14 @@ module sliven_line_buffer
     .busy(former_busy)
   );
 
-  assign busy = band_active || event_pending || access_event.valid || data_event.valid || column_event.valid || former_busy;
+  assign busy = band_active || event_pending || access_event.valid || settle_event.valid || capture_event.valid ||
+                column_event.valid || (|column_load) || former_busy;
+
+  // Check the slot and the pixel writer
+  // Every event must issue before the slot's word index moves on, and a held write must be alone.
+  events_in_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    band_active && slot_clock == 4'd15 && event_pending |-> event_go && event_position == 3'd7);
+  hold_alone: assert property (@(posedge clk) disable iff (!rst_n) !(write_held && word_complete));
 
   // Track released words for the assertion
   // Clear the tracking at every frame start too, because a partial last quad is written but never read.
@@ -497,7 +591,7 @@ module sliven_line_buffer
     end else if (frame_begins) begin
       word_held <= '0;
     end else begin
-      if (event_go && slot_reads && read_releases)
+      if (event_go && event_read && read_releases)
         word_held[read_index] <= 1'b0;
       if (word_complete)
         word_held[write_index] <= 1'b1;
