@@ -74,8 +74,9 @@ module sliven_line_buffer
 
   // Order the row events of a slot, {fetch, row} at each position
   // An ordinary band alternates upper and lower rows, which lie in different regions, so two reads of one
-  // SRAM are never adjacent. A padded band reads each word once for rows y and 7 - y, except that row 7
-  // reads its word again, because it may land only at step 15 of the block before, when row 0 must have.
+  // SRAM are never adjacent. A padded band fetches a word once for rows y and 7 - y, and the row without a
+  // fetch takes the columns of the event before it. Row 7 fetches its word again, because row 0 must land
+  // by step 15 of the block before and row 7 no earlier, which leaves one clock for both.
   function automatic logic [3:0] event_order(input logic [2:0] position, input logic padded);
     if (!padded)
       event_order = {1'b1, position[0], position[2], position[1]};
@@ -218,7 +219,7 @@ module sliven_line_buffer
   assign write_location = word_location({pixel_line, line_word}, pixel_rotation);
   assign write_sram = {pixel_region, write_location[9]};
 
-  // Hold a write one clock where its SRAM reads in this clock
+  // Delay a write by one clock where its SRAM is read in this clock
   logic [3:0] sram_enable;
   logic [3:0] sram_write;
   logic [3:0] sram_read;
