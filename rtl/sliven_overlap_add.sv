@@ -347,7 +347,9 @@ module sliven_overlap_add
   // partial-sum access sequencer
   // A read sequence fetches the four columns of the next block while rows 4 to 7 arrive, and a
   // write sequence stores the lower half as the sums of row 7 land. Both step through columns
-  // 3, 0, 1, 2, so column 3 leaves its read register before column 0 lands in the same SRAM.
+  // 3, 1, 0, 2. Columns 3 and 0 share an SRAM, and column 1 between them leaves that SRAM idle in
+  // the clock after each read, as the two-clock read needs. Column 3 leaves its read register
+  // before column 0 lands there.
   logic       write_start;
   logic       read_steps;
   logic       write_steps;
@@ -388,18 +390,21 @@ module sliven_overlap_add
 
   // place the column of this step
   always_comb begin
-    access_column = step - 2'd1;
+    access_column = 2'd0;
     access_position = sequence_position;
     access_word = sequence_word;
     case (step)
       2'd0: begin
+        access_column = 2'd3;
         access_word = sequence_word + 9'd1;
       end
-      2'd2: begin
+      2'd1: begin
+        access_column = 2'd1;
         access_position = sequence_position == 2'd2 ? 2'd0 : sequence_position + 2'd1;
         access_word = sequence_word + (sequence_position == 2'd2 ? 9'd1 : 9'd0);
       end
       2'd3: begin
+        access_column = 2'd2;
         access_position = sequence_position == 2'd0 ? 2'd2 : sequence_position - 2'd1;
         access_word = sequence_word + (sequence_position == 2'd0 ? 9'd0 : 9'd1);
       end
@@ -409,10 +414,13 @@ module sliven_overlap_add
   end
 
   // SRAM controls
+  // A read's data is taken at the second edge after the edge that samples it, because the
+  // read path is timed over two clocks.
   logic [2:0] ps_enable;
   logic       ps_write;
   logic [8:0] ps_address;
   logic       column0_read;
+  logic [2:0] read_settling;
   logic [2:0] read_capture;
   logic       column3_load;
 
@@ -422,18 +430,20 @@ module sliven_overlap_add
       ps_write <= 1'b0;
       ps_address <= '0;
       column0_read <= 1'b0;
+      read_settling <= '0;
       read_capture <= '0;
       column3_load <= 1'b0;
     end else begin
       for (int position = 0; position < 3; position++) begin
         ps_enable[position] <= (read_steps || write_steps) && access_position == 2'(position);
-        read_capture[position] <= ps_enable[position] && !ps_write;
+        read_settling[position] <= ps_enable[position] && !ps_write;
+        read_capture[position] <= read_settling[position];
       end
       if (read_steps || write_steps) begin
         ps_write <= write_steps;
         ps_address <= access_word;
       end
-      column0_read <= read_steps && step == 2'd1;
+      column0_read <= read_steps && step == 2'd2;
       column3_load <= column0_read;
     end
   end
@@ -580,7 +590,7 @@ module sliven_overlap_add
   end
 
   assign busy = band_open || first_phase || second_phase || operand_load || upper_load || output_load || ot_valid || read_start
-      || write_start || read_steps || write_steps || (|ps_enable) || (|read_capture) || column3_load;
+      || write_start || read_steps || write_steps || (|ps_enable) || (|read_settling) || (|read_capture) || column3_load;
 
   // stream and sequencer rules
   rows_spaced: assert property (@(posedge clk) disable iff (!rst_n) ix_valid |=> !ix_valid);
