@@ -29,7 +29,7 @@ module sliven_reorder
 );
 
   localparam int PREFETCH_DEPTH = 3;
-  localparam int OUTPUT_LEAD = 16;
+  localparam int OUTPUT_LEAD = 17;
 
   // tile placement
   // Tiles arrive in column order from column 0, so the start of tile t (word floor(4t/5),
@@ -153,6 +153,8 @@ module sliven_reorder
   logic        pop_slot;
   logic [1:0]  queue_count;
   logic        write_issue;
+  logic        write_hold;
+  logic        write_go;
   logic        second_pending;
   logic [1:0]  second_sram;
   logic [2:0]  second_pixel;
@@ -163,14 +165,20 @@ module sliven_reorder
   logic        head_splits;
   logic [1:0]  next_count;
   logic        next_second;
+  logic [3:0]  rb_reading;
 
   assign head = entry[pop_slot];
   assign head_sram = {head[61], head[60]};
   assign head_address = {head[59], head[58:51]};
   assign head_pixel = head[50:48];
   assign head_splits = head_pixel >= 3'd2;
-  assign next_count = queue_count + 2'(pushing) - 2'(write_issue);
-  assign next_second = write_issue && head_splits;
+
+  // Hold the head one clock when its SRAM reads in this clock, because the two-clock read
+  // leaves the SRAM idle in the clock after a read.
+  assign write_hold = rb_reading[head_sram];
+  assign write_go = write_issue && !write_hold;
+  assign next_count = queue_count + 2'(pushing) - 2'(write_go);
+  assign next_second = write_go && head_splits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,7 +192,7 @@ module sliven_reorder
       queue_count <= next_count;
       write_issue <= next_count != 2'd0 && !next_second;
       second_pending <= next_second;
-      if (write_issue) begin
+      if (write_go) begin
         pop_slot <= !pop_slot;
         second_sram <= head_sram;
         second_pixel <= head_pixel;
@@ -227,12 +235,13 @@ module sliven_reorder
 
   // raster fetch
   // The next line starts fetching while the last pixels of the previous line still leave,
-  // because the 16-clock lead is longer than the gap between lines at the shortest line period.
+  // because the 17-clock lead is longer than the gap between lines at the shortest line period.
   logic                      fetching;
   logic [1:0]                read_sram;
   logic                      read_line;
   logic [7:0]                fetch_word;
   logic                      read_access;
+  logic                      read_settling;
   logic [3:0]                read_capture;
   logic [PREFETCH_DEPTH-1:0] prefetch_load;
   logic [1:0]                prefetch_count;
@@ -240,10 +249,13 @@ module sliven_reorder
   logic                      read_blocked;
   logic                      read_go;
 
-  // Keep at most three words fetched or in flight, and leave each cycle a write claims to the writer.
+  // Keep at most three words fetched or in flight, leave each cycle a write claims to the writer,
+  // and leave the clock after a read idle.
   assign read_request = fetching
-      && 3'(prefetch_count) + 3'(read_access) + 3'(|read_capture) + 3'(|prefetch_load) < 3'(PREFETCH_DEPTH);
-  assign read_blocked = (write_issue && head_sram == read_sram) || (second_pending && second_sram == read_sram);
+      && 3'(prefetch_count) + 3'(read_access) + 3'(read_settling) + 3'(|read_capture) + 3'(|prefetch_load)
+      < 3'(PREFETCH_DEPTH);
+  assign read_blocked = (write_go && head_sram == read_sram) || (second_pending && second_sram == read_sram)
+      || read_access;
   assign read_go = read_request && !read_blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -280,7 +292,7 @@ module sliven_reorder
       pixel_mask <= '0;
     end else begin
       for (int sram = 0; sram < 4; sram++) begin
-        if (write_issue && head_sram == 2'(sram)) begin
+        if (write_go && head_sram == 2'(sram)) begin
           rb_enable[sram] <= 1'b1;
           rb_write[sram] <= 1'b1;
           rb_address[sram] <= head_address;
@@ -296,7 +308,7 @@ module sliven_reorder
           rb_enable[sram] <= 1'b0;
         end
       end
-      if (write_issue) begin
+      if (write_go) begin
         pixel_mask <= first_mask;
       end else if (second_pending) begin
         pixel_mask <= second_mask;
@@ -310,6 +322,7 @@ module sliven_reorder
   logic [63:0] rb_read_data [4];
 
   assign rb_write_data = {4'd0, write_pixels};
+  assign rb_reading = rb_enable & ~rb_write;
   assign rb_write_mask = {4'd0, {12{pixel_mask[4]}}, {12{pixel_mask[3]}}, {12{pixel_mask[2]}},
       {12{pixel_mask[1]}}, {12{pixel_mask[0]}}};
 
@@ -477,6 +490,7 @@ module sliven_reorder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_access <= 1'b0;
+      read_settling <= 1'b0;
       read_capture <= '0;
       prefetch_load <= '0;
       prefetch_push_slot <= '0;
@@ -484,8 +498,9 @@ module sliven_reorder
       prefetch_count <= '0;
     end else begin
       read_access <= read_go;
+      read_settling <= read_access;
       for (int sram = 0; sram < 4; sram++) begin
-        read_capture[sram] <= read_access && read_sram == 2'(sram);
+        read_capture[sram] <= read_settling && read_sram == 2'(sram);
       end
       for (int slot = 0; slot < PREFETCH_DEPTH; slot++) begin
         prefetch_load[slot] <= (|read_capture) && next_push_slot == 2'(slot);
@@ -554,16 +569,18 @@ module sliven_reorder
   assign pix_out_tdata = {4'd0, output_pixel};
 
   assign busy = pushing || queue_count != 2'd0 || write_issue || second_pending || (|rb_enable)
-      || fetching || lead_active || emitting || read_access || (|read_capture) || prefetch_pushing || output_gate;
+      || fetching || lead_active || emitting || read_access || read_settling || (|read_capture) || prefetch_pushing
+      || output_gate;
 
   // queue and reader rules
   streams_apart: assert property (@(posedge clk) disable iff (!rst_n) !(ot_valid && bt_valid));
-  queue_room: assert property (@(posedge clk) disable iff (!rst_n) queue_count == 2'd2 |-> !pushing || write_issue);
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n) queue_count == 2'd2 |-> !pushing || write_go);
   filtered_in_order: assert property (@(posedge clk) disable iff (!rst_n)
       ot_valid |-> {2'd0, ot_column, 2'd0} == 13'(filtered_start[10:3]) * 13'd5 + 13'(filtered_start[2:0]));
   bypass_in_order: assert property (@(posedge clk) disable iff (!rst_n)
       bt_valid |-> {2'd0, bt_column, 2'd0} == 13'(bypass_start[10:3]) * 13'd5 + 13'(bypass_start[2:0]));
-  lines_apart: assert property (@(posedge clk) disable iff (!rst_n) ol_start |-> !fetching && !lead_active);
+  lines_apart: assert property (@(posedge clk) disable iff (!rst_n)
+      ol_start |-> !fetching && !lead_active && !read_access && !read_settling && !(|read_capture) && !(|prefetch_load));
   lines_in_order: assert property (@(posedge clk) disable iff (!rst_n) line_begin |-> !emitting);
   prefetch_fed: assert property (@(posedge clk) disable iff (!rst_n) emit |-> prefetch_count != 2'd0);
 
