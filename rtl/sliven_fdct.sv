@@ -165,20 +165,50 @@ module sliven_fdct
     assign leaving[i] = shift_across ? transpose[i][column_load.index] : transpose[column_load.index][i];
   end
 
-  // Run the column pass on the leaving column
+  // Register the leaving column
+  // The read multiplexer and the column pass's butterfly do not fit in one clock together.
   logic [127:0] column_values;
-  logic [63:0]  column_sums;
+  beat_t        column_read;
+  logic [127:0] read_values;
 
   for (genvar k = 0; k < 8; k++) begin : g_column_value
     assign column_values[16*k +: 16] = leaving[k];
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_read <= '0;
+    end else begin
+      column_read <= column_load;
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_read
+    logic        read_clk;
+    logic [63:0] value;
+
+    sliven_clock_gate u_read_gate (
+      .clk(clk),
+      .enable(column_load.valid),
+      .test_enable(scan_en),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk)
+      value <= column_values[64*half +: 64];
+
+    assign read_values[64*half +: 64] = value;
+  end
+
+  // Run the column pass on the registered column
+  logic [63:0] column_sums;
+
   sliven_fdct_pass u_column_pass (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .load(column_load.valid),
-    .values(column_values),
+    .load(column_read.valid),
+    .values(read_values),
     .sums(column_sums)
   );
 
@@ -196,7 +226,7 @@ module sliven_fdct
       cf_phase <= 4'd0;
       cf_tag <= '0;
     end else begin
-      column_multiply <= column_load;
+      column_multiply <= column_read;
       column_even <= column_multiply;
       coefficient_load <= column_multiply.valid || column_even.valid;
       cf_valid <= coefficient_load;
@@ -222,7 +252,7 @@ module sliven_fdct
   always_ff @(posedge coefficient_clk)
     cf_data <= column_sums;
 
-  assign busy = row_multiply.valid || row_even.valid || enable_load || column_load.valid || column_multiply.valid
-    || column_even.valid || coefficient_load || cf_valid || (held_valid && !held_tag[TAG_FLUSH]);
+  assign busy = row_multiply.valid || row_even.valid || enable_load || column_load.valid || column_read.valid
+    || column_multiply.valid || column_even.valid || coefficient_load || cf_valid || (held_valid && !held_tag[TAG_FLUSH]);
 
 endmodule

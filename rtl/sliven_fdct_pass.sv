@@ -14,50 +14,75 @@ module sliven_fdct_pass
   // Sequence the even and odd halves
   // Even outputs appear on sums two clocks after load, odd outputs three clocks after.
   logic even_phase;
-  logic odd_phase;
   logic product_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even_phase <= 1'b0;
-      odd_phase <= 1'b0;
       product_load <= 1'b0;
     end else begin
       even_phase <= load;
-      odd_phase <= even_phase;
       product_load <= load || even_phase;
     end
   end
 
-  // Form the butterflies
-  logic signed [16:0] even_terms [4];
-  logic signed [16:0] odd_terms [4];
+  // Form the butterflies into the operand registers
+  // An operand register takes the even term at the load and the odd term a clock later, so that
+  // no phase select sits between it and the multipliers. Each term has a copy for each pair of
+  // outputs, with the parity beside it once for each product, to hold the fan-out of both to two
+  // multipliers.
+  logic signed [16:0] operand [2][4];
+  logic [1:0]         operand_odd [2][4];
 
-  for (genvar n = 0; n < 4; n++) begin : g_butterfly
-    logic               butterfly_clk;
-    logic signed [15:0] head;
-    logic signed [15:0] tail;
+  for (genvar half = 0; half < 2; half++) begin : g_butterfly
+    logic               odd_clk;
+    logic signed [16:0] head_sum [2];
+    logic signed [16:0] odd_term [2];
 
-    assign head = values[16*n +: 16];
-    assign tail = values[16*(7-n) +: 16];
-
-    sliven_clock_gate u_butterfly_gate (
+    sliven_clock_gate u_odd_gate (
       .clk(clk),
       .enable(load),
       .test_enable(scan_en),
-      .gated_clk(butterfly_clk)
+      .gated_clk(odd_clk)
     );
 
-    logic signed [16:0] even;
-    logic signed [16:0] odd;
+    for (genvar k = 0; k < 2; k++) begin : g_term
+      localparam int N = 2 * half + k;
+      logic signed [15:0] head;
+      logic signed [15:0] tail;
 
-    always_ff @(posedge butterfly_clk) begin
-      even <= head + tail;
-      odd <= head - tail;
+      assign head = values[16*N +: 16];
+      assign tail = values[16*(7-N) +: 16];
+      assign head_sum[k] = 17'(head) + 17'(tail);
+
+      always_ff @(posedge odd_clk)
+        odd_term[k] <= 17'(head) - 17'(tail);
     end
 
-    assign even_terms[n] = even;
-    assign odd_terms[n] = odd;
+    for (genvar pair = 0; pair < 2; pair++) begin : g_copy
+      logic               operand_clk;
+      logic signed [16:0] value [2];
+      logic [1:0]         odd [2];
+
+      sliven_clock_gate u_operand_gate (
+        .clk(clk),
+        .enable(load || even_phase),
+        .test_enable(scan_en),
+        .gated_clk(operand_clk)
+      );
+
+      always_ff @(posedge operand_clk) begin
+        for (int k = 0; k < 2; k++) begin
+          value[k] <= load ? head_sum[k] : odd_term[k];
+          odd[k] <= {2{!load}};
+        end
+      end
+
+      for (genvar k = 0; k < 2; k++) begin : g_operand
+        assign operand[pair][2*half+k] = value[k];
+        assign operand_odd[pair][2*half+k] = odd[k];
+      end
+    end
   end
 
   // Multiply and round each product
@@ -66,6 +91,8 @@ module sliven_fdct_pass
   logic signed [15:0] products [4][4];
 
   for (genvar m = 0; m < 4; m++) begin : g_output
+    localparam int PAIR = m / 2;
+    localparam int COPY = m % 2;
     logic               product_clk;
     logic signed [17:0] total;
 
@@ -77,14 +104,10 @@ module sliven_fdct_pass
     );
 
     for (genvar n = 0; n < 4; n++) begin : g_term
-      logic signed [16:0] operand;
-      logic signed [13:0] coefficient;
       logic signed [30:0] product;
       logic signed [15:0] rounded;
 
-      assign operand = odd_phase ? odd_terms[n] : even_terms[n];
-      assign coefficient = odd_phase ? DCT_ODD[m][n] : DCT_EVEN[m][n];
-      assign product = operand * coefficient;
+      assign product = operand_odd[PAIR][n][COPY] ? operand[PAIR][n] * DCT_ODD[m][n] : operand[PAIR][n] * DCT_EVEN[m][n];
 
       always_ff @(posedge product_clk)
         rounded <= 16'((product + 31'sd8192) >>> 14);
