@@ -33,23 +33,23 @@ module sliven_idct
   logic column_even2;
   logic column_odd2;
   logic column_tail2;
+  logic column_odd3;
+  logic column_tail3;
   logic [2:0] column_index1;
   logic [2:0] column_index2;
+  logic [2:0] column_index3;
   logic enable_load;
   logic vertical;
 
   // row pass control
   logic held_real;
-  logic held_real_next;
   logic row_load;
   logic row_valid1;
   logic row_odd1;
   logic row_even2;
   logic row_odd2;
+  logic row_odd3;
   logic [2:0] row_count;
-
-  // The transpose holds a real block from its last column until the next block has pushed it out.
-  assign held_real_next = column_tail2 ? !entering_tag[TAG_FLUSH] : held_real;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,8 +60,11 @@ module sliven_idct
       column_even2 <= 1'b0;
       column_odd2 <= 1'b0;
       column_tail2 <= 1'b0;
+      column_odd3 <= 1'b0;
+      column_tail3 <= 1'b0;
       column_index1 <= 3'd0;
       column_index2 <= 3'd0;
+      column_index3 <= 3'd0;
       enable_load <= 1'b0;
       vertical <= 1'b0;
       held_real <= 1'b0;
@@ -70,6 +73,7 @@ module sliven_idct
       row_odd1 <= 1'b0;
       row_even2 <= 1'b0;
       row_odd2 <= 1'b0;
+      row_odd3 <= 1'b0;
       row_count <= 3'd0;
       ix_valid <= 1'b0;
     end else begin
@@ -80,18 +84,25 @@ module sliven_idct
       column_even2 <= column_valid1 && !column_odd1;
       column_odd2 <= column_odd1;
       column_tail2 <= column_tail1;
+      column_odd3 <= column_odd2;
+      column_tail3 <= column_tail2;
       column_index1 <= gl_phase[3:1];
       column_index2 <= column_index1;
-      enable_load <= (gl_valid && gl_phase[0]) || column_odd1;
-      vertical <= vertical ^ column_tail2;
-      held_real <= held_real_next;
-      row_load <= column_valid1 && held_real_next;
+      column_index3 <= column_index2;
+      enable_load <= column_odd1 || column_odd2;
+      vertical <= vertical ^ column_tail3;
+      // The transpose holds a real block from its last column until the next block has pushed it out.
+      if (column_tail2) begin
+        held_real <= !entering_tag[TAG_FLUSH];
+      end
+      row_load <= (column_even2 || column_odd2) && held_real;
       row_valid1 <= row_load;
-      row_odd1 <= row_load && column_odd2;
+      row_odd1 <= row_load && column_odd3;
       row_even2 <= row_valid1 && !row_odd1;
       row_odd2 <= row_odd1;
-      row_count <= row_count + {2'd0, row_odd2};
-      ix_valid <= row_odd2;
+      row_odd3 <= row_odd2;
+      row_count <= row_count + {2'd0, row_odd3};
+      ix_valid <= row_odd3;
     end
   end
 
@@ -130,6 +141,7 @@ module sliven_idct
   end
 
   // column pass, even rows of a column on one beat and odd rows on the next
+  // A column's results leave three clocks after its odd beat.
   logic [127:0] column_results;
 
   sliven_idct_pass u_column_pass (
@@ -137,25 +149,27 @@ module sliven_idct
     .scan_en(scan_en),
     .operand_load(gl_valid),
     .operands(gl_data),
-    .odd(column_odd1),
-    .term_load(column_valid1),
+    .operands_odd(gl_phase[0]),
+    .product_load(column_valid1),
     .even_load(column_even2),
+    .odd_load(column_odd2),
     .results(column_results)
   );
 
   // transpose
   logic [127:0] exit_row;
 
-  // The odd beat of column k writes line k and both beats read it. The direction turns after a
-  // block's last write, ahead of the next block's first decode.
+  // The odd beat of column k writes line k and both beats read it, three clocks after each beat.
+  // The direction turns after a block's last write and read, ahead of the next block's first
+  // read and decode.
   sliven_idct_transpose u_transpose (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .enable_load(enable_load),
-    .write_next(column_odd1),
-    .write_line(column_index1),
-    .read_line(column_index2),
+    .write_next(column_odd2),
+    .write_line(column_index2),
+    .read_line(column_index3),
     .vertical(vertical),
     .column(column_results),
     .row(exit_row)
@@ -166,7 +180,7 @@ module sliven_idct
   logic [127:0] row_results;
 
   for (genvar m = 0; m < 4; m++) begin : g_row_operand
-    assign row_operands[16*m +: 16] = column_odd2 ? exit_row[16*(2*m+1) +: 16] : exit_row[16*(2*m) +: 16];
+    assign row_operands[16*m +: 16] = column_odd3 ? exit_row[16*(2*m+1) +: 16] : exit_row[16*(2*m) +: 16];
   end
 
   // The row pass leaves the block at a pixel scale of 4, one bit below the column pass.
@@ -177,9 +191,10 @@ module sliven_idct
     .scan_en(scan_en),
     .operand_load(row_load),
     .operands(row_operands),
-    .odd(row_odd1),
-    .term_load(row_valid1),
+    .operands_odd(column_odd3),
+    .product_load(row_valid1),
     .even_load(row_even2),
+    .odd_load(row_odd2),
     .results(row_results)
   );
 
@@ -192,21 +207,21 @@ module sliven_idct
 
   sliven_clock_gate u_output_low_gate (
     .clk(clk),
-    .enable(row_odd2),
+    .enable(row_odd3),
     .test_enable(scan_en),
     .gated_clk(output_low_clk)
   );
 
   sliven_clock_gate u_output_high_gate (
     .clk(clk),
-    .enable(row_odd2),
+    .enable(row_odd3),
     .test_enable(scan_en),
     .gated_clk(output_high_clk)
   );
 
   sliven_clock_gate u_output_tag_gate (
     .clk(clk),
-    .enable(row_odd2),
+    .enable(row_odd3),
     .test_enable(scan_en),
     .gated_clk(output_tag_clk)
   );
@@ -226,6 +241,7 @@ module sliven_idct
 
   assign ix_data = {output_high, output_low};
 
-  assign busy = column_valid1 || column_even2 || column_odd2 || held_real || row_load || row_valid1 || row_even2 || row_odd2 || ix_valid;
+  assign busy = column_valid1 || column_even2 || column_odd2 || column_odd3 || held_real || row_load || row_valid1 || row_even2 || row_odd2
+    || row_odd3 || ix_valid;
 
 endmodule

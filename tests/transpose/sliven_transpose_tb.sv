@@ -327,12 +327,12 @@ module sliven_transpose_tb;
   end
 
   // Model today's inverse transpose, which shifts right or down by turns
-  // Column results reach the array two clocks after the beat, and each odd beat shifts one
+  // Column results reach the array three clocks after the beat, and each odd beat shifts one
   // column in. A block's last beat turns the direction. Both beats of a column read out a row
   // of the block before, unless that block was a flush block.
-  logic                inverse_stage_valid [2];
-  logic [3:0]          inverse_stage_phase [2];
-  logic [TAG_BITS-1:0] inverse_stage_tag [2];
+  logic                inverse_stage_valid [3];
+  logic [3:0]          inverse_stage_phase [3];
+  logic [TAG_BITS-1:0] inverse_stage_tag [3];
   logic [15:0]         inverse_model [8][8];
   logic                inverse_vertical;
   logic                inverse_held_real;
@@ -340,7 +340,7 @@ module sliven_transpose_tb;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < 3; s++) begin
         inverse_stage_valid[s] <= 1'b0;
         inverse_stage_phase[s] <= 4'd0;
         inverse_stage_tag[s] <= '0;
@@ -355,13 +355,13 @@ module sliven_transpose_tb;
       logic [127:0]        column;
       logic [127:0]        expected;
       logic [63:0]         expected_enables;
-      phase = inverse_stage_phase[1];
+      phase = inverse_stage_phase[2];
       line = phase[3:1];
-      block_tag = (phase == 4'd0) ? inverse_stage_tag[1] : inverse_block_tag;
+      block_tag = (phase == 4'd0) ? inverse_stage_tag[2] : inverse_block_tag;
       column = u_idct.column_results;
       expected_enables = '0;
 
-      if (inverse_stage_valid[1]) begin
+      if (inverse_stage_valid[2]) begin
         for (int x = 0; x < 8; x++) begin
           expected[16*x +: 16] = inverse_vertical ? inverse_model[7][7-x] : inverse_model[7-x][7];
         end
@@ -418,9 +418,11 @@ module sliven_transpose_tb;
       inverse_stage_valid[0] <= gl_valid;
       inverse_stage_phase[0] <= gl_phase;
       inverse_stage_tag[0] <= gl_tag;
-      inverse_stage_valid[1] <= inverse_stage_valid[0];
-      inverse_stage_phase[1] <= inverse_stage_phase[0];
-      inverse_stage_tag[1] <= inverse_stage_tag[0];
+      for (int s = 1; s < 3; s++) begin
+        inverse_stage_valid[s] <= inverse_stage_valid[s-1];
+        inverse_stage_phase[s] <= inverse_stage_phase[s-1];
+        inverse_stage_tag[s] <= inverse_stage_tag[s-1];
+      end
     end
   end
 
