@@ -27,6 +27,7 @@ module sliven_gain_lane (
   logic valid11;
   logic valid12;
   logic valid13;
+  logic valid14;
   logic [15:0] write_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -37,6 +38,7 @@ module sliven_gain_lane (
       valid4 <= 1'b0;
       valid12 <= 1'b0;
       valid13 <= 1'b0;
+      valid14 <= 1'b0;
       write_select <= '0;
     end else begin
       valid1 <= in_valid;
@@ -45,6 +47,7 @@ module sliven_gain_lane (
       valid4 <= valid3;
       valid12 <= valid11;
       valid13 <= valid12;
+      valid14 <= valid13;
       write_select <= in_store ? (16'd1 << in_phase) : 16'd0;
     end
   end
@@ -177,13 +180,11 @@ module sliven_gain_lane (
     .gain(gain11)
   );
 
-  // scale and coefficient
-  logic [19:0] scale;
+  // coefficient, boost and gain
   logic stage12_clk;
-  logic [19:0] scale12;
   logic signed [15:0] x12;
-
-  assign scale = gain11 * lane_boosts[8*gain_phase +: 8];
+  logic [7:0] boost12;
+  logic [11:0] gain12;
 
   sliven_clock_gate u_stage12_gate (
     .clk(clk),
@@ -195,19 +196,19 @@ module sliven_gain_lane (
   // Read X back from the store instead of carrying it through the divider.
   // The next block writes this entry six clocks later at the earliest, so the read still sees this block.
   always_ff @(posedge stage12_clk) begin
-    scale12 <= scale;
     x12 <= stored[gain_phase];
+    boost12 <= lane_boosts[8*gain_phase +: 8];
+    gain12 <= gain11;
   end
 
-  // partial products
-  logic signed [25:0] low_product;
-  logic signed [25:0] high_product;
+  // boosted coefficient
+  // X G B is formed as (X B) G, which is exact, so that each clock holds one short product.
+  logic signed [23:0] boosted;
   logic stage13_clk;
-  logic signed [25:0] low13;
-  logic signed [25:0] high13;
+  logic signed [23:0] boosted13;
+  logic [11:0] gain13;
 
-  assign low_product = x12 * $signed({1'b0, scale12[9:0]});
-  assign high_product = x12 * $signed({1'b0, scale12[19:10]});
+  assign boosted = x12 * $signed({1'b0, boost12});
 
   sliven_clock_gate u_stage13_gate (
     .clk(clk),
@@ -217,8 +218,30 @@ module sliven_gain_lane (
   );
 
   always_ff @(posedge stage13_clk) begin
-    low13 <= low_product;
-    high13 <= high_product;
+    boosted13 <= boosted;
+    gain13 <= gain12;
+  end
+
+  // partial products with the gain
+  logic signed [29:0] low_product;
+  logic signed [29:0] high_product;
+  logic stage14_clk;
+  logic signed [29:0] low14;
+  logic signed [29:0] high14;
+
+  assign low_product = boosted13 * $signed({1'b0, gain13[5:0]});
+  assign high_product = boosted13 * $signed({1'b0, gain13[11:6]});
+
+  sliven_clock_gate u_stage14_gate (
+    .clk(clk),
+    .enable(valid13),
+    .test_enable(scan_en),
+    .gated_clk(stage14_clk)
+  );
+
+  always_ff @(posedge stage14_clk) begin
+    low14 <= low_product;
+    high14 <= high_product;
   end
 
   // round and saturate
@@ -227,13 +250,13 @@ module sliven_gain_lane (
   logic signed [15:0] saturated;
   logic output_clk;
 
-  assign scaled = (36'(high13) <<< 10) + 36'(low13) + 36'sd32768;
+  assign scaled = (36'(high14) <<< 6) + 36'(low14) + 36'sd32768;
   assign rounded = scaled[35:16];
   assign saturated = rounded > 20'sd32767 ? 16'sh7fff : rounded < -20'sd32768 ? 16'sh8000 : rounded[15:0];
 
   sliven_clock_gate u_output_gate (
     .clk(clk),
-    .enable(valid13),
+    .enable(valid14),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );

@@ -21,7 +21,7 @@ module sliven_gain_lanes
   output logic                busy
 );
 
-  localparam int LATENCY = 14;
+  localparam int LATENCY = 15;
 
   // block tag and phase at the input
   logic head;
@@ -164,12 +164,12 @@ module sliven_gain_lanes
     noise_product <= 32'(noise_low) + {1'b0, noise_high, 8'd0} + {8'd0, noise_b, 8'd0};
   end
 
-  // Take the tag in stage 13, before the next block replaces it in stage 16.
+  // Take the tag in stage 14, before the next block replaces it in stage 16.
   logic output_tag_clk;
 
   sliven_clock_gate u_output_tag_gate (
     .clk(clk),
-    .enable(pipe_head[12]),
+    .enable(pipe_head[13]),
     .test_enable(scan_en),
     .gated_clk(output_tag_clk)
   );
@@ -183,7 +183,7 @@ module sliven_gain_lanes
 
   sliven_clock_gate u_phase_gate (
     .clk(clk),
-    .enable(pipe_valid[12]),
+    .enable(pipe_valid[13]),
     .test_enable(scan_en),
     .gated_clk(phase_clk)
   );
@@ -192,7 +192,7 @@ module sliven_gain_lanes
     if (!rst_n) begin
       gl_phase <= 4'd0;
     end else begin
-      gl_phase <= pipe_head[12] ? 4'd0 : gl_phase + 4'd1;
+      gl_phase <= pipe_head[13] ? 4'd0 : gl_phase + 4'd1;
     end
   end
 
