@@ -17,8 +17,6 @@ module sliven_output_timer
   output logic        ol_half
 );
 
-  localparam int OUTPUT_LEAD = 17;
-
   // Decide two clocks early, one for the tracker's input register and one for the ol_start flop.
   localparam logic [15:0] START_POSITION = 16'(OUTPUT_DELAY - OUTPUT_LEAD - 2);
 

@@ -16,7 +16,7 @@ package sliven_pkg;
   localparam int BAND_LEAD = 256;
   localparam int MIN_LINE_PERIOD = 1292;
   localparam int OUTPUT_DELAY = 32;
-  localparam int OUTPUT_LEAD = 16;
+  localparam int OUTPUT_LEAD = 17;
   localparam int COPY_WINDOW = 2048;
 
   // ring node

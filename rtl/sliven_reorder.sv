@@ -29,7 +29,6 @@ module sliven_reorder
 );
 
   localparam int PREFETCH_DEPTH = 3;
-  localparam int OUTPUT_LEAD = 17;
 
   // tile placement
   // Tiles arrive in column order from column 0, so the start of tile t (word floor(4t/5),
