@@ -211,7 +211,7 @@ transpose-test-selftest-inverse:
 	@rm -rf $(VERIF_DIR)/transpose_selftest_inverse
 	@mkdir -p $(VERIF_DIR)/transpose_selftest_inverse
 	@cp -r rtl $(VERIF_DIR)/transpose_selftest_inverse/rtl
-	@sed -i 's/\.read_line(column_index2)/.read_line(column_index1)/' \
+	@sed -i 's/\.read_line(column_index3)/.read_line(column_index2)/' \
 	  $(VERIF_DIR)/transpose_selftest_inverse/rtl/sliven_idct.sv
 	@if cmp -s rtl/sliven_idct.sv $(VERIF_DIR)/transpose_selftest_inverse/rtl/sliven_idct.sv; then \
 	  echo "selftest: no read line to move in the inverse transform"; exit 1; fi
