@@ -24,9 +24,10 @@ set PLACE_SITE CoreSite
 # The outline is the area that the chip reserves for the block, 1.5 widths
 # tall. Release 1.4 takes it a tenth below the 62% outline of releases 1.0 to
 # 1.3, which puts the design with its spare cells at about 69.4% of the core.
+# Release 2.0's stages for 150 MHz raise that to about 71.4% in the same outline.
 set DIE_WIDTH 1896.96
 set DIE_HEIGHT 2846.34
-set UTILIZATION_TARGET 69.4
+set UTILIZATION_TARGET 71.4
 set CORE_MARGIN_X 10.08
 set CORE_MARGIN_Y 11.34
 # The 34 scan pins on the south edge must stay west of the SRAM column.

@@ -6,10 +6,14 @@ import re
 import subprocess
 import sys
 
-# Bounds of each floorplan, release 1.4's by default. Release 1.2's outline
+# Bounds of each floorplan, release 2.0's by default. Release 1.2's outline
 # was sized at the starting utilization of 62%, and release 1.4 takes the
 # outline a tenth smaller, which raises it to about 69.4% with spare cells.
+# Release 2.0 keeps that outline with a larger netlist, about 71.4%, and its
+# added stages lengthen the core chains to about 1,056 flip-flops.
 BOUNDS = {
+    "2.0": {"utilization": 71.4, "tolerance": 1.0, "outline": (1896.96, 2846.34), "west_column": 225.0,
+            "ring_chains": (14, 15), "longest_chain": 1100},
     "1.4": {"utilization": 69.4, "tolerance": 1.0, "outline": (1896.96, 2846.34), "west_column": 225.0,
             "ring_chains": (14, 15), "longest_chain": 1000},
     "1.2": {"utilization": 62.0, "tolerance": 2.0, "outline": (2001.60, 3001.32), "west_column": 340.0,
@@ -471,7 +475,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap")
-    parser.add_argument("--bounds", default="1.4", choices=sorted(BOUNDS), help="release whose bounds apply")
+    parser.add_argument("--bounds", default="2.0", choices=sorted(BOUNDS), help="release whose bounds apply")
     parser.add_argument("placed", help="placed DEF")
     arguments = parser.parse_args()
 
