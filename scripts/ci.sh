@@ -40,7 +40,8 @@ step transpose-test-selftest make transpose-test-selftest
 
 # The testbench and its mutants run beside the layout flow, and so do the
 # known ring faults, the survivor probes, the twelve runs at 7.692 ns (release
-# 1.4's clock) and the tall frames with their self-test.
+# 1.4's clock), the tall frames and the SRAM read rules' fault copies, each
+# with its self-test.
 step bench signoff_run --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-bench &
 bench_job=$!
 ( step status-faults make status-faults; step status-faults-selftest make status-faults-selftest
@@ -48,7 +49,8 @@ bench_job=$!
 extra_job=$!
 step bench-7.692 make bench-period BENCH_PERIOD_NS=7.692 &
 period_job=$!
-( step tall-bench make tall-bench TALL_PERIOD_NS=6.667; step tall-bench-selftest make tall-bench-selftest TALL_PERIOD_NS=6.667 ) &
+( step tall-bench make tall-bench TALL_PERIOD_NS=6.667; step tall-bench-selftest make tall-bench-selftest TALL_PERIOD_NS=6.667
+  step sram-faults make sram-faults; step sram-faults-selftest make sram-faults-selftest ) &
 tall_job=$!
 
 step synthesis make synth
