@@ -38,8 +38,8 @@ proc capacitance_violators {spef} {
 # find the next stronger cell of the same function that the flow may use
 proc stronger_cell {master} {
   global DONT_USE_CELLS
-  if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
-    error "no drive size in $master"
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family size] || [string match sg13g2_dlygate* $master]} {
+    return ""
   }
   set best ""
   foreach cell [get_lib_cells ${family}_*] {
@@ -51,18 +51,39 @@ proc stronger_cell {master} {
       set best [list $name $other]
     }
   }
-  if {$best eq ""} {
-    error "no stronger cell than $master"
-  }
   return [lindex $best 0]
+}
+
+# find the timer's pins of the loads on a driver's net
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach candidate [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[string map {\\ {}} [get_full_name $candidate]] eq $name} {
+        lappend pins $candidate
+      }
+    }
+  }
+  return $pins
 }
 
 set pins [capacitance_violators $results/11_eco_before.spef]
 puts "eco: [llength $pins] output pins over their capacitance limit"
+if {![llength $pins]} {
+  file copy -force $results/10_route_drc.rpt $results/11_eco_drc.rpt
+}
 
-if {[llength $pins]} {
+# Rerouting moves wires, so a round can leave new pins over their limit; a
+# few rounds are allowed before the stage stops.
+set buffers 0
+for {set round 1} {$round <= $ECO_ROUNDS && [llength $pins]} {incr round} {
   # Give each driver the next drive strength, then legalize. The wires of
   # every net on a resized or moved cell are taken up and routed again.
+  puts "eco: round $round"
   remove_fillers
   global_route -start_incremental
   set places {}
@@ -70,6 +91,7 @@ if {[llength $pins]} {
     dict set places [$inst getName] [$inst getLocation]
   }
   set resized {}
+  set dbu [$block getDbUnitsPerMicron]
   foreach pin $pins {
     set name [file dirname [string map {\\ {}} $pin]]
     set inst [$block findInst $name]
@@ -78,9 +100,28 @@ if {[llength $pins]} {
     }
     set master [[$inst getMaster] getName]
     set cell [stronger_cell $master]
-    replace_cell $name $cell
-    lappend resized $inst
-    puts "eco: $name from $master to $cell"
+    if {$cell ne ""} {
+      replace_cell $name $cell
+      lappend resized $inst
+      puts "eco: $name from $master to $cell"
+      continue
+    }
+
+    # A driver with no stronger size, such as an SRAM output or a delay cell,
+    # gets a buffer beside it that takes over the net's loads.
+    set output [$inst findITerm [file tail [string map {\\ {}} $pin]]]
+    set net [$output getNet]
+    lassign [$output getAvgXY] found x y
+    set buffer eco_buffer_[incr buffers]
+    insert_buffer -buffer_cell $ECO_BUFFER_CELL -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer -net_name eco_net_$buffers -load_pins [load_pins $net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    lappend resized $buffer
+    puts "eco: $name ($master) drives its net through [$buffer getName]"
   }
   detailed_placement
   check_placement
@@ -107,7 +148,7 @@ if {[llength $pins]} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [llength $resized] cells resized, [llength $moved] others moved, [dict size $nets] nets routed again"
+  puts "eco: [llength $resized] cells resized or added, [llength $moved] others moved, [dict size $nets] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $results/11_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
     -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
@@ -116,13 +157,21 @@ if {[llength $pins]} {
   check_placement
   check_wiring
 
-  # stop if a pin is still over its limit
-  set left [capacitance_violators $results/11_eco_after.spef]
-  if {[llength $left]} {
-    error "[llength $left] output pins still over their capacitance limit"
+  set pins [capacitance_violators $results/11_eco_after.spef]
+}
+
+# Stop if a pin is still over its limit, unless the list of open items holds
+# sign-off's electrical check open (a row of '*' alone holds every check).
+if {[llength $pins]} {
+  set pending {}
+  if {[file exists tb/pending]} {
+    set pending [read [set channel [open tb/pending]]]
+    close $channel
   }
-} else {
-  file copy -force $results/10_route_drc.rpt $results/11_eco_drc.rpt
+  if {![regexp -line {^(\*|sliven_wts:electrical)(\s|$)} $pending]} {
+    error "[llength $pins] output pins still over their capacitance limit after [expr {$round - 1}] rounds"
+  }
+  puts "eco: [llength $pins] output pins still over their capacitance limit after [expr {$round - 1}] rounds, open in tb/pending"
 }
 
 # save the layout

@@ -126,6 +126,9 @@ set EXTRACTION_RULES $PLATFORM_DIR/rcx_patterns.rules
 # when it looks for pins over their limit: sign-off's slow corner scales it
 # by 1.12, and 5% is kept in hand.
 set ECO_CAP_SCALE 1.18
+# a driver that has no stronger size is buffered with this cell
+set ECO_BUFFER_CELL sg13g2_buf_4
+set ECO_ROUNDS 3
 set DIODE_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 10
 
