@@ -148,7 +148,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/layout.lyt
 
 gds: $(PNR_DIR)/final.gds
 
-# stop on any routing, supply, constraint or slack fault that signoff/pending does not list
+# stop on any routing, supply, constraint or slack fault that the list of open items (tb/pending) does not hold open
 route: $(PNR_DIR)/final.gds
 	@echo "route: checking $(PNR_DIR)/final.odb, log in $(PNR_DIR)/route_checks.log"
 	@DB=$(PNR_DIR)/final.odb REPORT=$(PNR_DIR)/route_checks.rpt SETUP_REPORT=$(PNR_DIR)/route_setup.rpt \

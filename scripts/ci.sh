@@ -64,7 +64,8 @@ early_job=$!
 # Stitch, clock trees, global and detailed route, GDS, then the route checks:
 # an unconstrained endpoint, a constraint that matches nothing, an illegal
 # macro, an unconnected supply, an unrouted net, a router violation or a
-# negative slack that signoff/pending does not list fails this step.
+# negative slack that the list of open items (tb/pending) does not hold open
+# fails this step.
 step route make route
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
