@@ -6,8 +6,9 @@ Sliven-WTS is a hard macro in IHP SG13G2 that denoises and sharpens the
 8x8 blocks at a stride of four in both directions, applies a sine window and
 an orthonormal 2D DCT, scales every coefficient by a Wiener gain and a
 per-frequency boost, transforms back, windows again and overlap-adds. It runs
-on one 130 MHz core clock (``clk``) and takes its parameters from the SoC's
-register ring on a 25 MHz clock (``ring_clk``). The ports, the ring and the
+on one core clock (``clk``) of 150 MHz from release 2.0, or 130 MHz as
+releases 1.0 to 1.4 did, and takes its parameters from the SoC's register
+ring on a 25 MHz clock (``ring_clk``). The ports, the ring and the
 input rules are given in the interface description; this document gives the
 function, the schedule and the implementation plan.
 
@@ -308,11 +309,37 @@ RTL asserts that every stage valid is low when a copy lands.
 Memories
 --------
 
-Every SRAM is RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 by 191.34 um, one port,
-one-cycle read), behind ``sliven_sram``, which ties its BIST inputs inactive
-and A_DLY to 1. A_MEN is low in every cycle without an access. Where a read
-and a write want one SRAM in one clock, the write goes first and the read
-waits.
+Every SRAM is RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 by 191.34 um, one
+port), behind ``sliven_sram``, which ties its BIST inputs inactive and A_DLY
+to 1. A_MEN is low in every cycle without an access. Where a read and a write
+want one SRAM in one clock, the write goes first and the read waits.
+
+Two-clock SRAM reads
+~~~~~~~~~~~~~~~~~~~~
+
+The macro's clock to ``A_DOUT`` is 6.77 to 6.80 ns at the slow corner with
+the 5% derate, longer than the 6.667 ns period of release 2.0 (run r16). Every
+read therefore takes two clocks, under two rules:
+
+* An SRAM sees no access of any kind (A_MEN low) in the clock after a read,
+  so that ``A_DOUT`` holds for the whole second clock on a deselected macro.
+  This does not rely on what the macro's output does during a write.
+* The read register takes ``A_DOUT`` at the second clock edge after the
+  edge at which the macro samples the read, never at the first. Its clock
+  gate's enable selects that edge.
+
+The functional constraints carry a multicycle of two for setup and one for
+hold from each SRAM's ``A_CLK`` through ``A_DOUT`` to its read registers, and
+only there. ``sliven_sram`` asserts both rules in every simulation
+(``idle_after_read`` and ``capture_at_second_edge``; its ``capture`` input is
+the read register's gate enable and serves only the assertion). The
+macro's one-clock behavioral model would hide a register that takes the read
+one clock early, so the simulations use the project's own model of the macro
+(``sim/``), whose ``A_DOUT`` carries the inverse of the word from the read
+edge to the next edge and the word from then on.
+
+Releases 1.0 to 1.4 read in one clock at 130 MHz, and their schedules below
+are given where they differ.
 
 Line buffer
 ~~~~~~~~~~~
@@ -348,6 +375,101 @@ is written before its last read.
 Per slot the line buffer sees 8 reads and on average 3.2 writes, spread over
 two SRAMs in each region.
 
+With two-clock reads (section Two-clock SRAM reads) the SRAM that a read
+falls in matters. At rotation 0 the SRAM select is bit 1 of the line, so a
+region's four reads of a slot split two and two between its SRAMs. At
+rotations 1 to 4 the select is a bit of the word index, so all four fall in
+one SRAM. In a padded band both halves read one quad, and release 1.4's
+order would put all eight reads of a slot in one SRAM, 16 of 16 clocks with
+two-clock reads (the design review, finding 2.0-43). Release 2.0 therefore
+issues a slot's eight row events in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Row events in order
+     - Reads a slot
+   * - ordinary
+     - rows 0, 4, 1, 5, 2, 6, 3, 7: upper and lower rows alternate, and they
+       lie in different regions
+     - 8, four in each region
+   * - padded (band 0 or band K)
+     - rows 0, 1, 6, 2, 5, 3, 4, 7, where rows 6, 5 and 4 take the word
+       that rows 1, 2 and 3 read, since the mirrored row 7 - y reads the same
+       line as row y
+     - 5, all in one region
+
+Row 7 of a padded band reads its word again rather than sharing row 0's,
+because the block former must hold row 0's word until step 15 of the block
+before. A read waits while its SRAM is written in the next clock or was read
+in this one, and the pixel writer holds a word one clock where its SRAM was
+read in the clock before, with pixel 4 in a holding register. Writes go to
+the region of quad k+1, which band k reads for its upper half. At full rate
+a slot brings at most 4 writes and at half rate 2, and they can all fall in
+one SRAM, except that a quad written at rotation 1 puts at most 2 in each.
+The last band of a frame has no writes, since the next frame starts no
+earlier than S(H+8). Band 0 always reads at rotation 0. The busiest SRAM of
+a slot takes, counting a read as two clocks and a write as one (the maxima
+of a directed simulation of the line buffer over frames of 8 to 44 lines
+agree with each figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Rotation of the quad read
+     - Reads and writes in the busiest SRAM
+     - Busy clocks of 16
+   * - ordinary
+     - 0
+     - 2 reads, 4 writes
+     - 8
+   * - ordinary
+     - 1 to 4
+     - 4 reads, 4 writes, in the SRAM that holds the slot's word column
+     - 12
+   * - band 0 (top padding)
+     - 0
+     - LB1: 3 reads (lines 3, 2, 3), 4 writes of line 3
+     - 10
+   * - band K (bottom padding)
+     - 0
+     - 3 reads, no writes
+     - 6
+   * - band K (bottom padding)
+     - 1 to 4
+     - 5 reads, no writes
+     - 10
+
+The events issue one a clock from slot clock 0, and a read waits a clock for
+each write that takes its SRAM, at most two. Every event has issued by slot
+clock 9. For an event at clock e the SRAM is accessed in e+1 and idle in
+e+2, the read register loads at the end of e+3, the block former's column
+register at the end of e+4 and the row bank at the end of e+5. Row y must
+land in slot clocks 2y - 6 to 2y + 8, so the tightest margin is one clock on
+each side.
+
+Every event of a slot must issue before the slot's word index advances at
+slot clock 15, and the line buffer asserts that it does (``events_in_slot``)
+beside the check that no word is written before its last read. A held write
+never meets the next word (``hold_alone``). The block former starts a block
+at slot clock 9 in place of 8, so the band's first windowed row leaves 13
+clocks after the band starts, one more than in release 1.4. The read that
+releases upper row y's word moves from slot clock y to between 2y and 2y + 2,
+and its replacement is written 5y clocks after row 0's, so the least margin
+stays at row 0 and inside the 232 clocks derived above (261 clocks measured
+in both releases at every line period tried). The tall-frame testbench reaches rotations 0 to
+4 and both padded bands at every rotation that 12- and 40-line frames give
+(run r17).
+
+The block former's rows take their columns from a 48-bit column register
+gated by its own valid, so the four read registers drive only the select
+multiplexer into it and no longer fan out across the former's 16 row banks
+(run r16 found 244 fF on one read register's output at 6.667 ns). With the
+held pixel of the writer (12 flip-flops) and the control, the line buffer and
+the former gain 85 flip-flops and 2 clock gates.
+
 Partial-sum tiles
 ~~~~~~~~~~~~~~~~~
 
@@ -357,6 +479,66 @@ c mod 3; the sum for line l and position p is in bits 16 (4p+l)+15 to
 16 (4p+l), counted across PS0 (bits 0 to 63), PS1 and PS2. 427 words hold the
 1,280 columns. A band reads each word once and writes it back once with the
 next band's sums, about 1.3 reads and 1.3 writes a slot.
+
+Block b reads the words of its four tile columns in slot clocks 0 to 3 and
+writes them back in clocks 8 to 11. With two-clock reads the four reads
+step through the columns in the order 3, 1, 0, 2, where release 1.4 took
+3, 0, 1, 2, so that the reads of columns 3 and 0, which can fall in one SRAM,
+stand two clocks apart and every read's next clock is free in its SRAM. The
+writes take the same order. With p the SRAM that holds the word block b reads
+for its column 0, and p+2 the one where it stores its lower half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot clock
+     - PS[p]
+     - PS[p+1]
+     - PS[p+2]
+     - Read register loads at the clock's end
+   * - 0
+     - read column 3 (next word)
+     -
+     -
+     -
+   * - 1
+     - idle
+     - read column 1
+     -
+     -
+   * - 2
+     - read column 0
+     - idle
+     -
+     - column 3
+   * - 3
+     - idle
+     -
+     - read column 2
+     - column 1, and column 3 moves to its own register
+   * - 4
+     -
+     -
+     - idle
+     - column 0
+   * - 5
+     -
+     -
+     -
+     - column 2
+   * - 8 to 11
+     - write column 1 (clock 9)
+     - write column 2 (clock 11)
+     - write columns 3 (clock 8) and 0 (clock 10)
+     -
+
+The plan placed the column 0 read in the free clocks 4 to 7. The order
+3, 1, 0, 2 meets the same rule inside clocks 0 to 3, so the overlap-add's
+latency does not change. The next block's tile rows use the read registers
+in clocks 9, 11, 13 and 15, and the next reads load them from clock 18.
+Block 0 only reads and block 320 only writes. Band 0 only writes (blocks 1
+to 320) and band K only reads (blocks 0 to 319). The flush slots access
+nothing.
 
 Raster reorder
 ~~~~~~~~~~~~~~
@@ -374,7 +556,35 @@ S(4k+12) + D - 12, while band k+2 starts its writes of quad k+1 at columns 0
 to 7 about 90 clocks before S(4k+12). The two never touch one address, since
 the writes start at column 0 of every line. Each access picks its bank from its
 own quad number, writes go first within an SRAM, and the raster reader keeps
-a prefetch buffer of several words, so that both go on at full rate.
+a prefetch buffer of three words, so that both go on at full rate.
+
+With two-clock reads the same bank can take a tile-row write in the clock
+after a raster read of the same SRAM, which the locked testbench's 8-line
+frames never do and frames of 12 lines and more do in every band from band 3
+on (the design review, finding 2.0-43). The reorder buffer therefore keeps
+three rules:
+
+* A write goes first within an SRAM, and a raster read waits in every clock
+  in which a tile-row write takes its SRAM.
+* The first word of a tile-row write is held one clock when its SRAM was read
+  in the clock before. The second word of a split row follows its first word
+  directly.
+* A raster read never comes in the clock after another raster read.
+
+A raster read is decided in clock c, reaches the SRAM in c+1, leaves it idle
+in c+2, is taken into the read register at the end of c+3 and into the
+prefetch buffer at c+4, so its word can leave from c+5, a clock later than
+with a one-clock read. The raster fetch therefore starts ``OUTPUT_LEAD`` = 17
+clocks before the line's first pixel is due, one clock earlier than release
+1.4, and the first pixel leaves at the same clock. At full rate the read has
+5 clocks of slack in steady state, of which a read waits at most 4 (two split
+tile rows written back to back into the SRAM being read), so 1 clock is left.
+At half rate a read waits at most 1 clock and 15 are left. The write queue
+holds at most 2 tile rows. A write waits 2 clocks from its arrival, or 3 when
+held, and holds come at least 80 clocks apart at full rate, so a band's last
+write ends at most one clock later than without the rule. The tall-frame
+runs hold a write 7 times (``tall12``) to 48 times (``tall40_half``), and the
+twelve runs of the locked testbench never.
 
 Per slot the reorder buffer sees about 6.4 masked writes (1.6 a tile row) and
 3.2 reads.
@@ -453,10 +663,93 @@ Frame control drives the line buffer with the pixel stream (``px_valid``,
 (``band_start``, ``band_index[8:0]``, ``band_top_pad``, ``band_bottom_pad``),
 and the raster reader with the line start (``ol_start``, ``ol_bank``,
 ``ol_line[1:0]``, ``ol_first``, ``ol_half``). ``ol_start`` comes
-``OUTPUT_LEAD`` = 16 clocks before the line's first pixel is due at the port.
-At P = 1,292 and full rate the lead is longer than the 12-clock gap between
-lines, so the next ``ol_start`` comes 4 clocks before the previous line's last
+``OUTPUT_LEAD`` = 17 clocks (16 up to release 1.4) before the line's first
+pixel is due at the port. At P = 1,292 and full rate the lead is longer than
+the 12-clock gap between lines, so the next ``ol_start`` comes 5 clocks (4 up
+to release 1.4) before the previous line's last
 pixel leaves, and the reader fetches the new line while the old one finishes.
+
+Pipelining for 150 MHz
+----------------------
+
+At 6.667 ns the multiply and round of the four transform passes and the
+gain lanes' products missed by 0.19 to 0.39 ns in release 1.4's routed
+layout, with 29 to 39 cells on each path and almost no wire (run r16).
+Release 2.0 gives each pass and each lane one register stage, placed from
+that unit's own worst path. Every added register sits behind the clock gate
+of its own valid, and the ports are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Worst path at 6.667 ns in release 1.4
+     - New stage
+     - Depth
+     - Flip-flops added
+   * - forward row pass
+     - the phase select ``odd_phase`` into the products, -0.295 ns
+     - the butterfly's even register is also the operand register and takes
+       the odd term a clock after the even one, so the phase select leaves
+       the multipliers
+     - unchanged: even outputs 2 and odd outputs 3 clocks after the load
+     - 83
+   * - forward column pass
+     - the transpose's read index through its read multiplexer and the
+       butterfly, -0.393 ns
+     - the transpose's leaving column is registered ahead of the pass (128
+       flip-flops in two gated banks)
+     - one clock more: the coefficients leave a clock later
+     - 83, and 138 in the transform's control for the read register and its
+       beat
+   * - inverse column pass
+     - an operand register into the products, -0.273 ns
+     - the products are registered rounded but not yet saturated, the next
+       clock saturates and sums them into even and odd sum registers, and
+       the butterfly is formed from those
+     - one clock more: the transpose is written a clock later
+     - 168
+   * - inverse row pass
+     - an operand register into the products, -0.243 ns
+     - as the column pass
+     - one clock more: ``ix_valid`` 4 clocks after the odd read, in place of
+       3
+     - 152
+   * - gain lanes
+     - the product of the coefficient and the scale, -0.314 ns
+     - stage 12 registers the coefficient, its boost and the gain, stage 13
+       forms the coefficient times the boost, and stage 14 multiplies that
+       by the gain in two halves, which is exactly the coefficient times S
+     - 15 clocks in place of 14
+     - 198 (45 a lane and 2 in the unit, less the product bits that
+       synthesis drops)
+
+In each pass a pair of products has its own copy of the operand, and each
+product carries the parity of its beat, so that no operand fans out to more
+than two multipliers. The inverse transpose is written and read a clock later
+and turns its direction a clock later, and the transpose test takes the
+inverse column results three clocks after the beat. The lane still reads its
+coefficient store back 12 clocks after the coefficient entered, against the
+next block's write of the same entry at 18, and takes its output tag at
+stage 14, before the next block's at 16. The divider's double step stays as
+release 1.2 built it (section Divider). At the trial placement it passed by
+0.034 ns, and a placement of the 2.0 netlist decides whether it needs a
+single step a stage.
+
+The stages add 828 flip-flops and 28 clock gates to the synthesized netlist
+(15,000 to 15,828 flip-flops). With the line buffer's and the reorder
+buffer's read changes the netlist has 15,917 flip-flops and 467 gates.
+
+The band grows deeper by five clocks: one in the forward transform, one in
+the lanes, two in the inverse transform and one in the line buffer, whose
+block former starts a block a clock later in its slot (section Line
+buffer). The overlap-add and the reorder buffer keep their latency. On the
+workload, the last reorder write of a frame's last band moves from
+T(K) + 5,204 to T(K) + 5,208 with the four clocks of the passes and the
+lanes (measured with one-clock reads), and the line buffer's clock takes it
+to T(K) + 5,209, 41 clocks after the band's last slot. The lead of 256 clocks
+therefore still covers the band's drain with more than 200 clocks to spare,
+and the output delay D stays 32 clocks.
 
 Clocks, resets and modes
 ------------------------
@@ -468,7 +761,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``clk``
-     - 7.692 ns (130 MHz)
+     - 6.667 ns (150 MHz) from release 2.0, 7.692 ns (130 MHz) before
      - all processing, SRAMs, frame control
    * - ``ring_clk``
      - 40 ns (25 MHz), asynchronous to ``clk``
@@ -654,10 +947,25 @@ column. The gap is kept free of cells over its whole height, across the
 SRAMs are placed R0 or MX only. A closed channel carries its SRAMs'
 interface: address and data registers, the read multiplexer, the mask
 expansion and hold buffers. Only packed buses and a few controls cross its
-mouth, about 150 wires against roughly 280 tracks on Metal3 and Metal5. Each
-SRAM's read-data flip-flops sit within 50 um of its pins with no logic
-between, and its A_CLK and its read bank's clock gate hang from one clock
-buffer.
+mouth, about 150 wires against roughly 280 tracks on Metal3 and Metal5.
+Each SRAM's read-data flip-flops take ``A_DOUT`` with no logic between. Up
+to release 1.4 they sat within 50 um of its pins, and its ``A_CLK`` and its
+read bank's clock gate hung from one clock buffer, because the one-clock read
+left no room for skew or wire. From release 2.0 the read takes two clocks
+(section Two-clock SRAM reads), and the read registers join the balanced
+tree like every other register, so that the placer can put them where the
+read path and their own loads are both met.
+
+The channel between the line-buffer rows is a fence from release 2.0. Only
+the cells wired to the pins of LB0 and LB1 may stand in it (the clock and the
+tie nets that reach most of the design aside). Without the fence the placer
+filled the open channel with whatever lay near its mouth, divider stages and
+staging tables among them, and their wires crossed the lower SRAM row in the
+column gap. On release 1.4's RTL synthesized for 6.667 ns, 518 signal nets
+crossed that row and global route overflowed by 889 tracks there, and with
+the fence 476 nets crossed and 131 tracks overflowed (run r17). Of the nets left
+crossing, about 260 are the line buffer's write data to LB2 and LB3 and the
+read data of LB0 and LB1, counted with their buffered segments.
 
 The west edge carries, north to south, the ring inputs, the pixel inputs, the
 core clock and reset, the pixel outputs and the ring outputs; the scan pins
@@ -743,10 +1051,12 @@ buffer (the kit's fanout limit). From release 1.2 the tree aims at a slew of
 only. At the library's aim most groups of eight took an sg13g2_buf_8; at
 130 ps about a third take a buf_8 and the rest a buf_4 or buf_2, which cut
 the tree's power at full load from about 27 to about 21 mW on the flow's
-basis with the slack unchanged or better. Before the tree is built, each SRAM's
-``A_CLK`` and its read bank's clock gate are hung from one buffer placed
-between them, so that the two see the same clock to within a short wire and
-the tight read path from ``A_DOUT`` carries no skew of the tree. Hold repair
+basis with the slack unchanged or better. Up to release 1.4, before the tree
+was built, each SRAM's ``A_CLK`` and its read bank's clock gate were hung
+from one buffer placed between them, so that the tight one-clock read path
+from ``A_DOUT`` carried no skew of the tree. Release 2.0's two-clock read
+leaves a period for that skew, so the SRAMs and their read registers are
+ordinary sinks of the tree. Hold repair
 after the tree and at global route runs with the scan controls free, so that
 it also covers each flip-flop's path to the next on its chain.
 
@@ -781,8 +1091,8 @@ limit of 310 ps lowered the insertion but drew more buffers, and balancing
 without the gates' insertion delay spread the tree over 1.6 ns and missed
 hold (runs r13 and r15).
 
-The design needs no tighter tree. Each SRAM and its read registers share the
-last buffer, so the read paths carry no skew of the tree. The port budgets
+The design needs no tighter tree. The read paths from the SRAMs have a
+second period, so the tree's skew does not bind them. The port budgets
 count from the mean register arrival, and in releases 1.0 to 1.3 the port
 registers lie within 70 ps of it. The remaining spread lies mostly between units that exchange
 no data (the lanes against the south band), and where it meets a path the
