@@ -918,6 +918,43 @@ sources, so every spare is unused again.
    * - reorder side
      - ``spare_reorder_0`` to ``_3``
      - x 441 to 1,690 at y 249 to 250
+Release 2.0, in development
+---------------------------
+
+Release 2.0 is a speed grade of release 1.4 for ``clk`` at 150 MHz
+(6.667 ns). It keeps the outline, the pins, their shapes and layers and the
+supply straps, and its ports behave clock for clock as release 1.4's, so it
+is meant to replace release 1.4 in place, and it still runs at 130 MHz. It is
+not signed off. The views under ``views/`` and every figure above are still
+release 1.4's. What changes for the chip so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 2.0
+   * - ``clk``
+     - 7.692 ns (130 MHz)
+     - 6.667 ns (150 MHz), or 7.692 ns
+   * - ``rst_n`` minimum length
+     - 4 ``ring_clk`` cycles, 21 ``clk`` cycles
+     - 4 ``ring_clk`` cycles, 25 ``clk`` cycles at 150 MHz
+   * - scan chains 0 to 13 (``clk``)
+     - 989 or 990 flip-flops
+     - 1,055 or 1,056 flip-flops on the current trial layout (run r17)
+   * - scan chains 14 and 15 (``ring_clk``)
+     - 572 and 573
+     - unchanged
+   * - shift of the longest chain at 25 MHz
+     - 39.6 us
+     - 42.2 us
+
+The chain lengths come from the 2.0 netlist's 14,772 core flip-flops and
+change only if the netlist does. Your test program must take the longer core
+chains. The timing models, the LEF's antenna figures and the clock insertion
+are given here once release 2.0 is laid out and signed off.
+
 
 What was not run or rests on an estimate
 ----------------------------------------
