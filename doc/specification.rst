@@ -953,8 +953,12 @@ to release 1.4 they sat within 50 um of its pins, and its ``A_CLK`` and its
 read bank's clock gate hung from one clock buffer, because the one-clock read
 left no room for skew or wire. From release 2.0 the read takes two clocks
 (section Two-clock SRAM reads), and the read registers join the balanced
-tree like every other register, so that the placer can put them where the
-read path and their own loads are both met.
+tree like every other register. They still stand at their SRAM's data pins,
+because ``A_DOUT`` drives at most 64 fF. With a second period on the read
+path no timing pulls them there, and the placer left some hundreds of um
+away, so the placement stage moves every read register, with any buffer
+that global placement put before it, to its pin after global placement
+(run r17).
 
 The channel between the line-buffer rows is a fence from release 2.0. Only
 the cells wired to the pins of LB0 and LB1 may stand in it (the clock and the
