@@ -228,6 +228,17 @@ before the clock tree. Overflow is in global-route tracks.
      - not run
      - trial 1,841,903 um2 of cells, 72.8% utilization
      - r16_speed_grade_study.rst
+   * - r17
+     - aa7bbcc (flow) on the RTL of 8dfdc5a
+     - release 2.0's RTL at 6.667 ns through the ECO stage in release
+       1.4's outline; tall frames on release 1.4 and 2.0
+     - -0.413 (ECO stage, extracted); -2.623 at global route
+     - -0.603 (2 endpoints, line-buffer SRAM inputs)
+     - +0.089 slow, -0.066 fast
+     - 118 first pass, 131 repaired
+     - 0 router violations
+     - 71.43% at the floorplan with spare cells
+     - r17_release_2_0_first_layout.rst
 
 CI (``scripts/ci.sh`` in a clean clone with an empty home) takes the
 full-size design from the RTL to the checked GDS, with the bench, coverage,
