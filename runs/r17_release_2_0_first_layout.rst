@@ -245,6 +245,15 @@ overlap-add meets 6.667 ns after routing. The ECO stage left three pins over
 their capacitance limit at 1.18 times the nominal extraction, by up to
 0.13 pF, all on that write path: two hold delay cells and one read register.
 
+The same netlist synthesized and placed with ``clk`` at 7.692 ns (the
+functional constraints with only the period and its three bounds changed,
+the read multicycle kept) tells the netlist from the clock: 127,865 cells,
++0.792 ns after the tree, 51 and 363 tracks of overflow in the two
+global-route passes and -2.263 ns at global route on 15 endpoints, the
+worst again ``u_line_buffer.pixel_data[8]`` into LB0. The write path into
+the line-buffer SRAMs and the crossing of the lower row are therefore
+properties of the netlist and the floorplan, not of the 6.667 ns clock.
+
 A trial of a write-word register for each SRAM at its pins, in place of the
 shared bus (held on a branch of its own, not landed), met the clock tree
 with +0.455 ns and passed the tall-frame runs, but its global route could
