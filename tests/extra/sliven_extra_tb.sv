@@ -12,12 +12,12 @@ module sliven_extra_tb;
   localparam int DELAY = 32;
   localparam int WINDOW_CLOCKS = 2048;
   localparam int RING_RESET_CYCLES = 4;
-  localparam int CORE_RESET_CYCLES = 21;
   localparam logic [7:0] NODE = 8'h5A;
 
   string test_name = "peak";
   real clk_period_ns = 7.692;
   real ring_period_ns = 40.0;
+  int core_reset_cycles = 0;
   int errors = 0;
   int reported = 0;
 
@@ -231,7 +231,7 @@ module sliven_extra_tb;
     pix_in_tuser = 1'b0;
     pix_in_tlast = 1'b0;
     $display("rst_n asserted at cycle %0d", cycle);
-    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    repeat (core_reset_cycles) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
   endtask
@@ -361,7 +361,12 @@ module sliven_extra_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
-    $display("test %s, clk period %.3f ns, ring period %.1f ns", test_name, clk_period_ns, ring_period_ns);
+
+    // Cover four ring clocks that run 100 ppm slow, as the core reset's minimum length requires
+    core_reset_cycles = 1;
+    while (core_reset_cycles * clk_period_ns < RING_RESET_CYCLES * ring_period_ns * 1.0001) core_reset_cycles++;
+    $display("test %s, clk period %.3f ns, ring period %.1f ns, core reset %0d clk cycles", test_name, clk_period_ns,
+             ring_period_ns, core_reset_cycles);
     both_resets();
     case (test_name)
       "peak": test_peak();
