@@ -41,10 +41,17 @@ for patch in $patches; do
   tests/extra/run_probe.sh $copy/rtl $copy/probe "$runs" "$simulate" > $copy/probe.log 2>&1
   grep -E '^probe: [a-z]+:[a-z_]+ |^probe: (lane|parameter|overlap|reorder|block)' $copy/probe.log | sed 's/^/mutants:   /'
   grep -cE '^probe: [a-z]+:[a-z_]+ +BENCH FAIL' $copy/probe.log | sed "s/^/mutants: $name fails in /; s/$/ runs/"
+
+  # Count a run that did not build or finish as a copy that was not judged
+  unjudged=$(grep -cE '^probe: [a-z]+:[a-z_]+ +no verdict' $copy/probe.log)
+  if [ $unjudged -ne 0 ]; then
+    echo "mutants: $name gives no verdict in $unjudged runs, see $copy/probe"
+    broken=$((broken + 1))
+  fi
 done
 
 if [ $broken -ne 0 ]; then
-  echo "MUTANTS FAIL, $broken patches do not apply"
+  echo "MUTANTS FAIL, $broken patches do not apply or give no verdict"
   exit 1
 fi
 echo "MUTANTS DONE, $(echo $patches | wc -w) copies"
