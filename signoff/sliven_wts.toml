@@ -132,8 +132,9 @@ what = "unread_input"
 names = ["pix_in_tdata[12]", "pix_in_tdata[13]", "pix_in_tdata[14]", "pix_in_tdata[15]"]
 reason = "the upper bits of the input TDATA are ignored by the interface"
 
-# the extra testbench: the lanes' largest coefficients, and frames that miss their copy after a core reset
+# the extra testbench: the lanes' largest coefficients, frames that miss their copy after a core reset, and core
+# resets at each clock of a block slot while rows leave the inverse transform
 [[extra_bench]]
 top = "sliven_extra_tb"
 files = ["tests/extra/sliven_extra_tb.sv"]
-plusargs = ["+test=peak", "+test=reset_missed"]
+plusargs = ["+test=peak", "+test=reset_missed", "+test=reset_rows"]

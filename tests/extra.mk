@@ -25,7 +25,7 @@ bench-period:
 # Survivor probes over every run of both testbenches. Each probe counts the condition under which its
 # survivor would reach a port, and the check fails if one is ever seen or never exercised.
 MAIN_RUNS := $(shell grep -o '"+test=[a-z_]*"' design.json | sed 's/"+test=\(.*\)"/\1/')
-EXTRA_RUNS := peak reset_missed
+EXTRA_RUNS := peak reset_missed reset_rows
 PROBE_RUNS ?= $(addprefix main:,$(MAIN_RUNS)) $(addprefix extra:,$(EXTRA_RUNS))
 
 .PHONY: extra-probe extra-mutants

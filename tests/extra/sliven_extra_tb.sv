@@ -358,6 +358,30 @@ module sliven_extra_tb;
     check_status(8'h00, 8'h01);
   endtask
 
+  // Cut a frame with rst_n in band 1 at each clock of one block slot, so that the reset meets rows that the
+  // inverse transform hands to the overlap-add, and start the next frame right after each reset. A whole frame
+  // must then come out on the reset values.
+  task automatic test_reset_rows();
+    longint start;
+    load_frame("tests/cases/frames/f8a.hex");
+    load_expected("tests/cases/expected/f8a.reset.hex");
+    for (int phase = 0; phase < 16; phase++) begin
+      start = cycle + 200;
+      expect_frame(start);
+      fork
+        send_frame(start);
+      join_none
+      while (cycle < start + 8 * P_FULL - 256 + 1000 + phase) @(negedge clk);
+      core_reset();
+    end
+
+    start = cycle + 200;
+    expect_frame(start);
+    send_frame(start);
+    wait_output();
+    check_status(8'h00, 8'h07);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -371,6 +395,7 @@ module sliven_extra_tb;
     case (test_name)
       "peak": test_peak();
       "reset_missed": test_reset_missed();
+      "reset_rows": test_reset_rows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
