@@ -39,7 +39,7 @@ for patch in $patches; do
   done
   echo "mutants: $name"
   tests/extra/run_probe.sh $copy/rtl $copy/probe "$runs" "$simulate" > $copy/probe.log 2>&1
-  grep -E '^probe: [a-z]+:[a-z_]+ |^probe: (lane|parameter|overlap|reorder|block)' $copy/probe.log | sed 's/^/mutants:   /'
+  grep -E '^probe: [a-z]+:[a-z_]+ |^probe: (lane|parameter|overlap|reorder|row|block)' $copy/probe.log | sed 's/^/mutants:   /'
   grep -cE '^probe: [a-z]+:[a-z_]+ +BENCH FAIL' $copy/probe.log | sed "s/^/mutants: $name fails in /; s/$/ runs/"
 
   # Count a run that did not build or finish as a copy that was not judged

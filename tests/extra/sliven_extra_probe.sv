@@ -194,6 +194,64 @@ module sliven_block_former_probe (
 
 endmodule
 
+// Row valid of the inverse transform around a core reset, as the overlap-add sees it
+module sliven_row_valid_probe (
+  input logic clk,
+  input logic rst_n,
+  input logic ix_valid,
+  input logic operand_load
+);
+
+  logic released = 1'b0;
+  logic captured = 1'b0;
+  int edges = 0;
+  int fewest_edges = -1;
+  longint resets = 0;
+  longint met_rows = 0;
+  longint held_rows = 0;
+  longint release_rows = 0;
+  longint captures = 0;
+  longint loads = 0;
+  longint early_loads = 0;
+
+  // Read the row valid before the reset clears it
+  always @(negedge rst_n) begin
+    if (ix_valid === 1'b1) met_rows++;
+    captured = 1'b0;
+  end
+
+  always @(posedge rst_n) begin
+    resets++;
+    if (fewest_edges < 0 || edges < fewest_edges) fewest_edges = edges;
+    edges = 0;
+    released = 1'b1;
+  end
+
+  // Count the edges inside a reset, a row valid at one of them or at the first edge after it, and an
+  // operand load that no row captured since the reset has fed
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      edges++;
+      if (ix_valid === 1'b1) held_rows++;
+    end else if (rst_n === 1'b1) begin
+      if (released && ix_valid === 1'b1) release_rows++;
+      released = 1'b0;
+      if (operand_load === 1'b1) begin
+        loads++;
+        if (!captured) early_loads++;
+      end
+      if (ix_valid === 1'b1) begin
+        captures++;
+        captured = 1'b1;
+      end
+    end
+  end
+
+  final $display("probe: %m: %0d core resets, %0d met a row valid, fewest edges in a reset %0d, %0d rows valid in a reset, %0d rows valid at a release, %0d rows captured, %0d operand loads, %0d loads ahead of a capture",
+                 resets, met_rows, fewest_edges, held_rows, release_rows, captures, loads, early_loads);
+
+endmodule
+
 bind sliven_divider sliven_divider_probe u_probe (
   .clk(clk),
   .in_valid(in_valid),
@@ -216,6 +274,13 @@ bind sliven_overlap_add sliven_overlap_add_probe u_probe (
   .rst_n(rst_n),
   .ix_valid(ix_valid),
   .ix_row(ix_row)
+);
+
+bind sliven_overlap_add sliven_row_valid_probe u_row_valid_probe (
+  .clk(clk),
+  .rst_n(rst_n),
+  .ix_valid(ix_valid),
+  .operand_load(operand_load)
 );
 
 bind sliven_reorder sliven_reorder_probe u_probe (
