@@ -30,9 +30,12 @@ PROBE_RUNS ?= $(addprefix main:,$(MAIN_RUNS)) $(addprefix extra:,$(EXTRA_RUNS))
 
 .PHONY: extra-probe extra-mutants
 
+# PROBE_RTL runs them on a patched copy of the RTL instead, to see a probe fail.
+PROBE_RTL ?= rtl
+
 extra-probe: SIM_THREADS = 1
 extra-probe:
-	tests/extra/run_probe.sh rtl $(EXTRA_DIR)/probe "$(PROBE_RUNS)" "$(call SIM_FOUR_STATE,%s,%t)"
+	tests/extra/run_probe.sh $(PROBE_RTL) $(EXTRA_DIR)/probe "$(PROBE_RUNS)" "$(call SIM_FOUR_STATE,%s,%t)"
 
 # Apply each survivor by hand to a copy of the RTL without its assertions, as the mutant check reads it, and run
 # both testbenches and the probes on it in Verilator from zeros. The four-state simulator cannot judge the write
