@@ -168,7 +168,15 @@ is unusable in the clock after the read and every assertion on:
 
 Four of the five surviving mutants are the known ones of earlier releases
 (tests/extra/README.rst). The fifth, ``sliven_idct.sv:54``, ``ix_valid``
-never reset, is in RTL that this release changed.
+never reset, is in RTL that this release changed. The mutant still loads
+the reset ``row_odd3`` at every edge, and every core reset holds at least
+two edges, so it differs only from the reset's assertion to its first edge,
+when everything that reads it is in reset or is reloaded before use. A probe
+in ``make extra-probe`` counts the resets that meet a row (10 of 174 over the
+15 runs, 8 of them in the extra bench's new ``reset_rows`` run) and fails on
+a stale row at a release or an early operand load, which two fault copies
+show. The patched copy passes all 15 runs. The extra bench's core reset now
+lasts the minimum of the period it runs at, 25 clocks at 6.667 ns.
 
 The two-clock read in the layout
 --------------------------------
