@@ -273,6 +273,13 @@ signed off (MD5 8934953d...). With the testbench's twelve runs at 6.667 ns
 added beside sign-off's bench (run r16), CI passed 32 steps at 658a641 in
 about 19 minutes, alone on the machine, and built the same ``final.def``.
 
+Release 2.0 adds the tall-frame testbench and the SRAM read rules' fault
+copies with their self-tests, and runs the twelve runs at 7.692 ns in place
+of 6.667 ns, since sign-off's bench now runs at 6.667 ns. CI passed 36 steps
+at 63a21c0 in about 23 minutes beside other runs, and 36 steps at 5b92758 in
+about 20 minutes, whose ``final.def`` is the one of run r17 byte for byte
+(MD5 22c5e348...).
+
 Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
 the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``
 holds the figures of the last record run (r15), written by ``signoff run

@@ -270,6 +270,10 @@ tracks. The placement of the pixel packer and of the new registers decides
 that, and is the next step, together with the SRAMs' clock arrival against
 their input registers.
 
+CI on a clean clone with an empty home passed 36 steps at 5b92758 in about
+20 minutes, and its routed ``final.def`` equals that of the trial above
+byte for byte, so the trial is rebuilt from the committed files.
+
 What was not run
 ----------------
 
