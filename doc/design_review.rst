@@ -743,8 +743,9 @@ budgets at both periods.
        transpose's leaving column is registered, and the inverse passes
        register their products. The specification gives each pass's stage,
        depth and flip-flop count (section Pipelining for 150 MHz).
-     - slack by unit of the 2.0 netlist at placement, global route and
-       sign-off, and the testbench's latency figure
+     - the routed trial of run r17, in which every path of the passes and
+       the lanes meets 6.667 ns after routing, and the testbench's latency
+       figure; sign-off's slack once the release is laid out
    * - 2.0-45
      - The new stages take the core scan chains to about 1,080 flip-flops,
        over the 1,000 that the floorplan check and the integration guide

@@ -274,6 +274,29 @@ CI on a clean clone with an empty home passed 36 steps at 5b92758 in about
 20 minutes, and its routed ``final.def`` equals that of the trial above
 byte for byte, so the trial is rebuilt from the committed files.
 
+.. image:: ../doc/images/layout_2_0_trial.png
+   :width: 320
+   :alt: routed trial of release 2.0
+
+The picture is that routed trial (``make picture-final PICTURE_WIDTH=500``
+in the clean clone of 5b92758). Sign-off's own checks that ran on release
+2.0, from the same CI run:
+
+.. code-block:: text
+
+   --only lock,design,bench,coverage,mutants -j 4
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 270 s
+   PASS  coverage     3 of 3 items passed, 309 s
+   PASS  mutants      2 of 2 items passed, 1051 s
+   --early build/pnr/6_place.def
+   PASS  exceptions   3 of 3 items passed, 188 s
+   PASS  constrained  19 of 19 items passed, 189 s
+   PASS  sdc          21 of 21 items passed, 189 s
+
+The lock check reads N/A in a clone, which has no lock beside it; in the
+working tree ``signoff lock`` passes.
+
 What was not run
 ----------------
 
