@@ -75,7 +75,10 @@ foreach sram [$block getInsts] {
     }
   }
 
-  # Keep repairs off the data pins' nets, which would otherwise hang buffers on them far away.
+  # Keep the later stages' repairs off the data pins' nets. The placement stage's
+  # own repair still hangs a buffer on about one in forty of them, some 55 um
+  # from the pin, but without this the routed trial of run r17 missed by
+  # 3.12 ns in place of 2.54 ns after detailed routing.
   set_dont_touch [get_nets -of_objects [get_pins [$sram getName]/A_DOUT*]]
 }
 puts "place: $moved read registers and their buffers moved beside their SRAM pins"
