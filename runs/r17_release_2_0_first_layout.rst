@@ -190,8 +190,11 @@ pins, which it could not resize and on which it stopped. The placement stage
 now moves each read register, and any buffer that global placement put
 between pin and register, to its SRAM's data pin after global placement, and
 the buffers join the line-buffer channel's fence with their register. The
-repair still hangs a buffer on 18 of the 672 data nets, about 55 um from
-the pin, although the nets are set dont_touch. The pins over their limit fell
+placement stage's repair still hangs a buffer on 18 of the 672 data nets,
+about 55 um from the pin, although the nets are set dont_touch. The later
+stages respect it: with the dont_touch left out, placement came out the same
+byte for byte, but the detailed route missed by 3.12 ns in place of
+2.54 ns. The pins over their limit fell
 to 61, none of them on an SRAM.
 
 The ECO stage now gives a driver that has no stronger size (an SRAM output
