@@ -344,8 +344,9 @@ resets alone, together or in either order.
 
 While ``ring_rst_n`` is low, ``ring_out_*`` stay low and the block passes no
 byte on, so the nodes after it see an idle ring. After the release the block
-forwards and decodes nothing until it has seen ``ring_in_frame`` low, so a
-ring frame under way at the release is lost. After ``rst_n`` the block ignores
+passes on and decodes a byte only once an earlier ring edge, the last one in
+reset included, has sampled ``ring_in_frame`` low, so a ring frame under way
+at the release is lost. After ``rst_n`` the block ignores
 the pixel input until the next ``pix_in_tuser``, which may come in the first
 clock after the synchronized release. The interface description, section
 Resets, gives the details.

@@ -189,8 +189,9 @@ known only when ``ring_in_frame`` falls, a write takes effect only when its
 frame closes, at the ring clock edge that samples ``ring_in_frame`` low after
 exactly four bytes. It lands in its staging register two ring clocks after
 byte 3, unless it has to wait for a copy (see Which writes meet which frame).
-A read is answered in byte 3 before the length is known, so a longer read
-frame still carries the answer.
+A read is answered in byte 3, with the staging value as it stands before the
+ring edge that samples byte 3. The answer goes out before the length is known,
+so a longer read frame still carries it.
 
 Register map
 ------------
@@ -222,7 +223,8 @@ Register map
      - ``status``
      - read, and from release 1.3 write bit 2 to clear
      - 0x00
-     - bit 0 ``copy_missed``, bit 1 ``input_error``, bit 2 ``write_lost``
+     - bit 0 ``copy_missed``, bit 1 ``input_error``, bit 2 ``write_lost``;
+       bits 7:3 read zero
    * - 0x40 to 0x7F
      - ``weight[f]``
      - read, write
@@ -246,11 +248,12 @@ ring through synchronizers, so a read sees a change a few ring clocks late.
 ``write_lost`` is set in the ring domain.
 
 * ``copy_missed`` is set at the end of a copy window without an acknowledge
-  and cleared by the next copy that lands. A TUSER that finds the
-  acknowledge of an earlier copy still high raises no request, and its window
-  ends with ``copy_missed`` set.
+  and cleared by the next copy that lands or by ``rst_n``. A TUSER that finds
+  the acknowledge of an earlier copy still high raises no request, and its
+  window ends with ``copy_missed`` set.
 * ``input_error`` is set by any fault in the table above and cleared by the
-  next copy that lands, for the faults seen before that copy's TUSER.
+  next copy that lands, for the faults seen before that copy's TUSER, or by
+  ``rst_n``.
 * ``write_lost`` is set when a write closes without a place in the
   late-write buffer, and the write is dropped. When this can happen depends
   on the release, as the table below gives. In release 1.2 only a ring reset
@@ -454,9 +457,11 @@ rises. No port accepts a transfer while the logic behind it is in reset:
 * After ``rst_n`` the block ignores the pixel input until the next
   ``pix_in_tuser``, which can come in the first clock after the synchronized
   release, and starts a new frame there.
-* After ``ring_rst_n`` the ring outputs stay low and the decoder stays idle
-  until ``ring_in_frame`` has been seen low, so a frame already under way is
-  neither decoded nor passed on. The first frame that starts after that is
+* After ``ring_rst_n`` the ring outputs stay low and the decoder stays idle.
+  A byte is passed on and decoded only once an earlier ring edge, the last
+  one in reset included, has sampled ``ring_in_frame`` low, so a frame
+  already under way at the release is neither decoded nor passed on, and
+  neither is the idle byte that ends it. The first frame that starts after that is
   decoded and passed on, including one that starts in the first ring clock
   after the synchronized release.
 
