@@ -25,7 +25,7 @@ export SDC_FUNC := $(FUNC_SDC)
 CTS_FROM := 7_stitch
 export CTS_INPUT := $(PNR_DIR)/$(CTS_FROM).odb
 
-.PHONY: floorplan scan macros pins pdn place stitch cts groute route gds drop-spares-selftest views views-selftest picture-final signoff own-checks early check-floorplan check-floorplan-selftest congestion picture clean-pnr FORCE
+.PHONY: floorplan scan macros pins pdn place stitch cts groute route route-check-selftest eco-selftest gds drop-spares-selftest views views-selftest picture-final signoff own-checks early check-floorplan check-floorplan-selftest congestion picture clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -48,7 +48,7 @@ $(PNR_DIR)/7_stitch.sha256: $(PNR_DIR)/6_place.sha256 $(FUNC_SDC)
 $(PNR_DIR)/8_cts.sha256: $(PNR_DIR)/$(CTS_FROM).sha256 $(FUNC_SDC) $(SCAN_REPAIR_SDC) flow/reports.tcl $(TREE_OPTIONS)
 $(PNR_DIR)/9_groute.sha256: $(PNR_DIR)/8_cts.sha256 $(SCAN_REPAIR_SDC) flow/reports.tcl
 $(PNR_DIR)/10_route.sha256: $(PNR_DIR)/9_groute.sha256 flow/reports.tcl
-$(PNR_DIR)/11_eco.sha256: $(PNR_DIR)/10_route.sha256 flow/reports.tcl
+$(PNR_DIR)/11_eco.sha256: $(PNR_DIR)/10_route.sha256 flow/reports.tcl scripts/pending.py $(PNR_DIR)/eco_rows.txt
 
 # each stage reads the database of the one before
 $(PNR_DIR)/2_scan.odb: | $(PNR_DIR)/1_floorplan.odb
@@ -61,6 +61,13 @@ $(PNR_DIR)/8_cts.odb: | $(PNR_DIR)/$(CTS_FROM).odb
 $(PNR_DIR)/9_groute.odb: | $(PNR_DIR)/8_cts.odb
 $(PNR_DIR)/10_route.odb: | $(PNR_DIR)/9_groute.odb
 $(PNR_DIR)/11_eco.odb: | $(PNR_DIR)/10_route.odb
+
+# The ECO stage judges what it leaves against its rows of the list of open
+# items, so their keys and figures are one of its inputs.
+$(PNR_DIR)/eco_rows.txt: FORCE
+	@mkdir -p $(@D)
+	@awk '/^eco\// {print $$1, $$2, $$3, $$4, $$5}' tb/pending > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Rewrite a stage's stamp only when the content of its inputs changes. The
 # stamp of the stage before is one of them, so a change runs on downstream.
@@ -148,13 +155,95 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/layout.lyt
 
 gds: $(PNR_DIR)/final.gds
 
-# stop on any routing, supply, constraint or slack fault that the list of open items (tb/pending) does not hold open
+# Stop on any routing, supply or constraint fault, and on a negative slack or a
+# pin over its capacitance limit that is worse than its row in the list of open
+# items (tb/pending). Setup and hold are timed at each corner in both modes, a
+# session each, on wires extracted once.
+ROUTE_CORNERS := slow fast
+ROUTE_MODES := func shift
 route: $(PNR_DIR)/final.gds
 	@echo "route: checking $(PNR_DIR)/final.odb, log in $(PNR_DIR)/route_checks.log"
 	@DB=$(PNR_DIR)/final.odb REPORT=$(PNR_DIR)/route_checks.rpt SETUP_REPORT=$(PNR_DIR)/route_setup.rpt \
-	  $(PNR) scripts/route_checks.tcl > $(PNR_DIR)/route_checks.log 2>&1 || { tail -n 20 $(PNR_DIR)/route_checks.log; exit 1; }
-	python3 scripts/check_route.py --checks $(PNR_DIR)/route_checks.rpt --setup $(PNR_DIR)/route_setup.rpt \
-	  --drc $(PNR_DIR)/11_eco_drc.rpt --log $(PNR_DIR)/route_checks.log --sdc $(FUNC_SDC)
+	  SPEF_PREFIX=$(PNR_DIR)/route $(PNR) scripts/route_checks.tcl > $(PNR_DIR)/route_checks.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/route_checks.log; exit 1; }
+	@for corner in $(ROUTE_CORNERS); do \
+	  for mode in $(ROUTE_MODES); do \
+	    log=$(PNR_DIR)/route_timing_$${corner}_$$mode.log; \
+	    echo "route: timing $$mode mode at the $$corner corner, log in $$log"; \
+	    DB=$(PNR_DIR)/final.odb SPEF=$(PNR_DIR)/route_$$corner.spef CORNER=$$corner MODE=$$mode \
+	      REPORT=$(PNR_DIR)/route_timing_$${corner}_$$mode.rpt $(PNR) scripts/route_timing.tcl > $$log 2>&1 \
+	      || { tail -n 20 $$log; exit 1; }; \
+	    grep '^route: ' $$log; \
+	  done; \
+	done
+	python3 scripts/check_route.py --setup $(PNR_DIR)/route_setup.rpt --drc $(PNR_DIR)/11_eco_drc.rpt \
+	  --log $(PNR_DIR)/route_checks.log --sdc $(FUNC_SDC) --checks $(PNR_DIR)/route_checks.rpt \
+	  $(foreach corner,$(ROUTE_CORNERS),$(foreach mode,$(ROUTE_MODES),$(PNR_DIR)/route_timing_$(corner)_$(mode).rpt)) \
+	  $(PNR_DIR)/11_eco_capacitance.rpt
+
+# Give the route check a clean layout but for one figure: setup at slow worse
+# than its row, the same with the list of open items at a bare '*', a hold
+# miss at the fast corner in functional mode and one in shift mode, each with
+# no row, and no miss under a row. The check must fail all five, and pass the
+# setup miss within its row.
+ROUTE_SELFTEST := build/checks/route_selftest
+route-check-selftest:
+	@rm -rf $(ROUTE_SELFTEST)
+	@mkdir -p $(ROUTE_SELFTEST)
+	@touch $(ROUTE_SELFTEST)/empty.rpt $(ROUTE_SELFTEST)/empty.sdc $(ROUTE_SELFTEST)/empty.log
+	@{ printf '%s 0\n' unrouted_nets illegal_macros unconnected_supply antenna_nets capacitance_count; \
+	  echo "capacitance_worst 0.0123"; \
+	  for kind in setup hold; do for corner in slow fast; do for mode in func shift; do \
+	    echo "$${kind}_worst_$${corner}_$$mode 0.100"; echo "$${kind}_count_$${corner}_$$mode 0"; \
+	  done; done; done; } > $(ROUTE_SELFTEST)/clean.rpt
+	@echo 'route/setup/func/slow  -0.413 ns on 2 endpoints, a row as the list of open items gives it' > $(ROUTE_SELFTEST)/row.pending
+	@echo '*' > $(ROUTE_SELFTEST)/star.pending
+	@touch $(ROUTE_SELFTEST)/none.pending
+	@sed -e 's/^setup_worst_slow_func .*/setup_worst_slow_func -3.000/' -e 's/^setup_count_slow_func .*/setup_count_slow_func 5/' \
+	  $(ROUTE_SELFTEST)/clean.rpt > $(ROUTE_SELFTEST)/setup_worse.rpt
+	@sed -e 's/^setup_worst_slow_func .*/setup_worst_slow_func -0.400/' -e 's/^setup_count_slow_func .*/setup_count_slow_func 2/' \
+	  $(ROUTE_SELFTEST)/clean.rpt > $(ROUTE_SELFTEST)/setup_within.rpt
+	@sed -e 's/^hold_worst_fast_func .*/hold_worst_fast_func -0.066/' -e 's/^hold_count_fast_func .*/hold_count_fast_func 4/' \
+	  $(ROUTE_SELFTEST)/clean.rpt > $(ROUTE_SELFTEST)/hold_fast.rpt
+	@sed -e 's/^hold_worst_fast_shift .*/hold_worst_fast_shift -0.056/' -e 's/^hold_count_fast_shift .*/hold_count_fast_shift 1/' \
+	  $(ROUTE_SELFTEST)/clean.rpt > $(ROUTE_SELFTEST)/hold_shift.rpt
+	@for case in setup_worse:row setup_worse:star hold_fast:none hold_shift:none clean:row setup_within:row; do \
+	  figures=$${case%%:*}; list=$${case##*:}; \
+	  echo "selftest: route check on $$figures.rpt with $$list.pending"; \
+	  python3 scripts/check_route.py --pending $(ROUTE_SELFTEST)/$$list.pending --checks $(ROUTE_SELFTEST)/$$figures.rpt \
+	    --setup $(ROUTE_SELFTEST)/empty.rpt --drc $(ROUTE_SELFTEST)/empty.rpt --log $(ROUTE_SELFTEST)/empty.log \
+	    --sdc $(ROUTE_SELFTEST)/empty.sdc > $(ROUTE_SELFTEST)/$${figures}_$$list.log 2>&1; \
+	  echo $$? > $(ROUTE_SELFTEST)/$${figures}_$$list.status; \
+	  grep -E '^(FAIL|OPEN) ' $(ROUTE_SELFTEST)/$${figures}_$$list.log; \
+	done
+	@for case in setup_worse_row setup_worse_star hold_fast_none hold_shift_none clean_row; do \
+	  test "$$(cat $(ROUTE_SELFTEST)/$$case.status)" = 1 || { echo "selftest: the route check passed $$case"; exit 1; }; \
+	done
+	@test "$$(cat $(ROUTE_SELFTEST)/setup_within_row.status)" = 0 || { echo "selftest: the route check failed the miss within its row"; exit 1; }
+	@grep -q '^FAIL  route/setup/func/slow: -3.000 ns on 5, worse than its row' $(ROUTE_SELFTEST)/setup_worse_row.log
+	@grep -q '^FAIL  route/setup/func/slow: -3.000 ns on 5, no row' $(ROUTE_SELFTEST)/setup_worse_star.log
+	@grep -q '^FAIL  route/hold/func/fast: -0.066 ns on 4, no row' $(ROUTE_SELFTEST)/hold_fast_none.log
+	@grep -q '^FAIL  route/hold/shift/fast: -0.056 ns on 1, no row' $(ROUTE_SELFTEST)/hold_shift_none.log
+	@grep -q '^FAIL  route/setup/func/slow: the row in .* holds nothing open' $(ROUTE_SELFTEST)/clean_row.log
+	@grep -q '^OPEN  route/setup/func/slow: -0.400 ns on 2, within its row' $(ROUTE_SELFTEST)/setup_within_row.log
+	@echo "selftest: the route check failed the setup miss worse than its row, the bare '*', the hold misses at fast in both modes and the row with no miss"
+
+# Run the ECO stage on the routed layout with no round and a list of open items
+# that holds only a bare '*'. The stage must stop on the pins over their limit.
+ECO_SELFTEST := build/checks/eco_selftest
+eco-selftest: $(PNR_DIR)/10_route.odb
+	@rm -rf $(ECO_SELFTEST)
+	@mkdir -p $(ECO_SELFTEST)
+	@ln -s $(abspath $(PNR_DIR))/10_route.odb $(ECO_SELFTEST)/10_route.odb
+	@cp $(PNR_DIR)/10_route_drc.rpt $(ECO_SELFTEST)/
+	@echo '*' > $(ECO_SELFTEST)/star.pending
+	@echo "selftest: ECO stage with no round, log in $(ECO_SELFTEST)/eco.log"
+	@if RESULTS_DIR=$(ECO_SELFTEST) ECO_ROUNDS=0 PENDING=$(ECO_SELFTEST)/star.pending $(PNR) flow/11_eco.tcl \
+	  > $(ECO_SELFTEST)/eco.log 2>&1; then echo "selftest: the ECO stage passed the pins over their limit"; exit 1; fi
+	@grep -E '^eco: (FAIL|[0-9]+ output pins)' $(ECO_SELFTEST)/eco.log
+	@grep -q '^eco: FAIL  eco/capacitance: -[0-9.]* pF on [1-9][0-9]*, no row' $(ECO_SELFTEST)/eco.log
+	@test ! -e $(ECO_SELFTEST)/11_eco.odb
+	@echo "selftest: the ECO stage stopped on the pins over their limit with no row"
 
 # hand-off views
 VIEWS_DIR := build/views

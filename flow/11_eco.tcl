@@ -32,6 +32,19 @@ proc capacitance_violators {spef} {
       puts "eco: over its limit at [format %.2f $ECO_CAP_SCALE] times the nominal wires: $line"
     }
   }
+
+  # keep the worst capacitance slack, met or not, for the list of open items
+  with_output_to_variable report {report_check_types -max_capacitance -digits 4}
+  set ::capacitance_worst ""
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin limit load slack]} {
+      set ::capacitance_worst $slack
+      break
+    }
+  }
+  if {$::capacitance_worst eq ""} {
+    error "no worst capacitance slack in the report:\n$report"
+  }
   return $pins
 }
 
@@ -78,7 +91,11 @@ if {![llength $pins]} {
 }
 
 # Rerouting moves wires, so a round can leave new pins over their limit; a
-# few rounds are allowed before the stage stops.
+# few rounds are allowed before the stage stops. The stage's self-test sets
+# none, to judge the pins as routed.
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set ECO_ROUNDS $::env(ECO_ROUNDS)
+}
 set buffers 0
 for {set round 1} {$round <= $ECO_ROUNDS && [llength $pins]} {incr round} {
   # Give each driver the next drive strength, then legalize. The wires of
@@ -160,19 +177,21 @@ for {set round 1} {$round <= $ECO_ROUNDS && [llength $pins]} {incr round} {
   set pins [capacitance_violators $results/11_eco_after.spef]
 }
 
-# Stop if a pin is still over its limit, unless the list of open items holds
-# sign-off's electrical check open (a row of '*' alone holds every check).
-if {[llength $pins]} {
-  set pending {}
-  if {[file exists tb/pending]} {
-    set pending [read [set channel [open tb/pending]]]
-    close $channel
-  }
-  if {![regexp -line {^(\*|sliven_wts:electrical)(\s|$)} $pending]} {
-    error "[llength $pins] output pins still over their capacitance limit after [expr {$round - 1}] rounds"
-  }
-  puts "eco: [llength $pins] output pins still over their capacitance limit after [expr {$round - 1}] rounds, open in tb/pending"
+# Stop if a pin is still over its limit, unless its row in the list of open
+# items holds a worst slack and a count of pins that are no better. The route
+# check judges the same figures again.
+set count [llength $pins]
+set figures [open $results/11_eco_capacitance.rpt w]
+puts $figures "capacitance_worst $::capacitance_worst"
+puts $figures "capacitance_count $count"
+close $figures
+set pending [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "tb/pending"}]
+if {[catch {exec python3 [file dirname [info script]]/../scripts/pending.py --pending $pending --key eco/capacitance \
+      --worst $::capacitance_worst --count $count --unit pF} verdict]} {
+  puts "eco: $verdict"
+  error "$count output pins still over their capacitance limit after [expr {$round - 1}] rounds"
 }
+puts "eco: $verdict"
 
 # save the layout
 write_db $results/11_eco.odb

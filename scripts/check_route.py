@@ -2,9 +2,10 @@
 # Routed design check
 
 import argparse
-import fnmatch
 import re
 import sys
+
+from pending import judge, read_rows
 
 failures = []
 
@@ -15,30 +16,11 @@ def check(name, passed, detail):
         failures.append(name)
 
 
-def pending_keys(path, design):
-    keys = []
-    try:
-        lines = open(path).read().splitlines()
-    except FileNotFoundError:
-        return keys
-    # A row of '*' alone holds every check of every design open.
-    for line in lines:
-        fields = line.split()
-        if fields and (fields[0] == "*" or fields[0].startswith(design + ":")):
-            keys.append(fields[0])
-    return keys
-
-
-def listed(keys, item):
-    # a row NAME:CHECK covers every item of the check, NAME:CHECK:ITEM one item
-    return any(fnmatch.fnmatchcase(item, key) or fnmatch.fnmatchcase(item, key + ":*") for key in keys)
-
-
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", default="sliven_wts")
     parser.add_argument("--pending", default="tb/pending")
-    parser.add_argument("--checks", required=True, help="figures written by scripts/route_checks.tcl")
+    parser.add_argument("--checks", nargs="+", required=True,
+                        help="figures of scripts/route_checks.tcl, scripts/route_timing.tcl and the ECO stage")
     parser.add_argument("--setup", required=True, help="check_setup report")
     parser.add_argument("--drc", required=True, help="router violation report")
     parser.add_argument("--log", required=True, help="log of the check session, for constraint warnings")
@@ -48,12 +30,13 @@ def main():
 
     figures = {}
     unloaded = set()
-    for line in open(arguments.checks):
-        name, value = line.split()
-        if name == "unloaded_input":
-            unloaded.add(value)
-        else:
-            figures[name] = float(value)
+    for path in arguments.checks:
+        for line in open(path):
+            name, value = line.split()
+            if name == "unloaded_input":
+                unloaded.add(value)
+            else:
+                figures[name] = float(value)
 
     # inputs bounded by a maximum delay from the port need no input delay
     bounded = set()
@@ -100,16 +83,27 @@ def main():
     for line in setup[:10] + unmatched[:10]:
         print(f"      {line}")
 
-    keys = pending_keys(arguments.pending, arguments.design)
-    for check_name, figure in (("setup", "setup_wns_slow"), ("hold", "hold_whs_slow")):
-        slack = figures[figure]
-        item = f"{arguments.design}:slack:{check_name}/func/slow"
-        if slack >= 0:
-            check(f"{check_name} slack at slow", True, f"{slack:.3f} ns")
-        elif listed(keys, item):
-            print(f"OPEN  {check_name} slack at slow: {slack:.3f} ns, listed in {arguments.pending}")
-        else:
-            check(f"{check_name} slack at slow", False, f"{slack:.3f} ns, not listed in {arguments.pending}")
+    # Judge each slack and the capacitance left by the ECO stage against its
+    # row in the list of open items. A row that holds nothing open fails too.
+    try:
+        rows = read_rows(arguments.pending)
+    except ValueError as error:
+        rows = {}
+        check("list of open items", False, str(error))
+    held = set()
+    items = [(f"route/{kind}/{mode}/{corner}", f"{kind}_worst_{corner}_{mode}", f"{kind}_count_{corner}_{mode}", "ns")
+             for kind in ("setup", "hold") for mode in ("func", "shift") for corner in ("slow", "fast")]
+    items.append(("eco/capacitance", "capacitance_worst", "capacitance_count", "pF"))
+    for key, worst, count, unit in items:
+        if worst not in figures or count not in figures:
+            check(key, False, f"no figure {worst} or {count} in {' '.join(arguments.checks)}")
+            continue
+        if not judge(rows, key, figures[worst], int(figures[count]), unit, arguments.pending):
+            failures.append(key)
+        if figures[worst] < 0:
+            held.add(key)
+    for key in sorted(set(rows) - held):
+        check(key, False, f"the row in {arguments.pending} holds nothing open, so it must go")
 
     if failures:
         print(f"route check FAILED: {len(failures)} checks")

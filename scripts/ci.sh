@@ -63,10 +63,13 @@ early_job=$!
 
 # Stitch, clock trees, global and detailed route, GDS, then the route checks:
 # an unconstrained endpoint, a constraint that matches nothing, an illegal
-# macro, an unconnected supply, an unrouted net, a router violation or a
-# negative slack that the list of open items (tb/pending) does not hold open
-# fails this step.
+# macro, an unconnected supply, an unrouted net, a router violation, or a
+# negative slack at either corner in either mode or a pin over its
+# capacitance limit that is worse than its row in the list of open items
+# (tb/pending), fails this step.
 step route make route
+step route-check-selftest make route-check-selftest
+step eco-selftest make eco-selftest
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
 step scan-shift make scan-shift

@@ -4,7 +4,7 @@ source [file dirname [info script]]/../flow/settings.tcl
 source [file dirname [info script]]/../flow/load.tcl
 set report [open $::env(REPORT) w]
 
-# read the routed design at the slow corner
+# read the routed design at the slow corner in functional mode
 foreach lib $SLOW_LIB_FILES {
   read_liberty $lib
 }
@@ -88,12 +88,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# time on extracted wires
-set_extraction_rules_file $EXTRACTION_RULES
-extract_parasitics -for_timing
-puts $report "setup_wns_slow [sta::worst_slack -max]"
-puts $report "hold_whs_slow [sta::worst_slack -min]"
-report_checks -path_delay max -format full_clock_expanded -digits 3
-report_checks -path_delay min -format full_clock_expanded -digits 3
+# Extract the wires at nominal, then scale their capacitance by 1.12 for the
+# slow corner and 0.88 for the fast one, as sign-off does. Each corner and mode
+# is timed on these in a session of its own (scripts/route_timing.tcl).
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $EXTRACTION_RULES
+write_spef $::env(SPEF_PREFIX)_nominal.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  write_scaled_spef $::env(SPEF_PREFIX)_nominal.spef $::env(SPEF_PREFIX)_$corner.spef $scale
+}
 close $report
 puts "checks: wrote $::env(REPORT)"
