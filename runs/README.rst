@@ -239,6 +239,17 @@ before the clock tree. Overflow is in global-route tracks.
      - 0 router violations
      - 71.43% at the floorplan with spare cells
      - r17_release_2_0_first_layout.rst
+   * - r18
+     - f0f45e5 (flow) on the RTL of 8dfdc5a
+     - route check at both corners in both modes on run r17's layout, each
+       miss held to its row in the list of open items
+     - -1.167 (route check, slow, wires at 1.12 times nominal)
+     - -2.947 (5 endpoints, line-buffer SRAM inputs)
+     - +0.128 slow, -0.080 fast (4 endpoints, both modes)
+     - 118 first pass, 131 repaired (unchanged)
+     - 0 router violations
+     - 71.43% at the floorplan with spare cells (unchanged)
+     - r18_open_items_and_route_timing.rst
 
 CI (``scripts/ci.sh`` in a clean clone with an empty home) takes the
 full-size design from the RTL to the checked GDS, with the bench, coverage,
