@@ -184,8 +184,8 @@ route: $(PNR_DIR)/final.gds
 # Give the route check a clean layout but for one figure: setup at slow worse
 # than its row, the same with the list of open items at a bare '*', a hold
 # miss at the fast corner in functional mode and one in shift mode, each with
-# no row, and no miss under a row. The check must fail all five, and pass the
-# setup miss within its row.
+# no row, no miss under a row, and a row with no figure. The check must fail
+# all six, and pass the setup miss within its row.
 ROUTE_SELFTEST := build/checks/route_selftest
 route-check-selftest:
 	@rm -rf $(ROUTE_SELFTEST)
@@ -199,6 +199,7 @@ route-check-selftest:
 	@echo 'route/setup/func/slow  -0.413 ns on 2 endpoints, a row as the list of open items gives it' > $(ROUTE_SELFTEST)/row.pending
 	@echo '*' > $(ROUTE_SELFTEST)/star.pending
 	@touch $(ROUTE_SELFTEST)/none.pending
+	@echo 'route/setup/func/slow  open since the write bus misses' > $(ROUTE_SELFTEST)/bare.pending
 	@sed -e 's/^setup_worst_slow_func .*/setup_worst_slow_func -3.000/' -e 's/^setup_count_slow_func .*/setup_count_slow_func 5/' \
 	  $(ROUTE_SELFTEST)/clean.rpt > $(ROUTE_SELFTEST)/setup_worse.rpt
 	@sed -e 's/^setup_worst_slow_func .*/setup_worst_slow_func -0.400/' -e 's/^setup_count_slow_func .*/setup_count_slow_func 2/' \
@@ -207,7 +208,7 @@ route-check-selftest:
 	  $(ROUTE_SELFTEST)/clean.rpt > $(ROUTE_SELFTEST)/hold_fast.rpt
 	@sed -e 's/^hold_worst_fast_shift .*/hold_worst_fast_shift -0.056/' -e 's/^hold_count_fast_shift .*/hold_count_fast_shift 1/' \
 	  $(ROUTE_SELFTEST)/clean.rpt > $(ROUTE_SELFTEST)/hold_shift.rpt
-	@for case in setup_worse:row setup_worse:star hold_fast:none hold_shift:none clean:row setup_within:row; do \
+	@for case in setup_worse:row setup_worse:star hold_fast:none hold_shift:none clean:row setup_within:bare setup_within:row; do \
 	  figures=$${case%%:*}; list=$${case##*:}; \
 	  echo "selftest: route check on $$figures.rpt with $$list.pending"; \
 	  python3 scripts/check_route.py --pending $(ROUTE_SELFTEST)/$$list.pending --checks $(ROUTE_SELFTEST)/$$figures.rpt \
@@ -216,7 +217,7 @@ route-check-selftest:
 	  echo $$? > $(ROUTE_SELFTEST)/$${figures}_$$list.status; \
 	  grep -E '^(FAIL|OPEN) ' $(ROUTE_SELFTEST)/$${figures}_$$list.log; \
 	done
-	@for case in setup_worse_row setup_worse_star hold_fast_none hold_shift_none clean_row; do \
+	@for case in setup_worse_row setup_worse_star hold_fast_none hold_shift_none clean_row setup_within_bare; do \
 	  test "$$(cat $(ROUTE_SELFTEST)/$$case.status)" = 1 || { echo "selftest: the route check passed $$case"; exit 1; }; \
 	done
 	@test "$$(cat $(ROUTE_SELFTEST)/setup_within_row.status)" = 0 || { echo "selftest: the route check failed the miss within its row"; exit 1; }
@@ -225,8 +226,9 @@ route-check-selftest:
 	@grep -q '^FAIL  route/hold/func/fast: -0.066 ns on 4, no row' $(ROUTE_SELFTEST)/hold_fast_none.log
 	@grep -q '^FAIL  route/hold/shift/fast: -0.056 ns on 1, no row' $(ROUTE_SELFTEST)/hold_shift_none.log
 	@grep -q '^FAIL  route/setup/func/slow: the row in .* holds nothing open' $(ROUTE_SELFTEST)/clean_row.log
+	@grep -q '^FAIL  list of open items: .*no worst slack and count' $(ROUTE_SELFTEST)/setup_within_bare.log
 	@grep -q '^OPEN  route/setup/func/slow: -0.400 ns on 2, within its row' $(ROUTE_SELFTEST)/setup_within_row.log
-	@echo "selftest: the route check failed the setup miss worse than its row, the bare '*', the hold misses at fast in both modes and the row with no miss"
+	@echo "selftest: the route check failed the setup miss worse than its row, the bare '*', the hold misses at fast in both modes, the row with no miss and the row with no figure"
 
 # Run the ECO stage on the routed layout with no round and a list of open items
 # that holds only a bare '*'. The stage must stop on the pins over their limit.

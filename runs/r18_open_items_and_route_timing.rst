@@ -82,8 +82,8 @@ Self-tests
 but one, and takes about a second. It fails a setup miss of -3.000 ns on 5
 endpoints against a row of -0.413 ns on 2, the same miss under a bare ``*``,
 a hold miss at the fast corner in functional mode (-0.066 ns on 4) and one in
-shift mode (-0.056 ns on 1) with no row, and a row with no miss; it passes
--0.400 ns on 2 within its row. The route check of f0f45e5's parent printed
+shift mode (-0.056 ns on 1) with no row, a row with no miss, and a row that
+gives no figure; it passes -0.400 ns on 2 within its row. The route check of f0f45e5's parent printed
 ``OPEN`` and passed the -3.000 ns case under ``*``.
 
 ``make eco-selftest`` runs the ECO stage on the routed layout with no round
