@@ -289,7 +289,10 @@ copies with their self-tests, and runs the twelve runs at 7.692 ns in place
 of 6.667 ns, since sign-off's bench now runs at 6.667 ns. CI passed 36 steps
 at 63a21c0 in about 23 minutes beside other runs, and 36 steps at 5b92758 in
 about 20 minutes, whose ``final.def`` is the one of run r17 byte for byte
-(MD5 22c5e348...).
+(MD5 22c5e348...). With the route check at both corners in both modes and
+the self-tests of the route check and the ECO stage (run r18), CI passed 38
+steps at f0f45e5 in about 21 minutes beside a sign-off run, and 38 steps at
+bb5e342 in about 15 minutes alone, each with the same ``final.def``.
 
 Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
 the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``
