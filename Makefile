@@ -155,22 +155,26 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/layout.lyt
 
 gds: $(PNR_DIR)/final.gds
 
+# hand-off views
+VIEWS_DIR := build/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_SPEF := $(foreach corner,typ $(VIEW_CORNERS),$(VIEWS_DIR)/sliven_wts_$(corner).spef)
+
 # Stop on any routing, supply or constraint fault, and on a negative slack or a
 # pin over its capacitance limit that is worse than its row in the list of open
 # items (tb/pending). Setup and hold are timed at each corner in both modes, a
-# session each, on wires extracted once.
-ROUTE_CORNERS := slow fast
-ROUTE_MODES := func shift
-route: $(PNR_DIR)/final.gds
+# session each, on the extracted wires of the hand-off views.
+route: $(PNR_DIR)/final.gds $(VIEW_SPEF)
 	@echo "route: checking $(PNR_DIR)/final.odb, log in $(PNR_DIR)/route_checks.log"
 	@DB=$(PNR_DIR)/final.odb REPORT=$(PNR_DIR)/route_checks.rpt SETUP_REPORT=$(PNR_DIR)/route_setup.rpt \
-	  SPEF_PREFIX=$(PNR_DIR)/route $(PNR) scripts/route_checks.tcl > $(PNR_DIR)/route_checks.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/route_checks.log; exit 1; }
-	@for corner in $(ROUTE_CORNERS); do \
-	  for mode in $(ROUTE_MODES); do \
+	  $(PNR) scripts/route_checks.tcl > $(PNR_DIR)/route_checks.log 2>&1 || { tail -n 20 $(PNR_DIR)/route_checks.log; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
 	    log=$(PNR_DIR)/route_timing_$${corner}_$$mode.log; \
 	    echo "route: timing $$mode mode at the $$corner corner, log in $$log"; \
-	    DB=$(PNR_DIR)/final.odb SPEF=$(PNR_DIR)/route_$$corner.spef CORNER=$$corner MODE=$$mode \
+	    DB=$(PNR_DIR)/final.odb SPEF=$(VIEWS_DIR)/sliven_wts_$$corner.spef CORNER=$$corner MODE=$$mode \
 	      REPORT=$(PNR_DIR)/route_timing_$${corner}_$$mode.rpt $(PNR) scripts/route_timing.tcl > $$log 2>&1 \
 	      || { tail -n 20 $$log; exit 1; }; \
 	    grep '^route: ' $$log; \
@@ -178,7 +182,7 @@ route: $(PNR_DIR)/final.gds
 	done
 	python3 scripts/check_route.py --setup $(PNR_DIR)/route_setup.rpt --drc $(PNR_DIR)/11_eco_drc.rpt \
 	  --log $(PNR_DIR)/route_checks.log --sdc $(FUNC_SDC) --checks $(PNR_DIR)/route_checks.rpt \
-	  $(foreach corner,$(ROUTE_CORNERS),$(foreach mode,$(ROUTE_MODES),$(PNR_DIR)/route_timing_$(corner)_$(mode).rpt)) \
+	  $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(PNR_DIR)/route_timing_$(corner)_$(mode).rpt)) \
 	  $(PNR_DIR)/11_eco_capacitance.rpt
 
 # Give the route check a clean layout but for one figure: setup at slow worse
@@ -247,12 +251,6 @@ eco-selftest: $(PNR_DIR)/10_route.odb
 	@test ! -e $(ECO_SELFTEST)/11_eco.odb
 	@echo "selftest: the ECO stage stopped on the pins over their limit with no row"
 
-# hand-off views
-VIEWS_DIR := build/views
-VIEWS_WORK := $(VIEWS_DIR)/work
-VIEW_CORNERS := slow fast
-VIEW_MODES := func shift
-VIEW_SPEF := $(foreach corner,typ $(VIEW_CORNERS),$(VIEWS_DIR)/sliven_wts_$(corner).spef)
 
 # Run one step of the views script, with its log. The constraints are written and checked in
 # OpenROAD, whose timer sign-off reads them with.

@@ -22,13 +22,13 @@ Fix
   or more passes, a miss is open while its worst slack and its count are no
   worse than its row's, and anything else fails. The lock's ``*`` and
   sign-off's keys hold nothing open there.
-* The route check extracts once at nominal and writes copies of the SPEF
-  with the capacitance scaled by 1.12 and 0.88, as sign-off scales it. It
-  then times setup and hold at the slow and fast corners in functional and
-  shift mode, each in a session with that corner's Liberty alone
-  (``scripts/route_timing.tcl``), and judges the eight figures and the ECO
-  stage's capacitance figure against the list. A row under which nothing
-  fails fails the check.
+* The route check times setup and hold at the slow and fast corners in
+  functional and shift mode, each in a session with that corner's Liberty
+  alone (``scripts/route_timing.tcl``), on the hand-off views' SPEF, whose
+  capacitance is the nominal extraction's times 1.12 and 0.88 as sign-off
+  scales it. It judges the eight figures and the ECO stage's capacitance
+  figure against the list. A row under which nothing fails fails the
+  check.
 * The ECO stage writes its worst capacitance slack and count, judges them
   against ``eco/capacitance``, and stops on a miss that the row does not
   hold. The row's key and figures are an input of the stage's stamp.

@@ -88,14 +88,5 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Extract the wires at nominal, then scale their capacitance by 1.12 for the
-# slow corner and 0.88 for the fast one, as sign-off does. Each corner and mode
-# is timed on these in a session of its own (scripts/route_timing.tcl).
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $EXTRACTION_RULES
-write_spef $::env(SPEF_PREFIX)_nominal.spef
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  write_scaled_spef $::env(SPEF_PREFIX)_nominal.spef $::env(SPEF_PREFIX)_$corner.spef $scale
-}
 close $report
 puts "checks: wrote $::env(REPORT)"
