@@ -292,7 +292,8 @@ about 20 minutes, whose ``final.def`` is the one of run r17 byte for byte
 (MD5 22c5e348...). With the route check at both corners in both modes and
 the self-tests of the route check and the ECO stage (run r18), CI passed 38
 steps at f0f45e5 in about 21 minutes beside a sign-off run, and 38 steps at
-bb5e342 in about 15 minutes alone, each with the same ``final.def``.
+bb5e342 and at a482588 (the route check on the views' wires) in about 15
+minutes alone, each with the same ``final.def``.
 
 Slack of r04a, r04 and r05 is the sign-off command's, over both modes and
 the slow, typical and fast corners with extracted wires. ``runs/signoff.csv``
